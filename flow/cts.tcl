@@ -66,6 +66,13 @@ foreach iterm $macro_clock_pins {
     [$net getName] [expr {$shortest / double($dbu)}]]
 }
 
+# SCAN CHAINS
+# The chains were stitched by location after placement. They are stitched
+# again in the order of the tree's leaves, because links between flops on
+# different leaves need hold buffers at FF, about two a link for the whole
+# chain when stitched by location (9,600 in the lane).
+source flow/scan_restitch.tcl
+
 # INSERTION DELAY
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

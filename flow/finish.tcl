@@ -19,6 +19,7 @@ global_connect
 # Both are written ahead of extraction, which drops the router's patches.
 write_db $build/6_final.odb
 write_def $build/6_final.def
+write_verilog -remove_cells [concat $filler_cells $decap_cells $tap_cell] $build/6_final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, read into both corners.

@@ -17,9 +17,13 @@ foreach port $ports y [m6_pin_slots [expr {$core_bottom + 1.0}] [expr {$core_bot
   place_pin -pin_name $port -layer M6 -location [list 0 $y] -pin_size {0.4 0.032} -force_to_die_boundary
 }
 
-# Lane output, east edge
-set_io_pin_constraint -pin_names [port_names out_*] \
-  -region right:[expr {$die_height / 2}]-[expr {$core_top - 1.0}] -group -order
+# Lane output, east edge on M6
+# Every lane pin is on M6. In an MX copy the M4 and M6 tracks cannot both land
+# on the top's tracks, since their offsets differ by 4 nm modulo 16.
+set ports [port_names out_*]
+foreach port $ports y [m6_pin_slots [expr {$die_height / 2}] [expr {$core_top - 1.0}] [llength $ports]] {
+  place_pin -pin_name $port -layer M6 -location [list $die_width $y] -pin_size {0.4 0.032} -force_to_die_boundary
+}
 
 # Control and scan, south edge
 set_io_pin_constraint -pin_names [port_names {clk rst_n reg_* scan_*}] \

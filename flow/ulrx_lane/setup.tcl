@@ -32,7 +32,7 @@ set repair_corners {SS FF}
 set clock_insertion 275           ;# ps at SS, mean at the registers, common to both partitions
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set hold_margin 15
+set hold_margin 10                     ;# flat timing reads block hold a few ps worse
 set hold_buffer_percent 40             ;# at 30 the hold repair stopped after 6,396 buffers
 
 # ROUTING
