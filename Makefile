@@ -1,7 +1,7 @@
 # PHYSICAL DESIGN
 # Each stage reruns only when the content of its inputs changes (scripts/stage.sh).
 BLOCKS = lane merge
-THREADS ?= 3
+THREADS ?= 4
 BUILD ?= build
 STAGE = scripts/stage.sh
 OPENROAD = openroad -no_init -no_splash -exit
@@ -42,7 +42,7 @@ $(BLOCKS:=-place): %-place: %-pdn
 	  $(setup)@TIMING,PLACEMENT constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/global_place.tcl
 	$(flow_env) $(STAGE) $(build) 3_2_place 3_place.odb \
-	  $(build)/3_1_global_place.stamp $(load) flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl \
+	  $(build)/3_1_global_place.stamp $(load) flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_check.tcl flow/report.tcl \
 	  $(setup)@TIMING,SCAN,PLACEMENT constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/place.tcl
 
@@ -61,26 +61,30 @@ $(BLOCKS:=-clean): %-clean:
 # The slow and fast corners are loaded together from the tree on. The views
 # for the top come from the routed block, one corner a session.
 LATE_THREADS ?= 4
+ROUTE_THREADS ?= 8
 late_env = DESIGN=$(design) BUILD_DIR=$(build) THREADS=$(LATE_THREADS)
+route_env = DESIGN=$(design) BUILD_DIR=$(build) THREADS=$(ROUTE_THREADS)
 corners = flow/platform.tcl flow/corners.tcl flow/timing.tcl
 view_corners = SS TT FF
 
-.PHONY: $(foreach block,$(BLOCKS),$(block)-cts $(block)-route $(block)-final $(block)-views) handoff
+.PHONY: $(foreach block,$(BLOCKS),$(block)-cts $(block)-grt $(block)-route $(block)-final $(block)-views) handoff
 
 $(BLOCKS:=-cts): %-cts: %-place
 	$(late_env) $(STAGE) $(build) 4_cts 4_cts.odb \
-	  $(build)/3_2_place.stamp $(corners) flow/cts.tcl flow/$(design)/clock.tcl flow/report.tcl \
+	  $(build)/3_2_place.stamp $(corners) flow/cts.tcl flow/scan_restitch.tcl flow/scan_check.tcl flow/$(design)/clock.tcl flow/report.tcl \
 	  '$(setup)@TIMING,CLOCK TREE' constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/cts.tcl
 
-$(BLOCKS:=-route): %-route: %-cts
+$(BLOCKS:=-grt): %-grt: %-cts
 	$(late_env) $(STAGE) $(build) 5_1_grt 5_1_grt.odb \
 	  $(build)/4_cts.stamp $(corners) flow/global_route.tcl flow/report.tcl \
 	  '$(setup)@TIMING,CLOCK TREE,ROUTING' constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/global_route.tcl
-	$(late_env) $(STAGE) $(build) 5_2_route 5_route.odb \
+
+$(BLOCKS:=-route): %-route: %-grt
+	$(route_env) $(STAGE) $(build) 5_2_route 5_route.odb \
 	  $(build)/5_1_grt.stamp $(corners) flow/detail_route.tcl \
-	  '$(setup)@TIMING,CLOCK TREE,ROUTING' constraints/$(design).func.sdc \
+	  '$(setup)@TIMING,CLOCK TREE,ROUTING,FINISH' constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/detail_route.tcl
 
 $(BLOCKS:=-final): %-final: %-route
@@ -105,38 +109,30 @@ $(BLOCKS:=-views): %-views: %-final
 handoff: $(BLOCKS:=-views)
 
 # TOP LEVEL
-# The top runs on the partitions' placed databases, which the targets above
-# build. Its views are remade whenever a partition's placement changes.
+# The top reads the partitions' views, which come from their routed databases
+# one corner a session, and their GDS.
 top = ulrx_top
 top_build = $(BUILD)/$(top)
 top_env = DESIGN=$(top) BUILD_DIR=$(top_build) THREADS=$(THREADS)
+top_late_env = DESIGN=$(top) BUILD_DIR=$(top_build) THREADS=$(LATE_THREADS)
+top_route_env = DESIGN=$(top) BUILD_DIR=$(top_build) THREADS=$(ROUTE_THREADS)
 top_setup = flow/$(top)/setup.tcl
 top_load = $(load) $(top_setup)
 top_partitions = ulrx_lane ulrx_merge
-top_corners = SS TT FF
+top_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/7_views_$(corner).stamp))
+top_gds = $(foreach partition,$(top_partitions),$(BUILD)/$(partition)/views/$(partition).lef:$(BUILD)/$(partition)/6_final.gds)
 rtl_top := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-route top-image top-early top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-image top-early top-clean
 
 top-synth:
 	$(top_env) RTL_FILES="$(rtl_top)" $(STAGE) $(top_build) 1_synth 1_synth.v \
 	  $(rtl_top) flow/platform.tcl flow/$(top)/synth.tcl flow/abc.script $(top_setup)@SYNTHESIS \
 	  -- yosys -c flow/$(top)/synth.tcl
 
-# One session for each corner, so that each view holds the arcs of its corner only
-top-views:
-	@for partition in $(top_partitions); do \
-	  for corner in $(top_corners); do \
-	    $(top_env) $(STAGE) $(top_build) 0_views_$${partition}_$$corner views/$${partition}_$$(echo $$corner | tr A-Z a-z).lib \
-	      $(BUILD)/$$partition/3_place.odb flow/platform.tcl flow/$(top)/views.tcl flow/$$partition/setup.tcl \
-	      constraints/$$partition.func.sdc \
-	      -- env PARTITION=$$partition VIEW_CORNER=$$corner $(OPENROAD) flow/$(top)/views.tcl || exit 1; \
-	  done; \
-	done
-
-top-floorplan: top-synth top-views
+top-floorplan: top-synth handoff
 	$(top_env) $(STAGE) $(top_build) 2_1_floorplan 2_1_floorplan.odb \
-	  $(top_build)/1_synth.stamp $(foreach partition,$(top_partitions),$(top_build)/0_views_$(partition)_SS.stamp) \
+	  $(top_build)/1_synth.stamp $(top_views) \
 	  $(top_load) flow/$(top)/floorplan.tcl flow/scan_swap.tcl constraints/$(top).func.sdc \
 	  -- $(OPENROAD) flow/$(top)/floorplan.tcl
 
@@ -150,10 +146,32 @@ top-place: top-pdn
 	  $(top_build)/2_2_pdn.stamp $(top_load) flow/timing.tcl flow/$(top)/place.tcl flow/report.tcl constraints/$(top).func.sdc \
 	  -- $(OPENROAD) flow/$(top)/place.tcl
 
-top-route: top-place
-	$(top_env) $(STAGE) $(top_build) 4_global_route 4_global_route.odb \
-	  $(top_build)/3_place.stamp $(top_load) flow/timing.tcl flow/$(top)/route.tcl flow/report.tcl constraints/$(top).func.sdc \
+top-cts: top-place
+	$(top_late_env) $(STAGE) $(top_build) 4_cts 4_cts.odb \
+	  $(top_build)/3_place.stamp $(corners) $(top_setup) flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/report.tcl \
+	  constraints/$(top).func.sdc \
+	  -- $(OPENROAD) flow/$(top)/cts.tcl
+
+top-grt: top-cts
+	$(top_late_env) $(STAGE) $(top_build) 5_1_grt 5_1_grt.odb \
+	  $(top_build)/4_cts.stamp $(corners) $(top_setup) flow/$(top)/route.tcl flow/report.tcl constraints/$(top).func.sdc \
 	  -- $(OPENROAD) flow/$(top)/route.tcl
+
+top-route: top-grt
+	$(top_route_env) $(STAGE) $(top_build) 5_2_route 5_route.odb \
+	  $(top_build)/5_1_grt.stamp $(corners) $(top_setup) flow/detail_route.tcl constraints/$(top).func.sdc \
+	  -- $(OPENROAD) flow/detail_route.tcl
+
+top-final: top-route
+	$(top_late_env) $(STAGE) $(top_build) 6_1_finish 6_final.odb \
+	  $(top_build)/5_2_route.stamp $(corners) $(top_setup) flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
+	  -- $(OPENROAD) flow/finish.tcl
+	$(top_late_env) $(STAGE) $(top_build) 6_2_gds 6_final.gds \
+	  $(top_build)/6_1_finish.stamp flow/gds.py $(foreach partition,$(top_partitions),$(BUILD)/$(partition)/6_2_gds.stamp) \
+	  -- $(PYTHON_EXE) flow/gds.py $(top) $(top_build)/6_final.def $(top_build)/6_final.gds $(top_gds)
+	$(top_late_env) $(STAGE) $(top_build) 6_3_image 6_final.png \
+	  $(top_build)/6_1_finish.stamp flow/$(top)/image.py \
+	  -- $(PYTHON_EXE) flow/$(top)/image.py $(top_build)/6_final.def $(top_build)/6_final.png
 
 top-image: top-place
 	$(top_env) $(STAGE) $(top_build) 3_place_image 3_place.png \
@@ -192,6 +210,25 @@ latency:
 fourstate:
 	BUILD_DIR=$(BUILD)/fourstate tb/fourstate/run.sh rtl
 
+# Scan shift through every chain of the partitions. The chains are stitched
+# again at the clock tree, where the chain report is rewritten, so the
+# databases are taken from that stage on.
+SCAN_LANE_ODB ?= $(BUILD)/ulrx_lane/4_cts.odb
+SCAN_MERGE_ODB ?= $(BUILD)/ulrx_merge/4_cts.odb
+scan_build = $(BUILD)/scan_shift
+
+.PHONY: scan-shift
+scan-shift:
+	@mkdir -p $(scan_build)
+	@status=0; for entry in ulrx_lane:$(SCAN_LANE_ODB) ulrx_merge:$(SCAN_MERGE_ODB); do \
+	  design=$${entry%%:*}; odb=$${entry#*:}; \
+	  ODB=$$odb NETLIST=$(scan_build)/$$design.v $(OPENROAD) tb/scan/netlist.tcl > $(scan_build)/$$design.netlist.log 2>&1 \
+	    || { echo "SCAN SHIFT FAIL $$design: no netlist from $$odb"; status=1; continue; }; \
+	  BUILD_DIR=$(scan_build)/$$design MODELS_DIR=$(scan_build)/models THREADS=$(THREADS) \
+	    REPORTS=$$design=$(BUILD)/$$design/reports/scan_chains.rpt \
+	    tb/scan/run.sh $$design $(scan_build)/$$design.v || status=1; \
+	done; exit $$status
+
 model-test:
 	cd model && python3 -m unittest -q
 
@@ -217,7 +254,7 @@ ci: ci-model
 ci-model: model-test cases-check
 
 ci-bench:
-	signoff run signoff/ulrx_top.toml -j 6 --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+	signoff run signoff/ulrx_top.toml -j 6 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_top
 
 ci-lane:
 	$(MAKE) THREADS=4 lane-place
@@ -241,3 +278,48 @@ signoff: handoff
 	$(MAKE) top-route
 	-signoff run signoff/ulrx_top.toml -j 8 --out $(BUILD)/signoff/ulrx_top
 	$(MAKE) latency fourstate model
+
+# PROJECT CHECKS
+# The targets that the sign-off tool does not measure, on each level's final
+# database and parasitics, one corner a session, and the routed top against
+# the bus plan.
+target_levels = ulrx_lane ulrx_merge ulrx_top
+
+.PHONY: targets bus-plan check-faults
+
+targets:
+	@status=0; \
+	for level in $(target_levels); do \
+	  for corner in SS FF; do \
+	    BUILD_ROOT=$(BUILD) DESIGN=$$level CORNER=$$corner timeout 3600 $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	  done; \
+	done; \
+	BUILD_ROOT=$(BUILD) MODE=compare $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	python3 scripts/check_ir_share.py --root $(BUILD)/signoff || status=1; \
+	exit $$status
+
+bus-plan:
+	ODB=$(top_build)/6_final.odb timeout 1800 $(OPENROAD) scripts/check_bus_plan.tcl
+
+check-faults:
+	tests/faults/check_targets_fails.sh
+	tests/faults/check_bus_plan_fails.sh
+
+# FLAT TIMING
+# The top with the partitions' gate netlists and every level's parasitics,
+# one mode and corner a session, two sessions of one thread at a time.
+flat_sessions = func_SS func_FF shift_SS shift_FF
+
+.PHONY: flat-timing $(flat_sessions:%=flat-timing-%)
+
+flat-timing:
+	@mkdir -p $(BUILD)/flat_timing
+	@status=0; $(MAKE) --no-print-directory -j 2 -k $(flat_sessions:%=flat-timing-%) || status=1; \
+	for session in $(flat_sessions); do \
+	  grep -h '^flat timing' $(BUILD)/flat_timing/$$session.log || { echo "flat timing $$session: no verdict: FAIL"; status=1; }; \
+	done; exit $$status
+
+$(flat_sessions:%=flat-timing-%): flat-timing-%:
+	BUILD=$(BUILD) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) THREADS=1 \
+	  /usr/bin/time -f "time %e s, memory %M kB" timeout 7200 \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/flat_timing/$*.log 2>&1

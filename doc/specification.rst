@@ -93,11 +93,19 @@ Modes, scan and clock gates
 
 The modes are func (``scan_en`` = 0, ``scan_mode`` = 0) and shift (``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns). In scan mode the reset synchronizers are bypassed by ``rst_n`` and ``ring_rst_n`` and the macro wrappers hold the chip enables off.
 
-Scan is full scan. After placement the flops of each level are swapped to SDFH and stitched by location into the chains listed in the Interface specification, section Scan. We keep these rules:
+Scan is full scan. At the floorplan the flops of each level are swapped to SDFH. In the partitions they are stitched by location after placement, so that the placed database can be checked, and stitched again after the clock tree in the order of its leaves. The top's own chains are stitched once, after its tree. The chains are listed in the Interface specification, section Scan. We keep these rules:
 
 * A chain never mixes ``clk`` and ``ring_clk`` flops, so the crossing registers of the two sides are in different chains.
-* A chain never ends on the first stage of a synchronizer.
+* A chain changes leaf only where it must. Within one leaf the next flop is the nearest one not yet taken, and the leaves follow a serpentine across the level's longer side. A link between two leaves needs hold buffers at FF, and stitched by location nearly every link did (about 9,600 buffers in the lane).
+* A synchronizer's first stage is followed on its chain by its own second stage, so no chain ends on a first stage and no first stage feeds another flop.
 * The reset synchronizer flops stay out of the chains.
+
+Clock trees
+~~~~~~~~~~~
+
+Each partition's tree is built from its ``clk`` pin to a common insertion delay of 275 ps at SS, the mean at its registers. Buffers between the pin and the tree's root bring a faster tree up to it, so the top balances one value for every partition. The SRAMs' clock pins are taken off the net before the tree is built and hung on the register tree after it, each with a buffer of its own beside the macro. The tree builder would otherwise clock them on a tree of their own, well ahead of the registers.
+
+At the top the partitions' ``clk`` pins are also taken off the net before the tree is built. The top's own registers and clock gates get the tree builder's tree. The partitions are fed by a trunk of buffers that runs east along the mid channel from the clock port, and each ``clk`` pin has a buffer of its own beside it. Delay buffers between the clock port and the roots of the top tree, or ahead of the trunk, then bring the top's registers to the partitions' registers: the mean arrival at the partitions' pins plus 275 ps. Every path across a partition edge therefore starts and ends on the same clock arrival, within the tree's skew.
 
 Clock gates are ``ulrx_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_L``, with their test enable on ``scan_en``. We use them for wide registers that share one enable, such as the lane's context records. The wrapper opens the gate while its local reset is asserted, because a synchronous reset must see a clock edge to reach the flops behind the gate.
 

@@ -13,10 +13,19 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs [macro_files $macros lef]] {
   read_lef $lef
 }
+if {![info exists partitions]} {
+  set partitions {}
+}
+foreach partition $partitions {
+  read_lef [partition_view $partition lef]
+}
 define_corners {*}$repair_corners
 foreach repair_corner $repair_corners {
   foreach lib [concat [cell_libs $repair_corner $flavours] [macro_files $macros lib]] {
     read_liberty -corner $repair_corner $lib
+  }
+  foreach partition $partitions {
+    read_liberty -corner $repair_corner [partition_view $partition $repair_corner]
   }
 }
 

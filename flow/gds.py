@@ -5,7 +5,7 @@ import sys
 import klayout.db as db
 
 
-def main(design, def_file, gds_file):
+def main(design, def_file, gds_file, *partitions):
     platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
     lef_dir = os.path.join(platform_dir, "lef")
 
@@ -20,6 +20,8 @@ def main(design, def_file, gds_file):
         os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"),
         os.path.join(lef_dir, "asap7sc7p5t_28_SL_1x_220121a.lef"),
     ] + sorted(glob.glob(os.path.join(lef_dir, "fake*.lef")))
+    # A partition is given as its abstract and its own GDS, LEF:GDS.
+    options.lefdef_config.lef_files += [partition.split(":")[0] for partition in partitions]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
@@ -34,8 +36,14 @@ def main(design, def_file, gds_file):
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+    # A partition's GDS holds the kit's cells too, so each file overwrites
+    # the cells that it shares with those read before it.
+    stream = db.LoadLayoutOptions()
+    stream.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for gds in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
-        layout.read(os.path.join(platform_dir, "gds", gds))
+        layout.read(os.path.join(platform_dir, "gds", gds), stream)
+    for partition in partitions:
+        layout.read(partition.split(":")[1], stream)
 
     merged = db.Layout()
     merged.dbu = layout.dbu
@@ -57,6 +65,6 @@ def main(design, def_file, gds_file):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        sys.exit("usage: gds.py DESIGN DEF GDS")
+    if len(sys.argv) < 4:
+        sys.exit("usage: gds.py DESIGN DEF GDS [PARTITION_LEF:PARTITION_GDS ...]")
     main(*sys.argv[1:])

@@ -31,7 +31,7 @@ set scan_chains 2
 set scan_band 10.0
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.45                ;# standard cells fill about 40% of the area beside the macros
 
 # CLOCK TREE
 set repair_corners {SS FF}

@@ -1,7 +1,7 @@
 source flow/load.tcl
 foreach partition $partitions {
-  read_lef $views/$partition.lef
-  read_liberty $views/${partition}_[string tolower $corner].lib
+  read_lef [partition_view $partition lef]
+  read_liberty [partition_view $partition $corner]
 }
 read_verilog $build/1_synth.v
 link_design $design
@@ -65,13 +65,12 @@ proc place_partition {name x y orientation} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {[catch {place_macro -macro_name $name -location [list $x $y] -orientation $orientation} message]} {
-    # A mirrored lane cannot have its M4 and its M6 pins on track at once,
-    # because the two layers' track offsets differ by 4 nm in 16. Its M4 pins,
-    # the majority, are put on track, and its M6 pins fall 8 nm off.
+    # A mirrored lane is put where its pins, all on M6 at 16 nm past a
+    # multiple of 64 in its own frame, land on the top's M6 tracks.
     puts "WARNING place_partition: $message"
     set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
     set x [expr {0.048 * round($x / 0.048)}]
-    set y [expr {0.024 - $height + 0.048 * round(($y + $height - 0.024) / 0.048)}]
+    set y [expr {0.032 - $height + 0.064 * round(($y + $height - 0.032) / 0.064)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   }
   set box [[$block findInst $name] getBBox]

@@ -24,14 +24,15 @@ STYLE = {
 
 def main(def_file, png_file):
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
-    views = os.path.join(os.path.dirname(os.path.abspath(def_file)), "views")
+    build = os.path.dirname(os.path.dirname(os.path.abspath(def_file)))
+    views = [os.path.join(build, name, "views", name + ".lef") for name in ("ulrx_lane", "ulrx_merge")]
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
     lefdef.lef_files = [
         os.path.join(lef_dir, "asap7_tech_1x_201209.lef"),
         os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"),
         os.path.join(lef_dir, "asap7sc7p5t_28_SL_1x_220121a.lef"),
-    ] + sorted(glob.glob(os.path.join(views, "*.lef")))
+    ] + views
     lefdef.read_lef_with_def = False
     lefdef.produce_cell_outlines = True
     lefdef.cell_outline_layer = "OUTLINE"

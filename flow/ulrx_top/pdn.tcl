@@ -1,7 +1,7 @@
 source flow/load.tcl
 foreach partition $partitions {
-  read_lef $views/$partition.lef
-  read_liberty $views/${partition}_[string tolower $corner].lib
+  read_lef [partition_view $partition lef]
+  read_liberty [partition_view $partition $corner]
 }
 read_db $build/2_1_floorplan.odb
 set block [ord::get_db_block]

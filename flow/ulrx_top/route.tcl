@@ -1,10 +1,8 @@
-source flow/load.tcl
-foreach partition $partitions {
-  read_lef $views/$partition.lef
-  read_liberty $views/${partition}_[string tolower $corner].lib
-}
-read_db $build/3_place.odb
+source flow/corners.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
 source flow/timing.tcl
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -13,16 +11,27 @@ set dbu [$block getDbUnitsPerMicron]
 # layer below it, which would keep every signal off M7 over the partitions.
 # M8 is therefore given to the router with no capacity, so that M7 is not the
 # top layer, and no signal can use M8.
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 $layer_adjustment
 set_global_routing_layer_adjustment M8 1.0
-set_routing_layers -signal M2-M8 -clock M4-M7
-global_route -allow_congestion -verbose \
-  -congestion_report_file $build/reports/4_global_route.congestion.rpt
+set_routing_layers -signal M2-M8 -clock $clock_layers
+global_route -allow_congestion -congestion_iterations 20 -verbose \
+  -congestion_report_file $build/reports/5_1_grt.congestion.rpt
+
+# REPAIR
+estimate_parasitics -global_routing
+repair_design
+repair_timing -repair_tns 100 -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement -max_displacement {1000 200}
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.incremental.rpt
+
+check_antennas -report_file $build/reports/5_1_grt.antenna.rpt
 
 estimate_parasitics -global_routing
-set stage 4_global_route
+set stage 5_1_grt
 source flow/report.tcl
-write_db $build/4_global_route.odb
+report_corners 5_1_grt
+write_db $build/5_1_grt.odb
 
 # OVERFLOW BY REGION
 # Each congested gcell of the router's report is counted in the region that
@@ -46,7 +55,7 @@ set regions [list \
   east [list $merge_east 0 [$die xMax] [$die yMax]] \
   over_partitions [list 0 0 [$die xMax] [$die yMax]]]
 set counts {}
-set file [open $build/reports/4_global_route.congestion.rpt]
+set file [open $build/reports/5_1_grt.congestion.rpt]
 foreach line [split [read $file] \n] {
   if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
     continue
@@ -62,10 +71,10 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-set report [open $build/reports/4_global_route.regions.rpt w]
+set report [open $build/reports/5_1_grt.regions.rpt w]
 puts $report [format "%-16s %s" region "congested gcells"]
 foreach {name box} $regions {
   puts $report [format "%-16s %6d" $name [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]]
 }
 close $report
-puts [exec cat $build/reports/4_global_route.regions.rpt]
+puts [exec cat $build/reports/5_1_grt.regions.rpt]

@@ -1,6 +1,15 @@
 set macros {}
 set partitions {ulrx_lane ulrx_merge}
-set views $build/views
+
+# The partitions' views come from their routed databases, one Liberty file a
+# corner (flow/views.tcl).
+proc partition_view {partition kind} {
+  set folder [file dirname $::build]/$partition/views
+  if {$kind eq "lef"} {
+    return $folder/$partition.lef
+  }
+  return $folder/${partition}_[string tolower $kind].lib
+}
 set sdc constraints/ulrx_top.func.sdc
 
 # SYNTHESIS
@@ -39,3 +48,28 @@ set mesh_pitch 21.6
 
 # PLACEMENT
 set place_density 0.60
+
+# SCAN
+# Chains 0 to 9 are the partitions' own. The top's flops make chains 10 and 11
+# on clk and chain 12 on ring_clk.
+set scan_chains {10 clk 11 clk 12 ring_clk}
+set scan_band 10.0
+
+# CLOCK TREE
+set repair_corners {SS FF}
+set partition_insertion 275       ;# ps at SS, from a partition's clk pin to its registers
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set trunk_step 50.0                ;# um between partition trunk buffers
+set hold_margin 10
+set hold_buffer_percent 20
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+
+# FINISH
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,212 @@
+# FLOPS BY CLOCK
+# Each scan flop is traced up its clock net through buffers, inverters and
+# clock gates to the clock port that drives it.
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "no clock port found above [$inst getName]"
+}
+
+set leaves {}
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set port [clock_port_of $inst]
+    dict lappend leaves $port [[[$inst findITerm CLK] getNet] getName] $inst
+    incr flop_count
+  }
+}
+
+# LEAF ORDER
+# As in the partitions: leaves in a serpentine of bands across the die's
+# longer side, and inside a leaf the nearest flop next.
+proc nearest_first {members from} {
+  set ordered {}
+  while {[llength $members]} {
+    set best 0
+    set shortest inf
+    set index 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+      if {$distance < $shortest} {
+        set shortest $distance
+        set best $index
+      }
+      incr index
+    }
+    set inst [lindex $members $best]
+    lappend ordered $inst
+    set from [$inst getLocation]
+    set members [lreplace $members $best $best]
+  }
+  return $ordered
+}
+
+proc leaf_order {pairs band} {
+  set groups {}
+  foreach {leaf inst} $pairs {
+    dict lappend groups $leaf $inst
+  }
+  set entries {}
+  dict for {leaf members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set row [expr {$y / $band}]
+    lappend entries [list $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set ordered {}
+  set from {0 0}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
+    set members [nearest_first [lindex $entry 2] $from]
+    lappend ordered {*}$members
+    set from [[lindex $members end] getLocation]
+  }
+  return $ordered
+}
+
+# SYNCHRONIZERS
+# The second stage takes the first stage's QN on its D, through a few
+# inverters or buffers at most. It is found by structure, since synthesis
+# renames it.
+proc second_stage_of {first} {
+  set nets [list [[$first findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "D" && [string match SDFH* [[$inst getMaster] getName]]} {
+          return $inst
+        }
+        if {$pin eq "A" && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  error "no second stage found after [$first getName]"
+}
+
+# A synchronizer's first stage is followed on its chain by its own second
+# stage, so that no chain link leaves it for another flop.
+proc keep_synchronizers_whole {flops} {
+  set block [ord::get_db_block]
+  set seconds {}
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[string match *first_stage* $name]} {
+      dict set seconds $inst [second_stage_of $inst]
+    }
+  }
+  set taken [dict values $seconds]
+  set ordered {}
+  foreach inst $flops {
+    if {$inst in $taken} {
+      continue
+    }
+    lappend ordered $inst
+    if {[dict exists $seconds $inst]} {
+      lappend ordered [dict get $seconds $inst]
+    }
+  }
+  return $ordered
+}
+
+# STITCH
+set band [expr {round($scan_band * $dbu)}]
+set chains_by_clock {}
+foreach {chain clock} $scan_chains {
+  dict lappend chains_by_clock $clock $chain
+}
+set chain_report [open $build/reports/scan_chains.rpt w]
+set stitched 0
+dict for {clock chains} $chains_by_clock {
+  if {![dict exists $leaves $clock]} {
+    error "no scan flop is clocked by $clock"
+  }
+  set flops [keep_synchronizers_whole [leaf_order [dict get $leaves $clock] $band]]
+  set length [expr {int(ceil([llength $flops] / double([llength $chains])))}]
+  foreach chain $chains {
+    set members [lrange $flops 0 [expr {$length - 1}]]
+    set flops [lrange $flops $length end]
+    if {[string match *first_stage* [[lindex $members end] getName]]} {
+      lappend members [lindex $flops 0]
+      set flops [lrange $flops 1 end]
+    }
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $members {
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan]
+        [$inst findITerm QN] connect $previous
+      }
+      puts $chain_report "$chain [$inst getName]"
+    }
+
+    # The RTL ties these outputs low. Each gets a net of its own, driven by a
+    # buffer from the chain's last flop.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied_net [$port getNet]
+    $port disconnect
+    if {$tied_net ne "NULL" && [$tied_net getName] eq [$port getName]} {
+      $tied_net rename [$port getName]_tied
+    }
+    set port_net [odb::dbNet_create $block [$port getName]]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $min_buffer 0]] scan_out${chain}_buffer]
+    [$buffer findITerm [lindex $min_buffer 1]] connect $previous
+    [$buffer findITerm [lindex $min_buffer 2]] connect $port_net
+    lassign [[lindex $members end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan chain $chain on $clock: [llength $members] flops"
+    incr stitched [llength $members]
+  }
+}
+close $chain_report
+if {$stitched != $flop_count} {
+  error "scan chains hold $stitched of $flop_count scan flops"
+}
+
+# Ties left without a load
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
