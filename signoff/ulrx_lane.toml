@@ -11,6 +11,16 @@ gds = "build/ulrx_lane/6_final.gds"
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
+# MEMORIES OF THE MERGE
+# The lane's bench is the top bench, whose merge instance needs these models.
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
 # MODES
 [[mode]]
 name = "func"

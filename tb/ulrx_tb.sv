@@ -148,6 +148,7 @@ module ulrx_tb;
   longint reset_rise_cycle;    // first edge that saw it high again
   bit core_up;                 // out of reset for sure, protocol checks on
   bit judge;                   // reset has acted once, outputs are judged
+  int quiet_edges;             // edges after the release with the ports still quiet
   real reset_fall_time;
   real reset_rise_time;
 
@@ -791,7 +792,7 @@ module ulrx_tb;
     end
 
     // quiet ports during reset
-    if (judge && cycle >= reset_fall_cycle + 6 && (core_reset_seen || cycle < reset_rise_cycle + 5)) begin
+    if (judge && cycle >= reset_fall_cycle + 6 && (core_reset_seen || cycle < reset_rise_cycle + quiet_edges)) begin
       /*verilator unroll_disable*/
       for (int s = 0; s < STREAMS; s++) begin
         if (phy_ready[s] !== 1'b0) begin
@@ -1281,6 +1282,7 @@ module ulrx_tb;
     reset_rise_cycle = 1 << 40;
     core_up = 0;
     judge = 0;
+    quiet_edges = 5;
     traffic_on = 0;
     case_mode = 0;
     page_dry = 0;

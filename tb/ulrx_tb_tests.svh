@@ -604,69 +604,150 @@
   endtask
 
   // CONTEXT HANDOVER
-  // On lane k, user 24 + k leaves context 8 + k to user 32 + k in mid-PSDU. The
-  // shared buffer is stalled over the handover, so that the new user's words
-  // reach the context while the old user's lines are still staged.
+  // In round c, user 24 + k leaves context c of lane k to user 32 + k in
+  // mid-PSDU, on the four lanes at once. The shared buffer is stalled over the
+  // handover, so that the new user's words reach the context while the old
+  // user's lines are still staged. Every context gets a round, because the
+  // switch point is kept per context.
   task automatic hand_over_contexts();
-    int leaving;
-    int arriving;
     int slot;
-    logic [6:0] entry;
-    traffic.mpdus_min = 2;
-    traffic.mpdus_max = 2;
-    traffic.length_min = 1000;
-    traffic.length_max = 1000;
+    int left;
+    logic [6:0] entry [LANES];
+    pct_idle = 0;
+
+    // no other user keeps a context
     /*verilator unroll_disable*/
-    for (int k = 0; k < LANES; k++) begin
-      leaving = 24 + k;
-      arriving = 32 + k;
-      entry = {1'b1, 2'(k), 4'(8 + k)};
-      user_stream[leaving] = k;
-      set_binding(leaving, entry);
+    for (int u = 0; u < USERS; u++) begin
+      if (binding[u][6]) begin
+        set_binding(u, 7'h0);
+      end
+    end
+
+    /*verilator unroll_disable*/
+    for (int c = 0; c < LANE_CONTEXTS; c++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < LANES; k++) begin
+        entry[k] = {1'b1, 2'(k), 4'(c)};
+        user_stream[24 + k] = k;
+        set_binding(24 + k, entry[k]);
+      end
       settle_bindings();
       while (buf_stall_until > cycle) begin
         @(negedge clk);
       end
-      queue_psdu(leaving);
-      while (user_words[leaving].size() > 400) begin
-        @(negedge clk);
-      end
-      reg_write(16'(leaving), 32'h0);
-      reg_write(16'(arriving), {25'd0, entry});
-      if (user_words[leaving].size() < 40) begin
-        fail($sformatf("bench fault: user %0d finished its PSDU before the handover", leaving));
-      end
-      while (user_words[leaving].size() > 40) begin
-        @(negedge clk);
-      end
-      buf_stall_until = cycle + 800;
-      while (user_words[leaving].size() > 0) begin
-        @(negedge clk);
-      end
 
-      // entry applied after the last word
+      // leaving users
+      traffic.mpdus_min = 2;
+      traffic.mpdus_max = 2;
+      traffic.length_min = 2000;
+      traffic.length_max = 2000;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < LANES; k++) begin
+        queue_psdu(24 + k);
+      end
       do begin
-        ring_access(1'b0, 16'(arriving), 32'h0, 1'b0, slot);
-        if (ring_lost[slot] || ring_error[slot]) begin
-          fail($sformatf("read of the entry of user %0d answered with the error flag or lost", arriving));
+        @(negedge clk);
+        left = 0;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < LANES; k++) begin
+          left = user_words[24 + k].size() > left ? user_words[24 + k].size() : left;
         end
-      end while (ring_rdata[slot][31] && ring_header_cycle[slot] < user_last_word[leaving] + 200);
-      if (ring_rdata[slot][31] || ring_rdata[slot][6:0] != entry) begin
-        fail($sformatf("entry of user %0d reads %h 200 cycles after user %0d left its context", arriving, ring_rdata[slot], leaving));
+      end while (left > 900);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < LANES; k++) begin
+        reg_write(16'(32 + k), {25'd0, entry[k]});
       end
-      binding[leaving] = 7'h0;
-      binding[arriving] = entry;
-      user_stream[arriving] = (k + 1) % STREAMS;
-      queue_psdu(arriving);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < LANES; k++) begin
+        reg_write(16'(24 + k), 32'h0);
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < LANES; k++) begin
+        if (user_words[24 + k].size() < 40) begin
+          fail($sformatf("bench fault: user %0d finished its PSDU before the handover", 24 + k));
+        end
+      end
+      do begin
+        @(negedge clk);
+        left = 0;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < LANES; k++) begin
+          left = user_words[24 + k].size() > left ? user_words[24 + k].size() : left;
+        end
+      end while (left > 40);
+      buf_stall_until = cycle + 1500;
+      do begin
+        @(negedge clk);
+        left = 0;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < LANES; k++) begin
+          left += user_words[24 + k].size();
+        end
+      end while (left > 0);
+
+      // entries applied after the last word, then the arriving users start
+      traffic.mpdus_min = 1;
+      traffic.mpdus_max = 2;
+      traffic.length_min = 200;
+      traffic.length_max = 600;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < LANES; k++) begin
+        do begin
+          ring_access(1'b0, 16'(32 + k), 32'h0, 1'b0, slot);
+          if (ring_lost[slot] || ring_error[slot]) begin
+            fail($sformatf("read of the entry of user %0d answered with the error flag or lost", 32 + k));
+          end
+        end while (ring_rdata[slot][31] && ring_header_cycle[slot] < user_last_word[24 + k] + 200);
+        if (ring_rdata[slot][31] || ring_rdata[slot][6:0] != entry[k]) begin
+          fail($sformatf("entry of user %0d reads %h 200 cycles after user %0d left its context", 32 + k, ring_rdata[slot], 24 + k));
+        end
+        binding[24 + k] = 7'h0;
+        binding[32 + k] = entry[k];
+        user_stream[32 + k] = (k + 1) % STREAMS;
+        queue_psdu(32 + k);
+      end
       if (buf_stall_until <= cycle) begin
-        fail("bench fault: the shared buffer stall ended before the new user started");
+        fail("bench fault: the shared buffer stall ended before the new users started");
       end
+      do begin
+        @(negedge clk);
+        left = 0;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < LANES; k++) begin
+          left += user_words[32 + k].size();
+        end
+      end while (left > 0);
     end
     wait_users_done(100000);
   endtask
 
   // CORE RESET ALONE
+  // scan_mode bypasses the two flops of the reset synchronizer, so the core
+  // must leave reset two edges earlier than in the functional mode.
+  task automatic timed_reset(input bit test_mode, output int edges);
+    scan_mode = test_mode;
+    quiet_edges = test_mode ? 3 : 5;
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_fall_time = $realtime;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    reset_rise_time = $realtime;
+    edges = 0;
+    do begin
+      @(negedge clk);
+      edges++;
+    end while (ba_req_ready !== 1'b1 && edges < 20);
+    while (!core_up) begin
+      @(negedge clk);
+    end
+    scan_mode = 1'b0;
+    quiet_edges = 5;
+  endtask
+
   task automatic test_core_reset();
+    int functional_edges;
+    int test_edges;
     int slot;
     real out_time;
     real ring_window_end;
@@ -796,6 +877,15 @@
       end
     end
 
+    // release in the functional and test modes
+    timed_reset(1'b0, functional_edges);
+    timed_reset(1'b1, test_edges);
+    $display("core reset release: ba_req_ready high %0d edges after rst_n rises, %0d in test mode", functional_edges, test_edges);
+    if (test_edges != functional_edges - 2) begin
+      fail($sformatf("ba_req_ready high %0d edges after the release in test mode, %0d in the functional mode", test_edges, functional_edges));
+    end
+    repeat (60) @(negedge clk);
+
     // clean traffic after the reset
     map_workload_users();
     give_sessions(0, 4, 1);
@@ -809,6 +899,8 @@
   task automatic test_ring_reset();
     int slot;
     int write_slot;
+    int next_slot;
+    int user;
     traffic.mpdus_min = 1;
     traffic.mpdus_max = 4;
     traffic.length_min = MPDU_MIN_BYTES;
@@ -901,6 +993,48 @@
     settle_bindings();
     reg_expect(16'h0032, 32'h7F, 32'h07, "entry written by the access in progress at the ring reset");
     binding[50] = 7'h07;
+
+    // Ring resets inside core accesses. The BSR reads meet table writes from
+    // short BSR MPDUs, so that some of them wait a cycle for the macro and are
+    // still running in the core when the node drops its request.
+    traffic.length_min = 40;
+    traffic.length_max = 120;
+    traffic.pct_htc = 90;
+    traffic.pct_bsr = 90;
+    repeat (500) @(negedge clk);
+    ring_background_pause = 1;
+    while (background_busy) begin
+      @(negedge clk);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++) begin
+      ring_hold = 1;
+      @(negedge ring_clk);
+      @(negedge ring_clk);
+      slot = ring_request(1'b0, 16'h5040 + 16'($urandom % 32), 32'h0, 1'b1);
+      // header in at the next edge, data word at the one after, request raised at the third
+      @(negedge ring_clk);
+      @(negedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (2) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (4) @(negedge ring_clk);
+      user = int'($urandom % 32);
+      next_slot = ring_request(1'b0, 16'(user), 32'h0, 1'b1);
+      ring_hold = 0;
+      ring_wait(slot);
+      ring_wait(next_slot);
+      if (!ring_lost[slot]) begin
+        fail("response to a request cut by the ring reset came out");
+      end
+      if (ring_lost[next_slot] || ring_error[next_slot]) begin
+        fail("request after a ring reset that cut a core access not served");
+      end else if (ring_rdata[next_slot][6:0] != binding[user]) begin
+        fail($sformatf("entry of user %0d reads %h after a ring reset", user, ring_rdata[next_slot]));
+      end
+    end
+    ring_background_pause = 0;
 
     repeat (2000) @(negedge clk);
     background_run = 0;
