@@ -169,3 +169,56 @@ We plan to build the hand-off views with ``make handoff``, one set for each leve
      - func and shift
 
 The views are written under ``build/handoff/``, one folder for each level. Figures in them that rest on the typical-only macro models are estimates.
+
+Flat timing
+-----------
+
+The paths between levels are closed by flat timing. We time ``ulrx_top`` with the four lanes and the merge linked as their own gate netlists, not as their Liberty views, so that a path from a lane flop through the top to a merge flop is timed cell by cell on the parasitics of every level it crosses. Each mode and corner is one OpenSTA session, because figures of several corners in one session would mix. ``make flat-timing`` runs the four sessions, two at a time with one thread each, and ``make flat-timing-func_SS`` runs one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - parasitics
+     - read at
+   * - ``ulrx_top``
+     - ``build/ulrx_top/6_final.v``
+     - ``build/ulrx_top/6_final.spef``
+     - the top
+   * - ``ulrx_lane``
+     - ``build/ulrx_lane/6_final.v``
+     - ``build/ulrx_lane/6_final.spef``
+     - ``u_lane0`` to ``u_lane3``, one read for each copy
+   * - ``ulrx_merge``
+     - ``build/ulrx_merge/6_final.v``
+     - ``build/ulrx_merge/6_final.spef``
+     - ``u_merge``
+
+The session reads the LVT and SLVT standard-cell Liberty of one corner (SS or FF) and the typical Liberty of the three macros. The constraints are the top's SDC of the mode (func or shift), with its 5% derates and its uncertainty. The macros get a 10% cell derate on top of that, as in sign-off, because their only view is typical. The partitions' own SDCs are not read. The clocks are propagated, and the tree is declared built before the SDC is read, so the port budgets count from the mean clock arrival over every register of the flat design, partitions included.
+
+A session fails (exit 1) on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - inputs
+     - a netlist, SPEF, SDC or Liberty file is missing
+   * - link
+     - a partition is not linked as its module, or any instance has no Liberty cell (taps, fillers and decaps without pins aside)
+   * - parasitics
+     - a SPEF line names an object that the netlist lacks, or a driver with loads has no parasitics or misses some of its loads
+   * - constrained
+     - ``check_setup`` finds an unconstrained endpoint whose checks are not all disabled by the mode's case analysis
+   * - slack
+     - setup or hold WNS is negative
+
+Note that a full false path in the SDC would show as an unconstrained endpoint and fail the session. The top's SDCs have none. In the shift mode, OpenSTA disables the unconditional ``CLK`` to ``GCLK`` arc of the ICGx cells once case analysis sets their ``SE`` pin to 1, although the cell then passes the clock, and only a conditional falling arc is left. Every rising-edge flop behind a clock gate is then without a clock, so the shift sessions fail on unconstrained endpoints until this is resolved. After a link or parasitics failure the session stops before timing. A negative slack is printed as a FAIL line with its figure, and the reports are still written in full.
+
+Each session writes ``build/flat_timing/MODE_CORNER.rpt`` with the inputs, what was read, the instance count, any drivers without loads, any unconstrained endpoints, then for setup and for hold the WNS, the TNS, the number of failing endpoints and the 20 worst paths across all path groups. Its last line is the summary, one line for each mode and corner, which ``make flat-timing`` prints for all four. The log ``MODE_CORNER.log`` beside it gives the time of each step, and the run time and peak memory of the session. No figures are given here until the finished levels have been timed.
+
+The target runs the script in OpenSTA (``sta``). OpenROAD can run it as well, but its hierarchical link is still marked as in development, and on the development inputs it left drivers in ``u_lane0`` and at the top without parasitics, which the parasitics check reports.
+
+Until the finished levels exist, ``FLAT_TIMING_DEV=DIR`` points the script at ``DIR/LEVEL.v`` and ``DIR/LEVEL.spef`` instead, and the reports are written in ``DIR``. ``scripts/flat_timing_dev.tcl`` (with ``LEVEL`` set) writes such inputs into ``build/flat_timing/dev`` from each level's placed database, with the parasitics that placement estimates. No level has a clock tree at that stage, so those sessions show only that the script runs, and their slacks mean nothing. ``tests/faults/flat_timing_fails.sh`` checks that a session fails on a missing SPEF, on the merge left as a black box and on top nets without parasitics.

@@ -1,7 +1,7 @@
 coverage-1: line and branch coverage at the three levels
 =========================================================
 
-Runs of ``signoff run signoff/ulrx_top.toml -j 3 --only coverage``, and of the same with ``signoff/ulrx_lane.toml`` and ``signoff/ulrx_merge.toml``, first on the bench of commit 83902a3 and then on the working tree with the bench changes below. The RTL is that of 83902a3 in both. The top is judged on all twelve runs of the bench. The lane and the merge are judged on the top bench's workload run alone, through the instances ``dut.u_lane0`` and ``dut.u_merge``, because that is the bench their design descriptions give::
+Runs of ``signoff run signoff/ulrx_top.toml -j 3 --only coverage``, and of the same with ``signoff/ulrx_lane.toml`` and ``signoff/ulrx_merge.toml``, first on the bench of commit 83902a3 and then on the d0ac4bc with the bench changes below. The RTL is that of 83902a3 in both. The top is judged on all twelve runs of the bench. The lane and the merge are judged on the top bench's workload run alone, through the instances ``dut.u_lane0`` and ``dut.u_merge``, because that is the bench their design descriptions give::
 
    PASS  coverage     3 of 3 items passed, 75 s
          note: 7 points in constant functions, or in code that constants switch off, are not counted
@@ -19,8 +19,8 @@ We added ``fakeram7_64x28`` and ``fakeregfile_128x64`` to the lane's configurati
    * - level
      - lines, 83902a3
      - branches, 83902a3
-     - lines, working tree
-     - branches, working tree
+     - lines, d0ac4bc
+     - branches, d0ac4bc
    * - top
      - 99.62% (1038 of 1042)
      - 99.27% (406 of 409)
@@ -74,7 +74,7 @@ No test is written for the other three, for these reasons:
 - 21: the same-cycle acknowledge term. It decides only an acknowledge that arrives in the very ring cycle the response leaves, about 20 ns after the request. By our estimate the slowest core access (a session write behind a lookup) takes under 10 ns, and the interface specification requires that an access always completes in time.
 - 94: the scanner's visiting order. The mutant still visits each entry once in 64 cycles, and the specification leaves the order free.
 
-The draw on the working tree (``--only lock,design,bench,mutants -j 3``, the same seed) passes lock, design, bench and mutants::
+The draw on the d0ac4bc (``--only lock,design,bench,mutants -j 3``, the same seed) passes lock, design, bench and mutants::
 
    PASS  bench        16 of 16 items passed, 130 s
    PASS  mutants      2 of 2 items passed, 853 s

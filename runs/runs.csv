@@ -19,8 +19,8 @@ ci-1,9c48b68,all,make ci,,,,,,,,,exit 0: model tests, cases check, lock design b
 top-place-3,0c74dc4,ulrx_top,placement,8.4,0,11.4 (ideal clock),,,35126,5249,80.5 (with partitions as macros),placed timing met with the sign-off SDC
 lane-route-1,1674a69,ulrx_lane,detailed route (stopped),,,,0,680 after iteration 2,,,,stopped for time in iteration 3
 top-grt-1,7ef0a5e,ulrx_top,global route,-129.8,,11.2 (ideal clock),3,not run,35496,5284,80.5 (with partitions as macros),before the dispatch-table fixes; 418 of 544 txrd wires detour
-gatesim-1,working tree,ulrx_lane,gate-level simulation (synthesized netlist),,,,,,,,,workload passes from seed1 seed2 seed3 and ones on 1_synth.v once the merge's memory models were in the lane configuration; final netlist not run (no 6_final.odb)
-gatesim-1,working tree,ulrx_merge,gate-level simulation (synthesized netlist),,,,,,,,,workload passes from seed1 seed2 seed3 and ones on 1_synth.v; final netlist not run (no 6_final.odb)
-gatesim-1,working tree,ulrx_top,gate-level simulation (not built),,,,,,,,,bench not built: the partitions' views from hand-off (build/ulrx_lane/views) are missing; final netlist not run
-coverage-1,working tree,all,coverage,,,,,,,,,top lines 99.8% and branches 99.8% on 12 runs; lane 95.8% and 92.9% and merge 97.7% and 95.3% on the workload run; no exclusions
-mutants-3,working tree,ulrx_top,mutants,,,,,,,,,all 28 of 30 (93%); control 19 of 20 (95%); both bars met; 12 runs in 15.1 s
+gatesim-1,d0ac4bc,ulrx_lane,gate-level simulation (synthesized netlist),,,,,,,,,workload passes from seed1 seed2 seed3 and ones on 1_synth.v once the merge's memory models were in the lane configuration; final netlist not run (no 6_final.odb)
+gatesim-1,d0ac4bc,ulrx_merge,gate-level simulation (synthesized netlist),,,,,,,,,workload passes from seed1 seed2 seed3 and ones on 1_synth.v; final netlist not run (no 6_final.odb)
+gatesim-1,d0ac4bc,ulrx_top,gate-level simulation (not built),,,,,,,,,bench not built: the partitions' views from hand-off (build/ulrx_lane/views) are missing; final netlist not run
+coverage-1,d0ac4bc,all,coverage,,,,,,,,,top lines 99.8% and branches 99.8% on 12 runs; lane 95.8% and 92.9% and merge 97.7% and 95.3% on the workload run; no exclusions
+mutants-3,d0ac4bc,ulrx_top,mutants,,,,,,,,,all 28 of 30 (93%); control 19 of 20 (95%); both bars met; 12 runs in 15.1 s
