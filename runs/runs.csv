@@ -15,7 +15,7 @@ merge-cts-3,c27ecb7,ulrx_merge,clock tree (stopped),,,-2.2 (FF),,,,,,hold repair
 mutants-2,1674a69,ulrx_top,mutants,,,,,,,,,all 28 of 30 (93%); control 17 of 20 (85%); both bars met
 top-place-1,7ef0a5e,ulrx_top,placement,-82.0,-30780.9,11.2 (ideal clock),,,35496,5284,80.5 (with partitions as macros),worst path dispatch_table scanner; RTL fix not made
 top-place-2,24e5fb3,ulrx_top,placement,-68.5,-479.9,11.4 (ideal clock),,,,,,scanner fix; remaining misses on the dropped_words counters
-ci-1,9c48b68,all,make ci,,,,,,,,,exit 0: model tests, cases check, lock design bench mutants, lane placement and floorplan check, early runs of all levels
+ci-1,9c48b68,all,make ci,,,,,,,,,"exit 0: model tests, cases check, lock design bench mutants, lane placement and floorplan check, early runs of all levels"
 top-place-3,0c74dc4,ulrx_top,placement,8.4,0,11.4 (ideal clock),,,35126,5249,80.5 (with partitions as macros),placed timing met with the sign-off SDC
 lane-route-1,1674a69,ulrx_lane,detailed route (stopped),,,,0,680 after iteration 2,,,,stopped for time in iteration 3
 top-grt-1,7ef0a5e,ulrx_top,global route,-129.8,,11.2 (ideal clock),3,not run,35496,5284,80.5 (with partitions as macros),before the dispatch-table fixes; 418 of 544 txrd wires detour
@@ -24,3 +24,5 @@ gatesim-1,d0ac4bc,ulrx_merge,gate-level simulation (synthesized netlist),,,,,,,,
 gatesim-1,d0ac4bc,ulrx_top,gate-level simulation (not built),,,,,,,,,bench not built: the partitions' views from hand-off (build/ulrx_lane/views) are missing; final netlist not run
 coverage-1,d0ac4bc,all,coverage,,,,,,,,,top lines 99.8% and branches 99.8% on 12 runs; lane 95.8% and 92.9% and merge 97.7% and 95.3% on the workload run; no exclusions
 mutants-3,d0ac4bc,ulrx_top,mutants,,,,,,,,,all 28 of 30 (93%); control 19 of 20 (95%); both bars met; 12 runs in 15.1 s
+scan-shift-1,working tree,ulrx_lane,scan shift simulation (4_cts.odb),,,,,,,,,make scan-shift: chains of 2524 and 2522 flops as reported with 382 and 329 link buffers; passes from ones and two random starts (Verilator build 65 s; runs under 1 s) and in Icarus without X (310 s); 3_place.odb fails against the report rewritten at the clock tree
+scan-shift-1,working tree,ulrx_merge,scan shift simulation (4_cts.odb),,,,,,,,,make scan-shift: chains of 3113 and 3108 flops as reported with 264 and 252 link buffers; passes from ones and two random starts (Verilator build 94 s) and in Icarus without X (356 s); an earlier run failed while the clock-tree stage rewrote the report
