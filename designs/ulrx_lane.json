@@ -65,7 +65,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=interleave",
+      "+test=truncated",
+      "+test=blockack",
+      "+test=bsr",
+      "+test=backpressure",
+      "+test=pages",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=burst",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",

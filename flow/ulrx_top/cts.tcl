@@ -29,6 +29,7 @@ source flow/timing.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 set tree_insertion [mean_clock_arrival clk SS]
 puts [format "top registers at %.1f ps after the tree" $tree_insertion]
 
@@ -148,7 +149,7 @@ source flow/$design/scan.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -repair_tns 100 -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement -max_displacement {1000 200}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
