@@ -200,15 +200,16 @@ cases-check:
 	python3 tests/cases/gen_cases.py > /dev/null
 	git diff --quiet -- tests/cases || { echo "tests/cases differ from gen_cases.py"; exit 1; }
 
-# Murphi models, outside CI
+# Murphi models, outside CI, then the block-ack model with its forwarding removed
 model:
 	mkdir -p $(BUILD)/model_check
 	for name in credit_link blockack; do \
-	  rumur $(CURDIR)/formal/$$name.m --output $(BUILD)/model_check/$$name.c && \
+	  rumur $(CURDIR)/formal/$$name.m --threads $(THREADS) --output $(BUILD)/model_check/$$name.c && \
 	  cc -O2 -mcx16 -o $(BUILD)/model_check/$$name $(BUILD)/model_check/$$name.c -lpthread && \
 	  timeout 300 $(BUILD)/model_check/$$name > $(BUILD)/model_check/$$name.log 2>&1 && \
 	  grep -q "No error found" $(BUILD)/model_check/$$name.log || { echo "model $$name failed"; exit 1; }; \
 	done
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/faults/blockack_model_fails.sh
 
 # CONTINUOUS INTEGRATION
 ci: ci-model

@@ -2,21 +2,31 @@
 --
 -- Scaled down from the RTL:
 --   one session instead of 64, so the (user, TID) lookup is three plain
---   pipeline stages whose hit is a free input, and a session write to any
---   other session only shows as a write that holds the engine's last write
+--   stages, every update hits, every update in the engine is of the
+--   session in the fetch stage, and an access to any other session only
+--   shows as an access that holds the fetch and, for a write, the engine's
+--   writes
+--   the sequence number of an update is chosen at the edge where it leaves
+--   the fetch, the first edge that uses it, and old numbers, which all
+--   leave the scoreboard alone, are represented by one
 --   sequence numbers modulo 18 instead of 4096 and a window of 6 instead
 --   of 1024, in 3 lines of 2 bits instead of 8 lines of 128, so that a
 --   move can pass a whole line between its first line and the line of s,
 --   and old sequence numbers span one window instead of two
+--   states stored with the start rotated into the first window, so that a
+--   session write, which offers start 7, stands for every start of 1
+--   modulo 6 (not on a line boundary)
 --   banks chosen by line bit 0 and rows by the line divided by 2, as in
---   the RTL, with the same stage order, bank priority, masks and commit
---   a session write to this session offers one start value (7, not on a
---   line boundary), and the enable, user and TID fields are left out
+--   the RTL, with the same stage order, bank priority, masks, commit and
+--   forwarding of the commit values into the fetch
+--   the enable, user and TID fields of a session write
 -- Left out:
---   the status line path and the update queue in front of the engine,
+--   the status line path and the update queue in front of the lookup,
 --   which only decide when an update waits at the head of the queue: the
---   engine may find one there in any idle cycle, which covers every timing
---   the queue can give
+--   lookup may find one there in any cycle in which it can take one, which
+--   covers every timing the queue can give
+--   updates that match no session, which leave at the fetch without
+--   reaching the engine
 --   the read port's two stages after the bank read: the response is
 --   checked at the edge where the bank is read and the valid bit and
 --   start are sampled, since later stages only carry it
@@ -27,8 +37,10 @@
 -- Checked: a response shows no sequence number that has not arrived in the
 -- ideal scoreboard at its start, a response taken while the engine is idle
 -- equals the ideal line, the committed start is the ideal start, every
--- line equals the ideal when the engine is idle, a session write is served
--- within three cycles, and the engine and a session write can always finish.
+-- line equals the ideal when the engine is idle, a session access is
+-- served within two cycles, and the work left in the pipeline falls in
+-- every cycle without a read, an access or a new update, so the pipeline
+-- always drains.
 
 const
   SESSION_LINES: 3;
@@ -37,11 +49,10 @@ const
   MODULUS: 18;
   ROWS: 2;
   NO_REQUEST: 3;
-  NO_STATUS: 18;
-  INELIGIBLE: 19;
-  NO_WRITE: 0;
+  NO_ACCESS: 0;
   WRITE_THIS: 1;
   WRITE_OTHER: 2;
+  READ_ANY: 3;
   WRITE_START: 7;
 
 type
@@ -53,8 +64,9 @@ type
   word_t: array [bit_t] of boolean;
   lines_t: array [line_t] of boolean;
   map_t: array [0..WINDOW - 1] of boolean;
-  write_t: NO_WRITE..WRITE_OTHER;
-  engine_t: enum { IDLE, MATCH, SELECT, FETCH, CLASSIFY, READ, MODIFY, WRITE };
+  access_t: NO_ACCESS..READ_ANY;
+  lookup_t: enum { LOOKUP_IDLE, MATCH, SELECT, FETCH };
+  engine_t: enum { ENGINE_IDLE, READ, MODIFY, WRITE };
 
   design_t: record
     -- session table and banks
@@ -67,12 +79,13 @@ type
     request_valid: boolean;
     request_line: line_t;
 
+    -- lookup stages
+    lookup: lookup_t;
+
     -- update engine
     state: engine_t;
     last: boolean;
     seq: seq_t;
-    eligible: boolean;
-    hit: boolean;
     start_sample: seq_t;
     valid_sample: lines_t;
     move: boolean;
@@ -85,8 +98,8 @@ type
     new_start: seq_t;
     wdata: word_t;
 
-    -- session write held by the register block
-    write_pending: write_t;
+    -- session access held by the register block
+    access: access_t;
   end;
 
   ideal_t: record
@@ -97,9 +110,7 @@ type
 var
   d: design_t;
   ideal: ideal_t;
-  update_seq: seq_t;
-  update_eligible: boolean;
-  write_wait: 0..4;
+  access_wait: 0..4;
 
 -- FUNCTIONS
 
@@ -138,6 +149,92 @@ begin
   endif;
 end;
 
+-- Valid bits that the engine's commit leaves.
+function commit_valid(e: design_t): lines_t;
+var
+  v: lines_t;
+begin
+  for l: line_t do
+    if l = e.last_line then
+      v[l] := true;
+    elsif e.move & !e.same & l = e.first_line & e.first_bit != 0 then
+      v[l] := true;
+    elsif e.move & line_cleared(l, e.first_line, e.last_line, e.same & e.wrap) then
+      v[l] := false;
+    else
+      v[l] := e.valid_sample[l];
+    endif;
+  endfor;
+  return v;
+end;
+
+-- Start that the fetch sees. Old sequence numbers all leave the scoreboard
+-- alone, so one of them stands for all in the choice of inputs below.
+function fetch_origin(e: design_t): seq_t;
+begin
+  if e.state = WRITE & e.last & e.move then
+    return e.new_start;
+  else
+    return e.start;
+  endif;
+end;
+
+-- The fetch can leave in this cycle, and so can take a sequence number.
+function fetch_loads(e: design_t): boolean;
+var
+  op_line: line_t;
+begin
+  if e.lookup != FETCH | e.access != NO_ACCESS then
+    return false;
+  elsif e.state = ENGINE_IDLE then
+    return true;
+  elsif e.state = WRITE & e.last then
+    op_line := e.last_line;
+    return !(e.request_valid & bank_of(e.request_line) = bank_of(op_line));
+  else
+    return false;
+  endif;
+end;
+
+-- The lookup can take an update from the queue in this cycle.
+function lookup_free(e: design_t): boolean;
+begin
+  return e.lookup = LOOKUP_IDLE | fetch_loads(e) | (e.lookup = FETCH & e.access = WRITE_THIS);
+end;
+
+-- Cycles of work left in the pipeline when nothing else arrives. An update
+-- in the lookup weighs more than the most that it can give the engine.
+function remaining(e: design_t): 0..30;
+var
+  engine: 0..6;
+  lookup: 0..3;
+begin
+  switch e.state
+  case ENGINE_IDLE:
+    engine := 0;
+  case READ:
+    engine := 3;
+  case MODIFY:
+    engine := 2;
+  case WRITE:
+    engine := 1;
+  endswitch;
+  if e.state != ENGINE_IDLE & !e.last then
+    engine := engine + 3;
+  endif;
+  switch e.lookup
+  case LOOKUP_IDLE:
+    lookup := 0;
+  case MATCH:
+    lookup := 3;
+  case SELECT:
+    lookup := 2;
+  case FETCH:
+    lookup := 1;
+  endswitch;
+  return engine + 7 * lookup;
+end;
+
 -- IDEAL SCOREBOARD
 
 procedure ideal_update(s: seq_t);
@@ -170,38 +267,52 @@ begin
     d.valid[l] := false;
   endfor;
   d.request_valid := false;
-  d.state := IDLE;
-  d.write_pending := NO_WRITE;
+  d.lookup := LOOKUP_IDLE;
+  d.state := ENGINE_IDLE;
+  d.access := NO_ACCESS;
 
   ideal.start := 0;
   for p: 0..WINDOW - 1 do
     ideal.received[p] := false;
   endfor;
 
-  undefine update_seq;
-  undefine update_eligible;
-  write_wait := 0;
+  access_wait := 0;
 end;
 
 -- CLOCK EDGE
 
-ruleset request: 0..NO_REQUEST; status: 0..INELIGIBLE; write: write_t do
+-- The inputs that the design ignores in a cycle are held at one value, so
+-- that no edge is explored twice.
+ruleset request: 0..NO_REQUEST; status: boolean; access: access_t; s: seq_t do
 rule "clock"
-  (status = NO_STATUS | d.state = IDLE) & (write = NO_WRITE | d.write_pending = NO_WRITE)
+  (!status | lookup_free(d)) & (access = NO_ACCESS | d.access = NO_ACCESS)
+  & (s = 0 | fetch_loads(d) & distance(s, fetch_origin(d)) <= 2 * WINDOW)
 ==>
 var
   n: design_t;
   gap: seq_t;
+  shift: 0..MODULUS;
   op_line: line_t;
   op_bank: bank_t;
   bank_free: boolean;
   engine_go: boolean;
   engine_read: boolean;
   engine_write: boolean;
+  engine_free: boolean;
+  lookup_busy: boolean;
+  access_ack: boolean;
   write_apply: boolean;
   cancel: boolean;
+  lookup_cancel: boolean;
   commit: boolean;
-  finish: boolean;
+  forward: boolean;
+  fetch_start: seq_t;
+  fetch_valid: lines_t;
+  fetch_load: boolean;
+  fetch_old: boolean;
+  lookup_done: boolean;
+  issue: boolean;
+  pop: boolean;
   first_rmw: boolean;
   old: boolean;
   clear_bit: boolean;
@@ -209,6 +320,13 @@ var
   shown: boolean;
 begin
   n := d;
+
+  -- SESSION ACCESS
+  lookup_busy := d.lookup = MATCH | d.lookup = SELECT;
+  access_ack := d.access != NO_ACCESS & !lookup_busy;
+  write_apply := access_ack & (d.access = WRITE_THIS | d.access = WRITE_OTHER);
+  cancel := write_apply & d.access = WRITE_THIS & d.state != ENGINE_IDLE;
+  lookup_cancel := write_apply & d.access = WRITE_THIS & d.lookup = FETCH;
 
   -- BANK PRIORITY
   if d.state = READ | d.state = MODIFY | d.state = WRITE then
@@ -222,15 +340,37 @@ begin
   else
     bank_free := false;
   endif;
-  -- SESSION WRITE
-  write_apply := d.write_pending != NO_WRITE & d.state != MATCH & d.state != SELECT & d.state != FETCH;
-  cancel := write_apply & d.write_pending = WRITE_THIS & d.state != IDLE & d.hit;
 
-  -- The last write also waits for a cycle without a session write.
+  -- The engine's writes also wait for a cycle without a session write.
   engine_go := bank_free & !(d.state = WRITE & write_apply);
   engine_read := d.state = READ & engine_go;
   engine_write := d.state = WRITE & engine_go;
   commit := engine_write & d.last;
+  engine_free := d.state = ENGINE_IDLE | commit;
+
+  -- FETCH
+  -- The record is read again in every waiting cycle, and the commit
+  -- values stand in for it at the commit edge.
+  fetch_load := d.lookup = FETCH & d.access = NO_ACCESS & engine_free;
+  fetch_old := false;
+  if fetch_load then
+    forward := d.state = WRITE & d.last;
+    if forward then
+      fetch_valid := commit_valid(d);
+      if d.move then
+        fetch_start := d.new_start;
+      else
+        fetch_start := d.start_sample;
+      endif;
+    else
+      fetch_valid := d.valid;
+      fetch_start := d.start;
+    endif;
+    fetch_old := distance(s, fetch_start) >= 2 * WINDOW;
+  endif;
+  issue := fetch_load & !fetch_old;
+  lookup_done := d.lookup = FETCH & (lookup_cancel | fetch_load);
+  pop := status & (d.lookup = LOOKUP_IDLE | lookup_done);
 
   -- READ PORT
   -- The bank read, the valid bit and the start are sampled at this edge.
@@ -238,7 +378,7 @@ begin
     for i: bit_t do
       shown := d.valid[d.request_line] & d.memory[bank_of(d.request_line)][row_of(d.request_line)][i];
       assert !shown | ideal.received[d.request_line * LINE_BITS + i] "response shows a sequence number that has not arrived";
-      if d.state = IDLE then
+      if d.state = ENGINE_IDLE then
         assert shown = ideal.received[d.request_line * LINE_BITS + i] "response taken while idle differs from the ideal line";
       endif;
     endfor;
@@ -264,54 +404,26 @@ begin
     endif;
   endfor;
 
-  -- UPDATE ENGINE
-  finish := false;
-  switch d.state
-  case IDLE:
-    if status != NO_STATUS then
-      n.state := MATCH;
-      n.eligible := status != INELIGIBLE;
-      if status != INELIGIBLE then
-        n.seq := status;
-      else
-        n.seq := 0;
-      endif;
-      update_seq := n.seq;
-      update_eligible := n.eligible;
-    endif;
-
+  -- LOOKUP STAGES
+  switch d.lookup
   case MATCH:
-    n.hit := d.eligible;
-    undefine n.eligible;
-    n.state := SELECT;
+    n.lookup := SELECT;
 
   case SELECT:
-    n.state := FETCH;
+    n.lookup := FETCH;
 
   case FETCH:
-    n.start_sample := d.start;
-    n.valid_sample := d.valid;
-    n.state := CLASSIFY;
-
-  case CLASSIFY:
-    gap := distance(d.seq, d.start_sample);
-    if !d.hit | gap >= 2 * WINDOW then
-      n.state := IDLE;
-      finish := true;
-    else
-      n.move := gap >= WINDOW;
-      n.last_line := line_of(d.seq);
-      n.last_bit := bit_of(d.seq);
-      n.first_line := line_of(d.start_sample);
-      n.first_bit := bit_of(d.start_sample);
-      n.same := line_of(d.seq) = line_of(d.start_sample);
-      n.wrap := bit_of(d.seq) < bit_of(d.start_sample);
-      n.new_start := (d.seq + MODULUS - (WINDOW - 1)) % MODULUS;
-      first_rmw := n.move & !n.same & n.first_bit != 0;
-      n.last := !first_rmw;
-      n.state := READ;
+    if lookup_done then
+      n.lookup := LOOKUP_IDLE;
     endif;
+  endswitch;
 
+  if pop then
+    n.lookup := MATCH;
+  endif;
+
+  -- UPDATE ENGINE
+  switch d.state
   case READ:
     if engine_go then
       n.state := MODIFY;
@@ -344,8 +456,7 @@ begin
   case WRITE:
     if engine_go then
       if d.last then
-        n.state := IDLE;
-        finish := true;
+        n.state := ENGINE_IDLE;
       else
         n.last := true;
         n.state := READ;
@@ -353,30 +464,50 @@ begin
     endif;
   endswitch;
 
+  if cancel then
+    n.state := ENGINE_IDLE;
+  endif;
+
   -- COMMIT
   if commit then
+    n.valid := commit_valid(d);
     for l: line_t do
-      if l = d.last_line then
-        n.valid[l] := true;
-      elsif d.move & !d.same & l = d.first_line & d.first_bit != 0 then
-        n.valid[l] := true;
-      elsif d.move & line_cleared(l, d.first_line, d.last_line, d.same & d.wrap) then
-        n.valid[l] := false;
+      if !n.valid[l] then
         undefine n.memory[bank_of(l)][row_of(l)];
-      else
-        n.valid[l] := d.valid_sample[l];
       endif;
     endfor;
     if d.move then
       n.start := d.new_start;
     endif;
+    ideal_update(d.seq);
   endif;
 
-  if finish & !cancel & update_eligible then
-    ideal_update(update_seq);
+  -- ISSUE
+  if fetch_load then
+    gap := distance(s, fetch_start);
+    n.seq := s;
+    n.start_sample := fetch_start;
+    n.valid_sample := fetch_valid;
+    n.move := gap >= WINDOW;
+    n.last_line := line_of(s);
+    n.last_bit := bit_of(s);
+    n.first_line := line_of(fetch_start);
+    n.first_bit := bit_of(fetch_start);
+    n.same := line_of(s) = line_of(fetch_start);
+    n.wrap := bit_of(s) < bit_of(fetch_start);
+    n.new_start := (s + MODULUS - (WINDOW - 1)) % MODULUS;
+    first_rmw := n.move & !n.same & n.first_bit != 0;
+    n.last := !first_rmw;
+    if issue then
+      n.state := READ;
+    else
+      -- An old number changes nothing, in the ideal as in the design.
+      ideal_update(s);
+    endif;
   endif;
 
-  if write_apply & d.write_pending = WRITE_THIS then
+  -- SESSION WRITE
+  if write_apply & d.access = WRITE_THIS then
     n.start := WRITE_START;
     for l: line_t do
       n.valid[l] := false;
@@ -386,29 +517,24 @@ begin
     for p: 0..WINDOW - 1 do
       ideal.received[p] := false;
     endfor;
-    if cancel then
-      n.state := IDLE;
-    endif;
   endif;
 
-  if write != NO_WRITE then
-    n.write_pending := write;
-  elsif write_apply then
-    n.write_pending := NO_WRITE;
+  if access != NO_ACCESS then
+    n.access := access;
+  elsif access_ack then
+    n.access := NO_ACCESS;
   endif;
 
-  if d.write_pending != NO_WRITE & !write_apply then
-    write_wait := write_wait + 1;
+  if d.access != NO_ACCESS & !access_ack then
+    access_wait := access_wait + 1;
   else
-    write_wait := 0;
+    access_wait := 0;
   endif;
 
   -- IDLE FIELDS
-  if n.state = IDLE then
+  if n.state = ENGINE_IDLE then
     undefine n.last;
     undefine n.seq;
-    undefine n.eligible;
-    undefine n.hit;
     undefine n.start_sample;
     undefine n.valid_sample;
     undefine n.move;
@@ -419,11 +545,21 @@ begin
     undefine n.same;
     undefine n.wrap;
     undefine n.new_start;
-    undefine update_seq;
-    undefine update_eligible;
   endif;
   if n.state != WRITE then
     undefine n.wdata;
+  endif;
+
+  -- WINDOW ROTATION
+  -- Shifting every sequence number by a whole window keeps every line and
+  -- bit position, so states are stored with the start in the first window.
+  shift := MODULUS - (n.start / WINDOW) * WINDOW;
+  n.start := (n.start + shift) % MODULUS;
+  ideal.start := (ideal.start + shift) % MODULUS;
+  if n.state != ENGINE_IDLE then
+    n.seq := (n.seq + shift) % MODULUS;
+    n.start_sample := (n.start_sample + shift) % MODULUS;
+    n.new_start := (n.new_start + shift) % MODULUS;
   endif;
 
   -- Read data is kept only for the engine's modify cycle, so that a use in
@@ -437,6 +573,12 @@ begin
       undefine n.rdata[b];
     endif;
   endfor;
+
+  -- PROGRESS
+  -- Without a read, an access or a new update, the pipeline must drain.
+  if !d.request_valid & d.access = NO_ACCESS & !status & remaining(d) > 0 then
+    assert remaining(n) < remaining(d) "pipeline makes no progress";
+  endif;
 
   d := n;
 end;
@@ -456,15 +598,12 @@ invariant "banks never show a sequence number that has not arrived"
   endforall;
 
 invariant "idle engine leaves every line equal to the ideal"
-  d.state = IDLE ->
+  d.state = ENGINE_IDLE ->
     forall l: line_t do
       forall i: bit_t do
         (d.valid[l] & d.memory[bank_of(l)][row_of(l)][i]) = ideal.received[l * LINE_BITS + i]
       endforall
     endforall;
 
-invariant "session write served within three cycles"
-  write_wait <= 3;
-
-liveness "engine idle with no session write waiting"
-  d.state = IDLE & d.write_pending = NO_WRITE;
+invariant "session access served within two cycles"
+  access_wait <= 2;

@@ -36,12 +36,15 @@ module merge_blockack
   output logic [11:0]  ba_resp_start
 );
 
-  typedef enum logic [2:0] {
-    IDLE,
+  typedef enum logic [1:0] {
+    LOOKUP_IDLE,
     MATCH,
     SELECT,
-    FETCH,
-    CLASSIFY,
+    FETCH
+  } lookup_state_t;
+
+  typedef enum logic [1:0] {
+    ENGINE_IDLE,
     READ,
     MODIFY,
     WRITE
@@ -69,15 +72,22 @@ module merge_blockack
   logic [3:0]                   queue_tid;
   logic [11:0]                  queue_sequence;
 
+  // LOOKUP REGISTERS
+  lookup_state_t       lookup_state;
+  lookup_state_t       lookup_state_next;
+  logic [5:0]          lookup_user;
+  logic [3:0]          lookup_tid;
+  logic [11:0]         lookup_sequence;
+  logic [SESSIONS-1:0] hit;
+  logic                lookup_hit;
+  logic [5:0]          lookup_session;
+  logic [SESSIONS-1:0] lookup_hot;
+
   // ENGINE REGISTERS
   engine_state_t       state;
   engine_state_t       state_next;
   logic                last;                // working on the line of s
-  logic [5:0]          user;
-  logic [3:0]          tid;
   logic [11:0]         sequence_number;
-  logic [SESSIONS-1:0] hit;
-  logic                hit_any;
   logic [5:0]          session;
   logic [SESSIONS-1:0] session_hot;
   logic [11:0]         start;
@@ -113,11 +123,11 @@ module merge_blockack
   logic         lookup_busy;
   logic         write_apply;
   logic         cancel;
+  logic         lookup_cancel;
   logic         bank_free;
   logic         engine_go;
   logic         commit;
-  logic [11:0]  distance;
-  logic         distance_move;
+  logic         engine_free;
   logic         first_partial;
 
   assign first_line = start[9:7];
@@ -126,24 +136,25 @@ module merge_blockack
   assign last_bit = sequence_number[6:0];
   assign op_line = last ? last_line : first_line;
   assign op_bank = op_line[0];
-  assign distance = sequence_number - start;
-  assign distance_move = (distance >= 12'd1024) & (distance < 12'd2048);
   assign first_partial = move & ~same_line & (first_bit != 7'd0);
 
-  // A session access waits only while the lookup chooses the session and
-  // reads its record. A write to the session under update drops that
-  // update, whose result the write would clear anyway.
-  assign lookup_busy = (state == MATCH) | (state == SELECT) | (state == FETCH);
+  // A session access waits only while the lookup matches and selects,
+  // whose results a write would make stale. A write to a session that an
+  // update has already selected drops that update, whose result the write
+  // would clear anyway.
+  assign lookup_busy = (lookup_state == MATCH) | (lookup_state == SELECT);
   assign session_ack = session_request & ~lookup_busy;
   assign write_apply = session_ack & session_write;
-  assign cancel = write_apply & (state != IDLE) & hit_any & (session == session_index);
+  assign cancel = write_apply & (state != ENGINE_IDLE) & (session == session_index);
+  assign lookup_cancel = write_apply & (lookup_state == FETCH) & lookup_hit & (lookup_session == session_index);
 
   // Read requests own their bank in their cycle, and the engine waits. The
-  // engine's last write also waits for a cycle without a session write, so
-  // that the two never load session records in one cycle.
+  // engine's writes also wait for a cycle without a session write, so that
+  // the two never load session records in one cycle.
   assign bank_free = ~(request_valid & (request_line[0] == op_bank));
   assign engine_go = bank_free & ~((state == WRITE) & write_apply);
   assign commit = (state == WRITE) & engine_go & last;
+  assign engine_free = (state == ENGINE_IDLE) | commit;
 
   // LOOKUP
   localparam int LOOKUP_LEVELS = $clog2(SESSIONS);
@@ -182,9 +193,10 @@ module merge_blockack
     end
   end
 
-  // One read serves the engine's fetch and the register bus, which reads
-  // back the start alone.
-  assign table_hot = (state == FETCH) ? session_hot : index_hot;
+  // One read serves the fetch and the register bus, which reads back the
+  // start alone. The bus takes it in every cycle of its request, and the
+  // fetch waits.
+  assign table_hot = session_request ? index_hot : lookup_hot;
 
   always_comb begin
     table_read_start = '0;
@@ -260,31 +272,61 @@ module merge_blockack
   assign commit_valid = (valid_row & ~lines_cleared) | lines_set;
   assign commit_start = move ? sequence_number - 12'd1023 : start;
 
+  // FETCH AND CLASSIFY
+  // The fetch reads its record again in every cycle that it waits for the
+  // engine. It can leave only at the edge where the engine commits, so a
+  // record of the same session is taken from the commit values instead.
+  logic        forward;
+  logic [11:0] fetch_start;
+  logic [7:0]  fetch_valid;
+  logic [11:0] distance;
+  logic        distance_move;
+  logic        distance_old;
+  logic        fetch_load;
+  logic        lookup_done;
+  logic        issue;
+
+  assign forward = (state == WRITE) & last & (session == lookup_session);
+  assign fetch_start = forward ? commit_start : table_read_start;
+  assign fetch_valid = forward ? commit_valid : table_read_valid;
+  assign distance = lookup_sequence - fetch_start;
+  assign distance_move = (distance >= 12'd1024) & (distance < 12'd2048);
+  assign distance_old = distance >= 12'd2048;
+
+  // The engine registers load whenever an update could issue, so that the
+  // old-number test stays off their enables.
+  assign fetch_load = (lookup_state == FETCH) & lookup_hit & ~session_request & engine_free;
+  assign issue = fetch_load & ~distance_old;
+  assign lookup_done = (lookup_state == FETCH) & (~lookup_hit | lookup_cancel | fetch_load);
+
+  // LOOKUP STAGES
+  always_comb begin
+    lookup_state_next = lookup_state;
+    case (lookup_state)
+      MATCH: begin
+        lookup_state_next = SELECT;
+      end
+      SELECT: begin
+        lookup_state_next = FETCH;
+      end
+      FETCH: begin
+        if (lookup_done) begin
+          lookup_state_next = LOOKUP_IDLE;
+        end
+      end
+      default: begin
+        lookup_state_next = LOOKUP_IDLE;
+      end
+    endcase
+    if (queue_pop) begin
+      lookup_state_next = MATCH;
+    end
+  end
+
   // ENGINE
   always_comb begin
     state_next = state;
     case (state)
-      IDLE: begin
-        if (queue_count != 4'd0) begin
-          state_next = MATCH;
-        end
-      end
-      MATCH: begin
-        state_next = SELECT;
-      end
-      SELECT: begin
-        state_next = FETCH;
-      end
-      FETCH: begin
-        state_next = CLASSIFY;
-      end
-      CLASSIFY: begin
-        if (!hit_any || (distance >= 12'd2048)) begin
-          state_next = IDLE;
-        end else begin
-          state_next = READ;
-        end
-      end
       READ: begin
         if (engine_go) begin
           state_next = MODIFY;
@@ -295,23 +337,26 @@ module merge_blockack
       end
       WRITE: begin
         if (engine_go && last) begin
-          state_next = IDLE;
+          state_next = ENGINE_IDLE;
         end else if (engine_go) begin
           state_next = READ;
         end
       end
       default: begin
-        state_next = IDLE;
+        state_next = ENGINE_IDLE;
       end
     endcase
     if (cancel) begin
-      state_next = IDLE;
+      state_next = ENGINE_IDLE;
+    end
+    if (issue) begin
+      state_next = READ;
     end
   end
 
   // Only updates that can set a bit are queued
   assign queue_push = update_take & update_eligible;
-  assign queue_pop = (state == IDLE) & (queue_count != 4'd0);
+  assign queue_pop = ((lookup_state == LOOKUP_IDLE) | lookup_done) & (queue_count != 4'd0);
   assign queue_count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
   assign {queue_user, queue_tid, queue_sequence} = queue_entry[queue_read];
 
@@ -337,40 +382,46 @@ module merge_blockack
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      lookup_state <= LOOKUP_IDLE;
+      state        <= ENGINE_IDLE;
     end else begin
-      state <= state_next;
+      lookup_state <= lookup_state_next;
+      state        <= state_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      user            <= queue_user;
-      tid             <= queue_tid;
-      sequence_number <= queue_sequence;
+    if (queue_pop) begin
+      lookup_user     <= queue_user;
+      lookup_tid      <= queue_tid;
+      lookup_sequence <= queue_sequence;
     end
-    if (state == MATCH) begin
+    if (lookup_state == MATCH) begin
       for (int j = 0; j < SESSIONS; j++) begin
-        hit[j] <= table_enable[j] & (table_user[j] == user) & (table_tid[j] == tid);
+        hit[j] <= table_enable[j] & (table_user[j] == lookup_user) & (table_tid[j] == lookup_tid);
       end
     end
-    if (state == SELECT) begin
-      hit_any <= |hit;
-      session <= lowest_index;
-      session_hot <= hit_lowest;
+    if (lookup_state == SELECT) begin
+      lookup_hit     <= |hit;
+      lookup_session <= lowest_index;
+      lookup_hot     <= hit_lowest;
     end
-    if (state == FETCH) begin
-      start     <= table_read_start;
-      valid_row <= table_read_valid;
-    end
-    if (state == CLASSIFY) begin
-      move      <= distance_move;
-      same_line <= last_line == first_line;
-      wrap      <= last_bit < first_bit;
-      last      <= ~(distance_move & (last_line != first_line) & (first_bit != 7'd0));
-    end
+  end
+
+  always_ff @(posedge clk) begin
     if ((state == WRITE) & engine_go) begin
       last <= 1'b1;
+    end
+    if (fetch_load) begin
+      sequence_number <= lookup_sequence;
+      session         <= lookup_session;
+      session_hot     <= lookup_hot;
+      start           <= fetch_start;
+      valid_row       <= fetch_valid;
+      move            <= distance_move;
+      same_line       <= lookup_sequence[9:7] == fetch_start[9:7];
+      wrap            <= lookup_sequence[6:0] < fetch_start[6:0];
+      last            <= ~(distance_move & (lookup_sequence[9:7] != fetch_start[9:7]) & (fetch_start[6:0] != 7'd0));
     end
   end
 
