@@ -147,8 +147,8 @@ The last column names the test or run that covers each case. Results are kept in
    * - R3-2
      - All four lanes at full rate with 78-byte QoS data MPDUs make 0.19 scoreboard updates a cycle. The engine takes 8 cycles an update, so the queue fills after about 125 cycles and the input falls to about 66%, with the write port at 0.63 lines a cycle. Any eligible MPDU under 121 bytes meets this limit.
      - serious
-     - Not fixed yet. The engine must overlap the lookup of the next update with the read-modify-write of the current one, with forwarding of a line just written, to reach one update in two cycles. Listed as open.
-     - a bench run with short QoS MPDUs on all lanes (later)
+     - The lookup of the next update (match, select, fetch) now runs beside the engine's read-modify-write of the current one, and the fetch takes the commit values when the engine commits the same session at that edge. A line needs no forwarding, because the engine holds one update and the next one reads its line after the previous write. An update inside the window takes 3 cycles, so the engine serves 0.33 updates a cycle against the 0.19 that short MPDUs bring. See the Block-ack engine section of the Design specification.
+     - the burst run's ``short_mpdu_rate_pct``, and the block-ack Murphi model, which also fails with the forwarding removed
    * - R3-3
      - A user stops inside a PSDU and never sends ``last`` or a new ``first``. A write that disables it, and a write that gives its context to another user, stay pending for ever.
      - minor

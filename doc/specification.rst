@@ -139,7 +139,7 @@ Merge
 * ``buf_wr_`` and ``desc_`` leave from two-entry buffers whose flops are advanced by the ready pin itself. A registered copy of the ready alone would lose or repeat a line.
 * ``merge_page`` holds the prefetch queue of four pages fed from the page allocation port. For each of the 48 lane contexts it keeps the current page, its next line, the first line and length of its open segment, and a drop flag. It forms the line address of each data line and writes a segment descriptor when a page fills inside an MPDU.
 * ``merge_desc`` builds the final descriptor from each status line and queues all descriptors in the 128x64 register file. The descriptor at the head of the queue waits while the write-port output buffer still holds a line that was granted before the descriptor was written. The buffer has two entries, so this wait is short unless ``buf_wr_ready`` is held low.
-* In ``merge_blockack`` the session table (64 entries of enable, user, TID and start, 23 bits each, in flops) is searched by user and TID in parallel. The scoreboards are 512 lines of 128 bits in the two block-ack banks, with one valid bit per line in flops. Updates wait in a queue of eight, and the engine reads, modifies and writes one line at a time, with block-ack reads taking the bank first. The engine takes 8 cycles for an update inside the window and 11 for a move, so it serves at most one update in 8 cycles.
+* In ``merge_blockack`` the session table (64 entries of enable, user, TID and start, 23 bits each, in flops) is searched by user and TID in parallel. The scoreboards are 512 lines of 128 bits in the two block-ack banks, with one valid bit per line in flops. Updates wait in a queue of eight. A three-stage lookup finds the session of the next update while the engine reads, modifies and writes the lines of the current one, and block-ack reads take the bank first. The engine serves one update in 3 cycles inside the window and one in 6 for a move with a partial first line (see Block-ack engine).
 * ``merge_bsr`` writes the 64x28 BSR table from status lines and serves register reads. A write and a read in one cycle go write first, and the read is held a cycle.
 
 Block-ack updates
@@ -154,6 +154,46 @@ A window move clears the bits from ``start + 1024`` to ``s - 1`` and sets the bi
 #. The line that holds ``s`` is read, modified and written last. Its write also clears any bits of the range in that line, and at the same edge the session's start is committed to ``s - 1023``.
 
 A read during the move thus returns the old start, with lines that are either old or already cleared, and never the bit of ``s`` under the old start. Valid bits alone could not make a move that starts or ends inside a line. For example, a session at start 0 with every bit set loses 1024 to 1033, and 1034 arrives. The window moves to 11, so bits 0 to 9 of line 0 must clear while bit 10 is set and bits 11 to 127 stay.
+
+Block-ack engine
+~~~~~~~~~~~~~~~~
+
+The update path has two parts in a row, the lookup and the engine. The lookup takes the update at the head of the queue and holds at most one update. The engine behind it holds at most one update and works on one line at a time. Every stage is registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - reads
+     - registers at its edge
+   * - ``MATCH``
+     - enable, user and TID of all 64 sessions
+     - the 64 hit bits
+   * - ``SELECT``
+     - hit bits
+     - lowest hit as index and one-hot, and whether any session hit
+   * - ``FETCH``
+     - start and valid bits of the chosen session, or the commit values (below)
+     - sequence number, session, start, valid bits and the move, same-line, wrap and first-line flags, all in the engine registers
+   * - ``READ``
+     - the line in its bank
+     - nothing but the bank's output
+   * - ``MODIFY``
+     - bank output masked by the line's valid bit
+     - the new line, through the masks of the previous section
+   * - ``WRITE``
+     - the new line
+     - the line in its bank. At the last line of an update, the session's start and valid bits (the commit)
+
+The fetch reads the session's record again in every cycle that it waits, and it leaves only when the engine is idle or commits at the same edge. An update whose session the engine is committing at that edge takes the commit values (the new start and valid bits) in place of the record, which still holds the old ones. This forwarding is the only bypass. A line needs none, because the next update reads its line at least one cycle after the previous write, and the bank returns what was written. An update that matches no session leaves at the fetch without using the engine. An old sequence number is found at the fetch too, and leaves when the engine could have taken it.
+
+The pipeline waits in these cases only:
+
+* The fetch waits for the engine, and in a cycle with a session register access, which uses the same table read.
+* The engine's read and write wait for a cycle in which a block-ack read does not use their bank, and its write also for a cycle without a session write.
+* A session access waits while the lookup is in ``MATCH`` or ``SELECT``, whose results a write would make stale, so for two cycles at most. A write to the session of an update already in ``FETCH`` or in the engine drops that update, whose result the write would clear anyway.
+
+An update inside the window thus takes 3 cycles of the engine, and the lookup of the next one takes the same 3 cycles beside it, so the engine serves one update in 3 cycles (0.33 a cycle). A move with a partial first line takes 6. Each block-ack read on the engine's bank in its read or write cycle adds a cycle. With 78-byte QoS MPDUs a lane takes 21 words (82 bytes with the delimiter, padded to 84) for each update, so four lanes at one word a cycle give 4 / 21 = 0.19 updates a cycle, 57% of the engine's rate.
 
 The block-ack read pipeline has a fixed latency of three cycles:
 
@@ -498,7 +538,7 @@ The Interface specification and a reference model in Python (``model/``) come be
 Two Murphi models in ``formal/`` are run by ``make model``, outside CI, before the RTL of their units is written. Each runs at the smallest size at which requests collide, and each states in its header what it leaves out.
 
 * The credit-link model holds one lane, its credits and its landing buffer, with a grant from the arbiter that may come or not in any cycle. It checks that no line is lost, repeated or reordered, that no buffer overflows, that the link cannot deadlock, and that the loop closes within 7 cycles.
-* The block-ack model follows the update pipeline cycle by cycle, with the session table, the valid bits, the start and the read priority. It checks that a bit is never shown set for a sequence number that did not arrive inside the window, that a response shows the whole of an update or none of it, and that updates cannot deadlock behind reads.
+* The block-ack model follows the lookup and the engine cycle by cycle, with the session record, the valid bits, the start, the banks, the read priority, session reads and writes, and the forwarding of the commit values into the fetch. It checks that a bit is never shown set for a sequence number that did not arrive inside the window, that the start and every line equal an ideal scoreboard whenever the engine is idle, that a session access waits two cycles at most, and that the work left in the pipeline falls in every cycle without a read, an access or a new update. It holds one session, 3 lines of 2 bits and sequence numbers modulo 18. It leaves out the update queue, updates that match no session, other sessions beyond the cycles that their accesses hold, the read port's two stages after the bank read, the contents of lines whose valid bit is clear, and reset in mid-traffic. With the forwarding removed it fails, and ``make model`` runs that case too.
 
 Each counterexample becomes a test of the bench.
 
@@ -528,7 +568,7 @@ Each counterexample becomes a test of the bench.
    * - ring_reset
      - ring reset alone in mid-traffic, then a ring access in the first ``ring_clk`` cycle after it
    * - burst
-     - two streams with 64-word bursts for lanes 0 and 1 in phase
+     - two streams with 64-word bursts for lanes 0 and 1 in phase, then 78-byte QoS MPDUs on all four streams. Prints ``FIGURE short_mpdu_rate_pct``, goal at least 95
    * - cases
      - directed cases from ``tests/cases/`` (bad delimiters and the hunt, length limits, header variants, fields past the end, out-of-range context codes, disabled users)
 

@@ -274,8 +274,9 @@ module merge_blockack
 
   // FETCH AND CLASSIFY
   // The fetch reads its record again in every cycle that it waits for the
-  // engine. It can leave only at the edge where the engine commits, so a
-  // record of the same session is taken from the commit values instead.
+  // engine, and leaves while the engine is idle or at the edge where it
+  // commits. The record of the session being committed is still old at
+  // that edge, so the commit values are taken instead.
   logic        forward;
   logic [11:0] fetch_start;
   logic [7:0]  fetch_valid;
