@@ -172,7 +172,7 @@ top-clean:
 bench_build = $(BUILD)/bench
 bench_runs := $(shell python3 -c "import json; print(' '.join(r.split('=')[1].split()[0] for r in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: bench latency fourstate model-test cases-check model ci ci-bench ci-lane ci-early ci-model
+.PHONY: bench bench-fault latency fourstate model-test cases-check model ci ci-bench ci-lane ci-early ci-model
 
 $(bench_build)/obj/ulrx_tb: $(rtl_top) tb/ulrx_tb.sv tb/ulrx_tb_pkg.sv tb/ulrx_tb_tests.svh tb/models/ICGx1_ASAP7_75t_L.sv
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -185,6 +185,10 @@ bench: $(bench_build)/obj/ulrx_tb
 	  if grep -v '^- ' $(bench_build)/run_$$run.log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(bench_build)/run_$$run.log; then \
 	    echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
 	done; exit $$status
+
+# The blockack run on an engine without its forwarding must fail
+bench-fault:
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/faults/blockack_bench_fails.sh
 
 latency:
 	BUILD_DIR=$(BUILD)/latency THREADS=$(THREADS) tb/latency/run.sh

@@ -554,7 +554,7 @@ Each counterexample becomes a test of the bench.
    * - truncated
      - PSDUs that end inside an MPDU, and a ``first`` that closes an open PSDU
    * - blockack
-     - window jumps of 1 to 4095, reads in every cycle during updates, the move from start 0 with 1024 to 1033 lost, ``ba_resp_start``, session writes during updates
+     - window jumps of 1 to 4095, reads in every cycle during updates, the move from start 0 with 1024 to 1033 lost, ``ba_resp_start``, session writes during updates, and the updates of one fresh session held behind reads of their bank and then made back to back, so that each fetch takes the commit values of the update before it. ``make bench-fault`` runs it on an engine without that forwarding, where it must fail
    * - bsr
      - BSR table reads while status lines arrive
    * - backpressure

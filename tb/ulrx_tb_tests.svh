@@ -275,6 +275,37 @@
     traffic_on = 1;
     start_users(0, 16, 3);
     wait_users_done(200000);
+
+    // Updates of one fresh session wait behind reads of their bank and then
+    // leave back to back, so that every fetch meets the commit of the update
+    // before it. The first update of a line sets its valid bit, and the next
+    // one must see it, or the first bit is lost.
+    while (expected[0].size() > 0) begin
+      @(negedge clk);
+    end
+    repeat (UPDATE_MARGIN + 20) @(negedge clk);
+    session = 0;
+    traffic.tids[0] = '0;
+    traffic.tids[0][sessions[session].tid] = 1'b1;
+    traffic.next_numbers[0][sessions[session].tid] = 12'd200;
+    traffic.mpdus_min = 12;
+    traffic.mpdus_max = 12;
+    traffic.length_min = 40;
+    traffic.length_max = 40;
+    traffic.pct_bad_fcs = 0;
+    traffic.pct_truncate = 0;
+    traffic.pct_qos = 100;
+    traffic.pct_management = 0;
+    pct_move = 0;
+    ba_rate = 0;
+    set_session(session, 1'b1, 0, sessions[session].tid, 12'd190);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 150; k++) begin
+      ba_directed.push_back('{session: session, line: 1, cycle: 0});
+    end
+    traffic_on = 1;
+    start_users(0, 1, 1);
+    wait_users_done(200000);
   endtask
 
   // BUFFER-STATUS REPORTS
