@@ -190,7 +190,7 @@ top-clean:
 bench_build = $(BUILD)/bench
 bench_runs := $(shell python3 -c "import json; print(' '.join(r.split('=')[1].split()[0] for r in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: bench latency fourstate model-test cases-check model ci ci-bench ci-lane ci-early ci-model
+.PHONY: bench bench-fault latency fourstate model-test cases-check model ci ci-bench ci-lane ci-early ci-model
 
 $(bench_build)/obj/ulrx_tb: $(rtl_top) tb/ulrx_tb.sv tb/ulrx_tb_pkg.sv tb/ulrx_tb_tests.svh tb/models/ICGx1_ASAP7_75t_L.sv
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -203,6 +203,10 @@ bench: $(bench_build)/obj/ulrx_tb
 	  if grep -v '^- ' $(bench_build)/run_$$run.log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(bench_build)/run_$$run.log; then \
 	    echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
 	done; exit $$status
+
+# The blockack run on an engine without its forwarding must fail
+bench-fault:
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/faults/blockack_bench_fails.sh
 
 latency:
 	BUILD_DIR=$(BUILD)/latency THREADS=$(THREADS) tb/latency/run.sh
@@ -237,15 +241,16 @@ cases-check:
 	python3 tests/cases/gen_cases.py > /dev/null
 	git diff --quiet -- tests/cases || { echo "tests/cases differ from gen_cases.py"; exit 1; }
 
-# Murphi models, outside CI
+# Murphi models, outside CI, then the block-ack model with its forwarding removed
 model:
 	mkdir -p $(BUILD)/model_check
 	for name in credit_link blockack; do \
-	  rumur $(CURDIR)/formal/$$name.m --output $(BUILD)/model_check/$$name.c && \
+	  rumur $(CURDIR)/formal/$$name.m --threads $(THREADS) --output $(BUILD)/model_check/$$name.c && \
 	  cc -O2 -mcx16 -o $(BUILD)/model_check/$$name $(BUILD)/model_check/$$name.c -lpthread && \
 	  timeout 300 $(BUILD)/model_check/$$name > $(BUILD)/model_check/$$name.log 2>&1 && \
 	  grep -q "No error found" $(BUILD)/model_check/$$name.log || { echo "model $$name failed"; exit 1; }; \
 	done
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/faults/blockack_model_fails.sh
 
 # CONTINUOUS INTEGRATION
 ci: ci-model
