@@ -217,8 +217,8 @@ fourstate:
 # Scan shift through every chain of the partitions. The chains are stitched
 # again at the clock tree, where the chain report is rewritten, so the
 # databases are taken from that stage on.
-SCAN_LANE_ODB ?= $(BUILD)/ulrx_lane/4_cts.odb
-SCAN_MERGE_ODB ?= $(BUILD)/ulrx_merge/4_cts.odb
+SCAN_LANE_ODB ?= $(BUILD)/ulrx_lane/6_final.odb
+SCAN_MERGE_ODB ?= $(BUILD)/ulrx_merge/6_final.odb
 scan_build = $(BUILD)/scan_shift
 
 .PHONY: scan-shift
@@ -273,16 +273,18 @@ ci-early:
 	signoff run signoff/ulrx_top.toml -j 2 --early $(BUILD)/ulrx_top/1_synth.v
 
 # SIGN-OFF
-# Every level from a clean checkout, then the sign-off tool at each level and
-# the project's own checks. The top has no finishing stage yet, so its run
-# stops at a missing database: that is the next work.
+# Every level from a clean checkout to GDS, then the sign-off tool at each
+# level and the project's own checks. A failed check does not stop the others;
+# the last line sums them up.
 .PHONY: signoff
 signoff: handoff
 	-signoff run signoff/ulrx_lane.toml -j 8 --out $(BUILD)/signoff/ulrx_lane
 	-signoff run signoff/ulrx_merge.toml -j 8 --out $(BUILD)/signoff/ulrx_merge
-	$(MAKE) top-route
+	$(MAKE) top-final
 	-signoff run signoff/ulrx_top.toml -j 8 --out $(BUILD)/signoff/ulrx_top
-	$(MAKE) latency fourstate model
+	@status=0; for check in flat-timing targets bus-plan scan-shift latency fourstate model check-faults; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; exit $$status
 
 # PROJECT CHECKS
 # The targets that the sign-off tool does not measure, on each level's final
@@ -309,6 +311,9 @@ bus-plan:
 check-faults:
 	tests/faults/check_targets_fails.sh
 	tests/faults/check_bus_plan_fails.sh
+	tests/faults/flat_timing_fails.sh
+	tests/faults/scan_shift_fails.sh
+	tests/faults/check_floorplan_fails.sh
 
 # FLAT TIMING
 # The top with the partitions' gate netlists and every level's parasitics,

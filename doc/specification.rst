@@ -338,6 +338,45 @@ We assume a larger average cell in the merge because it is rich in flops (1,200 
 
 The heights come first. Two lanes stand in a column between the 7 um north and south strips with a 12 um channel between them, so a lane is (202 - 7 - 7 - 12) / 2 = 88 um high and 11,260 / 88 = 128 um wide. The merge spans the column, 202 - 7 - 7 = 188 um, and is 12,980 / 188 = 69 um wide. The width of the die then adds up from west to east as 24 + 128 + 12 + 128 + 12 + 69 + 7 = 380 um.
 
+Outline as built
+~~~~~~~~~~~~~~~~
+
+The floorplan stages size each partition from its synthesized cell area, with the flops counted at their scan twins' size and 10% allowed for repair and the clock tree, at the utilization target. The height is fixed by the column, so the width follows. The top's west region holds the top's own cells, the txrd stations aside, at 55% over the die height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - scan growth
+     - macros
+     - target
+     - core
+     - outline
+   * - lane
+     - 3,026 um\ :sup:`2`
+     - 368 um\ :sup:`2`
+     - 2,809 um\ :sup:`2`
+     - 54%
+     - (3,394 x 1.10 + 2,809) / 0.54 = 12,130 um\ :sup:`2`
+     - 141.48 x 87.48 um
+   * - merge
+     - 3,270 um\ :sup:`2`
+     - 454 um\ :sup:`2`
+     - 3,178 um\ :sup:`2`
+     - 52%
+     - (3,724 x 1.10 + 3,178) / 0.52 = 14,044 um\ :sup:`2`
+     - 76.25 x 187.92 um
+   * - top, west region
+     - 3,850 um\ :sup:`2`
+     - 
+     - 
+     - 55%
+     - 3,850 x 1.10 / 0.55 / 201.96 = 38.18 um wide
+     - 
+
+The die is then 38.18 + 2 x (141.48 + 12) + 76.25 + 7.02 = 428.4 um wide and 87.48 + 12.96 + 87.48 + 2 x 7.02 = 201.96 um high (the mid channel is rounded up to whole row pairs). This is 48 um wider than the plan's first estimate, because the lane synthesized with 12 contexts and the top's own logic came out at about twice its estimate (floorplan reports of runs lane-route-2, merge-route-2 and top-route-1). The regions below keep the plan's order with these widths.
+
 Regions
 ~~~~~~~
 
