@@ -108,6 +108,18 @@ $(BLOCKS:=-views): %-views: %-final
 
 handoff: $(BLOCKS:=-views)
 
+# Early views from global route, one corner a session, for the top's placement
+# and routing
+.PHONY: $(BLOCKS:=-early-views) early-views
+$(BLOCKS:=-early-views): %-early-views: %-grt
+	@for corner in $(view_corners); do \
+	  $(late_env) $(STAGE) $(build) 5_4_early_views_$$corner views_early/$(design)_$$(echo $$corner | tr A-Z a-z).lib \
+	    $(build)/5_1_grt.stamp flow/platform.tcl flow/early_views.tcl $(setup) constraints/$(design).func.sdc \
+	    -- env VIEW_CORNER=$$corner $(OPENROAD) flow/early_views.tcl || exit 1; \
+	done
+
+early-views: $(BLOCKS:=-early-views)
+
 # TOP LEVEL
 # The top reads the partitions' views, which come from their routed databases
 # one corner a session, and their GDS.
@@ -120,6 +132,8 @@ top_setup = flow/$(top)/setup.tcl
 top_load = $(load) $(top_setup)
 top_partitions = ulrx_lane ulrx_merge
 top_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/7_views_$(corner).stamp))
+top_early_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/5_4_early_views_$(corner).stamp))
+early = env PARTITION_VIEWS=views_early
 top_gds = $(foreach partition,$(top_partitions),$(BUILD)/$(partition)/views/$(partition).lef:$(BUILD)/$(partition)/6_final.gds)
 rtl_top := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -130,41 +144,41 @@ top-synth:
 	  $(rtl_top) flow/platform.tcl flow/$(top)/synth.tcl flow/abc.script $(top_setup)@SYNTHESIS \
 	  -- yosys -c flow/$(top)/synth.tcl
 
-top-floorplan: top-synth handoff
+top-floorplan: top-synth early-views
 	$(top_env) $(STAGE) $(top_build) 2_1_floorplan 2_1_floorplan.odb \
-	  $(top_build)/1_synth.stamp $(top_views) \
+	  $(top_build)/1_synth.stamp $(top_early_views) \
 	  $(top_load) flow/$(top)/floorplan.tcl flow/scan_swap.tcl constraints/$(top).func.sdc \
-	  -- $(OPENROAD) flow/$(top)/floorplan.tcl
+	  -- $(early) $(OPENROAD) flow/$(top)/floorplan.tcl
 
 top-pdn: top-floorplan
 	$(top_env) $(STAGE) $(top_build) 2_2_pdn 2_floorplan.odb \
 	  $(top_build)/2_1_floorplan.stamp $(top_load) flow/$(top)/pdn.tcl \
-	  -- $(OPENROAD) flow/$(top)/pdn.tcl
+	  -- $(early) $(OPENROAD) flow/$(top)/pdn.tcl
 
 top-place: top-pdn
 	$(top_env) $(STAGE) $(top_build) 3_place 3_place.odb \
 	  $(top_build)/2_2_pdn.stamp $(top_load) flow/timing.tcl flow/$(top)/place.tcl flow/report.tcl constraints/$(top).func.sdc \
-	  -- $(OPENROAD) flow/$(top)/place.tcl
+	  -- $(early) $(OPENROAD) flow/$(top)/place.tcl
 
 top-cts: top-place
 	$(top_late_env) $(STAGE) $(top_build) 4_cts 4_cts.odb \
 	  $(top_build)/3_place.stamp $(corners) $(top_setup) flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/report.tcl \
 	  constraints/$(top).func.sdc \
-	  -- $(OPENROAD) flow/$(top)/cts.tcl
+	  -- $(early) $(OPENROAD) flow/$(top)/cts.tcl
 
 top-grt: top-cts
 	$(top_late_env) $(STAGE) $(top_build) 5_1_grt 5_1_grt.odb \
 	  $(top_build)/4_cts.stamp $(corners) $(top_setup) flow/$(top)/route.tcl flow/report.tcl constraints/$(top).func.sdc \
-	  -- $(OPENROAD) flow/$(top)/route.tcl
+	  -- $(early) $(OPENROAD) flow/$(top)/route.tcl
 
 top-route: top-grt
 	$(top_route_env) $(STAGE) $(top_build) 5_2_route 5_route.odb \
 	  $(top_build)/5_1_grt.stamp $(corners) $(top_setup) flow/detail_route.tcl constraints/$(top).func.sdc \
-	  -- $(OPENROAD) flow/detail_route.tcl
+	  -- $(early) $(OPENROAD) flow/detail_route.tcl
 
-top-final: top-route
+top-final: top-route handoff
 	$(top_late_env) $(STAGE) $(top_build) 6_1_finish 6_final.odb \
-	  $(top_build)/5_2_route.stamp $(corners) $(top_setup) flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
+	  $(top_build)/5_2_route.stamp $(top_views) $(corners) $(top_setup) flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
 	  -- $(OPENROAD) flow/finish.tcl
 	$(top_late_env) $(STAGE) $(top_build) 6_2_gds 6_final.gds \
 	  $(top_build)/6_1_finish.stamp flow/gds.py $(foreach partition,$(top_partitions),$(BUILD)/$(partition)/6_2_gds.stamp) \

@@ -2,9 +2,11 @@ set macros {}
 set partitions {ulrx_lane ulrx_merge}
 
 # The partitions' views come from their routed databases, one Liberty file a
-# corner (flow/views.tcl).
+# corner (flow/views.tcl). Placement and routing may run on the early views
+# from global route instead (PARTITION_VIEWS=views_early), whose pins and
+# obstructions are the same.
 proc partition_view {partition kind} {
-  set folder [file dirname $::build]/$partition/views
+  set folder [file dirname $::build]/$partition/[expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "views"}]
   if {$kind eq "lef"} {
     return $folder/$partition.lef
   }
