@@ -589,6 +589,11 @@ Two Murphi models in ``formal/`` are run by ``make model``, outside CI, before t
 
 Each counterexample becomes a test of the bench.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 96af347, which brought in the pipelined block-ack engine. At that commit the sign-off bench passes all twelve runs with an input rate of 100% on the workload and on 78-byte QoS MPDUs, line and branch coverage are 99.8% at the top, and the mutant draw catches 28 of 30 and 19 of 20 in control logic (run rtl-freeze-1). A later change to the RTL needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 

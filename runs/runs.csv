@@ -28,3 +28,6 @@ scan-shift-1,working tree,ulrx_lane,scan shift simulation (4_cts.odb),,,,,,,,,ma
 scan-shift-1,working tree,ulrx_merge,scan shift simulation (4_cts.odb),,,,,,,,,make scan-shift: chains of 3113 and 3108 flops as reported with 264 and 252 link buffers; passes from ones and two random starts (Verilator build 94 s) and in Icarus without X (356 s); an earlier run failed while the clock-tree stage rewrote the report
 lane-route-2,0dc463c,ulrx_lane,GDS,2.7,0,5.3 (FF),0,0,22310,3755,54.1,RTL of 83902a3; chains restitched in leaf order: 2664 hold buffers at the tree; detailed route 58 min on 8 threads
 lane-signoff-1,0dc463c,ulrx_lane,sign-off (whole run),2.7,0,5.3 (FF),0,0,22310,3755,54.1,"fails only port_buffers (10 inputs), mutants (13 of 30 on the workload run alone) and record; IR 0.86%; skew 30.5 ps"
+rtl-freeze-1,96af347,ulrx_top,"sign-off lock, design, bench, mutants, coverage",,,,,,,,,"pass: input_rate_pct 100, short_mpdu_rate_pct 100, lines 99.8%, branches 99.8%, mutants 28 of 30 and 19 of 20 in control"
+latency-3,96af347,ulrx_top,RTL simulation,,,,,,,,,"staging read to write port 3 cycles, credit loop 5 to 6 cycles without contention (5 to 10 with contention); pass"
+four-state-2,96af347,ulrx_top,RTL simulation (Icarus),,,,,,,,,no control output unknown after reset; 17259 checks; pass
