@@ -83,3 +83,71 @@ Three items failed:
 - ``record``: no row in ``runs/signoff.csv`` yet.
 
 Tried and dropped: an ECO stage on the routed lane (port buffers and hold repair on extracted parasitics, incremental global route, then detailed route). Its edits were small (11 port buffers, 58 hold buffers, 137 nets to reroute), but the detailed router saw 310,824 violations at 40% of its first pass and was stopped. It is not part of the flow.
+
+Congestion beside the staging banks
+-----------------------------------
+
+The two banks stand side by side against the lane's west edge, so every wire between the ``in_`` pins, the west bank and the logic must cross the east bank on M5 or M6 or go round it. We measured the routed lane of lane-route-2 to see whether the bank side forms a wall. ``flow/congestion_map.py`` reads the final DEF and, in bins of 2.7 um, divides the signal wire length on each layer from M2 to M6 by the track length left free in the bin. The free track length is the bin's area over the layer's pitch, less the supply straps and the obstructions of the banks and the flops, each widened by the space a neighbouring wire needs. Via landing pads are not counted. The map took 35 seconds on one thread::
+
+   $PYTHON_EXE flow/congestion_map.py build/ulrx_lane/6_final.def doc/images/ulrx_lane_congestion.png lane-route-2
+
+The regions are exact rectangles. The banks cover x = 0.54 to 17.26 um and 21.58 to 38.30 um, and the gap lies between them. The east band runs from the east bank's edge at 38.30 um to 48.30 um over the full height, and the rest of the logic from there to the east edge. The hottest bin of a region is taken among the bins whose centre lies in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - hottest bin (x, y in um)
+   * - over the banks
+     - blocked
+     - blocked
+     - blocked
+     - 0.0%
+     - 14.6%
+     - 39.8% on M6 at (23.0, 9.4)
+   * - between the banks
+     - 0.0%
+     - 0.2%
+     - 0.8%
+     - 1.7%
+     - 24.9%
+     - 39.8% on M6 at (20.2, 9.4)
+   * - east band, 10 um
+     - 17.8%
+     - 23.3%
+     - 22.6%
+     - 3.9%
+     - 12.8%
+     - 71.1% on M4 at (44.5, 74.2)
+   * - rest of the logic
+     - 19.7%
+     - 21.5%
+     - 22.0%
+     - 3.2%
+     - 2.5%
+     - 69.1% on M4 at (79.7, 33.8)
+
+The hottest bins of the whole lane::
+
+   hot bin M4  71.1% at ( 44.55, 74.25)
+   hot bin M4  69.8% at ( 44.55, 71.55)
+   hot bin M4  69.1% at ( 79.65, 33.75)
+   hot bin M4  68.7% at ( 82.35, 36.45)
+   hot bin M3  68.0% at ( 41.85, 68.85)
+   bins over 50%: M2 0, M3 15, M4 78, M5 0, M6 0
+
+The band east of the banks is no busier than the rest of the logic on M2 to M4, and M5 carries under 4% in every region (32.5% in its busiest bin). M6 carries 15% of its free tracks over the banks and 25% in the gap, and its busiest bins (40%) are where the ``in_`` bus crosses at the south end. The hottest bins of the lane sit 2 to 8 um east of the east bank between y = 65 and 76 um, where the staging control meets the bank's pins, and at 64 to 71% on M3 and M4 they are no hotter than the densest logic near (80, 34) um. No bin reaches 72% on any layer. Together with 0 overflow at global route and 0 violations at the end of detailed route, this shows no wall on the bank side, and the layers over the banks keep most of their tracks free.
+
+.. image:: ../doc/images/ulrx_lane_congestion.png
+   :width: 70%
+
+Not checked:
+
+- The global router's own g-cell usage was not read, so the map shows the detailed routes only. The global route's whole-lane figures (36% on M2, 26% on M3, 22% on M4, 4% on M5, 10% on M6) use derated g-cell capacity and pin access, and cannot be compared with these bin by bin.
+- Capacity comes from uniform pitches (seven M2 tracks in a 0.27 um row), not from the DEF track grid, and via pads are left out, so the shares on M2 and M3 are understated.
+- The map is not a make target yet.
