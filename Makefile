@@ -190,7 +190,7 @@ top-final: top-route handoff
 top-image: top-place
 	$(top_env) $(STAGE) $(top_build) 3_place_image 3_place.png \
 	  $(top_build)/3_place.stamp flow/$(top)/image.py \
-	  -- $(PYTHON_EXE) flow/$(top)/image.py $(top_build)/3_place.def $(top_build)/3_place.png
+	  -- $(early) $(PYTHON_EXE) flow/$(top)/image.py $(top_build)/3_place.def $(top_build)/3_place.png
 
 top-early: top-synth
 	signoff run signoff/$(top).toml --early $(top_build)/1_synth.v

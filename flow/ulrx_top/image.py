@@ -25,7 +25,11 @@ STYLE = {
 def main(def_file, png_file):
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
     build = os.path.dirname(os.path.dirname(os.path.abspath(def_file)))
-    views = [os.path.join(build, name, "views", name + ".lef") for name in ("ulrx_lane", "ulrx_merge")]
+    folder = os.environ.get("PARTITION_VIEWS", "views")
+    views = [os.path.join(build, name, folder, name + ".lef") for name in ("ulrx_lane", "ulrx_merge")]
+    for view in views:
+        if not os.path.exists(view):
+            sys.exit(f"image.py: missing {view}")
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
     lefdef.lef_files = [
