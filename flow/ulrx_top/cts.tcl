@@ -148,7 +148,11 @@ source flow/$design/scan.tcl
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -repair_tns 100 -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold is not repaired at the top in this pass. The repair wanted about 7,000
+# buffers, most of them on the txrd inputs, whose stations are clocked up to
+# 160 ps after the mean, and detailed placement could not place them
+# (DPL-0036). The stations need a clock branch of their own first.
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -20,7 +20,7 @@ global_route -allow_congestion -congestion_iterations 20 -verbose \
 # REPAIR
 estimate_parasitics -global_routing
 repair_design
-repair_timing -repair_tns 100 -hold_margin $hold_margin
+repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.incremental.rpt
