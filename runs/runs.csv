@@ -31,3 +31,6 @@ lane-signoff-1,0dc463c,ulrx_lane,sign-off (whole run),2.7,0,5.3 (FF),0,0,22310,3
 rtl-freeze-1,96af347,ulrx_top,"sign-off lock, design, bench, mutants, coverage",,,,,,,,,"pass: input_rate_pct 100, short_mpdu_rate_pct 100, lines 99.8%, branches 99.8%, mutants 28 of 30 and 19 of 20 in control"
 latency-3,96af347,ulrx_top,RTL simulation,,,,,,,,,"staging read to write port 3 cycles, credit loop 5 to 6 cycles without contention (5 to 10 with contention); pass"
 four-state-2,96af347,ulrx_top,RTL simulation (Icarus),,,,,,,,,no control output unknown after reset; 17259 checks; pass
+mutants-4,working tree,ulrx_lane,mutants,,,,,,,,,all 28 of 30 (25 before); control 18 of 20 (14 before); both bars met; the item fails only on its pending row
+mutants-4,working tree,ulrx_merge,mutants,,,,,,,,,first draw 25 of 30 and 19 of 20 in control; now 28 of 30 and 20 of 20; both bars met; the item fails only on its pending row
+mutants-4,working tree,ulrx_top,"sign-off lock, design, bench, mutants, coverage",,,,,,,,,"pass: lines 99.81%, branches 99.76%, mutants 28 of 30 and 19 of 20 in control; 12 runs in 25.4 s at a load average of 11"

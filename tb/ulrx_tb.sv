@@ -199,6 +199,7 @@ module ulrx_tb;
   longint       completed_after_refill;
   longint       lines_written;
   logic [127:0] segment_lines [USERS][$];
+  bit           user_dropped [USERS];
   bit           segment_next_at_zero [USERS];
   int           buf_ready_pct;
   int           desc_ready_pct;
@@ -208,6 +209,8 @@ module ulrx_tb;
   logic [146:0] buf_held_value;
   bit           desc_held;
   logic [63:0]  desc_held_value;
+  bit           scan_traffic;            // scan_mode high, contents not judged
+  logic [127:0] scan_lines [$];
 
   // BLOCK-ACK MODEL
   typedef struct {
@@ -415,9 +418,12 @@ module ulrx_tb;
     where = $sformatf("user %0d MPDU of %0d bytes closed at cycle %0d", user, record.bytes, record.close_cycle);
     if (dropped) begin
       seen_dropped++;
+      user_dropped[user] = 1;
       drop_updates(record);
       if (!drops_allowed) begin
         fail($sformatf("%s: dropped although free pages were offered", where));
+      end else if (record.open_cycle > refill_cycle) begin
+        fail($sformatf("%s: dropped although it opened at cycle %0d, after the page pool was refilled", where, record.open_cycle));
       end
     end
     if (descriptor[DESC_FCS_OK_BIT] != record.fcs_ok) begin
@@ -696,7 +702,7 @@ module ulrx_tb;
       fail("descriptor changed or withdrawn before it was taken");
     end
     desc_held = 0;
-    if (desc_valid === 1'b1) begin
+    if (desc_valid === 1'b1 && !scan_traffic) begin
       if (desc_data[DESC_LINES_LSB +: 8] != 0 && page_owned[desc_data[DESC_ADDR_LSB + 7 +: 12]]
           && int'(desc_data[DESC_ADDR_LSB +: 7]) + int'(desc_data[DESC_LINES_LSB +: 8]) > page_written[desc_data[DESC_ADDR_LSB + 7 +: 12]]) begin
         fail($sformatf("descriptor %h offered before all of its lines were accepted", desc_data));
@@ -724,6 +730,9 @@ module ulrx_tb;
           line_memory[int'(buf_wr_addr)] = buf_wr_data;
           page_written[buf_wr_addr[18:7]]++;
           lines_written++;
+          if (scan_traffic) begin
+            scan_lines.push_back(buf_wr_data);
+          end
         end
       end else begin
         buf_held = 1;
@@ -1296,6 +1305,7 @@ module ulrx_tb;
     completed_after_refill = 0;
     buf_held = 0;
     desc_held = 0;
+    scan_traffic = 0;
     ba_rate = 0;
     ba_burst_left = 0;
     ba_live = 1;
@@ -1324,6 +1334,7 @@ module ulrx_tb;
       user_hold[u] = 0;
       user_last_word[u] = 0;
       user_group[u] = 0;
+      user_dropped[u] = 0;
     end
     /*verilator unroll_disable*/
     for (int j = 0; j < SESSIONS; j++) begin

@@ -62,6 +62,7 @@ package ulrx_tb_pkg;
     logic [11:0] sequence_number;
     logic [5:0] type_subtype;
     logic [27:0] bsr_entry;  // zero when the MPDU writes no BSR entry
+    longint open_cycle;      // cycle of its delimiter
     longint close_cycle;     // cycle of the word that closed it
     longint desc_cycle;      // cycle of its final descriptor, -1 before
 
@@ -182,6 +183,7 @@ package ulrx_tb_pkg;
             length = delimiter_length(value);
             words_left = (length + 3) / 4;
             current = new();
+            current.open_cycle = cycle;
             crc = 32'hFFFFFFFF;
           end
         end else if (!hunting) begin
@@ -247,6 +249,7 @@ package ulrx_tb_pkg;
     int pct_bsr;
     int pct_addr4;
     bit sequence_jumps;
+    int sequence_step;
     logic [11:0] next_numbers [USERS][16];
     logic [15:0] tids [USERS];
     bit hunting [USERS];  // the user's last PSDU ended in a hunt
@@ -280,6 +283,7 @@ package ulrx_tb_pkg;
       pct_bsr = 0;
       pct_addr4 = 0;
       sequence_jumps = 0;
+      sequence_step = 1;
     endfunction
 
     function logic [11:0] next_sequence_number(int user, int tid);
@@ -288,7 +292,7 @@ package ulrx_tb_pkg;
       int draw;
       if (!sequence_jumps) begin
         number = next_numbers[user][tid];
-        next_numbers[user][tid] = number + 12'd1;
+        next_numbers[user][tid] = number + 12'(sequence_step);
         return number;
       end
       draw = int'($urandom % 100);

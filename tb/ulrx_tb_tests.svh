@@ -228,6 +228,7 @@
   // BLOCK-ACK SCOREBOARDS
   task automatic test_blockack();
     int session;
+    logic [11:0] starts [16][4];
     traffic.mpdus_min = 3;
     traffic.mpdus_max = 10;
     traffic.length_min = 40;
@@ -306,6 +307,45 @@
     traffic_on = 1;
     start_users(0, 1, 1);
     wait_users_done(200000);
+
+    // Every line of every session. Session 4u + r belongs to user u and TID r.
+    // In round r each user sends two PSDUs of eight MPDUs of TID r, whose
+    // numbers step by 128 from the session's start and then from 64 past it.
+    // Each line takes two updates, eight updates apart, so that the second
+    // one reads the line from the table and not from the forwarding path.
+    while (expected[0].size() > 0) begin
+      @(negedge clk);
+    end
+    repeat (UPDATE_MARGIN + 20) @(negedge clk);
+    traffic.mpdus_min = 8;
+    traffic.mpdus_max = 8;
+    traffic.sequence_jumps = 0;
+    traffic.sequence_step = 128;
+    ba_rate = 20;
+    /*verilator unroll_disable*/
+    for (int u = 0; u < 16; u++) begin
+      /*verilator unroll_disable*/
+      for (int r = 0; r < 4; r++) begin
+        starts[u][r] = 12'($urandom);
+        traffic.next_numbers[u][r] = starts[u][r];
+        set_session(4 * u + r, 1'b1, u, r, starts[u][r]);
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 4; r++) begin
+      /*verilator unroll_disable*/
+      for (int pass = 0; pass < 2; pass++) begin
+        /*verilator unroll_disable*/
+        for (int u = 0; u < 16; u++) begin
+          traffic.tids[u] = 16'(1) << r;
+          traffic.next_numbers[u][r] = starts[u][r] + 12'(64 * pass);
+        end
+        traffic_on = 1;
+        start_users(0, 16, 1);
+        wait_users_done(200000);
+      end
+    end
+    traffic.sequence_step = 1;
   endtask
 
   // BUFFER-STATUS REPORTS
@@ -400,6 +440,13 @@
     traffic.pct_htc = 10;
     traffic.pct_bsr = 50;
     map_workload_users();
+
+    // contexts 8 to 11 of lane 0 as well
+    /*verilator unroll_disable*/
+    for (int u = 32; u < 36; u++) begin
+      user_stream[u] = u % STREAMS;
+      set_binding(u, {1'b1, 2'd0, 4'(u - 24)});
+    end
     give_sessions(0, 8, 1);
     settle_bindings();
     drops_allowed = 1;
@@ -408,13 +455,14 @@
     // block-ack content is checked after the drain, once every dropped flag is known
     ba_live = 0;
     traffic_on = 1;
-    start_users(0, 32, -1);
+    start_users(0, 36, -1);
     repeat (2000) @(negedge clk);
+    // Long enough for every context to fill the page it holds
     page_dry = 1;
     first_words = words_accepted;
-    repeat (4000) @(negedge clk);
-    if (words_accepted - first_words < 8000) begin
-      fail($sformatf("only %0d words taken in 4000 cycles without pages", words_accepted - first_words));
+    repeat (8000) @(negedge clk);
+    if (words_accepted - first_words < 16000) begin
+      fail($sformatf("only %0d words taken in 8000 cycles without pages", words_accepted - first_words));
     end
     page_dry = 0;
     refill_cycle = cycle + 500;
@@ -422,6 +470,7 @@
   endtask
 
   task automatic check_pages_outcome();
+    int contexts;
     if (seen_dropped == 0) begin
       fail("no MPDU was dropped while the page pool was dry");
     end
@@ -431,7 +480,14 @@
     if (segments_seen == 0) begin
       fail("no MPDU crossed a page boundary");
     end
-    $display("pages: %0d MPDUs dropped, %0d completed after the refill", seen_dropped, completed_after_refill);
+    contexts = 0;
+    /*verilator unroll_disable*/
+    for (int u = 0; u < USERS; u++) begin
+      if (user_dropped[u] && binding[u][6] && binding[u][5:4] == 2'd0) begin
+        contexts++;
+      end
+    end
+    $display("pages: %0d MPDUs dropped, %0d completed after the refill, drops in %0d contexts of lane 0", seen_dropped, completed_after_refill, contexts);
   endtask
 
   // REGISTER RING
@@ -612,6 +668,7 @@
     wait_users_done(100000);
 
     hand_over_contexts();
+    switch_twice();
 
     // idle users rewritten
     /*verilator unroll_disable*/
@@ -667,11 +724,22 @@
         @(negedge clk);
       end
 
-      // leaving users
+      // Leaving users. A short MPDU comes first, so that a status line
+      // follows the switch point closely. The 248 lines in all put the
+      // arriving user's switch point away from offset 0 of the region, where
+      // the switch pointer of another context would pass unseen.
+      traffic.mpdus_min = 1;
+      traffic.mpdus_max = 1;
+      traffic.length_min = 100;
+      traffic.length_max = 100;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < LANES; k++) begin
+        queue_psdu(24 + k);
+      end
       traffic.mpdus_min = 2;
       traffic.mpdus_max = 2;
-      traffic.length_min = 2000;
-      traffic.length_max = 2000;
+      traffic.length_min = 1900;
+      traffic.length_max = 1900;
       /*verilator unroll_disable*/
       for (int k = 0; k < LANES; k++) begin
         queue_psdu(24 + k);
@@ -752,6 +820,79 @@
     wait_users_done(100000);
   endtask
 
+  // SWITCH BEHIND A PENDING SWITCH
+  task automatic wait_entry_applied(int user, logic [6:0] entry);
+    int slot;
+    int polls;
+    polls = 0;
+    do begin
+      repeat (20) @(negedge clk);
+      ring_access(1'b0, 16'(user), 32'h0, 1'b0, slot);
+      polls++;
+    end while ((ring_lost[slot] || ring_error[slot] || ring_rdata[slot][31]) && polls < 20);
+    if (ring_lost[slot] || ring_error[slot] || ring_rdata[slot][31] || ring_rdata[slot][6:0] != entry) begin
+      fail($sformatf("entry of user %0d reads %h after its context was freed", user, ring_rdata[slot]));
+    end
+  endtask
+
+  // Users 44, 45 and 46 take a context of lane 0 in turn, with the shared
+  // buffer stalled throughout. User 45's switch point lies behind user 44's
+  // staged lines, so user 46's first word must wait for the read side to reach
+  // it, or user 45's lines go out under user 44. Every context gets a round.
+  task automatic switch_twice();
+    logic [6:0] entry;
+    int words_before;
+    pct_idle = 0;
+    /*verilator unroll_disable*/
+    for (int u = 44; u < 47; u++) begin
+      user_stream[u] = u - 44;
+    end
+    /*verilator unroll_disable*/
+    for (int c = 0; c < LANE_CONTEXTS; c++) begin
+      entry = {1'b1, 2'd0, 4'(c)};
+      while (buf_stall_until > cycle) begin
+        @(negedge clk);
+      end
+      set_binding(44, entry);
+      settle_bindings();
+      buf_stall_until = cycle + 2500;
+
+      // first user, about 20 lines staged
+      traffic.mpdus_min = 1;
+      traffic.mpdus_max = 1;
+      traffic.length_min = 300;
+      traffic.length_max = 300;
+      queue_psdu(44);
+      while (user_words[44].size() > 0) begin
+        @(negedge clk);
+      end
+      set_binding(44, 7'h0);
+      set_binding(45, entry);
+      wait_entry_applied(45, entry);
+
+      // second user, a short PSDU
+      traffic.length_min = 40;
+      traffic.length_max = 40;
+      queue_psdu(45);
+      while (user_words[45].size() > 0) begin
+        @(negedge clk);
+      end
+      set_binding(45, 7'h0);
+      set_binding(46, entry);
+      wait_entry_applied(46, entry);
+
+      // third user, held at the lane until the stall ends
+      queue_psdu(46);
+      words_before = user_words[46].size();
+      repeat (100) @(negedge clk);
+      if (buf_stall_until <= cycle || user_words[46].size() == words_before) begin
+        fail($sformatf("bench fault: user 46 did not start inside the shared buffer stall in context %0d", c));
+      end
+      wait_users_done(20000);
+      set_binding(46, 7'h0);
+    end
+  endtask
+
   // CORE RESET ALONE
   // scan_mode bypasses the two flops of the reset synchronizer, so the core
   // must leave reset two edges earlier than in the functional mode.
@@ -774,6 +915,65 @@
     end
     scan_mode = 1'b0;
     quiet_edges = 5;
+  endtask
+
+  // TRAFFIC IN TEST MODE
+  // scan_mode holds the staging macros off, so the lines of an MPDU that
+  // reach the shared buffer must not carry its bytes. Descriptors and tables
+  // then hold stale words, which a core reset clears afterwards.
+  task automatic send_in_test_mode();
+    int lines;
+    int edges;
+    logic [127:0] line;
+    int saved [4];
+    saved = '{traffic.mpdus_min, traffic.mpdus_max, traffic.length_min, traffic.length_max};
+    traffic.mpdus_min = 2;
+    traffic.mpdus_max = 2;
+    traffic.length_min = 200;
+    traffic.length_max = 200;
+    user_stream[47] = 1;
+    set_binding(47, 7'h40);
+    settle_bindings();
+    scan_lines.delete();
+    scan_traffic = 1;
+    ba_live = 0;
+    scan_mode = 1'b1;
+    queue_psdu(47);
+    while (user_words[47].size() > 0) begin
+      @(negedge clk);
+    end
+    repeat (300) @(negedge clk);
+    scan_mode = 1'b0;
+
+    lines = 0;
+    foreach (expected[47][i]) begin
+      /*verilator unroll_disable*/
+      for (int n = 0; n < expected[47][i].lines(); n++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < 16; j++) begin
+          line[8 * j +: 8] = expected[47][i].at(16 * n + j);
+        end
+        foreach (scan_lines[k]) begin
+          if (scan_lines[k] == line) begin
+            fail($sformatf("line %0d of an MPDU of user 47 reached the shared buffer in test mode", n));
+          end
+        end
+        lines++;
+      end
+    end
+    if (scan_lines.size() == 0 || lines == 0) begin
+      fail("bench fault: no line of user 47 left the block in test mode");
+    end
+    $display("test mode: %0d lines out for %0d lines sent", scan_lines.size(), lines);
+
+    timed_reset(1'b0, edges);
+    repeat (60) @(negedge clk);
+    scan_traffic = 0;
+    ba_live = 1;
+    traffic.mpdus_min = saved[0];
+    traffic.mpdus_max = saved[1];
+    traffic.length_min = saved[2];
+    traffic.length_max = saved[3];
   endtask
 
   task automatic test_core_reset();
@@ -916,6 +1116,7 @@
       fail($sformatf("ba_req_ready high %0d edges after the release in test mode, %0d in the functional mode", test_edges, functional_edges));
     end
     repeat (60) @(negedge clk);
+    send_in_test_mode();
 
     // clean traffic after the reset
     map_workload_users();
