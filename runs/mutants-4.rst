@@ -1,7 +1,7 @@
 mutants-4: mutant draws of the lane and the merge
 =================================================
 
-The lane and the merge are judged on the top bench, with all twelve runs, through the instances ``dut.u_lane0`` and ``dut.u_merge``. We ran ``signoff run signoff/ulrx_lane.toml -j 3 --only bench,mutants`` and the same with ``signoff/ulrx_merge.toml``, default seed, on the RTL of 96af347. The "before" figures are from the bench of 96af347, the "after" figures from the working tree with the bench changes below. The merge had not been drawn before. The RTL is not changed.
+The lane and the merge are judged on the top bench, with all twelve runs, through the instances ``dut.u_lane0`` and ``dut.u_merge``. We ran ``signoff run signoff/ulrx_lane.toml -j 3 --only bench,mutants`` and the same with ``signoff/ulrx_merge.toml``, default seed, on the RTL of 96af347. The "before" figures are from the bench of 96af347, the "after" figures from the 7d03df5 with the bench changes below. The merge had not been drawn before. The RTL is not changed.
 
 Before::
 
