@@ -25,7 +25,7 @@ gatesim-1,d0ac4bc,ulrx_top,gate-level simulation (not built),,,,,,,,,bench not b
 coverage-1,d0ac4bc,all,coverage,,,,,,,,,top lines 99.8% and branches 99.8% on 12 runs; lane 95.8% and 92.9% and merge 97.7% and 95.3% on the workload run; no exclusions
 mutants-3,d0ac4bc,ulrx_top,mutants,,,,,,,,,all 28 of 30 (93%); control 19 of 20 (95%); both bars met; 12 runs in 15.1 s
 scan-shift-1,0dc463c,ulrx_lane,scan shift simulation (4_cts.odb),,,,,,,,,make scan-shift: chains of 2524 and 2522 flops as reported with 382 and 329 link buffers; passes from ones and two random starts (Verilator build 65 s; runs under 1 s) and in Icarus without X (310 s); 3_place.odb fails against the report rewritten at the clock tree
-scan-shift-1,0dc463c,ulrx_merge,scan shift simulation (4_cts.odb),,,,,,,,,make scan-shift: chains of 3113 and 3108 flops as reported with 264 and 252 link buffers; passes from ones and two random starts (Verilator build 94 s) and in Icarus without X (356 s); an earlier run failed while the clock-tree stage rewrote the report
+scan-shift-1,5e8caab,ulrx_merge,scan shift simulation (4_cts.odb),,,,,,,,,make scan-shift: chains of 3113 and 3108 flops as reported with 264 and 252 link buffers; passes from ones and two random starts (Verilator build 94 s) and in Icarus without X (356 s); an earlier run failed while the clock-tree stage rewrote the report
 lane-route-2,0dc463c,ulrx_lane,GDS,2.7,0,5.3 (FF),0,0,22310,3755,54.1,RTL of 83902a3; chains restitched in leaf order: 2664 hold buffers at the tree; detailed route 58 min on 8 threads
 lane-signoff-1,0dc463c,ulrx_lane,sign-off (whole run),2.7,0,5.3 (FF),0,0,22310,3755,54.1,"fails only port_buffers (10 inputs), mutants (13 of 30 on the workload run alone) and record; IR 0.86%; skew 30.5 ps"
 rtl-freeze-1,96af347,ulrx_top,"sign-off lock, design, bench, mutants, coverage",,,,,,,,,"pass: input_rate_pct 100, short_mpdu_rate_pct 100, lines 99.8%, branches 99.8%, mutants 28 of 30 and 19 of 20 in control"
