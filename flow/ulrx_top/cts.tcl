@@ -21,8 +21,10 @@ foreach inst [$block getInsts] {
 
 # TREE
 repair_clock_inverters
+# Obstruction-aware, so that no tree buffer lands over a partition, where the
+# nearest row can be 44 um away.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -obstruction_aware -repair_clock_nets
 
 set ::clock_tree_built 1
 source flow/timing.tcl
@@ -153,7 +155,8 @@ repair_design
 # 160 ps after the mean, and detailed placement could not place them
 # (DPL-0036). The stations need a clock branch of their own first.
 repair_timing -setup -repair_tns 100
-detailed_placement
+# Repair puts some buffers of long nets over the partitions, as at placement
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 
