@@ -2,64 +2,66 @@
 
 SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It takes the PSDU words of a trigger-based PPDU from the four decoder clusters of the PHY, steers each user to one of four de-aggregation lanes, splits every A-MPDU into MPDUs, checks delimiters and FCS, parses the MAC header and writes each MPDU into the shared buffer with its descriptors. It keeps the block-ack scoreboards of 64 sessions and the last buffer-status report of each station, and it carries the transmit path's 544-bit read-data bus from its north edge to its south edge. It is written in SystemVerilog and built in ASAP7 for 1.0 GHz at SS, as a top (`ulrx_top`) holding four hardened lanes (`ulrx_lane`) and one hardened merge partition (`ulrx_merge`).
 
-![The top placed, with the four lanes and the merge as macros (run top-place-3)](doc/images/ulrx_top_place.png)
+![The routed lane, staging banks on the west edge (run lane-route-2)](doc/images/ulrx_lane_final.png)
 
-The design is **not signed off**. The RTL, the bench and the flow through placement at every level are in place, with the lane through global route. Detailed routing, GDS and the whole sign-off runs are still open, and every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. The lane is routed to GDS and passes every check of its whole sign-off run but port buffers (run lane-signoff-1). The merge and the top are in detailed route or behind it; every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane -8.2 ps at global route; merge stopped in hold repair at the clock tree (-62.9 ps setup there); top +8.4 ps placed, ideal clocks | lane-grt-1 dae7158, merge-cts-2 9dd9b42, top-place-3 |
-| hold at FF | >= 0 | lane +6.4 ps at global route; merge -2.2 ps when hold repair ran out of buffers | lane-grt-1, merge-cts-3 c27ecb7 |
-| placed timing | WNS >= -50 ps | lane +3.3 ps, merge -6.0 ps, top +8.4 ps (from -82.0 ps before two RTL fixes) | lane-place-1, merge-place-1 8f770d9, top-place-1 to top-place-3 |
-| register ring | 200 MHz, asynchronous | crossing bounded at one core period in the SDC; early run passes; not timed on a layout | top early run, 7ef0a5e |
-| modes | func and 100 MHz shift, full scan, clock gating | every flop a scan flop, chains stitched at the partitions (floorplan check); shift judged by the early runs only | lane-place-1 |
-| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | all three levels' SDCs pass the early sign-off run | lane-place-1, merge-place-1, top early run |
-| utilization | lanes 54%, merge 52% | lane 50.9% placed, 58.0% with hold buffers; merge 49.5% placed | lane-place-1, lane-grt-1 |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions held to M6 by the floorplan check; at the top 418 of 544 txrd wires leave M7 at global route | lane-place-1, top-grt-1 |
-| SLVT share | at most 28% of cells | 0% (LVT only) | lane-place-1, merge-place-1 |
-| static IR drop | within 3% per rail | not run | none |
-| input rate (workload) | at least 95% | 100% | bench-1, fa12866 |
-| input rate, 78-byte QoS MPDUs | at least 95% (the write port must be the limit) | 71% to 74%: the block-ack engine takes 8 cycles an update | bench-2 |
-| staging read to write port | at most 8 cycles | 3 cycles | latency-2, 9dd9b42 |
-| credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-2, 9dd9b42 |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 17 of 20, measured before the two dispatch fixes | mutants-2 |
-| cells | about 120,000 as placed | lanes 19,712 and merge 22,013 at placement, top 35,126 with its taps: about 136,000 before the tree; hold repair adds about 10,000 a partition | lane-place-1, merge-place-1, top-place-3 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +2.7 ps routed and extracted; merge -26.5 ps at global route; top not routed yet | lane-signoff-1 0dc463c, merge-route-2 5e8caab |
+| hold at FF | >= 0 | lane +5.3 ps routed; merge -61.5 ps at global route (a clock net routed round a detour); top not repaired for hold in this pass | lane-signoff-1, merge-route-2 |
+| placed timing | WNS >= -50 ps | lane +3.3 ps, merge +20.7 ps, top +1.6 ps | lane-place-1, merge-route-2, top-route-1 |
+| register ring | 200 MHz, asynchronous | crossing bounded at one core period in the SDC; the ring runs of the bench pass; not yet timed on a routed top | rtl-freeze-1 96af347 |
+| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; chains shift clean in simulation at the lane and merge | lane-signoff-1, scan-shift-1 |
+| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port skew 16.4 ps); the top's are judged only in the early run so far | lane-signoff-1 |
+| utilization | lanes 54%, merge 52% | lane 54.1%; merge 53.0% at global route | lane-route-2, merge-route-2 |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane routed on M2-M6; top not routed yet | lane-route-2 |
+| SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-2 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86% | lane-signoff-1 |
+| input rate (workload) | at least 95% | 100% | rtl-freeze-1 |
+| input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 |
+| staging read to write port | at most 8 cycles | 3 cycles | latency-3 96af347 |
+| credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-3 96af347 |
+| coverage | 90% of lines and branches | top 99.8% and 99.8%, lane and merge above 92% | rtl-freeze-1, coverage-1 |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | rtl-freeze-1, mutants-4 |
+| cells | about 120,000 as placed | lane 22,310 routed (x 4), merge 23,795 at global route, top 35,126 placed with its taps: about 148,000 | lane-route-2, merge-route-2, top-route-1 |
 
-The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts). The die came out at 428 x 202 um, wider than the plan's first estimate because the partitions are (run top-place-1). Hold repair at FF doubled the partitions' cell counts, almost all on scan links stitched before the clock tree, and stopped the merge's clock-tree stage (record runs/hold-repair.rst). That is the next fix in the flow. The top's placed timing was closed by two RTL changes in the dispatch table and crossbar (runs/top-place-1.rst).
+The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts). The die is 428.4 x 202.0 um, derived in the specification from the synthesized areas (section Outline as built). The merge's layout in this record was built from the RTL before the freeze, which differs from the frozen RTL only in the block-ack engine (`rtl/merge/merge_blockack.sv`); `make signoff` rebuilds it from the frozen RTL.
 
 ## What is closed and what is open
 
 Closed at this commit:
 
 - interface specification, plan, design-review table and integration notes (`doc/`)
-- reference model with its tests and the directed cases it generates (`model/`, `tests/cases/`)
-- Murphi models of the credit link and the block-ack pipeline, both without error (`formal/`, `make model`)
-- the RTL of all three levels, and the sign-off bench: `signoff run signoff/ulrx_top.toml --only lock,design,bench,mutants` passes
-- a review of the changes made after the plan, whose serious ring-framing fault is fixed and whose scoreboard-rate fault is open (`doc/design_review.rst`, R3-1 to R3-5)
-- the latency bench and the four-state Icarus run both pass (`make latency`, `make fourstate`)
-- every level through placement, the lane through global route, and the early sign-off run of every level passing
+- reference model, directed cases and their generator (`model/`, `tests/cases/`)
+- Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
+- RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at every level
+- latency bench, four-state Icarus run, scan shift simulation, and gate-level runs of the synthesized partitions from random starts
+- the lane: clock tree, routing, GDS, views and a whole sign-off run
+- own scripts for the targets that the sign-off tool does not measure, flat timing and the bus-plan check, each seen to fail on a bad input (`scripts/`, `tests/faults/`)
 
-Open, each with its figure in `signoff/pending`: coverage, detailed route, GDS and the whole sign-off of every level, the top's clock tree and routing, hold repair on scan links, the short-MPDU input rate, the bus-plan check of the routed top, flat timing, IR drop, the scan shift simulation and gate-level runs. RTL freeze is not declared.
+Open, each with its figure in `signoff/pending`: port buffers of the partitions, the merge's detailed route and sign-off, the top's hold repair, routing, GDS and sign-off, flat timing on final netlists, the routed top against the bus plan, and IR drop at the merge and the top.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | RTL by level (`top`, `lane`, `merge`), wrappers in `common`, macro models in `models` |
-| `tb/` | the sign-off bench (`ulrx_tb.sv`), the latency bench and the four-state bench |
+| `tb/` | the sign-off bench (`ulrx_tb.sv`), the latency, four-state and scan shift benches |
 | `model/`, `tests/` | reference model, directed cases and their generator, checks that must fail |
 | `formal/` | Murphi models |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow library and per-block setup, floorplan and clock scripts |
+| `scripts/` | the project's own checks: floorplan, targets, IR share, bus plan, flat timing |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
 
-The build needs yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, rumur (for `make model`), KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the machine's `signoff` command, which the project needs and does not contain.
+The build needs yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, rumur (for `make model`), KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the machine's `signoff` command, which the project needs and does not contain.
 
 ## Test command
 
@@ -67,4 +69,6 @@ The build needs yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, 
 make ci
 ```
 
-It runs the model's unit tests and the case-generator check, then in parallel `signoff run signoff/ulrx_top.toml --only lock,design,bench,mutants`, the lane's flow through placement with the floorplan check and its failing-input test and the lane's early sign-off run, and the merge's and top's synthesis with their early runs. `.ci/run` installs what it needs and calls it. `make signoff` builds the partitions to GDS and views and runs the sign-off tool at every level and the project's own checks. The top has no routing or finishing stage yet, so that run stops short of a signed-off top.
+It runs the model's unit tests and the case-generator check, then in parallel `signoff run signoff/ulrx_top.toml --only lock,design,bench,mutants,coverage`, the lane's flow through placement with the floorplan check and its failing-input test and the lane's early sign-off run, and the merge's and top's synthesis with their early runs. `.ci/run` installs what it needs and calls it.
+
+`make signoff` builds every level from a clean checkout to GDS and views, runs the sign-off tool at each level, and then the project's own checks (`flat-timing`, `targets`, `bus-plan`, `scan-shift`, `latency`, `fourstate`, `model`, `check-faults`). It takes hours and runs outside CI.
