@@ -1,0 +1,60 @@
+top-route-1: the top's clock tree misses by 300 ps of skew
+===========================================================
+
+Runs of ``make top-route`` in the back-end tree (the flow of commits e0847b1 and later, on the RTL of 83902a3), four threads, with the partitions as macros from their early views (written from the lane's and the merge's global-route databases, flow/early_views.tcl). Their LEF obstructs M1 to M6 over the whole outline, as the final views do.
+
+Floorplan and placement
+-----------------------
+
+The outline is 428.4 x 202.0 um (floorplan report, specification section Outline as built). Every lane pin is on M6 now, and the mirrored lanes 1 and 3 were placed on the top's M6 tracks without falling back to an exact location (y 7.080 um for an 87.48 um lane, so every mirrored pin lands at 16 nm past a multiple of 64). Placement met timing with ideal clocks: +1.6 ps at SS and +11.4 ps of hold.
+
+Clock tree
+----------
+
+The partitions' ``clk`` pins are fed by their own trunk along the mid channel and reach them at about 268 ps. Adding the partitions' 275 ps puts their registers at 543.6 ps, so six delay buffers took the top's own tree from 424.3 to 557.4 ps::
+
+   top registers at 424.3 ps, partition registers at 543.6 ps
+   top registers at 557.4 ps, partition registers at 560.7 ps, 6 delay buffers
+
+The top's own tree is the problem. With the tree builder's defaults the registers' arrivals spread from 359 to 519 ps at SS before the delay buffers, across every group of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - north txrd station
+     - 544
+     - 402.3
+     - 425.1
+     - 514.5
+   * - south txrd station
+     - 544
+     - 374.6
+     - 403.0
+     - 449.6
+   * - dispatch table and crossbar
+     - 4,556
+     - 367.7
+     - 419.7
+     - 517.2
+   * - the rest on ``clk``
+     - 1,178
+     - 359.1
+     - 398.2
+     - 518.8
+
+Hold repair at that spread wanted 6,990 buffers for 1,759 endpoints, most of them on the txrd inputs, whose budget starts at the mean arrival, and detailed placement then failed to place over a thousand of them (DPL-0036). Without hold repair it still failed on 757 tree and repair buffers placed over the partitions, where the nearest row can be 44 um away. Built obstruction-aware, the tree legalized but spread further::
+
+   SS   setup -193.4 ps (564 endpoints)   hold -250.8 ps   clock 474.9 to 783.5 ps, skew 308.6 ps
+   FF   setup +162.1 ps                   hold -150.4 ps   clock 292.6 to 495.2 ps, skew 202.6 ps
+
+The worst hold paths run from the dispatch table into the PHY ingress registers. The top now has 36,497 cells, 9,087 of them buffers and inverters.
+
+What follows
+------------
+
+The tree builder's own tree does not serve a die 428 um wide whose registers sit in a 38 um west region and two 7 um strips. The top needs a tree of its own design: an H-tree over the west region, a branch along each strip for the txrd stations balanced to the mean, and the partition trunk as it is. Until then the top's timing is a listed miss, and its hold is not repaired. Global route of this database is recorded in the runs table.
