@@ -53,7 +53,7 @@ The last column names the test or run that covers each case. Results are kept in
      - A ``lane_context`` record behind a clock gate sees no clock edge during the synchronous reset and leaves reset in its power-up state, which gate-level simulation randomizes.
      - serious
      - ``ulrx_clock_gate`` opens while its local reset is asserted.
-     - gate-level runs from random starts and the four-state Icarus run
+     - gate-level runs from random starts (synthesized lane and merge, and the routed lane) and the four-state Icarus run
    * - DR-9
      - The latency table treated the staging read as combinational. Status lines raise a lane's rate to 0.2527 lines per cycle, so two credits need a loop of 7 cycles, not 8.
      - minor
@@ -63,7 +63,7 @@ The last column names the test or run that covers each case. Results are kept in
      - Two 84 um staging banks in an 88 um lane leave no row above or below them, so they wall the input logic off from the output logic.
      - minor
      - The banks stand side by side, flush with the lane's outer edge. The Design specification (section Inside the lane) names the functions on each side and the signals that cross over the banks on M5 and M6.
-     - lane placement picture and congestion map in the run record (later)
+     - lane placement picture and congestion map in the lane's sign-off run record
    * - DR-11
      - A BSR write from a status line and a register read meet on the single-port 64x28 macro with no stated winner. The lane input bus was also miscounted.
      - minor
