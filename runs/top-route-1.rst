@@ -57,4 +57,9 @@ The worst hold paths run from the dispatch table into the PHY ingress registers.
 What follows
 ------------
 
-The tree builder's own tree does not serve a die 428 um wide whose registers sit in a 38 um west region and two 7 um strips. The top needs a tree of its own design: an H-tree over the west region, a branch along each strip for the txrd stations balanced to the mean, and the partition trunk as it is. Until then the top's timing is a listed miss, and its hold is not repaired. Global route of this database is recorded in the runs table.
+The tree builder's own tree does not serve a die 428 um wide whose registers sit in a 38 um west region and two 7 um strips. The top needs a tree of its own design: an H-tree over the west region, a branch along each strip for the txrd stations balanced to the mean, and the partition trunk as it is. Until then the top's timing is a listed miss, and its hold is not repaired.
+
+Global route
+------------
+
+Global route of this database did not converge. After 109 overflow iterations in 35 minutes it was stopped, so that the merge's detailed route had the cores. The router disabled the clock nets' non-default rule on 41 nets to make room, 25 of them the gated clocks of the crossbar's queue entries (``u_dispatch_xbar.g_stream[*].g_queue[*].u_queue.g_entry[*].entry_clk``) and the rest roots of the register tree, so the overflow sits in the 38 um west region, where the dispatch table and crossbar hold about 4,600 flops and 64 clock gates beside the PHY and ring ports. The strips and channels of DR-1 were not reached. The west region needs either more width than its 55% target gives, with the clock buffers and the rest of the top's own logic counted, or a crossbar whose queue entries share clock gates.
