@@ -54,7 +54,9 @@ Detailed route converges slowly::
    iteration 0   Number of violations = 13543
    iteration 1   Number of violations = 3268
    iteration 2   Number of violations = 2389
+   iteration 3   Number of violations = 623
+   iteration 4   Completing 70% with 558 violations
 
-Each pass took about 40 minutes on eight threads, against 18 for the lane. Its outcome is recorded in the runs table when it ends.
+Each pass took 40 to 60 minutes on eight threads, against 18 for the lane, while the top's runs shared the machine. The route was still running when this record was written.
 
 Not done here: an ECO for the hold misses (an ECO stage was tried on the routed lane and dropped, run lane-signoff-1), and a placement that reserves vertical tracks for the lane 0 and lane 1 buses. Both are the next work for this partition, together with the rebuild from the frozen RTL.
