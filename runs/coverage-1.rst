@@ -47,7 +47,7 @@ No exclusion is used. Every point left open can be reached by some input, so non
 Not reached
 -----------
 
-At the top, only ``merge_blockack.sv:307`` and ``:308`` stay open: the cancel of an update when a session register write hits the session that the engine is working on. That module is being rewritten, so it is neither excluded nor tested here.
+At the top, only ``merge_blockack.sv:307`` and ``:308`` stay open: the cancel of an update when a session register write hits the session that the engine is working on. That module was pipelined after this run (commit 96af347), so it was neither excluded nor tested here. On the frozen RTL the top reaches 99.8% of lines and of branches (run rtl-freeze-1).
 
 At the lane and merge levels the open points are reached by the other runs at the top, and are open only because the workload run has no errors, no odd MPDU lengths and no register writes:
 
