@@ -55,7 +55,7 @@ Detailed route converges slowly::
    iteration 1   Number of violations = 3268
    iteration 2   Number of violations = 2389
    iteration 3   Number of violations = 623
-   iteration 4   Completing 70% with 558 violations
+   iteration 4   Number of violations = 486
 
 Each pass took 40 to 60 minutes on eight threads, against 18 for the lane, while the top's runs shared the machine. The route was still running when this record was written.
 

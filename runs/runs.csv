@@ -35,7 +35,7 @@ mutants-4,7d03df5,ulrx_lane,mutants,,,,,,,,,all 28 of 30 (25 before); control 18
 mutants-4,7d03df5,ulrx_merge,mutants,,,,,,,,,first draw 25 of 30 and 19 of 20 in control; now 28 of 30 and 20 of 20; both bars met; the item fails only on its pending row
 mutants-4,7d03df5,ulrx_top,"sign-off lock, design, bench, mutants, coverage",,,,,,,,,"pass: lines 99.81%, branches 99.76%, mutants 28 of 30 and 19 of 20 in control; 12 runs in 25.4 s at a load average of 11"
 merge-route-1,5e8caab,ulrx_merge,global route,-260.1,-62675.0,-53.9 (FF),0,,26095,,,density 0.60: cells packed into the middle of the block; 20 overflow iterations; RTL of 83902a3
-merge-route-2,5e8caab,ulrx_merge,detailed route (running),-26.5,-182.9,-61.5 (FF),0,623 after iteration 3,26874,,53.0,density 0.45; 4378 hold buffers at the tree; 64 overflow iterations at global route; RTL of 83902a3
+merge-route-2,5e8caab,ulrx_merge,detailed route (running),-26.5,-182.9,-61.5 (FF),0,486 after iteration 4,26874,,53.0,density 0.45; 4378 hold buffers at the tree; 64 overflow iterations at global route; RTL of 83902a3
 scan-shift-2,e0847b1,ulrx_top,scan shift simulation (flat),,,,,,,,,"all 13 chains pass through the top (4_cts.odb of top-route-1) with the lane (6_final.odb of lane-route-2) and the merge (4_cts.odb of merge-route-2): 33560 scan flops on chains, none off; from ones and two random starts"
 top-route-1,e0847b1,ulrx_top,clock tree,-193.4,-54087.0,-250.8 (SS); -150.4 (FF),,,36497,,,placed +1.6 ps on early views; top tree skew 308.6 ps at SS (obstruction-aware); no hold repair; RTL of 83902a3
 top-route-1,e0847b1,ulrx_top,global route (stopped),,,,not converged,,36497,,,stopped after 109 overflow iterations in 35 min; congestion in the west region around the crossbar queue clocks

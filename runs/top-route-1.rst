@@ -63,3 +63,5 @@ Global route
 ------------
 
 Global route of this database did not converge. After 109 overflow iterations in 35 minutes it was stopped, so that the merge's detailed route had the cores. The router disabled the clock nets' non-default rule on 41 nets to make room, 25 of them the gated clocks of the crossbar's queue entries (``u_dispatch_xbar.g_stream[*].g_queue[*].u_queue.g_entry[*].entry_clk``) and the rest roots of the register tree, so the overflow sits in the 38 um west region, where the dispatch table and crossbar hold about 4,600 flops and 64 clock gates beside the PHY and ring ports. The strips and channels of DR-1 were not reached. A trial with the west region sized at 40% instead of 55% (52.4 um wide, die 442.7 um) placed at +4.9 ps, but its obstruction-aware tree spread the registers over 418 ps, and its global route was still in overflow iterations after 47 of them, again with the crossbar's entry clocks listed. It was stopped too, so width alone is not shown to cure it. A crossbar whose queue entries share clock gates, and a tree of the top's own design, come before another try.
+
+The spread itself grows after the tree is built. Measured right after the tree builder, the registers' arrivals lie between 359 and 519 ps at SS; after repair and legalization with the placement stage's reach (1,000 um) they lie between 500 and 918 ps in the wide trial, with or without the obstruction-aware option. The legalizer moves tree buffers that the builder put over the partitions by tens of microns. The top's tree must therefore keep its buffers off the partitions by construction, and its stage must not legalize with a long reach.
