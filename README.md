@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed lane, staging banks on the west edge (run lane-route-2)](doc/images/ulrx_lane_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. The lane is routed to GDS and passes every check of its whole sign-off run but port buffers (run lane-signoff-1). The merge is in detailed route, down to 486 router violations after five passes (run merge-route-2). The top is placed and clock-tree built on early views of the partitions, but its clock tree spreads its registers over 300 ps and its global route did not converge in the west region (run top-route-1). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. The lane is routed to GDS and passes every check of its whole sign-off run except port buffers, the mutant bar (met since in run mutants-4) and the run record (run lane-signoff-1). The merge is in detailed route, down to 486 router violations after five passes (run merge-route-2). The top is placed and clock-tree built on early views of the partitions, but its clock tree spreads its registers over 300 ps and its global route did not converge in the west region (run top-route-1). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
