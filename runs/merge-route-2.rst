@@ -44,6 +44,10 @@ The worst paths had wire delays of 200 ps on nets of two loads. The placement pi
      - 26,095
      - 26,874
 
+.. image:: ../doc/images/ulrx_merge_route2_place.png
+
+The merge placed at 0.45 in this run, drawn by ``flow/image.py``: block-ack banks and BSR table on the east edge, descriptor queue in the middle.
+
 Global route still needed 64 overflow iterations and 838 s, and ended with no overflow and M3 at 52% of its capacity. The hold misses are on the block-ack session records, whose gated clock nets were routed round a detour (88.9 ps on one leaf buffer at FF). The merge is vertically congested: the lane 0 and lane 1 buses enter from the north and south edges and run half the block's height to the landing buffers, on M3 and M5 beside the supply straps.
 
 Detailed route

@@ -8,6 +8,10 @@ Floorplan and placement
 
 The outline is 428.4 x 202.0 um (floorplan report, specification section Outline as built). Every lane pin is on M6 now, and the mirrored lanes 1 and 3 were placed on the top's M6 tracks without falling back to an exact location (y 7.080 um for an 87.48 um lane, so every mirrored pin lands at 16 nm past a multiple of 64). Placement met timing with ideal clocks: +1.6 ps at SS and +11.4 ps of hold.
 
+.. image:: ../doc/images/ulrx_top_route1_place.png
+
+The placed top of this run, drawn by ``flow/ulrx_top/image.py`` with the early views.
+
 Clock tree
 ----------
 
