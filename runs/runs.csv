@@ -39,3 +39,11 @@ merge-route-2,5e8caab,ulrx_merge,detailed route (running),-26.5,-182.9,-61.5 (FF
 scan-shift-2,e0847b1,ulrx_top,scan shift simulation (flat),,,,,,,,,"all 13 chains pass through the top (4_cts.odb of top-route-1) with the lane (6_final.odb of lane-route-2) and the merge (4_cts.odb of merge-route-2): 33560 scan flops on chains, none off; from ones and two random starts"
 top-route-1,e0847b1,ulrx_top,clock tree,-193.4,-54087.0,-250.8 (SS); -150.4 (FF),,,36497,,,placed +1.6 ps on early views; top tree skew 308.6 ps at SS (obstruction-aware); no hold repair; RTL of 83902a3
 top-route-1,e0847b1,ulrx_top,global route (stopped),,,,not converged,,36497,,,stopped after 109 overflow iterations in 35 min; congestion in the west region around the crossbar queue clocks
+early-2,96af347,ulrx_merge and ulrx_top,early sign-off (synthesized netlists),,,,,,,,,"make ci-model and ci-early in a separate build folder: lock, exceptions, constrained and sdc pass at both levels"
+lane-early-2,0dc463c,ulrx_lane,early sign-off (3_place.odb),,,,,,,,,"placement, exceptions, constrained and sdc pass; the floorplan check and its fault test pass"
+blockack-place-1,02b34ca,ulrx_merge,placement,23.4,0,-7.4 (ideal clock),,,21206,3773,,"block-ack engine pipelined, on its own branch; worst path session index to the engine; density 0.60"
+lane-eco-1,"fc5ddab (trial, not in the flow)",ulrx_lane,ECO on the routed lane (stopped),,,,,310824 at 40% of the first pass,,,,"11 port buffers, 58 hold buffers, 137 nets rerouted; detailed route saw the whole lane in violation; dropped"
+lane-mutants-1,9f87cdd,ulrx_lane,mutants,,,,,,,,,all twelve runs through the lane: 25 of 30 (bar 26); control passes; answered in mutants-4
+targets-1,0dc463c,ulrx_lane,own target checks,,,,,,,,,"utilization 54.1% and SLVT 0% pass; clk mean 272.8 ps and skew 30.5 ps at SS, 162.5 ps and 20.2 ps at FF"
+flat-timing-dev-1,59810e7,all,flat timing on placed netlists (development inputs),,,,,,,,,links 134875 leaf instances with no black box; about 5.5 min and 3.4 GB a session; slacks meaningless without clock trees; fault test passes
+top-route-2-trial,"e0847b1 (west region at 40%, not committed)",ulrx_top,global route (stopped),-388.5,-198940.1,-284.1 (SS),not converged,,,,,"west region 52.4 um: placed +4.9 ps; tree spread 418 ps; 47 overflow iterations, then stopped; recorded in top-route-1"

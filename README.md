@@ -11,24 +11,24 @@ The design is **not signed off**. The RTL is frozen at commit 96af347. The lane 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +2.7 ps routed and extracted; merge -26.5 ps at global route; top -193.4 ps after its clock tree (308.6 ps of skew) | lane-signoff-1 0dc463c, merge-route-2 5e8caab, top-route-1 e0847b1 |
-| hold at FF | >= 0 | lane +5.3 ps routed; merge -61.5 ps at global route (a clock net routed round a detour); top -150.4 ps, not repaired in this pass | lane-signoff-1, merge-route-2, top-route-1 |
-| placed timing | WNS >= -50 ps | lane +3.3 ps, merge +20.7 ps, top +1.6 ps | lane-place-1, merge-route-2, top-route-1 |
+| hold at FF | >= 0 | lane +5.3 ps routed; merge -61.5 ps at global route (a clock net routed round a detour); top -150.4 ps, not repaired in this pass | lane-signoff-1 0dc463c, merge-route-2 5e8caab, top-route-1 e0847b1 |
+| placed timing | WNS >= -50 ps | lane +3.3 ps, merge +20.7 ps, top +1.6 ps | lane-place-1 8f770d9, merge-route-2 5e8caab, top-route-1 e0847b1 |
 | register ring | 200 MHz, asynchronous | crossing bounded at one core period in the SDC; the ring runs of the bench pass; not yet timed on a routed top | rtl-freeze-1 96af347 |
-| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; chains shift clean in simulation at the lane and merge | lane-signoff-1, scan-shift-1 |
-| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port skew 16.4 ps); the top's are judged only in the early run so far | lane-signoff-1 |
-| utilization | lanes 54%, merge 52% | lane 54.1%; merge 53.0% at global route | lane-route-2, merge-route-2 |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane routed on M2-M6; the top's global route stopped unconverged in the west region | lane-route-2, top-route-1 |
-| SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-2 |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86% | lane-signoff-1 |
-| input rate (workload) | at least 95% | 100% | rtl-freeze-1 |
-| input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 |
+| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; chains shift clean in simulation at the lane and merge | lane-signoff-1 0dc463c, scan-shift-1 0dc463c and 5e8caab |
+| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port skew 16.4 ps); the merge's and the top's SDCs pass the early run on the frozen RTL | lane-signoff-1 0dc463c, early-2 96af347 |
+| utilization | lanes 54%, merge 52% | lane 54.1%; merge 53.0% at global route | lane-route-2 0dc463c, merge-route-2 5e8caab |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane routed on M2-M6; the top's global route stopped unconverged in the west region | lane-route-2 0dc463c, top-route-1 e0847b1 |
+| SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-2 0dc463c, merge-route-2 5e8caab, top-route-1 e0847b1 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge and top not measured | lane-signoff-1 0dc463c |
+| input rate (workload) | at least 95% | 100% | rtl-freeze-1 96af347 |
+| input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 96af347 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-3 96af347 |
 | credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-3 96af347 |
-| coverage | 90% of lines and branches | top 99.8% and 99.8%, lane and merge above 92% | rtl-freeze-1, coverage-1 |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | rtl-freeze-1, mutants-4 |
-| cells | about 120,000 as placed | lane 22,310 routed (x 4), merge 26,874 at global route, top 36,497 after its clock tree with 6,529 taps: about 153,000 | lane-route-2, merge-route-2, top-route-1 |
+| coverage | 90% of lines and branches | top 99.8% and 99.8% on the frozen RTL; lane 95.8% and 92.9%, merge 97.7% and 95.3% on the RTL before it | rtl-freeze-1 96af347, coverage-1 d0ac4bc |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | rtl-freeze-1 96af347, mutants-4 7d03df5 |
+| cells | about 120,000 as placed | lane 22,310 routed (x 4), merge 26,874 at global route, top 36,497 after its clock tree with 6,529 taps: about 153,000 | lane-route-2 0dc463c, merge-route-2 5e8caab, top-route-1 e0847b1 |
 
-The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts). The die is 428.4 x 202.0 um, derived in the specification from the synthesized areas (section Outline as built). The merge's layout in this record was built from the RTL before the freeze, which differs from the frozen RTL only in the block-ack engine (`rtl/merge/merge_blockack.sv`); `make signoff` rebuilds it from the frozen RTL.
+The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 428.4 x 202.0 um, derived in the specification from the synthesized areas (section Outline as built; floorplan of run top-route-1, e0847b1). The merge's layout in this record was built from the RTL before the freeze, which differs from the frozen RTL only in the block-ack engine (`rtl/merge/merge_blockack.sv`); `make signoff` rebuilds it from the frozen RTL.
 
 ## What is closed and what is open
 
