@@ -37,7 +37,7 @@ Closed at this commit:
 - interface specification, plan, design-review table and integration notes (`doc/`)
 - reference model, directed cases and their generator (`model/`, `tests/cases/`)
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
-- RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at every level
+- RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at the top on it, and the partitions' mutant draws pass (their coverage was measured before the freeze)
 - latency bench, four-state Icarus run, scan shift simulation, and gate-level runs of the synthesized partitions from random starts
 - the lane: clock tree, routing, GDS, views and a whole sign-off run
 - own scripts for the targets that the sign-off tool does not measure, flat timing and the bus-plan check, each seen to fail on a bad input (`scripts/`, `tests/faults/`)
