@@ -114,8 +114,8 @@ handoff: $(BLOCKS:=-views)
 $(BLOCKS:=-early-views): %-early-views: %-grt
 	@for corner in $(view_corners); do \
 	  $(late_env) $(STAGE) $(build) 5_4_early_views_$$corner views_early/$(design)_$$(echo $$corner | tr A-Z a-z).lib \
-	    $(build)/5_1_grt.stamp flow/platform.tcl flow/early_views.tcl $(setup) constraints/$(design).func.sdc \
-	    -- env VIEW_CORNER=$$corner $(OPENROAD) flow/early_views.tcl || exit 1; \
+	    $(build)/5_1_grt.stamp flow/platform.tcl flow/views.tcl $(setup) constraints/$(design).func.sdc \
+	    -- env VIEW_CORNER=$$corner VIEW_STAGE=early $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 
 early-views: $(BLOCKS:=-early-views)

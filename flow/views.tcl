@@ -16,29 +16,39 @@ foreach lef [concat $cell_lefs [macro_files $macros lef]] {
 foreach lib [concat [cell_libs $view_corner $flavours] [macro_files $macros lib]] {
   read_liberty $lib
 }
-read_db $build/6_final.odb
+# Early views come from the globally routed database, so that the top can be
+# placed and routed while the partitions are in detailed route. Their pins and
+# obstructions are those of the final views.
+set early [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "early"}]
+set folder $build/[expr {$early ? "views_early" : "views"}]
+read_db $build/[expr {$early ? "5_1_grt.odb" : "6_final.odb"}]
 
 # CONSTRAINTS
 # The SDC without input drivers, which write_timing_model would count into every
 # arc, and without derates and uncertainty, which the top applies to the view.
-file mkdir $build/views
+file mkdir $folder
 set file [open $sdc]
 set lines [split [read $file] \n]
 close $file
-set file [open $build/views/$design.sdc w]
+set file [open $folder/$design.sdc w]
 foreach line $lines {
   if {![regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)\M} $line]} {
     puts $file $line
   }
 }
 close $file
-read_sdc $build/views/$design.sdc
+read_sdc $folder/$design.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+if {$early} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  estimate_parasitics -global_routing
+} else {
+  read_spef $build/6_final.spef
+}
 
 # VIEWS
 set name ${design}_[string tolower $view_corner]
-write_timing_model -library_name $name -cell_name $design $build/views/$name.lib
+write_timing_model -library_name $name -cell_name $design $folder/$name.lib
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }

@@ -1,7 +1,7 @@
 top-route-1: the top's clock tree misses by 300 ps of skew
 ===========================================================
 
-Runs of ``make top-route`` in the back-end tree (the flow of commits e0847b1 and later, on the RTL of 83902a3), four threads, with the partitions as macros from their early views (written from the lane's and the merge's global-route databases, flow/early_views.tcl). Their LEF obstructs M1 to M6 over the whole outline, as the final views do.
+Runs of ``make top-route`` in the back-end tree (the flow of commits e0847b1 and later, on the RTL of 83902a3), four threads, with the partitions as macros from their early views (written from the lane's and the merge's global-route databases by flow/early_views.tcl, since folded into flow/views.tcl). Their LEF obstructs M1 to M6 over the whole outline, as the final views do.
 
 Floorplan and placement
 -----------------------
