@@ -71,7 +71,7 @@ view_corners = SS TT FF
 
 $(BLOCKS:=-cts): %-cts: %-place
 	$(late_env) $(STAGE) $(build) 4_cts 4_cts.odb \
-	  $(build)/3_2_place.stamp $(corners) flow/cts.tcl flow/scan_restitch.tcl flow/scan_check.tcl flow/$(design)/clock.tcl flow/report.tcl \
+	  $(build)/3_2_place.stamp $(corners) flow/cts.tcl flow/scan_restitch.tcl flow/scan_order.tcl flow/scan_check.tcl flow/$(design)/clock.tcl flow/report.tcl \
 	  '$(setup)@TIMING,CLOCK TREE' constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/cts.tcl
 
@@ -162,7 +162,7 @@ top-place: top-pdn
 
 top-cts: top-place
 	$(top_late_env) $(STAGE) $(top_build) 4_cts 4_cts.odb \
-	  $(top_build)/3_place.stamp $(corners) $(top_setup) flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/report.tcl \
+	  $(top_build)/3_place.stamp $(corners) $(top_setup) flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/scan_order.tcl flow/report.tcl \
 	  constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/$(top)/cts.tcl
 

@@ -35,58 +35,15 @@ foreach inst [$block getInsts] {
 }
 
 # LEAF ORDER
-# As in the partitions: leaves in a serpentine of bands across the die's
-# longer side, and inside a leaf the nearest flop next.
-proc nearest_first {members from} {
-  set ordered {}
-  while {[llength $members]} {
-    set best 0
-    set shortest inf
-    set index 0
-    foreach inst $members {
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
-      if {$distance < $shortest} {
-        set shortest $distance
-        set best $index
-      }
-      incr index
-    }
-    set inst [lindex $members $best]
-    lappend ordered $inst
-    set from [$inst getLocation]
-    set members [lreplace $members $best $best]
-  }
-  return $ordered
-}
-
-proc leaf_order {pairs band} {
-  set groups {}
+# As in the partitions (flow/scan_order.tcl), with the leaves of each clock
+# joined into one list.
+source flow/scan_order.tcl
+proc clock_order {pairs band} {
+  set leaves {}
   foreach {leaf inst} $pairs {
-    dict lappend groups $leaf $inst
+    dict lappend leaves $leaf $inst
   }
-  set entries {}
-  dict for {leaf members} $groups {
-    set x 0
-    set y 0
-    foreach inst $members {
-      lassign [$inst getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
-    }
-    set x [expr {$x / [llength $members]}]
-    set y [expr {$y / [llength $members]}]
-    set row [expr {$y / $band}]
-    lappend entries [list $row [expr {$row % 2 ? -$x : $x}] $members]
-  }
-  set ordered {}
-  set from {0 0}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
-    set members [nearest_first [lindex $entry 2] $from]
-    lappend ordered {*}$members
-    set from [[lindex $members end] getLocation]
-  }
-  return $ordered
+  return [concat {*}[leaf_order $leaves $band]]
 }
 
 # SYNCHRONIZERS
@@ -151,7 +108,7 @@ dict for {clock chains} $chains_by_clock {
   if {![dict exists $leaves $clock]} {
     error "no scan flop is clocked by $clock"
   }
-  set flops [keep_synchronizers_whole [leaf_order [dict get $leaves $clock] $band]]
+  set flops [keep_synchronizers_whole [clock_order [dict get $leaves $clock] $band]]
   set length [expr {int(ceil([llength $flops] / double([llength $chains])))}]
   foreach chain $chains {
     set members [lrange $flops 0 [expr {$length - 1}]]
