@@ -64,8 +64,6 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set trunk_step 50.0                ;# um between partition trunk buffers
-set hold_margin 10
-set hold_buffer_percent 20
 
 # ROUTING
 set signal_layers M2-M7
