@@ -70,15 +70,15 @@ while {1} {
 foreach iterm $partition_pins {
   set name [[$iterm getInst] getName]
   lassign [$iterm getAvgXY] - x y
-  set pin_net [add_buffer partition_clock_$name $clock_root_buffer $x [expr {min(max($y, $mid_y - $step), $mid_y + $step)}] $net]
+  set pin_net [add_buffer partition_clock_$name $clock_root_buffer $x $y $net]
   $iterm connect $pin_net
 }
 estimate_parasitics -placement
 
 # BALANCE
-# A partition's registers see the clock 275 ps after its clk pin at SS. The
-# whole top tree is delayed by buffers between the clock port and its roots,
-# so that the top's registers see the clock at the partitions' mean arrival.
+# A partition's registers see the clock 275 ps after its clk pin at SS. Delay
+# buffers after the clock port, ahead of the top tree or of the partition
+# trunk, bring the top's registers to the partitions' mean arrival.
 proc pin_arrival {name corner} {
   sta::worst_slack_cmd max
   set vertex [lindex [[sta::find_pin $name] vertices] 0]
