@@ -61,7 +61,7 @@ $(BLOCKS:=-clean): %-clean:
 # The slow and fast corners are loaded together from the tree on. The views
 # for the top come from the routed block, one corner a session.
 LATE_THREADS ?= 4
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 6
 late_env = DESIGN=$(design) BUILD_DIR=$(build) THREADS=$(LATE_THREADS)
 route_env = DESIGN=$(design) BUILD_DIR=$(build) THREADS=$(ROUTE_THREADS)
 corners = flow/platform.tcl flow/corners.tcl flow/timing.tcl

@@ -7,7 +7,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -verbose -congestion_report_file $build/reports/5_1_grt.congestion.rpt
 

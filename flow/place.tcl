@@ -4,6 +4,12 @@ source flow/timing.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# PORT BUFFERS
+# Every port but the clock gets a buffer of its own at its pin, so that the
+# top sees one known input load and one known driver on every partition pin.
+# The scan ports have no load yet and get theirs from the stitch below.
+buffer_ports -inputs -outputs -buffer_cell [lindex $min_buffer 0]
+
 # SCAN CHAINS
 # The flops are split into equal chains across the block's longer side. Each
 # chain then runs through bands across the other side in a serpentine, starting

@@ -18,11 +18,27 @@ while {$removed} {
 }
 
 # CHAIN CHECK
-# Each chain is traced from its scan_in port through SI and QN to its scan_out
-# port, and together the chains must hold every scan flop once.
+# Each chain is traced from its scan_in port through the port buffer, SI and
+# QN to the buffer of its scan_out port, and together the chains must hold
+# every scan flop once.
+proc port_buffer_output {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [[$inst getFirstOutput] getNet]
+}
 set traced 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  set net [port_buffer_output [$start getNet]]
+  if {$net eq ""} {
+    error "scan chain $chain: [$start getName] has no buffer of its own"
+  }
   set length 0
   while {1} {
     set next ""

@@ -29,7 +29,7 @@ foreach flop $flops {
 }
 set chain_report [open $build/reports/scan_chains.rpt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [[[$block findInst scan_in${chain}_buffer] findITerm [lindex $min_buffer 2]] getNet]
   set leaf_changes 0
   set last_leaf ""
   foreach inst [dict get $chains $chain] {

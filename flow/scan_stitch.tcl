@@ -13,6 +13,18 @@ set chain_length [expr {int(ceil([llength $flops] / double($scan_chains)))}]
 set band [expr {round($scan_band * $dbu)}]
 set chain_report [open $build/reports/scan_chains.rpt w]
 
+# Each scan port has a buffer of its own at its pin, as every other port.
+proc place_beside_pin {buffer bterm} {
+  set block [ord::get_db_block]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set margin [$block getDbUnitsPerMicron]
+  $buffer setLocation \
+    [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $margin)}] \
+    [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $margin)}]
+  $buffer setPlacementStatus PLACED
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set ordered {}
   foreach flop [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]] {
@@ -23,7 +35,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $min_buffer 0]] scan_in${chain}_buffer]
+  [$buffer findITerm [lindex $min_buffer 1]] connect [$scan_in getNet]
+  set previous [odb::dbNet_create $block scan_in${chain}_chain]
+  [$buffer findITerm [lindex $min_buffer 2]] connect $previous
+  place_beside_pin $buffer $scan_in
   foreach flop $ordered {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $previous
@@ -48,12 +64,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $min_buffer 0]] scan_out${chain}_buffer]
   [$buffer findITerm [lindex $min_buffer 1]] connect $previous
   [$buffer findITerm [lindex $min_buffer 2]] connect $port_net
-  set pin [$port getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation \
-    [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $dbu)}] \
-    [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
-  $buffer setPlacementStatus PLACED
+  place_beside_pin $buffer $port
   puts "scan chain $chain: [llength $ordered] flops"
 }
 close $chain_report

@@ -216,7 +216,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     fail "no port scan_in\[$chain\]"
     continue
   }
+  # The port buffer, and any that repair added, come before the first flop
   set net [$port getNet]
+  for {set step 0} {$step < 64} {incr step} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  }
   set length 0
   while {1} {
     set next ""

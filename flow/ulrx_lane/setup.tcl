@@ -38,7 +38,7 @@ set hold_buffer_percent 40             ;# at 30 the hold repair stopped after 6,
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
-set layer_adjustment 0.25
+set layer_adjustments {M2-M6 0.25}
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 
 # FINISH

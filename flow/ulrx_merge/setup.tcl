@@ -44,7 +44,10 @@ set hold_buffer_percent 40             ;# at 30 the hold repair stopped after 6,
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
-set layer_adjustment 0.25
+# M3 carried 52% of its capacity and M6 9% with 0.25 on every layer, and
+# detailed route then took 40 to 60 minutes a pass. Global route is steered
+# up the stack instead.
+set layer_adjustments {M2 0.50 M3 0.45 M4 0.20 M5 0.15 M6 0.10}
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 
 # FINISH
