@@ -103,9 +103,9 @@ Scan is full scan. At the floorplan the flops of each level are swapped to SDFH.
 Clock trees
 ~~~~~~~~~~~
 
-Each partition's tree is built from its ``clk`` pin to a common insertion delay of 275 ps at SS, the mean at its registers. Buffers between the pin and the tree's root bring a faster tree up to it, so the top balances one value for every partition. The SRAMs' clock pins are taken off the net before the tree is built and hung on the register tree after it, each with a buffer of its own beside the macro. The tree builder would otherwise clock them on a tree of their own, well ahead of the registers.
+Each partition's tree is built from its ``clk`` pin to a common insertion delay of 310 ps at SS, the mean at its registers. Buffers between the pin and the tree's root bring a faster tree up to it, so the top balances one value for every partition. The value is set by the merge, whose tree over 192 clock gates reaches 309 ps unbuffered with the frozen RTL. The lane's tree reaches about 262 ps and gets delay buffers. The SRAMs' clock pins are taken off the net before the tree is built and hung on the register tree after it, each with a buffer of its own beside the macro. The tree builder would otherwise clock them on a tree of their own, well ahead of the registers.
 
-At the top the partitions' ``clk`` pins are also taken off the net before the tree is built. The top's own registers and clock gates get the tree builder's tree. The partitions are fed by a trunk of buffers that runs east along the mid channel from the clock port, and each ``clk`` pin has a buffer of its own beside it. Delay buffers between the clock port and the roots of the top tree, or ahead of the trunk, then bring the top's registers to the partitions' registers: the mean arrival at the partitions' pins plus 275 ps. Every path across a partition edge therefore starts and ends on the same clock arrival, within the tree's skew.
+At the top the partitions' ``clk`` pins are also taken off the net before the tree is built. The top's own registers and clock gates get the tree builder's tree. The partitions are fed by a trunk of buffers that runs east along the mid channel from the clock port, and each ``clk`` pin has a buffer of its own beside it. Delay buffers between the clock port and the roots of the top tree, or ahead of the trunk, then bring the top's registers to the partitions' registers: the mean arrival at the partitions' pins plus 310 ps. Every path across a partition edge therefore starts and ends on the same clock arrival, within the tree's skew.
 
 Clock gates are ``ulrx_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_L``, with their test enable on ``scan_en``. We use them for wide registers that share one enable, such as the lane's context records. The wrapper opens the gate while its local reset is asserted, because a synchronous reset must see a clock edge to reach the flops behind the gate.
 

@@ -19,21 +19,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-# TREE
+# STATION AND CHANNEL FLOPS
+# The txrd stations and the reset pipelines in the mid channel are taken off
+# the net as well, so that the tree builder sees only the west region. With
+# them on it, its tree spans the die and puts buffers over the partitions.
+set port_net [[$block findBTerm clk] getNet]
+set station_flops {txrd_north {} txrd_south {}}
+set channel_flops {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    lappend channel_flops $inst
+  } elseif {[dict exists $station_flops [$group getName]]} {
+    dict lappend station_flops [$group getName] $inst
+  } else {
+    continue
+  }
+  $iterm disconnect
+}
+puts "off the tree: [llength [dict get $station_flops txrd_north]] north, [llength [dict get $station_flops txrd_south]] south,\
+  [llength $channel_flops] channel flops"
+
+# WEST TREE
+# No clock net gets the non-default rule. The west region holds about 4,600
+# crossbar and dispatch flops and 81 clock gates in 38 um, and global route
+# gave up the rule there on 41 nets when it was applied to the upper half.
 repair_clock_inverters
-# Obstruction-aware, so that no tree buffer lands over a partition, where the
-# nearest row can be 44 um away.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -obstruction_aware -repair_clock_nets
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets
 
 set ::clock_tree_built 1
-source flow/timing.tcl
-set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-set tree_insertion [mean_clock_arrival clk SS]
-puts [format "top registers at %.1f ps after the tree" $tree_insertion]
+set port_net [[$block findBTerm clk] getNet]
+set west_roots {}
+foreach iterm [$port_net getITerms] {
+  lappend west_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
 
 # PARTITION TRUNK
 # The partitions' clk pins face the mid channel. A chain of buffers runs east
@@ -55,8 +81,9 @@ proc add_buffer {name master x y input_net} {
 }
 set mid_y [expr {([[[$block findInst u_lane1] getBBox] yMax] + [[[$block findInst u_lane0] getBBox] yMin]) / 2}]
 set trunk_end [expr {([[[$block findInst u_lane0] getBBox] xMin] + [[[$block findInst u_merge] getBBox] xMin]) / 2}]
-set net [[$block findBTerm clk] getNet]
-lassign [centre_of [[$block findBTerm clk] getBBox]] x -
+set net $port_net
+lassign [centre_of [[$block findBTerm clk] getBBox]] port_x port_y
+set x $port_x
 set step [expr {round($trunk_step * $dbu)}]
 set index 0
 while {1} {
@@ -67,18 +94,168 @@ while {1} {
     break
   }
 }
+set partition_buffers {}
 foreach iterm $partition_pins {
   set name [[$iterm getInst] getName]
   lassign [$iterm getAvgXY] - x y
   set pin_net [add_buffer partition_clock_$name $clock_root_buffer $x $y $net]
   $iterm connect $pin_net
+  dict set partition_buffers $name [list $x $y $pin_net]
+}
+
+# TXRD STATION BRANCHES
+# Each station has a feed from the clock port up the west region and along its
+# strip to the strip's centre, a root there, four segment buffers along the
+# strip and a leaf buffer for every group of flops in x order. Every buffer
+# stands in the strip or the west region, where there are rows.
+proc point_along {path distance} {
+  set x [lindex $path 0 0]
+  set y [lindex $path 0 1]
+  foreach point [lrange $path 1 end] {
+    lassign $point next_x next_y
+    set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    if {$distance <= $length} {
+      set fraction [expr {$length ? $distance / double($length) : 0}]
+      return [list [expr {round($x + $fraction * ($next_x - $x))}] [expr {round($y + $fraction * ($next_y - $y))}]]
+    }
+    set distance [expr {$distance - $length}]
+    set x $next_x
+    set y $next_y
+  }
+  return [list $x $y]
+}
+proc path_length {path} {
+  set length 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+# Repeaters every trunk step along the path, short of its end
+proc feed {name net path step} {
+  global clock_root_buffer
+  set length [path_length $path]
+  set index 0
+  for {set distance $step} {$distance < $length - $step / 2} {incr distance $step} {
+    lassign [point_along $path $distance] x y
+    set net [add_buffer ${name}_$index $clock_root_buffer $x $y $net]
+    incr index
+  }
+  return $net
+}
+
+proc centroid {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+# Runs of about size flops in x order, of nearly equal length
+proc runs_in_x {insts size} {
+  set sorted [lsort -integer -index 0 [lmap inst $insts {list [lindex [$inst getLocation] 0] $inst}]]
+  set count [expr {max(1, round([llength $sorted] / double($size)))}]
+  set runs {}
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * [llength $sorted] / $count}]
+    set last [expr {($index + 1) * [llength $sorted] / $count - 1}]
+    lappend runs [lmap entry [lrange $sorted $first $last] {lindex $entry 1}]
+  }
+  return $runs
+}
+
+proc station_branch {name flops spine_y feed_x} {
+  global port_net port_x port_y dbu trunk_step clock_root_buffer leaf_size station_segments
+  global station_segment_buffer station_leaf_buffer
+  set leaves [runs_in_x $flops $leaf_size]
+  set segments {}
+  set count [expr {min($station_segments, [llength $leaves])}]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * [llength $leaves] / $count}]
+    set last [expr {($index + 1) * [llength $leaves] / $count - 1}]
+    lappend segments [lrange $leaves $first $last]
+  }
+  set segment_x {}
+  foreach segment $segments {
+    lappend segment_x [lindex [centroid [concat {*}$segment]] 0]
+  }
+  set root_x [expr {round(([lindex $segment_x 0] + [lindex $segment_x end]) / 2.0)}]
+
+  set path [list [list $port_x $port_y] [list $feed_x $port_y] [list $feed_x $spine_y] [list $root_x $spine_y]]
+  set net [feed ${name}_feed $port_net $path [expr {round($trunk_step * $dbu)}]]
+  set root_net [add_buffer ${name}_root $clock_root_buffer $root_x $spine_y $net]
+  set leaf_count 0
+  set segment_count 0
+  foreach segment $segments x $segment_x {
+    set segment_net [add_buffer ${name}_segment_$segment_count $station_segment_buffer $x $spine_y $root_net]
+    incr segment_count
+    foreach leaf $segment {
+      lassign [centroid $leaf] leaf_x leaf_y
+      set leaf_net [add_buffer ${name}_leaf_$leaf_count $station_leaf_buffer $leaf_x $leaf_y $segment_net]
+      foreach inst $leaf {
+        [$inst findITerm CLK] connect $leaf_net
+      }
+      incr leaf_count
+    }
+  }
+  puts "$name: feed of [expr {round([path_length $path] / double($dbu))}] um, [llength $segments] segments, $leaf_count leaves"
+}
+
+set feed_x [expr {round($txrd_west * $dbu)}]
+set station_heads {}
+foreach {name fence} {north txrd_north south txrd_south} {
+  set box [lindex [[$block findRegion $fence] getBoundaries] 0]
+  set spine_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  station_branch $name [dict get $station_flops $fence] $spine_y $feed_x
+  dict set station_heads $name ${name}_feed_0/A
+}
+
+# CHANNEL FLOPS
+# The reset pipelines stand in groups along the mid channel, each beside the
+# partitions it resets. A group gets a leaf buffer fed from the nearest
+# partition pin buffer, and the balance below puts delay buffers ahead of it.
+set channel_groups {}
+foreach entry [lsort -integer -index 0 [lmap inst $channel_flops {list [lindex [$inst getLocation] 0] $inst}]] {
+  lassign $entry x inst
+  if {![llength $channel_groups] || $x - $group_x > round(20 * $dbu)} {
+    lappend channel_groups {}
+    set group_x $x
+  }
+  lset channel_groups end [concat [lindex $channel_groups end] [list $inst]]
+}
+set channel_heads {}
+set index 0
+foreach group $channel_groups {
+  lassign [centroid $group] x y
+  set nearest {}
+  set shortest inf
+  dict for {name entry} $partition_buffers {
+    lassign $entry pin_x pin_y pin_net
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance < $shortest} {
+      set shortest $distance
+      set nearest $pin_net
+    }
+  }
+  set leaf_net [add_buffer channel_leaf_$index $station_leaf_buffer $x $y $nearest]
+  foreach inst $group {
+    [$inst findITerm CLK] connect $leaf_net
+  }
+  dict set channel_heads channel_$index channel_leaf_$index/A
+  puts "channel_$index: [llength $group] flops from [$nearest getName]"
+  incr index
 }
 estimate_parasitics -placement
 
 # BALANCE
-# A partition's registers see the clock 275 ps after its clk pin at SS. Delay
-# buffers after the clock port, ahead of the top tree or of the partition
-# trunk, bring the top's registers to the partitions' mean arrival.
+# A partition's registers see the clock 275 ps after its clk pin at SS. Every
+# other group (the west tree, each station, each channel group) is brought to
+# the latest group's mean arrival by delay buffers ahead of its root.
 proc pin_arrival {name corner} {
   sta::worst_slack_cmd max
   set vertex [lindex [[sta::find_pin $name] vertices] 0]
@@ -97,70 +274,200 @@ proc pin_arrival {name corner} {
   }
   return [sta::time_sta_ui $arrival]
 }
-proc balance_target {} {
-  global partition_pins partition_insertion
-  set sum 0.0
-  foreach iterm $partition_pins {
-    set sum [expr {$sum + [pin_arrival [[$iterm getInst] getName]/clk SS]}]
+
+# The views' own insertion at a corner, midway between their min and max
+# clock tree paths. At SS it is the planned 275 ps.
+proc view_insertion {partition corner} {
+  set file [open [partition_view $partition $corner]]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    regexp "timing_type : $type;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(.(\[0-9.\]+)" $text -> value
+    lappend values $value
   }
-  return [expr {$sum / [llength $partition_pins] + $partition_insertion}]
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
-# Delay buffers go ahead of the top tree's roots while the registers are early,
-# and ahead of the partition trunk while they are late.
-proc add_delay {name loads} {
-  global clock_delay_buffer dbu
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm clk] getNet]
-  set pins {}
-  foreach iterm [$port_net getITerms] {
-    set trunk [string match partition_* [[$iterm getInst] getName]]
-    if {($loads eq "partitions") == $trunk} {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+set group_of {}
+foreach {fence flops} $station_flops {
+  foreach inst $flops {
+    dict set group_of [$inst getName] [string map {txrd_ {}} $fence]
+  }
+}
+set index 0
+foreach group $channel_groups {
+  foreach inst $group {
+    dict set group_of [$inst getName] channel_$index
+  }
+  incr index
+}
+
+# {group {min mean max count}} at a corner. Registers not in a branch are the
+# west tree's, and the partitions count at their pins plus their insertion.
+proc group_arrivals {corner} {
+  global group_of partition_pins partition_insertion
+  lassign [::clock_arrival::measure clk] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set group [expr {[dict exists $group_of [$inst getName]] ? [dict get $group_of [$inst getName]] : "west"}]
+    dict lappend times $group [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  foreach iterm $partition_pins {
+    set inst [$iterm getInst]
+    set insertion [expr {$corner eq "SS" ? $partition_insertion : [view_insertion [[$inst getMaster] getName] $corner]}]
+    dict lappend times partitions [expr {[pin_arrival [$inst getName]/clk $corner] + $insertion}]
+  }
+  set result {}
+  dict for {group values} $times {
+    dict set result $group [list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+  return $result
+}
+
+proc report_groups {file_name title} {
+  global repair_corners
+  set file [open $file_name a]
+  puts $file $title
+  puts $file [format "%-12s %-6s %6s %10s %10s %10s" group corner count min mean max]
+  foreach corner $repair_corners {
+    dict for {group figures} [group_arrivals $corner] {
+      lassign $figures low mean high count
+      puts $file [format "%-12s %-6s %6d %10.1f %10.1f %10.1f" $group $corner $count $low $mean $high]
     }
   }
-  set box [[$block findBTerm clk] getBBox]
-  insert_buffer -buffer_cell $clock_delay_buffer -net [$port_net getName] -load_pins [get_pins $pins] \
-    -buffer_name $name -location [list [expr {[$box xMax] / double($dbu) + 2}] [expr {[$box yMin] / double($dbu)}]]
-  estimate_parasitics -placement
+  puts $file ""
+  close $file
+}
+file delete $build/reports/4_cts.groups.rpt
+report_groups $build/reports/4_cts.groups.rpt "before balance"
+
+# Delay buffers stand beside the root they feed.
+proc add_delay {name head} {
+  global clock_delay_buffer dbu
+  set iterm [sta::sta_to_db_pin [sta::find_pin [lindex $head 0]]]
+  lassign [[$iterm getInst] getLocation] x y
+  insert_buffer -buffer_cell $clock_delay_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $head] \
+    -buffer_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  return [list $name/A]
 }
 
-set target [balance_target]
-set insertion [mean_clock_arrival clk SS]
-puts [format "top registers at %.1f ps, partition registers at %.1f ps" $insertion $target]
+set heads [dict merge [dict create west $west_roots partitions [list partition_trunk_0/A]] $station_heads $channel_heads]
 set delay_count 0
-while {$insertion < $target - 10 && $delay_count < 40} {
-  incr delay_count
-  add_delay clock_delay_$delay_count top
-  set insertion [mean_clock_arrival clk SS]
+set delay_step 20.0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set means [dict map {group figures} [group_arrivals SS] {lindex $figures 1}]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  puts [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]
+  set short {}
+  dict for {group mean} $means {
+    set count [expr {int(($target - $mean) / $delay_step + 0.5)}]
+    if {$target - $mean > 5 && $count > 0} {
+      dict set short $group $count
+    }
+  }
+  if {![dict size $short]} {
+    break
+  }
+  dict for {group count} $short {
+    for {set index 0} {$index < $count} {incr index} {
+      incr delay_count
+      dict set heads $group [add_delay clock_delay_$delay_count [dict get $heads $group]]
+    }
+  }
+  estimate_parasitics -placement
+  set added 0.0
+  set buffers 0
+  dict for {group mean} [dict map {group figures} [group_arrivals SS] {lindex $figures 1}] {
+    if {[dict exists $short $group]} {
+      set added [expr {$added + $mean - [dict get $means $group]}]
+      incr buffers [dict get $short $group]
+    }
+  }
+  set delay_step [expr {max(5.0, $added / $buffers)}]
 }
-while {$insertion > $target + 10 && $delay_count < 40} {
-  incr delay_count
-  add_delay partition_delay_$delay_count partitions
-  set target [balance_target]
+set means [dict map {group figures} [group_arrivals SS] {lindex $figures 1}]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+dict for {group mean} $means {
+  if {$target - $mean > 10} {
+    error [format "clock balance stopped with %s at %.1f ps against %.1f ps" $group $mean $target]
+  }
 }
-if {abs($insertion - $target) > 10} {
-  error [format "clock balance stopped with the top at %.1f ps and the partitions at %.1f ps" $insertion $target]
-}
-puts [format "top registers at %.1f ps, partition registers at %.1f ps, %d delay buffers" $insertion $target $delay_count]
+puts [format "groups balanced to %.1f ps at SS with %d delay buffers" $target $delay_count]
 
 # SCAN CHAINS
 source flow/$design/scan.tcl
 
-# REPAIR
+# IO BUDGETS
+# The port budgets count from the register nearest the mean arrival, which is
+# chosen again now that every group is on the tree.
+source flow/timing.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# FENCES
+# Detailed placement keeps a cell out of every fence it does not belong to.
+# Tree, delay and repair buffers that stand in a fence join it, so that the
+# legalizer does not carry them out of the west region or the strips.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach group [$block getGroups] {
+      set box [lindex [[$group getRegion] getBoundaries] 0]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
+puts "tree cells joined to fences: [join_fences]"
+
+# REPAIR
 repair_design
-# Hold is not repaired at the top in this pass. The repair wanted about 7,000
-# buffers, most of them on the txrd inputs, whose stations are clocked up to
-# 160 ps after the mean, and detailed placement could not place them
-# (DPL-0036). The stations need a clock branch of their own first.
 repair_timing -setup -repair_tns 100
-# Repair puts some buffers of long nets over the partitions, as at placement
-detailed_placement -max_displacement {1000 200}
+repair_timing -hold -hold_margin $hold_margin
+puts "repair cells joined to fences: [join_fences]"
+detailed_placement -max_displacement {20 10}
 optimize_mirroring
 check_placement -verbose
 
+# No standard cell may overlap a partition.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set over {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach partition $partition_boxes {
+    if {[$box xMin] < [$partition xMax] && [$box xMax] > [$partition xMin]
+        && [$box yMin] < [$partition yMax] && [$box yMax] > [$partition yMin]} {
+      lappend over [$inst getName]
+    }
+  }
+}
+if {[llength $over]} {
+  error "[llength $over] cells over the partitions: [lrange $over 0 9]"
+}
+
 estimate_parasitics -placement
+report_groups $build/reports/4_cts.groups.rpt "after repair"
 set stage 4_cts
 report_cts -out_file $build/reports/4_cts.cts.rpt
 source flow/report.tcl

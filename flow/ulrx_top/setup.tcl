@@ -59,11 +59,16 @@ set scan_band 10.0
 
 # CLOCK TREE
 set repair_corners {SS FF}
-set partition_insertion 275       ;# ps at SS, from a partition's clk pin to its registers
+set partition_insertion 310       ;# ps at SS, from a partition's clk pin to its registers
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set trunk_step 50.0                ;# um between partition trunk buffers
+set trunk_step 50.0                ;# um between trunk and feed buffers
+set leaf_size 20                   ;# station flops a leaf buffer
+set station_segments 4
+set station_segment_buffer BUFx8_ASAP7_75t_L
+set station_leaf_buffer BUFx4_ASAP7_75t_L
+set hold_margin 10                 ;# ps, as in the partitions
 
 # ROUTING
 set signal_layers M2-M7
