@@ -38,7 +38,7 @@ $(BLOCKS:=-pdn): %-pdn: %-floorplan
 
 $(BLOCKS:=-place): %-place: %-pdn
 	$(flow_env) $(STAGE) $(build) 3_1_global_place 3_1_global_place.odb \
-	  $(build)/2_2_pdn.stamp $(load) flow/global_place.tcl flow/timing.tcl \
+	  $(build)/2_2_pdn.stamp $(load) flow/global_place.tcl $(wildcard flow/$(design)/global_place.tcl) flow/timing.tcl \
 	  $(setup)@TIMING,PLACEMENT constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/global_place.tcl
 	$(flow_env) $(STAGE) $(build) 3_2_place 3_place.odb \
