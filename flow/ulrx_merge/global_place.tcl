@@ -2,11 +2,13 @@
 # Each lane's landing buffer is the first register behind its pins, and the
 # input budget leaves it about 350 ps. Placed freely, lane 0's buffer sat
 # 117 um from its pins, and its inputs missed setup by 170 ps at global route.
-# The buffers are moved into a band along the edge where their lane enters,
-# keeping their order, and held there while the rest is placed again, so
-# that the cycle to the write port crosses the block instead. Region fences
-# were tried first, and the global placer left the fenced cells where they
-# were.
+# The data and tag registers of the buffers are moved into a band along the
+# edge where their lane enters, keeping their order, and held there while the
+# rest is placed again, so that the cycle to the write port crosses the block
+# instead. The valid, context and clock-gate logic stays free beside the
+# arbiter: held in the band too, its pop loop from the arbiter and back
+# missed setup by 123 ps. Region fences were tried first, and the global
+# placer left the fenced cells where they were.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -30,7 +32,7 @@ foreach {lane target} $targets {
   set members {}
   foreach inst [$block getInsts] {
     set name [string map [list "\\" ""] [$inst getName]]
-    if {[string first "g_lane\[$lane\].u_landing." $name] == 0} {
+    if {[regexp "^g_lane\\\[$lane\\\]\\.u_landing\\.(head|tail)_(data|tag)\\\[" $name]} {
       lappend members $inst
     }
   }
