@@ -37,9 +37,10 @@ set_input_delay {*}$outside -max 650 [get_ports out_credit]
 set_input_delay {*}$outside -min 0 [get_ports out_credit]
 
 # RESET
-# The top's last reset pipeline stage sits beside this pin, so most of the cycle
-# is left for the reset tree inside.
-set_input_delay {*}$outside -max 200 [get_ports rst_n]
+# The top's last reset pipeline stage sits beside this pin, and its flop and
+# inverter take 68 ps at SS in the top's placement. The rest of the cycle is
+# left for the reset tree inside, which spans the lane in six buffers.
+set_input_delay {*}$outside -max 100 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # REGISTER BUS

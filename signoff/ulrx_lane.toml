@@ -43,9 +43,10 @@ name = ["out_*"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.55]
 
+# The last reset pipeline stage takes 68 ps at SS beside the rst_n pin.
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["reg_*", "scan_*"]
