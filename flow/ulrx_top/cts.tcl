@@ -47,7 +47,9 @@ puts "off the tree: [llength [dict get $station_flops txrd_north]] north, [lleng
 # WEST TREE
 # No clock net gets the non-default rule. The west region holds about 4,600
 # crossbar and dispatch flops and 81 clock gates in 38 um, and global route
-# gave up the rule there on 41 nets when it was applied to the upper half.
+# gave up the tree builder's default rule there on 41 nets, 25 of them the
+# crossbar's entry clocks. The nets of this tree are short, and the scripted
+# feeds below have no rule either.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets
@@ -252,10 +254,111 @@ foreach group $channel_groups {
 }
 estimate_parasitics -placement
 
+# FENCES
+# Detailed placement keeps a cell out of every fence it does not belong to.
+# Tree, delay and repair buffers join the fence they overlap most, so that the
+# legalizer does not carry them out of the west region or the strips. The tree
+# builder puts some leaf buffers across the west fence's east edge, and hold
+# buffers of the PHY inputs can stand left of the core, so a cell is first
+# moved into the core and then taken with its whole outline. A cell in the
+# rowless gap beside a fence joins it too.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dx [expr {max(0, [$core xMin] - [$box xMin]) - max(0, [$box xMax] - [$core xMax])}]
+    set dy [expr {max(0, [$core yMin] - [$box yMin]) - max(0, [$box yMax] - [$core yMax])}]
+    set best NULL
+    set largest 0
+    set nearest NULL
+    set shortest [expr {round($::partition_halo * [$block getDbUnitsPerMicron])}]
+    foreach group [$block getGroups] {
+      set fence [lindex [[$group getRegion] getBoundaries] 0]
+      set width [expr {min([$box xMax] + $dx, [$fence xMax]) - max([$box xMin] + $dx, [$fence xMin])}]
+      set height [expr {min([$box yMax] + $dy, [$fence yMax]) - max([$box yMin] + $dy, [$fence yMin])}]
+      if {$width > 0 && $height > 0 && $width * $height > $largest} {
+        set largest [expr {$width * $height}]
+        set best $group
+      }
+      set gap [expr {max(-$width, -$height, 0)}]
+      if {$gap <= $shortest} {
+        set shortest $gap
+        set nearest $group
+      }
+    }
+    if {$best eq "NULL"} {
+      set best $nearest
+    }
+    if {$best ne "NULL"} {
+      $best addInst $inst
+      incr joined
+    }
+  }
+  return $joined
+}
+# Buffers that stand on a partition pin or over a partition are moved out
+# across its nearest edge to the halo, within reach of detailed placement.
+proc clear_partitions {} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::partition_halo * [$block getDbUnitsPerMicron])}]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach partition $partitions {
+      set box [$inst getBBox]
+      if {[$box xMax] <= [$partition xMin] || [$box xMin] >= [$partition xMax]
+          || [$box yMax] <= [$partition yMin] || [$box yMin] >= [$partition yMax]} {
+        continue
+      }
+      set moves [list \
+        [expr {[$partition xMin] - $halo - [$box xMax]}] 0 \
+        [expr {[$partition xMax] + $halo - [$box xMin]}] 0 \
+        0 [expr {[$partition yMin] - $halo - [$box yMax]}] \
+        0 [expr {[$partition yMax] + $halo - [$box yMin]}]]
+      set best {}
+      foreach {dx dy} $moves {
+        if {$best eq "" || abs($dx) + abs($dy) < abs([lindex $best 0]) + abs([lindex $best 1])} {
+          set best [list $dx $dy]
+        }
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + [lindex $best 0]}] [expr {$y + [lindex $best 1]}]
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "tree cells moved off the partitions: [clear_partitions]"
+puts "tree cells joined to fences: [join_fences]"
+detailed_placement -max_displacement {20 10}
+estimate_parasitics -placement
+
 # BALANCE
-# A partition's registers see the clock 275 ps after its clk pin at SS. Every
-# other group (the west tree, each station, each channel group) is brought to
-# the latest group's mean arrival by delay buffers ahead of its root.
+# A partition's registers see the clock partition_insertion after its clk pin
+# at SS. Every other group (the west tree, each station, each channel group)
+# is brought to the latest group's mean arrival by delay buffers ahead of its
+# root.
+#
+# The stations are clocked early by station_skew. The txrd_in budget counts
+# from the register nearest the mean with no minimum delay, and the reference
+# register's clock path gets no reconvergence credit. Balanced, the north
+# station missed hold by 61 ps at FF on all 544 inputs, and hold repair put in
+# 5,417 buffers against 1,583 with the skew. The long txrd_middle wires between
+# the stations and the txrd_out budget take up the skew (north to south hold
+# +75 ps at FF when balanced, south to txrd_out +59 ps).
 proc pin_arrival {name corner} {
   sta::worst_slack_cmd max
   set vertex [lindex [[sta::find_pin $name] vertices] 0]
@@ -276,7 +379,7 @@ proc pin_arrival {name corner} {
 }
 
 # The views' own insertion at a corner, midway between their min and max
-# clock tree paths. At SS it is the planned 275 ps.
+# clock tree paths. At SS the planned partition_insertion stands in for it.
 proc view_insertion {partition corner} {
   set file [open [partition_view $partition $corner]]
   set text [read $file]
@@ -347,24 +450,44 @@ report_groups $build/reports/4_cts.groups.rpt "before balance"
 # Delay buffers stand beside the root they feed.
 proc add_delay {name head} {
   global clock_delay_buffer dbu
-  set iterm [sta::sta_to_db_pin [sta::find_pin [lindex $head 0]]]
+  regexp {^(.*)/([^/]+)$} [lindex $head 0] -> inst_name pin_name
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
   lassign [[$iterm getInst] getLocation] x y
-  insert_buffer -buffer_cell $clock_delay_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $head] \
-    -buffer_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  return [list $name/A]
+  set net [expr {[llength $head] > 1 ? [list -net [[$iterm getNet] getName]] : {}}]
+  set buffer [insert_buffer -buffer_cell $clock_delay_buffer {*}$net -load_pins [get_pins $head] \
+    -buffer_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  return [list [get_full_name $buffer]/A]
 }
 
 set heads [dict merge [dict create west $west_roots partitions [list partition_trunk_0/A]] $station_heads $channel_heads]
+
+# Mean arrivals at SS, each station's taken at its skew
+proc aligned_means {} {
+  global station_skew
+  set means {}
+  dict for {group figures} [group_arrivals SS] {
+    set skew [expr {[dict exists $station_skew $group] ? [dict get $station_skew $group] : 0}]
+    dict set means $group [expr {[lindex $figures 1] + $skew}]
+  }
+  return $means
+}
+set means [aligned_means]
+puts [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]
+
+# A delay buffer adds about 25 ps at SS. The first guess is longer, so that no
+# group passes the target, and each group then counts with its own measured
+# step. The target is the partitions' mean, the latest group, taken again each
+# pass because their pins move by some picoseconds as the clock port's load
+# changes. Taken as the latest group's mean instead, it rose with every
+# overshoot, and the groups chased it from 608 to 712 ps.
 set delay_count 0
-set delay_step 20.0
+set steps [dict map {group mean} $means {expr {30.0}}]
 for {set pass 0} {$pass < 6} {incr pass} {
-  set means [dict map {group figures} [group_arrivals SS] {lindex $figures 1}]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  puts [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]
+  set target [dict get $means partitions]
   set short {}
   dict for {group mean} $means {
-    set count [expr {int(($target - $mean) / $delay_step + 0.5)}]
-    if {$target - $mean > 5 && $count > 0} {
+    set count [expr {int(($target - $mean) / [dict get $steps $group] + 0.5)}]
+    if {$count > 0} {
       dict set short $group $count
     }
   }
@@ -378,20 +501,26 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
   }
   estimate_parasitics -placement
-  set added 0.0
-  set buffers 0
-  dict for {group mean} [dict map {group figures} [group_arrivals SS] {lindex $figures 1}] {
-    if {[dict exists $short $group]} {
-      set added [expr {$added + $mean - [dict get $means $group]}]
-      incr buffers [dict get $short $group]
+  set previous $means
+  set means [aligned_means]
+  puts [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]
+  dict for {group count} $short {
+    set added [expr {[dict get $means $group] - [dict get $previous $group]}]
+    if {$added > 0} {
+      dict set steps $group [expr {$added / $count}]
     }
   }
-  set delay_step [expr {max(5.0, $added / $buffers)}]
 }
-set means [dict map {group figures} [group_arrivals SS] {lindex $figures 1}]
-set target [tcl::mathfunc::max {*}[dict values $means]]
+join_fences
+detailed_placement -max_displacement {20 10}
+estimate_parasitics -placement
+set means [aligned_means]
+set target [dict get $means partitions]
+
+# Half a delay buffer, and the drift of the groups in the last legalization
+# (5 ps on the west tree)
 dict for {group mean} $means {
-  if {$target - $mean > 10} {
+  if {abs($target - $mean) > 20} {
     error [format "clock balance stopped with %s at %.1f ps against %.1f ps" $group $mean $target]
   }
 }
@@ -408,35 +537,11 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# FENCES
-# Detailed placement keeps a cell out of every fence it does not belong to.
-# Tree, delay and repair buffers that stand in a fence join it, so that the
-# legalizer does not carry them out of the west region or the strips.
-proc join_fences {} {
-  set block [ord::get_db_block]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach group [$block getGroups] {
-      set box [lindex [[$group getRegion] getBoundaries] 0]
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  return $joined
-}
-puts "tree cells joined to fences: [join_fences]"
-
 # REPAIR
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+puts "repair cells moved off the partitions: [clear_partitions]"
 puts "repair cells joined to fences: [join_fences]"
 detailed_placement -max_displacement {20 10}
 optimize_mirroring

@@ -68,6 +68,7 @@ set leaf_size 20                   ;# station flops a leaf buffer
 set station_segments 4
 set station_segment_buffer BUFx8_ASAP7_75t_L
 set station_leaf_buffer BUFx4_ASAP7_75t_L
+set station_skew {north 140 south 65} ;# ps at SS ahead of the other groups
 set hold_margin 10                 ;# ps, as in the partitions
 
 # ROUTING
