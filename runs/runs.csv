@@ -35,7 +35,6 @@ mutants-4,7d03df5,ulrx_lane,mutants,,,,,,,,,all 28 of 30 (25 before); control 18
 mutants-4,7d03df5,ulrx_merge,mutants,,,,,,,,,first draw 25 of 30 and 19 of 20 in control; now 28 of 30 and 20 of 20; both bars met; the item fails only on its pending row
 mutants-4,7d03df5,ulrx_top,"sign-off lock, design, bench, mutants, coverage",,,,,,,,,"pass: lines 99.81%, branches 99.76%, mutants 28 of 30 and 19 of 20 in control; 12 runs in 25.4 s at a load average of 11"
 merge-route-1,5e8caab,ulrx_merge,global route,-260.1,-62675.0,-53.9 (FF),0,,26095,,,density 0.60: cells packed into the middle of the block; 20 overflow iterations; RTL of 83902a3
-merge-route-2,5e8caab,ulrx_merge,detailed route (running),-26.5,-182.9,-61.5 (FF),0,486 after iteration 4,26874,,53.0,density 0.45; 4378 hold buffers at the tree; 64 overflow iterations at global route; RTL of 83902a3
 scan-shift-2,e0847b1,ulrx_top,scan shift simulation (flat),,,,,,,,,"all 13 chains pass through the top (4_cts.odb of top-route-1) with the lane (6_final.odb of lane-route-2) and the merge (4_cts.odb of merge-route-2): 33560 scan flops on chains, none off; from ones and two random starts"
 top-route-1,e0847b1,ulrx_top,clock tree,-193.4,-54087.0,-250.8 (SS); -150.4 (FF),,,36497,,,placed +1.6 ps on early views; top tree skew 308.6 ps at SS (obstruction-aware); no hold repair; RTL of 83902a3
 top-route-1,e0847b1,ulrx_top,global route (stopped),,,,not converged,,36497,,,stopped after 109 overflow iterations in 35 min; congestion in the west region around the crossbar queue clocks
@@ -47,3 +46,9 @@ lane-mutants-1,9f87cdd,ulrx_lane,mutants,,,,,,,,,all twelve runs through the lan
 targets-1,0dc463c,ulrx_lane,own target checks,,,,,,,,,"utilization 54.1% and SLVT 0% pass; clk mean 272.8 ps and skew 30.5 ps at SS, 162.5 ps and 20.2 ps at FF"
 flat-timing-dev-1,59810e7,all,flat timing on placed netlists (development inputs),,,,,,,,,links 134875 leaf instances with no black box; about 5.5 min and 3.4 GB a session; slacks meaningless without clock trees; fault test passes
 top-route-2-trial,"e0847b1 (west region at 40%, not committed)",ulrx_top,global route (stopped),-388.5,-198940.1,-284.1 (SS),not converged,,,,,"west region 52.4 um: placed +4.9 ps; tree spread 418 ps; 47 overflow iterations, then stopped; recorded in top-route-1"
+merge-route-2,5e8caab,ulrx_merge,detailed route (stopped),-26.5,-182.9,-61.5 (FF),0,486 after iteration 4,26874,,53.0,stopped by the end of the session in pass 5; superseded by merge-route-3 on the frozen RTL
+merge-cts-4,a172f34,ulrx_merge,clock tree (stopped),,,,,,,,,"frozen RTL: insertion 309.3 ps at SS before delay buffers, over the 275 ps target; common target raised to 310 ps"
+merge-grt-5,5bf5463,ulrx_merge,detailed route (stopped),-169.6,-2235.0,-21.3 (FF),0,,27260,,,landing registers 117 um from lane 0's pins; 116 slew violations; stopped in detailed route
+merge-place-6,"008f14b (fences, not kept)",ulrx_merge,placement,-305.9,-54250.3,14.1,,,,,,region fences around the landing buffers: the global placer left the fenced cells where they were
+merge-grt-7,008f14b,ulrx_merge,global route,-122.7,-1278.1,-10.5 (FF),0,,,,,whole landing buffers held in edge bands: placed -13.4 ps; pop loop from the landing valid and context registers to the arbiter and back -122.7 ps; 253 slew violations
+lane-route-3a,5bf5463,ulrx_lane,GDS,-26.1,-122.5,5.2 (FF),0,0,,,,port buffers and a 310 ps tree: 20 rst_n paths through a chain of six repair buffers miss; rst_n budget set to 100 ps from the top's placement and the lane rebuilt

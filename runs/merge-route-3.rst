@@ -1,0 +1,61 @@
+merge-route-3: the merge from the frozen RTL, landing registers along the edges
+===============================================================================
+
+Runs of ``make merge-views`` from commit a172f34 on, on the frozen RTL (96af347), four threads up to global route and six in detailed route. Three changes were needed before the merge reached detailed route, each found in a run of this pass.
+
+Port buffers and layer adjustments
+----------------------------------
+
+The lane's first sign-off run found inputs that met logic with no buffer (run lane-signoff-1). The placement stage now gives every port but the clock a buffer at its pin (665 inputs and 393 outputs in the merge), and the scan stitch gives ``scan_in`` its own buffer. In run merge-route-2 global route had used M3 at 52% and M6 at 9%, and detailed route took 40 to 60 minutes a pass. The merge's global route now has per-layer adjustments (M2 0.50, M3 0.45, M4 0.20, M5 0.15, M6 0.10), and its routing converged in 466 s instead of 838 s.
+
+Common insertion delay
+----------------------
+
+With the frozen RTL the clock-tree stage stopped::
+
+   insertion delay at SS 309.3 ps, target 275.0 ps
+   Error: cts.tcl, 87 the tree's insertion delay is over the target by more than 5 ps
+
+A probe of the tree showed where the time goes. The tree builder gives the 192 clock gates a tree of their own, which reaches their clock pins at 251 ps on average, and the gated flops sit two or three levels below them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks at SS, before delay buffers
+     - count
+     - mean (ps)
+     - min (ps)
+     - max (ps)
+   * - clock-gate pins
+     - 192
+     - 250.6
+     - 175.1
+     - 272.7
+   * - gated flops
+     - 5,426
+     - 315.6 to 338.3
+     - 294.7
+     - 349.7
+   * - ungated flops
+     - 880
+     - 334.3
+     - 324.7
+     - 345.8
+
+Larger sink clusters, level balancing and smaller clock-gate clusters moved these figures by 7 ps at most. The common insertion delay of both partitions was therefore raised to 310 ps, which the merge meets with no delay buffer and the lane with three.
+
+Landing registers
+-----------------
+
+Global route then showed the merge's inputs far off::
+
+   setup WNS               -169.6 ps
+   setup failing ends          53 of 20352
+   worst path            lane0_data[18] -> g_lane[0].u_landing.head_data[18]_reg/D
+
+The landing register sat 117 um south of its pin, at the end of a 40.9 fF wire with 593 ps of slew, while the input budget leaves it about 350 ps. Region fences along the edges were tried first, and the global placer left the fenced cells where they were (placed setup -305.9 ps). Moving the whole landing buffers into bands along their lanes' edges after global placement, and placing the rest again around them, brought placement to -13.4 ps, but at global route the pop loop failed instead::
+
+   setup WNS               -122.7 ps
+   worst path            g_lane[2].u_landing.head_context_hot[2]_reg/QN -> g_lane[2].u_landing.u_tail_gate.u_icg/ENA
+
+The pop decision runs from the landing buffer's valid and context registers to the arbiter and back to the buffer's clock gates in one cycle, so those must stay beside the arbiter. Only the data and tag registers (290 a lane) are now held in the bands, and they have no path back.

@@ -1,0 +1,87 @@
+top-route-2: the top's own clock tree, and global route short of room in the mid channel
+======================================================================================
+
+Runs of ``make top-cts -o early-views`` and ``make top-grt -o early-views`` at commit 5000a1a, four threads, on the early views of the frozen partitions (lane from run lane-route-3, merge from run merge-route-3). The outline is now 429.3 x 202.0 um, 0.9 um wider than in run top-route-1, because the frozen merge is 77.1 um wide.
+
+Clock tree
+----------
+
+The top's tree is now built in groups (specification, section Clock trees). The first two runs of the new stage stopped in the balance step, because the target was taken again each pass as the latest group's mean, and each overshoot of a delay buffer raised it::
+
+   west 609.5, channel_2 608.0, north 600.5, south 618.6, channel_0 615.4, channel_1 599.9, partitions 599.9
+   ...
+   west 680.9, channel_2 704.8, north 671.7, south 690.1, channel_0 712.2, channel_1 696.7, partitions 676.7
+   Error: cts.tcl, 521 clock balance stopped with channel_2 at 707.6 ps against 693.8 ps
+
+The target is now the partitions' mean at each pass, and a group must end within 20 ps of it, half a delay buffer and the drift of the last legalization (5 ps on the west tree)::
+
+   groups balanced to 598.2 ps at SS with 67 delay buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - group after repair
+     - flops
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - west region
+     - 5,717
+     - 588.8 / 613.1 / 636.6
+     - 337.1 / 350.5 / 367.6
+   * - north station (140 ps early)
+     - 544
+     - 459.9 / 461.5 / 464.4
+     - 266.5 / 268.0 / 270.1
+   * - south station (65 ps early)
+     - 544
+     - 534.9 / 536.4 / 538.7
+     - 310.7 / 312.1 / 314.0
+   * - partitions (pin plus insertion)
+     - 5 pins
+     - 586.7 / 598.2 / 621.7
+     - 355.2 / 370.9 / 416.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the clock stage
+     - top-route-1
+     - top-route-2
+   * - setup WNS at SS
+     - -193.4 ps
+     - +6.3 ps
+   * - hold WNS at FF
+     - -150.4 ps, not repaired
+     - -7.0 ps on 2 endpoints
+   * - hold buffers
+     - about 7,000 wanted, legalization failed
+     - 1,588
+   * - cells over a partition
+     - 757 failed to legalize
+     - none
+
+Global route
+------------
+
+Global route ran its 20 congestion iterations in 12 minutes and ended in overflow::
+
+   M2   598729  269055  44.94%   6 / 0 / 257
+   M4   605190  186173  30.76%   6 / 0 / 396
+   M6   385489   57074  14.81%   5 / 0 / 2986
+   Total                          19 / 3 / 3675
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+Every overflowing g-cell has a horizontal capacity of 0, over a partition or at its edge. The nets that the router put there come from two places:
+
+* The mid channel over column A (x 40 to 110 um, y 90 to 110 um), where the register bus (32 read-data bits from each of the five partitions, and the write data and address to all of them), the input buses of lanes 2 and 3 and their repair buffers share 13 um of height. The repair buffers' nets, the write data, read data and address account for about 4,800 of the overflow entries.
+* The txrd wires between the two stations (2,163 entries). Each needs a short horizontal step in a strip, because a station flop stands up to 0.7 um beside its bit's M7 track, and the router took those steps over lanes 0 and 1.
+
+The clock nets of the west region no longer appear: the west region itself has no overflow. Run top-grt-1, with ideal clocks and before the M8 setting of ``route.tcl``, had 3 overflowing g-cells, so that setting, which keeps M7 usable over the partitions, may also let the router count horizontal steps over them that it avoided before. This is not yet separated.
+
+What follows
+------------
+
+The top is not taken into detailed route with this overflow. Two changes come before the next global route, each to be judged there:
+
+* A register read bus that the partitions share, ORed near their pins in the channels, instead of 160 wires to the west region. This is an RTL change of the top's register block after the freeze, with this run as its reason.
+* Station flops placed under their bits' M7 tracks in both strips, so that the txrd wires need no step, and a global route without the M8 setting to measure what it costs.
