@@ -76,12 +76,20 @@ Every overflowing g-cell has a horizontal capacity of 0, over a partition or at 
 * The mid channel over column A (x 40 to 110 um, y 90 to 110 um), where the register bus (32 read-data bits from each of the five partitions, and the write data and address to all of them), the input buses of lanes 2 and 3 and their repair buffers share 13 um of height. The repair buffers' nets, the write data, read data and address account for about 4,800 of the overflow entries.
 * The txrd wires between the two stations (2,163 entries). Each needs a short horizontal step in a strip, because a station flop stands up to 0.7 um beside its bit's M7 track, and the router took those steps over lanes 0 and 1.
 
-The clock nets of the west region no longer appear: the west region itself has no overflow. Run top-grt-1, with ideal clocks and before the M8 setting of ``route.tcl``, had 3 overflowing g-cells, so that setting, which keeps M7 usable over the partitions, may also let the router count horizontal steps over them that it avoided before. This is not yet separated.
+The clock nets of the west region no longer appear: the west region itself has no overflow. A second global route of the same database, with M7 as the top routing layer and without the M8 setting of ``route.tcl`` (a scratch script, not part of the flow), ended with 100 overflowing g-cell edges instead of 3,675::
+
+   M2   598729  263253  43.97%   3 / 0 / 53
+   M4   605190  191351  31.62%   2 / 0 / 32
+   M6   385489   76846  19.93%   1 / 0 / 10
+   M7   374373   48284  12.90%   0 / 0 / 0
+   Total                          7 / 1 / 100
+
+So the M8 setting, which keeps M7 open over the partitions for the txrd bus, is the main cause: with M7 open there, the router also takes other nets over the partitions and then has no horizontal track for their steps. Without it, the txrd wires cannot stay on M7 (run top-grt-1), and the bus plan fails. The stage was stopped after global route, before its repair finished.
 
 What follows
 ------------
 
 The top is not taken into detailed route with this overflow. Two changes come before the next global route, each to be judged there:
 
-* A register read bus that the partitions share, ORed near their pins in the channels, instead of 160 wires to the west region. This is an RTL change of the top's register block after the freeze, with this run as its reason.
-* Station flops placed under their bits' M7 tracks in both strips, so that the txrd wires need no step, and a global route without the M8 setting to measure what it costs.
+* The txrd wires between the stations routed first as straight M7 wires on their pins' tracks, and the rest of the top routed without the M8 setting, so that no other net may cross a partition.
+* A register read bus that the partitions share, ORed near their pins in the channels, instead of 160 wires to the west region. This is an RTL change of the top's register block after the freeze, with this run as its reason, and only if the mid channel still overflows without the M8 setting.
