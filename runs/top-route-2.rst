@@ -84,12 +84,28 @@ The clock nets of the west region no longer appear: the west region itself has n
    M7   374373   48284  12.90%   0 / 0 / 0
    Total                          7 / 1 / 100
 
-So the M8 setting, which keeps M7 open over the partitions for the txrd bus, is the main cause: with M7 open there, the router also takes other nets over the partitions and then has no horizontal track for their steps. Without it, the txrd wires cannot stay on M7 (run top-grt-1), and the bus plan fails. The stage was stopped after global route, before its repair finished.
+Two more global routes of the same database (scratch scripts) separate the causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of the clock-tree database
+     - overflow (g-cell edges)
+   * - the flow: M7 open over every partition (M8 setting)
+     - 3,675
+   * - M7 open over the partitions only in the txrd band, x 30 to 140 um
+     - 1,880
+   * - M7 open everywhere, the 544 txrd wires between the stations taken out
+     - 2,314
+   * - M7 the top routing layer, closed over the partitions
+     - 100
+
+So the txrd wires are not the main users of the zero-capacity g-cells. The overflow lies along the lanes' edges where their pins are (west edges and the mid channel), so the router reaches partition pins from M7 above when M7 is open over a partition, and then has no horizontal track there. The M8 setting, which keeps M7 open over the partitions for the txrd bus, is the main cause: with M7 open there, the router also takes other nets over the partitions and then has no horizontal track for their steps. Without it, the txrd wires cannot stay on M7 (run top-grt-1), and the bus plan fails. The stage was stopped after global route, before its repair finished.
 
 What follows
 ------------
 
 The top is not taken into detailed route with this overflow. Two changes come before the next global route, each to be judged there:
 
-* The txrd wires between the stations routed first as straight M7 wires on their pins' tracks, and the rest of the top routed without the M8 setting, so that no other net may cross a partition.
+* M7 closed over the partitions but for the txrd band, and closed along the lanes' pin edges inside that band too, or the txrd wires between the stations routed first as straight M7 wires on their pins' tracks and the rest of the top routed without the M8 setting.
 * A register read bus that the partitions share, ORed near their pins in the channels, instead of 160 wires to the west region. This is an RTL change of the top's register block after the freeze, with this run as its reason, and only if the mid channel still overflows without the M8 setting.
