@@ -368,12 +368,12 @@ The floorplan stages size each partition from its synthesized cell area, with th
      - (3,394 x 1.10 + 2,809) / 0.54 = 12,130 um\ :sup:`2`
      - 141.48 x 87.48 um
    * - merge
-     - 3,270 um\ :sup:`2`
-     - 454 um\ :sup:`2`
+     - 3,341 um\ :sup:`2`
+     - 460 um\ :sup:`2`
      - 3,178 um\ :sup:`2`
      - 52%
-     - (3,724 x 1.10 + 3,178) / 0.52 = 14,044 um\ :sup:`2`
-     - 76.25 x 187.92 um
+     - (3,801 x 1.10 + 3,178) / 0.52 = 14,150 um\ :sup:`2`
+     - 77.11 x 187.92 um
    * - top, west region
      - 3,850 um\ :sup:`2`
      - 
@@ -382,7 +382,7 @@ The floorplan stages size each partition from its synthesized cell area, with th
      - 3,850 x 1.10 / 0.55 / 201.96 = 38.18 um wide
      - 
 
-The die is then 38.18 + 2 x (141.48 + 12) + 76.25 + 7.02 = 428.4 um wide and 87.48 + 12.96 + 87.48 + 2 x 7.02 = 201.96 um high (the mid channel is rounded up to whole row pairs). This is 48 um wider than the plan's first estimate, because the lane synthesized with 12 contexts and the top's own logic came out at about twice its estimate (floorplan reports of runs lane-route-2, merge-route-2 and top-route-1). The regions below keep the plan's order with these widths.
+The die is then 38.18 + 2 x (141.48 + 12) + 77.11 + 7.02 = 429.3 um wide and 87.48 + 12.96 + 87.48 + 2 x 7.02 = 201.96 um high (the mid channel is rounded up to whole row pairs). This is 49 um wider than the plan's first estimate, because the lane synthesized with 12 contexts and the top's own logic came out at about twice its estimate (floorplan reports of runs lane-route-3, merge-route-3 and top-route-2, on the frozen RTL). The regions below keep the plan's order with these widths.
 
 Regions
 ~~~~~~~

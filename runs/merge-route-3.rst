@@ -59,3 +59,28 @@ The landing register sat 117 um south of its pin, at the end of a 40.9 fF wire w
    worst path            g_lane[2].u_landing.head_context_hot[2]_reg/QN -> g_lane[2].u_landing.u_tail_gate.u_icg/ENA
 
 The pop decision runs from the landing buffer's valid and context registers to the arbiter and back to the buffer's clock gates in one cycle, so those must stay beside the arbiter. Only the data and tag registers (290 a lane) are now held in the bands, and they have no path back.
+
+Global route with the data and tag registers in the bands
+--------------------------------------------------------
+
+Placement met -15.8 ps and the clock tree +4.8 ps at SS and +2.6 ps of hold at FF (mean insertion 319.0 ps, skew 65.1 ps). Global route, with 0 overflow in 466 s of routing, then left the merge short again::
+
+   corner  setup WNS  setup TNS   hold WNS  clock min       mean        max       skew
+   SS         -100.1     -705.6       -8.5      302.8      335.4      405.3      102.5
+   FF          121.6        0.0      -31.7      180.5      200.9      263.0       82.6
+
+M3 carried 66% of its capacity after the layer adjustments, against 52% in run merge-route-2. The worst paths are the landing buffers' pop loop again, now from lane 0's context register to lane 2's tail clock gate, and its cause is the clock, not the wire::
+
+   206.2 ^ g_lane[0].u_landing.u_head_gate.u_icg/CLK (ICGx1_ASAP7_75t_L)
+   389.9 ^ g_lane[0].u_landing.head_context_hot[10]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   ... 15 cells through the arbiter ...
+   g_lane[2].u_landing.u_tail_gate.u_icg/ENA
+
+The launching register sits three buffers below its own clock gate and is clocked 390 ps after the edge, while the capturing clock gate's pin sees the clock at about 206 ps, so the enable path loses some 180 ps to the tree. The tree builder clocks gates near the root and their registers deep. The next build of the merge needs the clock gates of the landing buffers clocked later (a delay at their clock pins, or a flatter tree below them), before any change to the placement.
+
+Detailed route
+--------------
+
+Detailed route was started on this database with six threads, for the merge's GDS however dirty::
+
+   iteration 0   Number of violations = 13416   (about 45 minutes)

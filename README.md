@@ -4,31 +4,31 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed lane, staging banks on the west edge (run lane-route-2)](doc/images/ulrx_lane_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. The lane is routed to GDS and passes every check of its whole sign-off run except port buffers, the mutant bar (met since in run mutants-4) and the run record (run lane-signoff-1). The merge is in detailed route, down to 486 router violations after five passes (run merge-route-2). The top is placed and clock-tree built on early views of the partitions, but its clock tree spreads its registers over 300 ps and its global route did not converge in the west region (run top-route-1). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. The lane is routed to GDS with port buffers on every pin and has a whole sign-off run on it (runs lane-route-3 and lane-signoff-2). The merge was rebuilt from the frozen RTL and is in detailed route, with its global route 100 ps short on the landing buffers' clock-gate enables (run merge-route-3). The top has a clock tree of its own design and meets setup after it, but its global route overflows where the router reaches the partitions' pins from M7 (run top-route-2). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +2.7 ps routed and extracted; merge -26.5 ps at global route; top -193.4 ps after its clock tree (308.6 ps of skew) | lane-signoff-1 0dc463c, merge-route-2 5e8caab, top-route-1 e0847b1 |
-| hold at FF | >= 0 | lane +5.3 ps routed; merge -61.5 ps at global route (a clock net routed round a detour); top -150.4 ps, not repaired in this pass | lane-signoff-1 0dc463c, merge-route-2 5e8caab, top-route-1 e0847b1 |
-| placed timing | WNS >= -50 ps | lane +3.3 ps, merge +20.7 ps, top +1.6 ps | lane-place-1 8f770d9, merge-route-2 5e8caab, top-route-1 e0847b1 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps routed and extracted; merge -100.1 ps at global route; top +6.3 ps after its clock tree, not routed | lane-signoff-2 fe4ec94, merge-route-3 bbf4305, top-route-2 5000a1a |
+| hold at FF | >= 0 | lane +6.0 ps routed; merge -31.7 ps at global route; top -7.0 ps on 2 endpoints after its clock tree and 1,588 hold buffers | lane-signoff-2 fe4ec94, merge-route-3 bbf4305, top-route-2 5000a1a |
+| placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | crossing bounded at one core period in the SDC; the ring runs of the bench pass; not yet timed on a routed top | rtl-freeze-1 96af347 |
-| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; chains shift clean in simulation at the lane and merge | lane-signoff-1 0dc463c, scan-shift-1 0dc463c and 5e8caab |
-| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port skew 16.4 ps); the merge's and the top's SDCs pass the early run on the frozen RTL | lane-signoff-1 0dc463c, early-2 96af347 |
-| utilization | lanes 54%, merge 52% | lane 54.1%; merge 53.0% at global route | lane-route-2 0dc463c, merge-route-2 5e8caab |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane routed on M2-M6; the top's global route stopped unconverged in the west region | lane-route-2 0dc463c, top-route-1 e0847b1 |
-| SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-2 0dc463c, merge-route-2 5e8caab, top-route-1 e0847b1 |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge and top not measured | lane-signoff-1 0dc463c |
+| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; all 13 chains shift clean flat through the top's new tree, the final lane and the merge's clock-tree database | lane-signoff-2 fe4ec94, scan-shift-4 5000a1a |
+| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port-register skew 14.8 ps); the merge's and the top's SDCs pass the early run on the frozen RTL | lane-signoff-2 fe4ec94, early-2 96af347 |
+| utilization | lanes 54%, merge 52% | lane 54.3%; merge 54.1% at global route (flow report) | lane-route-3 fe4ec94, merge-route-3 bbf4305 |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane routed on M2-M6; the top's global route ends in overflow where the router reaches the partitions' pins from M7 | lane-route-3 fe4ec94, top-route-2 5000a1a |
+| SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-3 bbf4305, top-route-2 5000a1a |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge and top not measured | lane-signoff-2 fe4ec94 |
 | input rate (workload) | at least 95% | 100% | rtl-freeze-1 96af347 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 96af347 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-3 96af347 |
 | credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-3 96af347 |
-| coverage | 90% of lines and branches | top 99.8% and 99.8% on the frozen RTL; lane 95.8% and 92.9%, merge 97.7% and 95.3% on the RTL before it | rtl-freeze-1 96af347, coverage-1 d0ac4bc |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | rtl-freeze-1 96af347, mutants-4 7d03df5 |
-| cells | about 120,000 as placed | lane 22,310 routed (x 4), merge 26,874 at global route, top 36,497 after its clock tree with 6,529 taps: about 153,000 | lane-route-2 0dc463c, merge-route-2 5e8caab, top-route-1 e0847b1 |
+| coverage | 90% of lines and branches | top 99.8% and 99.8% on the frozen RTL; lane configuration 100% and 100%; merge 97.7% and 95.3% on the RTL before the freeze | rtl-freeze-1 96af347, lane-signoff-2 fe4ec94, coverage-1 d0ac4bc |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | rtl-freeze-1 96af347, lane-signoff-2 fe4ec94, mutants-4 7d03df5 |
+| cells | about 120,000 as placed | lane 22,660 routed (x 4), merge 28,603 at global route, top 37,044 after its clock tree with 6,529 taps: about 156,000 | lane-route-3 fe4ec94, merge-route-3 bbf4305, top-route-2 5000a1a |
 
-The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 428.4 x 202.0 um, derived in the specification from the synthesized areas (section Outline as built; floorplan of run top-route-1, e0847b1). The merge's layout in this record was built from the RTL before the freeze, which differs from the frozen RTL only in the block-ack engine (`rtl/merge/merge_blockack.sv`); `make signoff` rebuilds it from the frozen RTL.
+The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 429.3 x 202.0 um, derived in the specification from the synthesized areas of the frozen RTL (section Outline as built; floorplan of run top-route-2, 5000a1a).
 
 ## What is closed and what is open
 
@@ -37,12 +37,18 @@ Closed at this commit:
 - interface specification, plan, design-review table and integration notes (`doc/`)
 - reference model, directed cases and their generator (`model/`, `tests/cases/`)
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
-- RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at the top on it, and the partitions' mutant draws pass (their coverage was measured before the freeze)
-- latency bench, four-state Icarus run, scan shift simulation, and gate-level runs of the synthesized partitions from random starts
-- the lane: clock tree, routing, GDS, views and a whole sign-off run
+- RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at the top on it, and the partitions' mutant draws pass
+- latency bench, four-state Icarus run, scan shift simulation through every chain, and gate-level runs of the synthesized partitions from random starts
+- the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, run lane-signoff-2)
+- the top's clock tree of its own design, with no buffer over a partition and hold repaired to two endpoints (run top-route-2)
 - own scripts for the targets that the sign-off tool does not measure, flat timing and the bus-plan check, each seen to fail on a bad input (`scripts/`, `tests/faults/`)
 
-Open, each with its figure in `signoff/pending`: port buffers of the partitions, the merge's detailed route and sign-off, a clock tree of the top's own design, the west region's width and congestion, the top's hold repair, routing, GDS and sign-off, flat timing on final netlists, the routed top against the bus plan, and IR drop at the merge and the top.
+Open, each with its figure in `signoff/pending`:
+
+- the merge: detailed route, GDS and sign-off; at global route its landing buffers' clock gates are clocked about 180 ps ahead of the registers that drive their enables (run merge-route-3)
+- the top: global route in overflow where the router reaches the partitions' pins from M7 over them, then routing, GDS and sign-off (run top-route-2); the register read bus (160 wires through the mid channel) may need to be shared
+- flat timing on final netlists, the routed top against the bus plan, and IR drop at the merge and the top
+- the lane's extracted insertion delay (295.7 ps) is 14.3 ps under the common 310 ps, which the comparison of `check_targets.tcl` holds to 10 ps
 
 ## Layout of the repository
 
