@@ -2,7 +2,7 @@
 
 SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It takes the PSDU words of a trigger-based PPDU from the four decoder clusters of the PHY, steers each user to one of four de-aggregation lanes, splits every A-MPDU into MPDUs, checks delimiters and FCS, parses the MAC header and writes each MPDU into the shared buffer with its descriptors. It keeps the block-ack scoreboards of 64 sessions and the last buffer-status report of each station, and it carries the transmit path's 544-bit read-data bus from its north edge to its south edge. It is written in SystemVerilog and built in ASAP7 for 1.0 GHz at SS, as a top (`ulrx_top`) holding four hardened lanes (`ulrx_lane`) and one hardened merge partition (`ulrx_merge`).
 
-![The routed lane, staging banks on the west edge (run lane-route-2)](doc/images/ulrx_lane_final.png)
+![The routed lane, staging banks on the west edge (run lane-route-3)](doc/images/ulrx_lane_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 96af347. The lane is routed to GDS with port buffers on every pin and has a whole sign-off run on it (runs lane-route-3 and lane-signoff-2). The merge was rebuilt from the frozen RTL and is in detailed route, with its global route 100 ps short on the landing buffers' clock-gate enables (run merge-route-3). The top has a clock tree of its own design and meets setup after it, but its global route overflows where the router reaches the partitions' pins from M7 (run top-route-2). Every miss is listed with its figure in `signoff/pending`.
 
