@@ -100,7 +100,7 @@ Two more global routes of the same database (scratch scripts) separate the cause
    * - M7 the top routing layer, closed over the partitions
      - 100
 
-So the txrd wires are not the main users of the zero-capacity g-cells. The overflow lies along the lanes' edges where their pins are (west edges and the mid channel), so the router reaches partition pins from M7 above when M7 is open over a partition, and then has no horizontal track there. The M8 setting, which keeps M7 open over the partitions for the txrd bus, is the main cause: with M7 open there, the router also takes other nets over the partitions and then has no horizontal track for their steps. Without it, the txrd wires cannot stay on M7 (run top-grt-1), and the bus plan fails. The stage was stopped after global route, before its repair finished.
+So the txrd wires are not the main users of the zero-capacity g-cells. With M7 open only in the txrd band, the remaining overflow gathers at x 30 to 50 um near the north and south ends (g-cells of 10 um: 223 entries at x 40, y 170), where the first 40 txrd bits come down over the west region, 8 um west of lane 0 in the outline as built, and meet the west region's register-bus and repair nets. The overflow lies along the lanes' edges where their pins are (west edges and the mid channel), so the router reaches partition pins from M7 above when M7 is open over a partition, and then has no horizontal track there. The M8 setting, which keeps M7 open over the partitions for the txrd bus, is the main cause: with M7 open there, the router also takes other nets over the partitions and then has no horizontal track for their steps. Without it, the txrd wires cannot stay on M7 (run top-grt-1), and the bus plan fails. The stage was stopped after global route, before its repair finished.
 
 What follows
 ------------
