@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began. The reviewers had no part in the plan and received only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. A second review of the corrected plan found six more faults (R2-1 to R2-6). Rows R2-7 to R2-14 settle the items that the first review did not reach. The changes made after that (segment descriptors, the descriptor ordering rule, the window start on the block-ack port, the update queue, the pending dispatch writes, the ring node's reset rules and twelve contexts) were reviewed again by one reviewer with no part in them, with the results in rows R3-1 to R3-5. The fixes are in the Design specification or the Interface specification, and no requirement was eased.
+The plan was reviewed before design work began. The reviewers had no part in the plan and received only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. A second review of the corrected plan found six more faults (R2-1 to R2-6). Rows R2-7 to R2-14 settle the items that the first review did not reach. The changes made after that (segment descriptors, the descriptor ordering rule, the window start on the block-ack port, the update queue, the pending dispatch writes, the ring node's reset rules and twelve contexts) were reviewed again by one reviewer with no part in them, with the results in rows R3-1 to R3-5. The back-end changes of the first full pass (the common insertion delay of 310 ps, the top's clock tree in groups with early txrd stations, the lane's 100 ps reset budget and the merge's landing bands) were reviewed by one more reviewer with no part in them, with the results in rows R4-1 to R4-6. The fixes are in the Design specification or the Interface specification, and no requirement was eased.
 
 The last column names the test or run that covers each case. Results are kept in the run records, not here. A cover marked later has not been run yet.
 
@@ -164,3 +164,33 @@ The last column names the test or run that covers each case. Results are kept in
      - minor
      - Figures corrected in the Design specification.
      - none
+   * - R4-1
+     - In the merge the 12 ``head_context_hot`` registers share their clock gate with the 145 head data and tag registers held in the edge band, so the tree under that gate spans the band and the arbiter. At global route a context register is clocked at 389.9 ps, 183.7 ps below its gate's pin (206.2 ps), where gated flops sat 65 to 88 ps below their gates before the band. The pop loop into the clock-gate enables misses by 100.1 ps. A delay at the gates' clock pins gains nothing, because the launching register and the capturing gate move together.
+     - serious
+     - None in this pass. The next build of the merge gives the context registers a clock gate of their own (an RTL change with this row and run merge-route-3 as its reason) or keeps the band off the head registers.
+     - global route of the merge's next build (open)
+   * - R4-2
+     - The band holds all 17 tag bits, among them the status bit ``head_tag[4]``, which feeds the arbiter's requests, the pop and so the gate enables of all four lanes. The band registers therefore do have a path back to the arbiter.
+     - serious
+     - The status bit is to be left out of the band in the next build.
+     - global route of the merge's next build (open)
+   * - R4-3
+     - The common insertion delay no longer holds. The lane measures 295.7 ps extracted, the merge 319.0 ps at its tree and 335.4 ps at global route, while the top balances both to pin arrival plus 310 ps. The west region's registers can then land 35 ps after the lanes' or 34 ps before the merge's.
+     - serious
+     - None in this pass. Each partition is to be balanced to the insertion in its own SS view, and the lane's delay buffers set with extracted figures.
+     - ``check_targets.tcl`` comparison and flat timing (open)
+   * - R4-4
+     - The lane's 100 ps ``rst_n`` budget counts the last reset stage's 68 ps but not the offset between its clock group and the lane's registers. With a reset group 20 ps late, as the balance allows, the top's side reaches about 114 ps at SS, and 116 ps with OCV on its branch.
+     - serious if the lane's worst ``rst_n`` path has less than 16 ps of slack
+     - None in this pass. Flat timing decides, and the reset groups are to be balanced to their own lanes within 5 ps if it fails.
+     - flat timing (open)
+   * - R4-5
+     - The sign-off tool holds registers on port paths within 50 ps of the mean. The north station is 135 ps off at SS and the south station 60 ps, so all 1,088 station registers would fail the top's clock check.
+     - minor
+     - The stations are listed under ``[[timing.offset]]`` in the top's sign-off configuration, with the hold reason.
+     - the top's sign-off run, check ``clocks`` (open)
+   * - R4-6
+     - The top's flow counts its port budgets from its own registers' mean, and flat timing from all registers, which lie an estimated 12 to 23 ps later at FF. The south station's early clock leaves ``txrd_out`` hold at +21 ps in the flow, so flat timing may see +9 to -2 ps.
+     - minor
+     - None in this pass. Flat timing decides, and ``txrd_out`` gets hold margin if it fails.
+     - flat timing (open)

@@ -76,7 +76,7 @@ M3 carried 66% of its capacity after the layer adjustments, against 52% in run m
    ... 15 cells through the arbiter ...
    g_lane[2].u_landing.u_tail_gate.u_icg/ENA
 
-The launching register sits three buffers below its own clock gate and is clocked 390 ps after the edge, while the capturing clock gate's pin sees the clock at about 206 ps, so the enable path loses some 180 ps to the tree. The tree builder clocks gates near the root and their registers deep. The next build of the merge needs the clock gates of the landing buffers clocked later (a delay at their clock pins, or a flatter tree below them), before any change to the placement.
+The launching register sits three buffers below its own clock gate and is clocked 390 ps after the edge, while the capturing clock gate's pin sees the clock at about 206 ps, so the enable path loses some 180 ps to the tree. The context registers share their clock gate with the head data and tag registers in the band, so the tree below that gate spans from the band to the arbiter, 96 to 119 ps deeper than before the band. A delay at the gates' clock pins would move the launching register and the capturing gate together and gain nothing (design review, row R4-1). The next build of the merge needs the context registers on a clock gate of their own, or the band kept off the head registers, and the status bit of the tag out of the band (row R4-2).
 
 Detailed route
 --------------

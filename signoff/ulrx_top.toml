@@ -50,6 +50,16 @@ name = ["scan_*"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# TXRD STATIONS
+# The stations are clocked 140 ps (north) and 65 ps (south) ahead of the
+# top's other registers. txrd_in has a minimum input delay of 0 from the
+# mean arrival, and with balanced stations all 544 inputs missed hold by
+# 61 ps at FF. The long wires between the stations and the txrd_out budget
+# take up the offset.
+[[timing.offset]]
+name = ["txrd_middle*_reg", "txrd_out*_reg"]
+reason = "txrd stations clocked early on purpose, so that the txrd_in inputs meet hold with a zero minimum input delay"
+
 # SHIFT MODE
 # The 10 ns shift clock keeps each port's functional budget, the tightest of
 # which is 400 ps.
