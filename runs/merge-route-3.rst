@@ -58,7 +58,7 @@ The landing register sat 117 um south of its pin, at the end of a 40.9 fF wire w
    setup WNS               -122.7 ps
    worst path            g_lane[2].u_landing.head_context_hot[2]_reg/QN -> g_lane[2].u_landing.u_tail_gate.u_icg/ENA
 
-The pop decision runs from the landing buffer's valid and context registers to the arbiter and back to the buffer's clock gates in one cycle, so those must stay beside the arbiter. Only the data and tag registers (290 a lane) are now held in the bands, and they have no path back.
+The pop decision runs from the landing buffer's valid and context registers to the arbiter and back to the buffer's clock gates in one cycle, so those must stay beside the arbiter. Only the data and tag registers (290 a lane) are now held in the bands. The status bit of the tag among them does feed the arbiter (design review, row R4-2).
 
 Global route with the data and tag registers in the bands
 --------------------------------------------------------
