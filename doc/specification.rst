@@ -103,16 +103,16 @@ Scan is full scan. At the floorplan the flops of each level are swapped to SDFH.
 Clock trees
 ~~~~~~~~~~~
 
-Each partition's tree is built from its ``clk`` pin to a common insertion delay of 310 ps at SS, the mean at its registers. Buffers between the pin and the tree's root bring a faster tree up to it, so the top balances one value for every partition. The value is set by the merge, whose tree over 192 clock gates reaches 309 ps unbuffered with the frozen RTL. The lane's tree reaches about 262 ps and gets delay buffers. The SRAMs' clock pins are taken off the net before the tree is built and hung on the register tree after it, each with a buffer of its own beside the macro. The tree builder would otherwise clock them on a tree of their own, well ahead of the registers.
+Each partition's tree is built from its ``clk`` pin to a common insertion delay of 310 ps at SS, the mean at its registers. Buffers between the pin and the tree's root bring a faster tree up to it, so the top balances one value for every partition. The value is set by the merge, whose tree over 192 clock gates reaches 309 ps unbuffered with the frozen RTL (run merge-route-3). The lane's tree reaches about 262 ps and gets delay buffers (run lane-route-3). The SRAMs' clock pins are taken off the net before the tree is built and hung on the register tree after it, each with a buffer of its own beside the macro. The tree builder would otherwise clock them on a tree of their own, well ahead of the registers.
 
 The top's tree is built by script in groups, because the tree builder's own tree over the whole top spread the registers over 300 ps and put buffers over the partitions, where no row can take them (run top-route-1):
 
 * The partitions are fed by a trunk of buffers that runs east along the mid channel from the clock port, and each ``clk`` pin has a buffer of its own beside it.
 * Each txrd station has a feed from the clock port up the west region and along its strip, a root at the strip's centre, four segment buffers and a leaf buffer for every 20 flops in x order.
 * The reset pipeline flops in the mid channel hang on leaf buffers fed from the nearest partition pin buffer.
-* Only the west region's registers and clock gates get the tree builder's tree, with no non-default rule, because global route gave up the rule on 41 of its nets in the crowded west region.
+* Only the west region's registers and clock gates get the tree builder's tree, with no non-default rule, because global route gave up the rule on 41 of its nets in the crowded west region (run top-route-1).
 
-Delay buffers ahead of each group then bring every group to the partitions' registers, the mean arrival at the partitions' pins plus 310 ps, within 20 ps at SS, half a delay buffer and the drift of the last legalization. The two stations are the exception. They are clocked 140 ps (north) and 65 ps (south) ahead of the others, because ``txrd_in`` has a minimum input delay of 0 from the mean arrival, and balanced stations missed hold on all 544 inputs by 61 ps at FF. The early clock costs the ``txrd_in`` paths setup time that their short paths do not need, and the long station-to-station wires and the ``txrd_out`` budget gain it back. Every tree, delay and repair buffer joins the fence that it stands in, so that detailed placement keeps it in its region.
+Delay buffers ahead of each group then bring every group to the partitions' registers, the mean arrival at the partitions' pins plus 310 ps, within 20 ps at SS, half a delay buffer and the drift of the last legalization. The two stations are the exception. They are clocked 140 ps (north) and 65 ps (south) ahead of the others, because ``txrd_in`` has a minimum input delay of 0 from the mean arrival, and balanced stations missed hold on all 544 inputs by 61 ps at FF (run top-route-2). The early clock costs the ``txrd_in`` paths setup time that their short paths do not need, and the long station-to-station wires and the ``txrd_out`` budget gain it back. Every tree, delay and repair buffer joins the fence that it stands in, so that detailed placement keeps it in its region.
 
 Clock gates are ``ulrx_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_L``, with their test enable on ``scan_en``. We use them for wide registers that share one enable, such as the lane's context records. The wrapper opens the gate while its local reset is asserted, because a synchronous reset must see a clock edge to reach the flops behind the gate.
 

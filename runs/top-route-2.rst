@@ -60,6 +60,15 @@ The target is now the partitions' mean at each pass, and a group must end within
      - 757 failed to legalize
      - none
 
+The station offsets were set in development runs of the stage on the placement of run top-route-1 (scratch build, logs not kept in the project). With every group balanced, the txrd inputs missed hold on all 544 bits and repair could not legalize its buffers::
+
+   txrd_in->north hold SS -85.0 FF -61.5 setup SS 410.1 FF 466.7
+   [INFO RSZ-0046] Found 1197 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5417 hold buffers.
+   Error: cts.tcl, 446 DPL-0036
+
+With the north station 140 ps early and the south station 65 ps early, the same inputs had +41.1 ps of hold at FF, and repair found 656 endpoints and inserted 1,583 buffers, which legalized.
+
 Global route
 ------------
 
