@@ -59,3 +59,4 @@ merge-route-3,bbf4305,ulrx_merge,detailed route (running),-100.1,-705.6,-31.7 (F
 top-route-2,5000a1a,ulrx_top,global route (in overflow),6.3 (clock stage),0,"-7.0 (FF, clock stage)",3675,,37044,,,own tree in groups balanced to 598.2 ps; 1588 hold buffers; overflow where the router reaches partition pins from M7; 100 without M7 over the partitions (scratch run)
 lane-signoff-2,fe4ec94,ulrx_lane,sign-off (whole run),13.9,0,6.0 (FF),0,0,22660,3747,54.3,"SIGNOFF PASS, 27 checks; IR 0.86%; port skew 14.8 ps; mutants 28 of 30 and 18 of 20; figures recorded in runs/signoff.csv"
 top-cts-dev,2bd3d4c to 5bf5463 (scratch),ulrx_top,clock tree (development),,,,,,,,,"balanced stations: txrd_in hold -61.5 ps at FF, 1197 endpoints, 5417 hold buffers, DPL-0036; stations 140 and 65 ps early: +41.1 ps, 656 endpoints, 1583 buffers, legal"
+top-trial-txrd42,"5000a1a (txrd pins from x 42 um and M7 open only in their band, not committed)",ulrx_top,clock tree (stopped),3.4 (placed),,,,,,,,"txrd band moved over column A of the outline as built; the clock stage stopped in its last legalization (DPL-0017 on one cell), so its global route was not reached"

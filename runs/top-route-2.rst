@@ -118,3 +118,6 @@ The top is not taken into detailed route with this overflow. Two changes come be
 
 * M7 closed over the partitions but for the txrd band, and closed along the lanes' pin edges inside that band too, or the txrd wires between the stations routed first as straight M7 wires on their pins' tracks and the rest of the top routed without the M8 setting.
 * A register read bus that the partitions share, ORed near their pins in the channels, instead of 160 wires to the west region. This is an RTL change of the top's register block after the freeze, with this run as its reason, and only if the mid channel still overflows without the M8 setting.
+
+A trial with the txrd pins starting at x 42 um, over lane 0 in the outline as built rather than over the west region, and M7 open only in their band, placed at +3.4 ps but stopped in the clock stage's last legalization (DPL-0017 on one cell), so its global route was not reached. Moving the pins changes the neighbours' pin plan and needs their agreement before it can be kept.
+
