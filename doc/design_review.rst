@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began. The reviewers had no part in the plan and received only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. A second review of the corrected plan found six more faults (R2-1 to R2-6). Rows R2-7 to R2-14 settle the items that the first review did not reach. The changes made after that (segment descriptors, the descriptor ordering rule, the window start on the block-ack port, the update queue, the pending dispatch writes, the ring node's reset rules and twelve contexts) were reviewed again by one reviewer with no part in them, with the results in rows R3-1 to R3-5. The back-end changes of the first full pass (the common insertion delay of 310 ps, the top's clock tree in groups with early txrd stations, the lane's 100 ps reset budget and the merge's landing bands) were reviewed by one more reviewer with no part in them, with the results in rows R4-1 to R4-6. The fixes are in the Design specification or the Interface specification, and no requirement was eased.
+The plan was reviewed before design work began. The reviewers had no part in the plan and received only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. A second review of the corrected plan found six more faults (R2-1 to R2-6). Rows R2-7 to R2-14 settle the items that the first review did not reach. The changes made after that (segment descriptors, the descriptor ordering rule, the window start on the block-ack port, the update queue, the pending dispatch writes, the ring node's reset rules and twelve contexts) were reviewed again by one reviewer with no part in them, with the results in rows R3-1 to R3-5. The back-end changes of the first full pass (the common insertion delay of 310 ps, the top's clock tree in groups with early txrd stations, the lane's 100 ps reset budget and the merge's landing bands) were reviewed by one more reviewer with no part in them, with the results in rows R4-1 to R4-6, of which only R4-5 is fixed so far. The other fixes are in the Design specification or the Interface specification, and no requirement was eased.
 
 The last column names the test or run that covers each case. Results are kept in the run records, not here. A cover marked later has not been run yet.
 
