@@ -63,6 +63,10 @@ The pop decision runs from the landing buffer's valid and context registers to t
 Global route with the data and tag registers in the bands
 --------------------------------------------------------
 
+.. image:: ../doc/images/ulrx_merge_route3_place.png
+
+The placed merge of this run, drawn by ``flow/image.py``: block-ack banks on the east edge, BSR table between them, descriptor queue in the middle. The lane 0 pins are on the north edge and the lane 1 pins on the south edge.
+
 Placement met -15.8 ps and the clock tree +4.8 ps at SS and +2.6 ps of hold at FF (mean insertion 319.0 ps, skew 65.1 ps). Global route, with 0 overflow in 466 s of routing, then left the merge short again::
 
    corner  setup WNS  setup TNS   hold WNS  clock min       mean        max       skew

@@ -3,6 +3,12 @@ top-route-2: the top's own clock tree, and global route short of room in the mid
 
 Runs of ``make top-cts -o early-views`` and ``make top-grt -o early-views`` at commit 5000a1a, four threads, on the early views of the frozen partitions (lane from run lane-route-3, merge from run merge-route-3). The outline is now 429.3 x 202.0 um, 0.9 um wider than in run top-route-1, because the frozen merge is 77.1 um wide.
 
+Placement met +5.4 ps at SS with ideal clocks.
+
+.. image:: ../doc/images/ulrx_top_route2_place.png
+
+The placed top of this run, drawn by ``flow/ulrx_top/image.py`` with the early views.
+
 Clock tree
 ----------
 
