@@ -92,3 +92,32 @@ Detailed route was started on this database with six threads, for the merge's GD
 
 The route was still running when this record was written, so the merge has no GDS and no sign-off run in this pass. Its global-route timing would fail sign-off in any case (rows R4-1 and R4-2 of the design review).
 
+Trial of the review's fixes
+---------------------------
+
+A scratch build tried rows R4-1 and R4-2 of the design review without committing them: the landing's ``head_context_hot`` registers on the free clock with ``head_load`` as their enable (an RTL change of ``merge_landing.sv``), and the tag's status bit left out of the bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - merge-route-3
+     - trial
+   * - placed setup WNS at SS
+     - -15.8 ps
+     - +19.0 ps
+   * - clock tree: setup at SS, hold at FF, skew at SS
+     - +4.8 ps, +2.6 ps, 65.1 ps
+     - +2.3 ps, +6.5 ps, 49.1 ps
+   * - global route, before repair
+     - -131.9 ps (clock-gate enable of lane 2)
+     - -146.8 ps (``u_blockack.move_reg``)
+   * - global route, after setup repair
+     - -37.6 ps
+     - -10.3 ps
+   * - global route, end of stage
+     - -100.1 ps, hold -31.7 ps, skew 102.5 ps
+     - -214.1 ps, hold -31.7 ps, skew 79.7 ps
+
+The pop loop is no longer the worst path before repair, so the fixes work as the review expected. But in both builds the stage loses what setup repair gained in its last step: hold repair, detailed placement and the incremental global route after it stretch the clock tree (skew 49.1 ps at the clock stage, 79.7 ps at the end) and lengthen the paths into the landing clock gates again. The global-route stage's repair sequence is therefore the next thing to change in the merge, ahead of the RTL change, which stays uncommitted.
+

@@ -60,3 +60,4 @@ top-route-2,5000a1a,ulrx_top,global route (in overflow),6.3 (clock stage),0,"-7.
 lane-signoff-2,fe4ec94,ulrx_lane,sign-off (whole run),13.9,0,6.0 (FF),0,0,22660,3747,54.3,"SIGNOFF PASS, 27 checks; IR 0.86%; port skew 14.8 ps; mutants 28 of 30 and 18 of 20; figures recorded in runs/signoff.csv"
 top-cts-dev,2bd3d4c to 5bf5463 (scratch),ulrx_top,clock tree (development),,,,,,,,,"balanced stations: txrd_in hold -61.5 ps at FF, 1197 endpoints, 5417 hold buffers, DPL-0036; stations 140 and 65 ps early: +41.1 ps, 656 endpoints, 1583 buffers, legal"
 top-trial-txrd42,"5000a1a (txrd pins from x 42 um and M7 open only in their band, not committed)",ulrx_top,clock tree (stopped),3.4 (placed),,,,,,,,"txrd band moved over column A of the outline as built; the clock stage stopped in its last legalization (DPL-0017 on one cell), so its global route was not reached"
+merge-trial-r4,"bbf4305 with head_context_hot on the free clock and the status bit out of the bands (not committed)",ulrx_merge,global route,-214.1,-577.5,-31.7 (FF),0,,,,,"placed +19.0 ps; tree +2.3 ps, skew 49.1 ps; -10.3 ps after setup repair, then -214.1 ps and skew 79.7 ps after hold repair and the incremental route"
