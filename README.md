@@ -45,7 +45,7 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the merge: detailed route, GDS and sign-off; at global route its landing buffers' clock gates are clocked about 180 ps ahead of the registers that drive their enables (run merge-route-3)
+- the merge: detailed route, GDS and sign-off; at global route its landing buffers' clock gates are clocked about 180 ps ahead of the registers that drive their enables, and the stage's hold repair and incremental route undo its setup repair (run merge-route-3)
 - the top: global route in overflow where the router reaches the partitions' pins from M7 over them, then routing, GDS and sign-off (run top-route-2); the register read bus (160 wires through the mid channel) may need to be shared
 - flat timing on final netlists, the routed top against the bus plan, and IR drop at the merge and the top
 - the lane's extracted insertion delay (295.7 ps) is 14.3 ps under the common 310 ps, which the comparison of `check_targets.tcl` holds to 10 ps
