@@ -89,8 +89,9 @@ Detailed route was started on this database with six threads, for the merge's GD
 
    iteration 0   Number of violations = 13416   (about 45 minutes)
    iteration 1   Number of violations = 2303    (about 75 minutes, with the lane's route beside it)
+   iteration 2   Number of violations = 1627    (about 65 minutes)
 
-The route was still running when this record was written, so the merge has no GDS and no sign-off run in this pass. Its global-route timing would fail sign-off in any case (rows R4-1 and R4-2 of the design review).
+The route was in its fourth pass when the session ended, so the merge has no GDS and no sign-off run in this pass. Its global-route timing would fail sign-off in any case (rows R4-1 and R4-2 of the design review).
 
 Trial of the review's fixes
 ---------------------------

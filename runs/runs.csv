@@ -55,7 +55,7 @@ lane-route-3a,5bf5463,ulrx_lane,GDS,-26.1,-122.5,5.2 (FF),0,0,,,,port buffers an
 lane-route-3,fe4ec94,ulrx_lane,GDS,13.9,0,6.0 (FF),0,0,22660,3784,54.3,"port buffers on every pin; 310 ps tree (312.4 ps placed, 295.7 ps extracted); rst_n budget 100 ps; detailed route 68 min on 6 threads"
 scan-shift-3,fe4ec94,"ulrx_lane, ulrx_merge",scan shift simulation,,,,,,,,,"lane final database and merge global-route database: both chains of each pass, 3 runs each"
 targets-2,fe4ec94,ulrx_lane,own target checks,,,,,,,,,utilization 54.3% and SLVT 0% pass; clk mean 295.7 ps and skew 32.4 ps at SS; the partitions' comparison not run (merge not final)
-merge-route-3,bbf4305,ulrx_merge,detailed route (running),-100.1,-705.6,-31.7 (FF),0,13416 after iteration 0,28603,,,"landing data and tag registers in edge bands; placed -15.8 ps, tree +4.8 ps; M3 66%; pop loop into clock gates clocked 180 ps early"
+merge-route-3,bbf4305,ulrx_merge,detailed route (stopped),-100.1,-705.6,-31.7 (FF),0,1627 after iteration 2,28603,,,"landing data and tag registers in edge bands; placed -15.8 ps, tree +4.8 ps; M3 66%; pop loop into clock gates clocked 180 ps early"
 top-route-2,5000a1a,ulrx_top,global route (in overflow),6.3 (clock stage),0,"-7.0 (FF, clock stage)",3675,,37044,,,own tree in groups balanced to 598.2 ps; 1588 hold buffers; overflow where the router reaches partition pins from M7; 100 without M7 over the partitions (scratch run)
 lane-signoff-2,fe4ec94,ulrx_lane,sign-off (whole run),13.9,0,6.0 (FF),0,0,22660,3747,54.3,"SIGNOFF PASS, 27 checks; IR 0.86%; port skew 14.8 ps; mutants 28 of 30 and 18 of 20; figures recorded in runs/signoff.csv"
 top-cts-dev,2bd3d4c to 5bf5463 (scratch),ulrx_top,clock tree (development),,,,,,,,,"balanced stations: txrd_in hold -61.5 ps at FF, 1197 endpoints, 5417 hold buffers, DPL-0036; stations 140 and 65 ps early: +41.1 ps, 656 endpoints, 1583 buffers, legal"
