@@ -122,3 +122,5 @@ A scratch build tried rows R4-1 and R4-2 of the design review without committing
 
 The pop loop is no longer the worst path before repair, so the fixes work as the review expected. But in both builds the stage loses what setup repair gained in its last step: hold repair, detailed placement and the incremental global route after it stretch the clock tree (skew 49.1 ps at the clock stage, 79.7 ps at the end) and lengthen the paths into the landing clock gates again. The global-route stage's repair sequence is therefore the next thing to change in the merge, ahead of the RTL change, which stays uncommitted.
 
+The trial's clock-tree database was routed once more with setup repair only (a scratch copy of ``flow/global_route.tcl``). The stage then ended at -54.0 ps at SS and -32.6 ps of hold at FF, with 78.6 ps of skew. Of the fall from -10.3 ps to -214.1 ps, hold repair therefore takes about 160 ps, and the legalization and incremental route after repair about 44 ps and the growth of the skew from 49 to 79 ps.
+

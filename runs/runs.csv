@@ -61,3 +61,4 @@ lane-signoff-2,fe4ec94,ulrx_lane,sign-off (whole run),13.9,0,6.0 (FF),0,0,22660,
 top-cts-dev,2bd3d4c to 5bf5463 (scratch),ulrx_top,clock tree (development),,,,,,,,,"balanced stations: txrd_in hold -61.5 ps at FF, 1197 endpoints, 5417 hold buffers, DPL-0036; stations 140 and 65 ps early: +41.1 ps, 656 endpoints, 1583 buffers, legal"
 top-trial-txrd42,"5000a1a (txrd pins from x 42 um and M7 open only in their band, not committed)",ulrx_top,clock tree (stopped),3.4 (placed),,,,,,,,"txrd band moved over column A of the outline as built; the clock stage stopped in its last legalization (DPL-0017 on one cell), so its global route was not reached"
 merge-trial-r4,"bbf4305 with head_context_hot on the free clock and the status bit out of the bands (not committed)",ulrx_merge,global route,-214.1,-577.5,-31.7 (FF),0,,,,,"placed +19.0 ps; tree +2.3 ps, skew 49.1 ps; -10.3 ps after setup repair, then -214.1 ps and skew 79.7 ps after hold repair and the incremental route"
+merge-trial-r4-setup,"as merge-trial-r4, global-route stage with setup repair only (scratch)",ulrx_merge,global route,-54.0,-449.2,-32.6 (FF),0,,,,,"hold repair costs about 160 ps of the fall to -214.1 ps; the incremental route about 44 ps and the skew growth to 78.6 ps"
