@@ -349,7 +349,7 @@ estimate_parasitics -placement
 # BALANCE
 # A partition's registers see the clock partition_insertion after its clk pin
 # at SS. Every other group (the west tree, each station, each channel group)
-# is brought to the latest group's mean arrival by delay buffers ahead of its
+# is brought to the partitions' mean arrival by delay buffers ahead of its
 # root.
 #
 # The stations are clocked early by station_skew. The txrd_in budget counts
