@@ -62,3 +62,9 @@ top-cts-dev,2bd3d4c to 5bf5463 (scratch),ulrx_top,clock tree (development),,,,,,
 top-trial-txrd42,"5000a1a (txrd pins from x 42 um and M7 open only in their band, not committed)",ulrx_top,clock tree (stopped),3.4 (placed),,,,,,,,"txrd band moved over column A of the outline as built; the clock stage stopped in its last legalization (DPL-0017 on one cell), so its global route was not reached"
 merge-trial-r4,"bbf4305 with head_context_hot on the free clock and the status bit out of the bands (not committed)",ulrx_merge,global route,-214.1,-577.5,-31.7 (FF),0,,,,,"placed +19.0 ps; tree +2.3 ps, skew 49.1 ps; -10.3 ps after setup repair, then -214.1 ps and skew 79.7 ps after hold repair and the incremental route"
 merge-trial-r4-setup,"as merge-trial-r4, global-route stage with setup repair only (scratch)",ulrx_merge,global route,-54.0,-449.2,-32.6 (FF),0,,,,,"hold repair costs about 160 ps of the fall to -214.1 ps; the incremental route about 44 ps and the skew growth to 78.6 ps"
+merge-cts-probe,a172f34 (scratch probes),ulrx_merge,clock tree (probes),,,,,,,,,"clock-gate pins at 250.6 ps mean, gated flops 315.6 to 338.3 ps; larger clusters, level balancing and smaller gate clusters moved them 7 ps at most"
+lane-signoff-2a,fe4ec94,ulrx_lane,sign-off (stopped),,,,,,,,,"stopped after 11 minutes: electrical failed only on the pending port-buffer row, under which nothing failed any more; rows removed and the run repeated as lane-signoff-2"
+top-cts-3,5000a1a (before its balance fix),ulrx_top,clock tree (stopped),,,,,,,,,"balance target taken again each pass as the latest mean: groups chased it from 608 to 712 ps; then a fixed target left the south station 19 ps off, and the west tree 16.4 ps off after legalization; tolerance set to 20 ps"
+top-grt-scratch,5000a1a (scratch scripts),ulrx_top,global route (experiments),,,,100 / 1880 / 2314,,,,,M7 closed over the partitions / open only in the txrd band / txrd wires taken out; the flow's M8 setting gives 3675
+scan-shift-4,5000a1a,ulrx_top,scan shift simulation (flat),,,,,,,,,"all 13 chains through the top's new tree (4_cts), the final lane and the merge's clock-tree database: 33645 scan flops, none off a chain, 3 runs each"
+ci-3,98f00a2,all,CI pieces,,,,,,,,,"ci-model, ci-lane (floorplan check and its fault test, lane early run), ci-early and ci-bench (lock, design, bench, mutants, coverage) each pass; run one after another, not as one make ci"

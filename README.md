@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed lane, staging banks on the west edge (run lane-route-3)](doc/images/ulrx_lane_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. The lane is routed to GDS with port buffers on every pin and has a whole sign-off run on it (runs lane-route-3 and lane-signoff-2). The merge was rebuilt from the frozen RTL and reached detailed route, which did not finish in this pass, with its global route 100 ps short on the landing buffers' clock-gate enables (run merge-route-3). The top has a clock tree of its own design and meets setup after it, but its global route overflows where the router reaches the partitions' pins from M7 (run top-route-2). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. The lane is routed to GDS with port buffers on every pin and has a whole sign-off run on it that passes (runs lane-route-3 and lane-signoff-2, fe4ec94). The merge was rebuilt from the frozen RTL and reached detailed route, which did not finish in this pass, with its global route 100.1 ps short on the landing buffers' clock-gate enables (run merge-route-3, bbf4305). The top has a clock tree of its own design and meets setup after it, but its global route overflows where the router reaches the partitions' pins from M7 (run top-route-2, 5000a1a). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -39,16 +39,16 @@ Closed at this commit:
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
 - RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at the top on it, and the partitions' mutant draws pass
 - latency bench, four-state Icarus run, scan shift simulation through every chain, and gate-level runs of the synthesized partitions from random starts
-- the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, run lane-signoff-2)
-- the top's clock tree of its own design, with no buffer over a partition and hold repaired to two endpoints (run top-route-2)
+- the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, run lane-signoff-2, fe4ec94)
+- the top's clock tree of its own design, with no buffer over a partition and hold repaired to two endpoints (run top-route-2, 5000a1a)
 - own scripts for the targets that the sign-off tool does not measure, flat timing and the bus-plan check, each seen to fail on a bad input (`scripts/`, `tests/faults/`)
 
 Open, each with its figure in `signoff/pending`:
 
-- the merge: detailed route, GDS and sign-off; at global route its landing buffers' clock gates are clocked about 180 ps ahead of the registers that drive their enables, and the stage's hold repair and incremental route undo its setup repair (run merge-route-3)
-- the top: global route in overflow where the router reaches the partitions' pins from M7 over them, then routing, GDS and sign-off (run top-route-2); the register read bus (160 wires through the mid channel) may need to be shared
+- the merge: detailed route, GDS and sign-off; at global route its landing buffers' clock gates are clocked about 180 ps ahead of the registers that drive their enables, and the stage's hold repair and incremental route undo its setup repair (run merge-route-3, bbf4305, and its trials)
+- the top: global route in overflow where the router reaches the partitions' pins from M7 over them, then routing, GDS and sign-off (run top-route-2, 5000a1a); the register read bus (160 wires through the mid channel) may need to be shared
 - flat timing on final netlists, the routed top against the bus plan, and IR drop at the merge and the top
-- the lane's extracted insertion delay (295.7 ps) is 14.3 ps under the common 310 ps, which the comparison of `check_targets.tcl` holds to 10 ps
+- the lane's extracted insertion delay (295.7 ps, run lane-route-3, fe4ec94) is 14.3 ps under the common 310 ps, which the comparison of `check_targets.tcl` holds to 10 ps
 - the faults of design review rows R4-1 to R4-6: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold in flat timing
 
 ## Layout of the repository
