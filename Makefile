@@ -62,8 +62,11 @@ $(BLOCKS:=-clean): %-clean:
 # for the top come from the routed block, one corner a session.
 LATE_THREADS ?= 4
 ROUTE_THREADS ?= 6
+# The merge's detailed route takes three to four hours on six threads, and it
+# is the longest stage of the build.
+ROUTE_THREADS_merge ?= 8
 late_env = DESIGN=$(design) BUILD_DIR=$(build) THREADS=$(LATE_THREADS)
-route_env = DESIGN=$(design) BUILD_DIR=$(build) THREADS=$(ROUTE_THREADS)
+route_env = DESIGN=$(design) BUILD_DIR=$(build) THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS))
 corners = flow/platform.tcl flow/corners.tcl flow/timing.tcl
 view_corners = SS TT FF
 

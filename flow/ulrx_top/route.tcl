@@ -6,16 +6,44 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# TXRD WIRES
+# With M7 open over the partitions the router also takes other nets there, and
+# then finds no horizontal track for their steps to the partitions' pins. The
+# wires between the stations are therefore taken off their pins while the rest
+# is routed with M7 as the top layer, which the router closes over the
+# partitions, and they get straight M7 guides of their own afterwards. The
+# station cells stay where they are meanwhile.
+set txrd_pins {}
+foreach net [$block getNets] {
+  if {![string match txrd_middle* [$net getName]]} {
+    continue
+  }
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setPlacementStatus FIRM
+    lappend txrd_pins $iterm $net
+    $iterm disconnect
+  }
+}
+puts "txrd pins taken off: [expr {[llength $txrd_pins] / 2}]"
+
 # GLOBAL ROUTE
-# The router blocks the top routing layer over any macro that obstructs the
-# layer below it, which would keep every signal off M7 over the partitions.
-# M8 is therefore given to the router with no capacity, so that M7 is not the
-# top layer, and no signal can use M8.
+# M7 carries one wire in three tracks over the band for the txrd bus.
 set_global_routing_layer_adjustment M2-M7 $layer_adjustment
-set_global_routing_layer_adjustment M8 1.0
-set_routing_layers -signal M2-M8 -clock $clock_layers
-global_route -allow_congestion -congestion_iterations 20 -verbose \
-  -congestion_report_file $build/reports/5_1_grt.congestion.rpt
+set band_west inf
+set band_east -inf
+foreach bterm [$block getBTerms] {
+  if {[string match txrd_in* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set band_west [expr {min($band_west, [$box xMin] / double($dbu))}]
+    set band_east [expr {max($band_east, [$box xMax] / double($dbu))}]
+  }
+}
+set die [$block getDieArea]
+set_global_routing_region_adjustment [list $band_west 0 $band_east [expr {[$die yMax] / double($dbu)}]] \
+  -layer M7 -adjustment [expr {$layer_adjustment + (1.0 - $layer_adjustment) / $txrd_tracks}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -verbose -congestion_report_file $build/reports/5_1_grt.congestion.rpt
 
 # REPAIR
 estimate_parasitics -global_routing
@@ -24,6 +52,59 @@ repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.incremental.rpt
+
+foreach {iterm net} $txrd_pins {
+  $iterm connect $net
+  [$iterm getInst] setPlacementStatus PLACED
+}
+set_dont_touch [get_nets txrd_middle*]
+
+# TXRD GUIDES
+# Each wire gets a straight M7 guide over its two station cells, one step
+# wider on each side, and the layers below it only in the rows of its pins.
+# The step is the width of one of the router's own pin guides.
+set tech [[ord::get_db] getTech]
+set gcell 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide isConnectedToTerm]} {
+      set gcell [[$guide getBox] dx]
+      break
+    }
+  }
+  if {$gcell} {
+    break
+  }
+}
+set stack {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  lappend stack [$tech findLayer $name]
+}
+set txrd_nets [lsort -unique [dict values $txrd_pins]]
+foreach net $txrd_nets {
+  set xs {}
+  set rows {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend rows [expr {int($y / $gcell) * $gcell}]
+  }
+  set x0 [expr {(int([tcl::mathfunc::min {*}$xs] / $gcell) - 1) * $gcell}]
+  set x1 [expr {(int([tcl::mathfunc::max {*}$xs] / $gcell) + 2) * $gcell}]
+  foreach row $rows {
+    for {set index 0} {$index < 6} {incr index} {
+      set guide [odb::dbGuide_create $net [lindex $stack $index] [lindex $stack [expr {$index + 1}]] \
+        [odb::new_Rect $x0 $row $x1 [expr {$row + $gcell}]] 0]
+      if {$index == 0} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+  }
+  set m7 [lindex $stack 6]
+  odb::dbGuide_create $net $m7 $m7 [odb::new_Rect $x0 [tcl::mathfunc::min {*}$rows] $x1 \
+    [expr {[tcl::mathfunc::max {*}$rows] + $gcell}]] 0
+}
+puts "txrd guides on [llength $txrd_nets] wires, in steps of [expr {$gcell / double($dbu)}] um"
 
 check_antennas -report_file $build/reports/5_1_grt.antenna.rpt
 
@@ -54,9 +135,15 @@ set regions [list \
   mid [list $a_west $lane1_north $b_east $lane0_south] \
   east [list $merge_east 0 [$die xMax] [$die yMax]] \
   over_partitions [list 0 0 [$die xMax] [$die yMax]]]
+# The router writes no report when nothing is congested.
 set counts {}
-set file [open $build/reports/5_1_grt.congestion.rpt]
-foreach line [split [read $file] \n] {
+set lines {}
+if {[file exists $build/reports/5_1_grt.congestion.rpt]} {
+  set file [open $build/reports/5_1_grt.congestion.rpt]
+  set lines [split [read $file] \n]
+  close $file
+}
+foreach line $lines {
   if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
     continue
   }
@@ -70,7 +157,6 @@ foreach line [split [read $file] \n] {
     }
   }
 }
-close $file
 set report [open $build/reports/5_1_grt.regions.rpt w]
 puts $report [format "%-16s %s" region "congested gcells"]
 foreach {name box} $regions {
