@@ -124,3 +124,5 @@ The pop loop is no longer the worst path before repair, so the fixes work as the
 
 The trial's clock-tree database was routed once more with setup repair only (a scratch copy of ``flow/global_route.tcl``). The stage then ended at -54.0 ps at SS and -32.6 ps of hold at FF, with 78.6 ps of skew. Of the fall from -10.3 ps to -214.1 ps, hold repair therefore takes about 160 ps, and the legalization and incremental route after repair about 44 ps and the growth of the skew from 49 to 79 ps.
 
+
+Run merge-grt-seq later took the same stage one step at a time and found the last paragraph's split wrong: hold repair costs no setup slack, and the whole fall comes with the global route after repair.

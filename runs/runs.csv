@@ -68,3 +68,4 @@ top-cts-3,5000a1a (before its balance fix),ulrx_top,clock tree (stopped),,,,,,,,
 top-grt-scratch,5000a1a (scratch scripts),ulrx_top,global route (experiments),,,,100 / 1880 / 2314,,,,,M7 closed over the partitions / open only in the txrd band / txrd wires taken out; the flow's M8 setting gives 3675
 scan-shift-4,5000a1a,ulrx_top,scan shift simulation (flat),,,,,,,,,"all 13 chains through the top's new tree (4_cts), the final lane and the merge's clock-tree database: 33645 scan flops, none off a chain, 3 runs each"
 ci-3,98f00a2,all,CI pieces,,,,,,,,,"ci-model, ci-lane (floorplan check and its fault test, lane early run), ci-early and ci-bench (lock, design, bench, mutants, coverage) each pass; run one after another, not as one make ci"
+merge-grt-seq,bbf4305 with the trial's RTL (scratch stage scripts),ulrx_merge,global route (steps),-214.1,,-31.7 (FF),0,,,,,"-10.3 ps after setup repair, unchanged by hold repair (+10.0 ps hold); -214.1 ps after the incremental route, -212.6 ps after a full second route with or without critical nets; the router's detours, not the repair order"
