@@ -28,20 +28,10 @@ foreach net [$block getNets] {
 puts "txrd pins taken off: [expr {[llength $txrd_pins] / 2}]"
 
 # GLOBAL ROUTE
-# M7 carries one wire in three tracks over the band for the txrd bus.
+# No M7 tracks are set aside for the txrd bus: a region adjustment on M7
+# wraps the capacity of every g-cell that a strap or a partition already
+# closes round to 65,534 (GRT-0114), and the other nets use little M7.
 set_global_routing_layer_adjustment M2-M7 $layer_adjustment
-set band_west inf
-set band_east -inf
-foreach bterm [$block getBTerms] {
-  if {[string match txrd_in* [$bterm getName]]} {
-    set box [$bterm getBBox]
-    set band_west [expr {min($band_west, [$box xMin] / double($dbu))}]
-    set band_east [expr {max($band_east, [$box xMax] / double($dbu))}]
-  }
-}
-set die [$block getDieArea]
-set_global_routing_region_adjustment [list $band_west 0 $band_east [expr {[$die yMax] / double($dbu)}]] \
-  -layer M7 -adjustment [expr {$layer_adjustment + (1.0 - $layer_adjustment) / $txrd_tracks}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -verbose -congestion_report_file $build/reports/5_1_grt.congestion.rpt
 
@@ -49,6 +39,7 @@ global_route -verbose -congestion_report_file $build/reports/5_1_grt.congestion.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.incremental.rpt
