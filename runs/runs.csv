@@ -69,3 +69,6 @@ top-grt-scratch,5000a1a (scratch scripts),ulrx_top,global route (experiments),,,
 scan-shift-4,5000a1a,ulrx_top,scan shift simulation (flat),,,,,,,,,"all 13 chains through the top's new tree (4_cts), the final lane and the merge's clock-tree database: 33645 scan flops, none off a chain, 3 runs each"
 ci-3,98f00a2,all,CI pieces,,,,,,,,,"ci-model, ci-lane (floorplan check and its fault test, lane early run), ci-early and ci-bench (lock, design, bench, mutants, coverage) each pass; run one after another, not as one make ci"
 merge-grt-seq,bbf4305 with the trial's RTL (scratch stage scripts),ulrx_merge,global route (steps),-214.1,,-31.7 (FF),0,,,,,"-10.3 ps after setup repair, unchanged by hold repair (+10.0 ps hold); -214.1 ps after the incremental route, -212.6 ps after a full second route with or without critical nets; the router's detours, not the repair order"
+top-route-3,7aa4d52 (scratch build),ulrx_top,global route,-273.2,-6618.4,"-57.5 (FF, not repaired)",0,,,,,"txrd wires off their pins while the rest routes with M7 closed over the partitions, then straight M7 guides; the band's M7 region adjustment wrapped to 65534 (GRT-0114)"
+top-route-3,7aa4d52 (scratch build),ulrx_top,final (early partition views),-237.1,-11294.3,-19.3 (FF),0,0,,,,"detailed route 72 min on 4 threads, 0 violations after 7 iterations; 233 slew violations (register read bus, txrd wires); bus-plan layer rule fails on every lane bus and 4 txrd nets"
+top-grt-fix,ff4ee0f (scratch build),ulrx_top,global route,-168.9,-6887.3,-55.3 (FF),0,,,,,"no band region adjustment, hold repair added (126 buffers, RSZ-0064)"
