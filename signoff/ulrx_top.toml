@@ -75,6 +75,39 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# CLOCK-DOMAIN CROSSINGS
+# The register block and the ring node pass a four-phase request and
+# acknowledge between clk and ring_clk. Address, write data and read data are
+# held while a request is pending and taken under the synchronized handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_reg", "ring_ready_reg", "ring_request_reg"]
+reason = "handshake and ready flags, each into a two-flop ulrx_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage[*]_reg"]
+reason = "asynchronous ring reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage[*]_reg"]
+reason = "asynchronous core reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data[*]_reg"]
+to = ["ring_out_data[*]_reg"]
+reason = "read data held from the acknowledge until the request falls, taken into ring_clk under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_write_reg", "ring_wdata[*]_reg", "ring_address[*]_reg"]
+to = ["reg_write[*]_reg", "top_write_reg", "reg_wdata[*]_reg", "top_wdata[*]_reg", "reg_addr[*]_reg", "reg_valid[*]_reg", "top_address[*]_reg", "top_valid_reg", "u_reg_block.unmapped_done_reg"]
+reason = "access held by the ring node while its request is pending, taken into clk under the synchronized request"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

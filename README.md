@@ -2,24 +2,24 @@
 
 SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It takes the PSDU words of a trigger-based PPDU from the four decoder clusters of the PHY, steers each user to one of four de-aggregation lanes, splits every A-MPDU into MPDUs, checks delimiters and FCS, parses the MAC header and writes each MPDU into the shared buffer with its descriptors. It keeps the block-ack scoreboards of 64 sessions and the last buffer-status report of each station, and it carries the transmit path's 544-bit read-data bus from its north edge to its south edge. It is written in SystemVerilog and built in ASAP7 for 1.0 GHz at SS, as a top (`ulrx_top`) holding four hardened lanes (`ulrx_lane`) and one hardened merge partition (`ulrx_merge`).
 
-![The routed lane, staging banks on the west edge (run lane-route-3)](doc/images/ulrx_lane_final.png)
+![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-4)](doc/images/ulrx_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. The lane is routed to GDS with port buffers on every pin and has a whole sign-off run on it that passes (runs lane-route-3 and lane-signoff-2, fe4ec94). The merge was rebuilt from the frozen RTL and reached detailed route, which did not finish in this pass, with its global route 100.1 ps short on the landing buffers' clock-gate enables (run merge-route-3, bbf4305). The top has a clock tree of its own design and meets setup after it, but its global route overflows where the router reaches the partitions' pins from M7 (run top-route-2, 5000a1a). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is now routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94). The merge is routed with no router violation and fails its run on slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop of 1.13% against its 1.0% share (run merge-route-4, bbf4305 and 7aa4d52). The top routes with no overflow and no router violation since the txrd wires are routed apart (run top-route-4, ff4ee0f), and its run fails on slack (setup -89.8 ps from the flow report, hold -22.1 ps), slew and the other items listed below. Flat timing across the three levels gives setup -108.1 ps at SS and hold -25.3 ps at FF. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps routed and extracted; merge -100.1 ps at global route; top +6.3 ps after its clock tree, not routed | lane-signoff-2 fe4ec94, merge-route-3 bbf4305, top-route-2 5000a1a |
-| hold at FF | >= 0 | lane +6.0 ps routed; merge -31.7 ps at global route; top -7.0 ps on 2 endpoints after its clock tree and 1,588 hold buffers | lane-signoff-2 fe4ec94, merge-route-3 bbf4305, top-route-2 5000a1a |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -85.1 ps; top -61.7 ps inside and -100.8 ps on a scan output in the functional mode (sign-off, the partitions by their views); flat -108.1 ps | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f, flat-timing-1 ff4ee0f |
+| hold at FF | >= 0 | lane +6.0 ps; merge -25.3 ps (18 scan links); top -16.3 ps at FF and -22.1 ps at SS (txrd stations); flat -25.3 ps at FF | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f, flat-timing-1 ff4ee0f |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | crossing bounded at one core period in the SDC; the ring runs of the bench pass; not yet timed on a routed top | rtl-freeze-1 96af347 |
 | modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; all 13 chains shift clean flat through the top's new tree, the final lane and the merge's clock-tree database | lane-signoff-2 fe4ec94, scan-shift-4 5000a1a |
 | port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port-register skew 14.8 ps); the merge's and the top's SDCs pass the early run on the frozen RTL | lane-signoff-2 fe4ec94, early-2 96af347 |
-| utilization | lanes 54%, merge 52% | lane 54.3%; merge 54.1% at global route (flow report) | lane-route-3 fe4ec94, merge-route-3 bbf4305 |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane routed on M2-M6; the top's global route ends in overflow where the router reaches the partitions' pins from M7 | lane-route-3 fe4ec94, top-route-2 5000a1a |
-| SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-3 bbf4305, top-route-2 5000a1a |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge and top not measured | lane-signoff-2 fe4ec94 |
+| utilization | lanes 54%, merge 52% | lane 54.3%; merge 54.1%, 0.1 point outside the 2-point band | lane-route-3 fe4ec94, merge-route-4 7aa4d52 |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with the txrd bus on M7 (104.3 mm) and no router violation; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
+| SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 1.13% (VDD) and 1.01% (VSS) over its 1.0% share; top see top-route-4 | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52 |
 | input rate (workload) | at least 95% | 100% | rtl-freeze-1 96af347 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 96af347 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-3 96af347 |
