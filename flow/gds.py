@@ -45,6 +45,40 @@ def main(design, def_file, gds_file, *partitions):
     for partition in partitions:
         layout.read(partition.split(":")[1], stream)
 
+    # PARTITION PLACES
+    # The DEF reader leaves a flipped partition (FS) one partition height below
+    # its place, so each partition is moved until its box starts at the
+    # location in the DEF.
+    names = {os.path.basename(partition.split(":")[0])[:-4] for partition in partitions}
+    places = {}
+    def_units = 1000
+    with open(def_file) as file:
+        for line in file:
+            fields = line.split()
+            if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                def_units = int(fields[3])
+            if len(fields) >= 9 and fields[0] == "-" and fields[2] in names and fields[3] == "+":
+                places.setdefault(fields[2], []).append((int(fields[6]), int(fields[7])))
+    scale = layout.dbu * def_units
+    instances = [instance for instance in top.each_inst() if instance.cell.name in names]
+    corners = {}
+    for instance in instances:
+        box = instance.bbox()
+        corners[instance] = (round(box.left * scale), round(box.bottom * scale))
+    used = {(instance.cell.name, corners[instance]) for instance in instances
+            if corners[instance] in places[instance.cell.name]}
+    for instance in instances:
+        name = instance.cell.name
+        if (name, corners[instance]) in used:
+            continue
+        column = [place for place in places[name]
+                  if place[0] == corners[instance][0] and (name, place) not in used]
+        if len(column) != 1:
+            sys.exit(f"gds.py: {name} at {corners[instance]} matches no place in {def_file}")
+        used.add((name, column[0]))
+        instance.transform(db.Trans(0, round(column[0][1] / scale) - instance.bbox().bottom))
+        print(f"gds.py: {name} moved from y {corners[instance][1]} to {column[0][1]}")
+
     merged = db.Layout()
     merged.dbu = layout.dbu
     merged.create_cell(design).copy_tree(top)
