@@ -178,12 +178,12 @@ The last column names the test or run that covers each case. Results are kept in
      - The common insertion delay no longer holds. The lane measures 295.7 ps extracted, the merge 319.0 ps at its tree and 335.4 ps at global route, while the top balances both to pin arrival plus 310 ps. The west region's registers can then land 35 ps after the lanes' or 34 ps before the merge's.
      - serious
      - None in this pass. Each partition is to be balanced to the insertion in its own SS view, and the lane's delay buffers set with extracted figures.
-     - ``check_targets.tcl`` comparison and flat timing (open)
+     - ``check_targets.tcl`` comparison (open: lane 295.7 ps, merge 320.6 ps extracted, run merge-route-4)
    * - R4-4
      - The lane's 100 ps ``rst_n`` budget counts the last reset stage's 68 ps but not the offset between its clock group and the lane's registers. With a reset group 20 ps late, as the balance allows, the top's side reaches about 114 ps at SS, and 116 ps with OCV on its branch.
      - serious if the lane's worst ``rst_n`` path has less than 16 ps of slack
      - None in this pass. Flat timing decides, and the reset groups are to be balanced to their own lanes within 5 ps if it fails.
-     - flat timing (open)
+     - flat timing (open: run flat-timing-1 lists its 20 worst paths, none of them on ``rst_n``, so it does not yet decide)
    * - R4-5
      - The sign-off tool holds registers on port paths within 50 ps of the mean. The north station is 135 ps off at SS and the south station 60 ps, so all 1,088 station registers would fail the top's clock check.
      - minor
@@ -193,4 +193,4 @@ The last column names the test or run that covers each case. Results are kept in
      - The top's flow counts its port budgets from its own registers' mean, and flat timing from all registers, which lie an estimated 12 to 23 ps later at FF. The south station's early clock leaves ``txrd_out`` hold at +21 ps in the flow, so flat timing may see +9 to -2 ps.
      - minor
      - None in this pass. Flat timing decides, and ``txrd_out`` gets hold margin if it fails.
-     - flat timing (open)
+     - flat timing (open: no ``txrd_out`` port among the 20 worst hold paths of run flat-timing-1, and the south station's own registers miss hold by 14.9 ps at FF)

@@ -37,11 +37,11 @@ Final figures
    * - setup WNS at SS
      - -100.1 ps
      - -85.1 ps, 23 endpoints
-     - see below
+     - -85.1 ps, 51 endpoints
    * - hold WNS at FF
      - -31.7 ps
      - -25.3 ps, 41 endpoints
-     - see below
+     - -25.3 ps, 18 endpoints
    * - clock mean at SS, skew
      - 335.4 ps, 102.5 ps
      - 320.6 ps, 86.0 ps
@@ -56,7 +56,11 @@ Final figures
 Sign-off
 --------
 
-The first whole run (merge-signoff-1) failed 13 checks only on pending rows under which nothing failed any more (equivalence, LVS, DRC, gate-level bench, crossings and the rest, written when the merge had no final netlist). The rows were removed, and the run was repeated as merge-signoff-2, whose log is ``build/runlogs/merge-signoff-2.log``. What stays open in both runs::
+The first whole run (merge-signoff-1) failed 13 checks only on pending rows under which nothing failed any more (equivalence, LVS, DRC, gate-level bench, crossings and the rest, written when the merge had no final netlist). The rows were removed, and the run was repeated as merge-signoff-2 at commit 1393a18::
+
+   SIGNOFF OPEN ulrx_merge (not signed off): 23 passed; open: ir, slack, clocks, electrical
+
+What stays open in both runs::
 
    fail setup/func/SS: -0.085101 ns, u_registers.address[8]_reg/QN to u_blockack.last_reg/D; 51 of 13195 endpoints miss
    fail hold/func/FF: -0.025298 ns, g_lane[2].u_landing.tail_tag[11]_reg/QN to u_blockack.g_session[23].record_user[1]_reg/SI; 18 of 13195 endpoints miss

@@ -72,3 +72,11 @@ merge-grt-seq,bbf4305 with the trial's RTL (scratch stage scripts),ulrx_merge,gl
 top-route-3,7aa4d52 (scratch build),ulrx_top,global route,-273.2,-6618.4,"-57.5 (FF, not repaired)",0,,,,,"txrd wires off their pins while the rest routes with M7 closed over the partitions, then straight M7 guides; the band's M7 region adjustment wrapped to 65534 (GRT-0114)"
 top-route-3,7aa4d52 (scratch build),ulrx_top,final (early partition views),-237.1,-11294.3,-19.3 (FF),0,0,,,,"detailed route 72 min on 4 threads, 0 violations after 7 iterations; 233 slew violations (register read bus, txrd wires); bus-plan layer rule fails on every lane bus and 4 txrd nets"
 top-grt-fix,ff4ee0f (scratch build),ulrx_top,global route,-168.9,-6887.3,-55.3 (FF),0,,,,,"no band region adjustment, hold repair added (126 buffers, RSZ-0064)"
+merge-route-4,"7aa4d52 (database of merge-route-3, bbf4305)",ulrx_merge,"final, GDS, views",-85.1,-433.8,-25.3 (FF),0,0,26303,4510,54.1,"detailed route 3 h 42 min on 8 threads, 7 iterations; 29 slew violations; insertion 320.6 ps, skew 86.0 ps"
+merge-signoff-1,7aa4d52,ulrx_merge,sign-off (whole),-85.1,,-25.3 (FF),,,,,,"SIGNOFF FAIL: 13 checks failed only on stale pending rows; open: slack, clocks, electrical, IR drop 1.13%"
+merge-signoff-2,1393a18,ulrx_merge,sign-off (whole),-85.1,,-25.3 (FF),,,,,,"SIGNOFF OPEN: 23 passed; open: ir (VDD 1.13%, VSS 1.01%), slack, clocks (port skew 53.5 ps, clock slew 171.9 ps at TT), electrical (22 slew pins)"
+scan-shift-5,1393a18,all,scan shift simulation,,,,,,,,,"merge final database: both chains pass; flat top from all three final databases: 13 chains, 33645 scan flops, none off a chain, 3 runs each"
+top-route-4,ff4ee0f,ulrx_top,global route,-182.9,-7059.8,-54.5 (FF),0,,37465,,,hold repair 116 buffers (RSZ-0064)
+top-route-4,ff4ee0f,ulrx_top,"final, GDS",-89.8,-11030.4,"-22.1 (SS), -14.9 (FF)",0,0,,,,"detailed route 56 min on 6 threads, 0 violations; 342 slew violations; GDS with the flipped lanes misplaced (fixed in 81f7aa8)"
+flat-timing-1,ff4ee0f,all,flat timing,-108.1,-11693.7,-25.3 (FF),,,147891,,,"func SS and FF; worst: scan ports in the functional mode, merge block-ack request path, dispatch table flags; hold in the merge's scan links and the south station"
+bus-plan-2,ff4ee0f,ulrx_top,bus-plan check (routed),,,,,,,,,"pins, order, stations, feedthroughs pass; layer rule fails on 4 txrd nets and every lane bus (M2, M3, M5)"

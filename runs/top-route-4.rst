@@ -72,3 +72,28 @@ Bus plan
    FAIL lane0_in: 88 of 91 held nets leave M4/M6 away from their pins (routed wires), e.g. _03876_ 18.0 um on M3 at (21.3, 79.0)
 
 The router takes M2 and M3 for much of every lane bus, and M5 for the steps of lanes 2 and 3 across their channel, since the stage gives no bus a layer range of its own.
+
+Sign-off
+--------
+
+The first whole run (top-signoff-1, commit 1393a18) was stopped in its DRC check, after every other check had run, because its LVS check had found the GDS wrong::
+
+   FAIL  lvs   fail gds/cells: 4 cells differ between the GDS and the database: u_lane1 (ulrx_lane) is not at its place in the GDS,
+               u_lane3 (ulrx_lane) is not at its place in the GDS, only the GDS has a ulrx_lane at 191.712 7.080 um, ...
+   FAIL  crossings   fail unlisted/func: 307 crossings with no [[crossing]] entry: acknowledge_reg (clk) to u_ring_node.u_core_sync.first_stage[0]_reg (ring_clk), ...
+   FAIL  macros      fail lef/ulrx_lane: 8 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   FAIL  ir          fail drop/VSS: 7.9807 % (at most 2), 55.9 mV at u_lane1 (108.948, 50.82)
+   OPEN  slack       fail setup/func/SS: -0.061738 ns, opened_lane[4]_reg/QN to u_dispatch_table.pending[59]_reg/D; 465 of 15441 endpoints miss
+                     fail output_setup/func/SS: -0.10084 ns, u_lane3/scan_out[1] to scan_out[7]
+                     fail hold/func/SS: -0.022095 ns, txrd_middle[64]_reg/QN to txrd_out[64]_reg/D; 307 of 15194 endpoints miss
+                     fail hold/func/FF: -0.016327 ns, buf_wr_ready to u_merge/buf_wr_ready; 185 of 15194 endpoints miss
+   OPEN  clocks      fail slew/func/TT: 64.11 ps (at most 60); 3 of 7159 pins over
+   OPEN  electrical  fail slew/func/SS: 342 pins over; worst u_reg_block.partition_rdata[64]_reg/D 0.5585 ns (at most 0.32)
+
+Equivalence, the RTL check, structure, placement, grid, routing, parasitics, corners, power, exceptions, the SDC checks, the bench, the gate-level bench, coverage and mutants passed. Three faults of the project were behind the failures:
+
+* ``flow/gds.py`` left both flipped lanes (FS) one partition height below their places. It now moves each partition to its DEF location (commit 81f7aa8), and the top's GDS was written again.
+* The top's sign-off configuration had no ``[[crossing]]`` entries for the ring handshake and its held address and data. They are now written (commit 1393a18).
+* The top was placed and routed on the lane's early abstract, whose obstructions end 0.14 um short of the final abstract's (87.084 against 87.224 um). This stays open: the early views must carry the final outline's obstructions, or the top must be routed on the final views.
+
+The IR drop of 7-8% against the top's 2% share is the largest miss, and its cause has not been examined in this pass.

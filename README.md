@@ -13,7 +13,7 @@ The design is **not signed off**. The RTL is frozen at commit 96af347. Every lev
 | core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -85.1 ps; top -61.7 ps inside and -100.8 ps on a scan output in the functional mode (sign-off, the partitions by their views); flat -108.1 ps | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f, flat-timing-1 ff4ee0f |
 | hold at FF | >= 0 | lane +6.0 ps; merge -25.3 ps (18 scan links); top -16.3 ps at FF and -22.1 ps at SS (txrd stations); flat -25.3 ps at FF | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f, flat-timing-1 ff4ee0f |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
-| register ring | 200 MHz, asynchronous | crossing bounded at one core period in the SDC; the ring runs of the bench pass; not yet timed on a routed top | rtl-freeze-1 96af347 |
+| register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; all 13 chains shift clean flat through the top's new tree, the final lane and the merge's clock-tree database | lane-signoff-2 fe4ec94, scan-shift-4 5000a1a |
 | port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port-register skew 14.8 ps); the merge's and the top's SDCs pass the early run on the frozen RTL | lane-signoff-2 fe4ec94, early-2 96af347 |
 | utilization | lanes 54%, merge 52% | lane 54.3%; merge 54.1%, 0.1 point outside the 2-point band | lane-route-3 fe4ec94, merge-route-4 7aa4d52 |
@@ -26,7 +26,7 @@ The design is **not signed off**. The RTL is frozen at commit 96af347. Every lev
 | credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-3 96af347 |
 | coverage | 90% of lines and branches | top 99.8% and 99.8% on the frozen RTL; lane configuration 100% and 100%; merge 97.7% and 95.3% on the RTL before the freeze | rtl-freeze-1 96af347, lane-signoff-2 fe4ec94, coverage-1 d0ac4bc |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | rtl-freeze-1 96af347, lane-signoff-2 fe4ec94, mutants-4 7d03df5 |
-| cells | about 120,000 as placed | lane 22,660 routed (x 4), merge 28,603 at global route, top 37,044 after its clock tree with 6,529 taps: about 156,000 | lane-route-3 fe4ec94, merge-route-3 bbf4305, top-route-2 5000a1a |
+| cells | about 120,000 as placed | lane 22,660 routed (x 4), merge 26,303 routed, top 37,465 at global route with 6,529 taps: about 154,000 | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
 
 The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 429.3 x 202.0 um, derived in the specification from the synthesized areas of the frozen RTL (section Outline as built; floorplan of run top-route-2, 5000a1a).
 
@@ -40,16 +40,19 @@ Closed at this commit:
 - RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at the top on it, and the partitions' mutant draws pass
 - latency bench, four-state Icarus run, scan shift simulation through every chain, and gate-level runs of the synthesized partitions from random starts
 - the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, run lane-signoff-2, fe4ec94)
-- the top's clock tree of its own design, with no buffer over a partition and hold repaired to two endpoints (run top-route-2, 5000a1a)
+- GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4 and top-route-4)
+- the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3 and top-route-4)
+- flat timing of the three levels on their final netlists and parasitics (run flat-timing-1)
 - own scripts for the targets that the sign-off tool does not measure, flat timing and the bus-plan check, each seen to fail on a bad input (`scripts/`, `tests/faults/`)
 
 Open, each with its figure in `signoff/pending`:
 
-- the merge: detailed route, GDS and sign-off; at global route its landing buffers' clock gates are clocked about 180 ps ahead of the registers that drive their enables, and the stage's hold repair and incremental route undo its setup repair (run merge-route-3, bbf4305, and its trials)
-- the top: global route in overflow where the router reaches the partitions' pins from M7 over them, then routing, GDS and sign-off (run top-route-2, 5000a1a); the register read bus (160 wires through the mid channel) may need to be shared
-- flat timing on final netlists, the routed top against the bus plan, and IR drop at the merge and the top
-- the lane's extracted insertion delay (295.7 ps, run lane-route-3, fe4ec94) is 14.3 ps under the common 310 ps, which the comparison of `check_targets.tcl` holds to 10 ps
-- the faults of design review rows R4-1 to R4-6: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold in flat timing
+- the merge's slack (setup -85.1 ps, hold -25.3 ps), port-register skew, clock slew at the landing registers, slew and IR drop (run merge-route-4); every new global route of the crowded merge detours a different set of nets after repair (run merge-grt-seq), so its next build needs less crowding, the review's landing fixes (R4-1, R4-2) and an ECO stage for the last hold misses
+- the top's slack: the scan outputs in the functional mode against the project's 400 ps budget, the dispatch table's flags and the txrd stations' hold; slew on the register read bus and on the txrd wires, whose INVx4 drivers are too weak for 190 um of M7 (runs top-route-3, top-route-4)
+- the top was placed and routed on the lane's early abstract, whose obstructions end 0.14 um short of the final abstract's, so sign-off's macro check finds eight differences; the early views must take the final outline's obstructions
+- the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range (run top-route-4)
+- the common insertion delay: lane 295.7 ps and merge 320.6 ps extracted against 310 ps (design review R4-3)
+- the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold, which flat timing puts at -14.9 ps at FF
 
 ## Layout of the repository
 
