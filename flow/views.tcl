@@ -17,8 +17,9 @@ foreach lib [concat [cell_libs $view_corner $flavours] [macro_files $macros lib]
   read_liberty $lib
 }
 # Early views come from the globally routed database, so that the top can be
-# placed and routed while the partitions are in detailed route. Their pins and
-# obstructions are those of the final views.
+# placed and routed while the partitions are in detailed route. Their pins are
+# those of the final views, but their obstructions can end short of the
+# outline where only the routed layout has shapes (0.14 um on the lane).
 set early [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "early"}]
 set folder $build/[expr {$early ? "views_early" : "views"}]
 read_db $build/[expr {$early ? "5_1_grt.odb" : "6_final.odb"}]
