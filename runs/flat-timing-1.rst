@@ -31,7 +31,7 @@ Results
      - -3,428.4 ps
      - 747
 
-The shift-mode sessions are listed in ``build/flat_timing/shift_SS.log`` and ``shift_FF.log``; their verdicts are in the table of runs.
+The two shift-mode sessions read the design, the parasitics and the shift SDC (333 clock-gate outputs given a combinational generated clock) in 143 s and then did not finish their search for unconstrained endpoints within about an hour. They were stopped for the end of the session, so flat timing in the shift mode has no result in this run and counts as failed.
 
 Worst paths
 -----------

@@ -80,3 +80,7 @@ top-route-4,ff4ee0f,ulrx_top,global route,-182.9,-7059.8,-54.5 (FF),0,,37465,,,h
 top-route-4,ff4ee0f,ulrx_top,"final, GDS",-89.8,-11030.4,"-22.1 (SS), -14.9 (FF)",0,0,,,,"detailed route 56 min on 6 threads, 0 violations; 342 slew violations; GDS with the flipped lanes misplaced (fixed in 81f7aa8)"
 flat-timing-1,ff4ee0f,all,flat timing,-108.1,-11693.7,-25.3 (FF),,,147891,,,"func SS and FF; worst: scan ports in the functional mode, merge block-ack request path, dispatch table flags; hold in the merge's scan links and the south station"
 bus-plan-2,ff4ee0f,ulrx_top,bus-plan check (routed),,,,,,,,,"pins, order, stations, feedthroughs pass; layer rule fails on 4 txrd nets and every lane bus (M2, M3, M5)"
+top-signoff-1,1393a18,ulrx_top,sign-off (stopped in drc),"-61.7 (inside), -100.8 (scan_out)",,"-22.1 (SS), -16.3 (FF)",,,,,,stopped after LVS found the flipped lanes misplaced in the GDS; crossings lacked entries; macros: the lane's early abstract; IR 7.98% VSS
+top-signoff-2,602e5e5,ulrx_top,sign-off (whole),"-61.7 (inside), -100.8 (scan_out)",,"-22.1 (SS), -16.3 (FF)",,0 (drc passes),,,,"SIGNOFF FAIL: 22 passed; failed: lvs (one short into lane 0); open: macros, ir (VSS 7.27%, VDD 6.83%), slack, clocks, electrical, levels (partition GDS rewritten)"
+ir-share-1,602e5e5,all,IR share (own script),,,,,,,,,"top plus worst partition: VDD 7.96%, VSS 8.28% against 3.0%; lane 0.86%, merge 1.13% against 1.0%; top 7.27% against 2.0%"
+targets-3,602e5e5,all,targets (own script),,,,,,,,,"utilization lane 54.3% pass, merge 54.1% fail (52 +- 2); SLVT 0% at every level; insertion compare: lane 295.7 ps and merge 320.6 ps against 310 +- 10 ps fail"

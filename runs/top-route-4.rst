@@ -97,3 +97,16 @@ Equivalence, the RTL check, structure, placement, grid, routing, parasitics, cor
 * The top was placed and routed on the lane's early abstract, whose obstructions end 0.14 um short of the final abstract's (87.084 against 87.224 um). This stays open: the early views must carry the final outline's obstructions, or the top must be routed on the final views.
 
 The IR drop of 7-8% against the top's 2% share is the largest miss, and its cause has not been examined in this pass.
+
+The second whole run (top-signoff-2), on the GDS written again by the fixed merge and with the crossing entries, at commit 602e5e5::
+
+   SIGNOFF FAIL ulrx_top (not signed off): 22 passed; failed: lvs; open: macros, ir, slack, clocks, electrical, levels
+   FAIL  lvs     fail shorts: 1 shorts: net5882 to the inside of u_lane0
+   PASS  drc     3 of 3 items passed (181 of the die's 903 windows)
+   PASS  crossings
+   OPEN  ir      fail drop/VSS: 7.2684 % (at most 2), 50.9 mV at _26257_ (84.186, 196.56)
+                 fail drop/VDD: 6.8286 % (at most 2), 47.8 mV at _26280_ (79.596, 196.29)
+   OPEN  levels  fail ulrx_lane: no run of its own has judged this GDS
+                 fail ulrx_merge: no run of its own has judged this GDS
+
+The cell places of the GDS now match the database, and the crossings pass. The short into lane 0 is not yet located; the early abstract's short obstructions are the first suspect. The partitions' GDS files were written again by the fixed merge script (same layout, new files), so the levels check finds no run of their own on them; runs lane-signoff-4 and merge-signoff-3 were started on these files. ``scripts/check_ir_share.py`` on the three runs adds the top's drop to the worst partition's: 7.96% on VDD and 8.28% on VSS against 3.0%.
