@@ -38,11 +38,11 @@ Closed at this commit:
 - reference model, directed cases and their generator (`model/`, `tests/cases/`)
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
 - RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at the top on it, and the partitions' mutant draws pass
-- latency bench, four-state Icarus run, scan shift simulation through every chain, and gate-level runs of the synthesized partitions from random starts
+- latency bench, four-state Icarus run, scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-5), and gate-level runs of the synthesized partitions from random starts
 - the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, run lane-signoff-2, fe4ec94)
 - GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4 and top-route-4)
 - the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3 and top-route-4)
-- flat timing of the three levels on their final netlists and parasitics (run flat-timing-1)
+- flat timing of the three levels on their final netlists and parasitics in the functional mode (run flat-timing-1)
 - own scripts for the targets that the sign-off tool does not measure, flat timing and the bus-plan check, each seen to fail on a bad input (`scripts/`, `tests/faults/`)
 
 Open, each with its figure in `signoff/pending`:
