@@ -14,8 +14,8 @@ The design is **not signed off**. The RTL is frozen at commit 96af347. Every lev
 | hold at FF | >= 0 | lane +6.0 ps; merge -25.3 ps (18 scan links); top -16.3 ps at FF and -22.1 ps at SS (txrd stations); flat -25.3 ps at FF | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f, flat-timing-1 ff4ee0f |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
-| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; all 13 chains shift clean flat through the top's new tree, the final lane and the merge's clock-tree database | lane-signoff-2 fe4ec94, scan-shift-4 5000a1a |
-| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port-register skew 14.8 ps); the merge's and the top's SDCs pass the early run on the frozen RTL | lane-signoff-2 fe4ec94, early-2 96af347 |
+| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge and the top miss hold in both modes (scan links, txrd stations); all 13 chains shift clean flat through the three final databases | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5, scan-shift-5 1393a18 |
+| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port-register skew 14.8 ps); the merge's port registers spread 53.5 ps against 50 ps; the top's SDC checks pass, and its only port miss is lane 3's scan output in the functional mode (-100.8 ps against the project's 400 ps) | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5 |
 | utilization | lanes 54%, merge 52% | lane 54.3%; merge 54.1%, 0.1 point outside the 2-point band | lane-route-3 fe4ec94, merge-route-4 7aa4d52 |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with the txrd bus on M7 (104.3 mm) and no router violation; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
 | SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
