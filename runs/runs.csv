@@ -85,3 +85,4 @@ top-signoff-2,602e5e5,ulrx_top,sign-off (whole),"-61.7 (inside), -100.8 (scan_ou
 ir-share-1,602e5e5,all,IR share (own script),,,,,,,,,"top plus worst partition: VDD 7.96%, VSS 8.28% against 3.0%; lane 0.86%, merge 1.13% against 1.0%; top 7.27% against 2.0%"
 targets-3,602e5e5,all,targets (own script),,,,,,,,,"utilization lane 54.3% pass, merge 54.1% fail (52 +- 2); SLVT 0% at every level; insertion compare: lane 295.7 ps and merge 320.6 ps against 310 +- 10 ps fail"
 lane-signoff-4,c4ada82,ulrx_lane,sign-off (whole),,,,,,,,,"SIGNOFF PASS, 27 checks, on the lane's GDS written again by the fixed GDS merge (same layout)"
+merge-signoff-3,c4ada82,ulrx_merge,sign-off (whole),-85.1,,-25.3 (FF),,,,,,"SIGNOFF OPEN on the merge's rewritten GDS: 23 passed; open: ir, slack, clocks, electrical, as in merge-signoff-2"

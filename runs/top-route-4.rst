@@ -109,4 +109,4 @@ The second whole run (top-signoff-2), on the GDS written again by the fixed merg
    OPEN  levels  fail ulrx_lane: no run of its own has judged this GDS
                  fail ulrx_merge: no run of its own has judged this GDS
 
-The cell places of the GDS now match the database, and the crossings pass. The short into lane 0 is not yet located; the early abstract's short obstructions are the first suspect. The partitions' GDS files were written again by the fixed merge script (same layout, new files), so the levels check finds no run of their own on them; runs lane-signoff-4 and merge-signoff-3 were started on these files, and the lane passes again (SIGNOFF PASS, 27 checks). ``scripts/check_ir_share.py`` on the three runs adds the top's drop to the worst partition's: 7.96% on VDD and 8.28% on VSS against 3.0%.
+The cell places of the GDS now match the database, and the crossings pass. The short into lane 0 is not yet located; the early abstract's short obstructions are the first suspect. The partitions' GDS files were written again by the fixed merge script (same layout, new files), so the levels check finds no run of their own on them; runs lane-signoff-4 and merge-signoff-3 were started on these files, and the lane passes again (SIGNOFF PASS, 27 checks) while the merge's run leaves the same four checks open as before. ``scripts/check_ir_share.py`` on the three runs adds the top's drop to the worst partition's: 7.96% on VDD and 8.28% on VSS against 3.0%.

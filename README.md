@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-4)](doc/images/ulrx_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is now routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-4 on its GDS as written at c4ada82). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4 and merge-signoff-2). The top routes with no overflow and no router violation since the txrd wires are routed apart (run top-route-4, ff4ee0f). Its run (top-signoff-2) fails LVS on one short into lane 0 and leaves slack (setup -61.7 ps inside, -100.8 ps on a scan output in the functional mode, hold -22.1 ps), slew, clock slew, the early abstract's obstructions and IR drop (7.3% against 2.0%) open. Flat timing across the three levels gives setup -108.1 ps at SS and hold -25.3 ps at FF in the functional mode, and did not finish in the shift mode (run flat-timing-1). The fix of the GDS merge for the flipped lanes wrote the partitions' GDS files again after their runs, so their runs were repeated on the new files: the lane passes again (lane-signoff-4), and the merge's run (merge-signoff-3) was still going at the end of this pass. Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is now routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-4 on its GDS as written at c4ada82). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4 and merge-signoff-2). The top routes with no overflow and no router violation since the txrd wires are routed apart (run top-route-4, ff4ee0f). Its run (top-signoff-2) fails LVS on one short into lane 0 and leaves slack (setup -61.7 ps inside, -100.8 ps on a scan output in the functional mode, hold -22.1 ps), slew, clock slew, the early abstract's obstructions and IR drop (7.3% against 2.0%) open. Flat timing across the three levels gives setup -108.1 ps at SS and hold -25.3 ps at FF in the functional mode, and did not finish in the shift mode (run flat-timing-1). The fix of the GDS merge for the flipped lanes wrote the partitions' GDS files again after their runs, so their runs were repeated on the new files: the lane passes again (lane-signoff-4) and the merge's run gives the same result as before (merge-signoff-3). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
