@@ -86,3 +86,9 @@ ir-share-1,602e5e5,all,IR share (own script),,,,,,,,,"top plus worst partition: 
 targets-3,602e5e5,all,targets (own script),,,,,,,,,"utilization lane 54.3% pass, merge 54.1% fail (52 +- 2); SLVT 0% at every level; insertion compare: lane 295.7 ps and merge 320.6 ps against 310 +- 10 ps fail"
 lane-signoff-4,c4ada82,ulrx_lane,sign-off (whole),,,,,,,,,"SIGNOFF PASS, 27 checks, on the lane's GDS written again by the fixed GDS merge (same layout)"
 merge-signoff-3,c4ada82,ulrx_merge,sign-off (whole),-85.1,,-25.3 (FF),,,,,,"SIGNOFF OPEN on the merge's rewritten GDS: 23 passed; open: ir, slack, clocks, electrical, as in merge-signoff-2"
+top-grt-txrd-trial,7aa4d52 (scratch scripts),ulrx_top,global route (txrd wires alone),,,,0,,,,,"the 544 txrd wires alone with M7 open in the band (grt::add_net_to_route): no overflow, but the first 40 bits ran on M3 over the west region and others stepped 12 um sideways; replaced by written guides (record top-route-3)"
+top-grt-rest-trial,7aa4d52 (scratch scripts),ulrx_top,global route (all but txrd),,,,2522,,,,,"every net but the txrd wires through grt::add_net_to_route with M7 closed over the partitions: 2,522 overflowing edges, where the same nets with the txrd wires taken off their pins routed clean; the net-subset route was dropped"
+bus-plan-1,7aa4d52 (scratch build),ulrx_top,"bus-plan check (routed, scratch)",,,,,,,,,"on the detailed route of top-route-3: same result as bus-plan-2 (txrd pins and stations pass, layer rule fails on every lane bus and 4 txrd nets)"
+flat-timing-1-shift,ff4ee0f,all,"flat timing (shift, stopped)",,,,,,,,,"shift SS and FF sessions stopped after about an hour in check_setup, before any verdict; counted as failed"
+top-early-check,d1f16db,ulrx_top,early sign-off run on the synthesized netlist,,,,,,,,,"SIGNOFF PARTIAL, every check run passes with the new crossing entries, as CI's early run needs"
+top-design-check,d1f16db,ulrx_top,"sign-off --only lock,design",,,,,,,,,"both pass with the new crossing entries, as CI's bench run needs"

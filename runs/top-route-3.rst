@@ -16,7 +16,7 @@ The stage now routes in two parts:
 * The 544 wires between the txrd stations (``txrd_middle``) are taken off their pins, and every other net is routed with M7 as the top layer, so that M7 is closed over the partitions. Repair and the incremental route follow as before.
 * The txrd wires are then connected again and get guides written by the script: a straight M7 guide from the north station cell to the south station cell, 4.6 um wide, and M1 to M6 only in the rows of the two pins. The station cells are held in place (FIRM) meanwhile.
 
-A first try routed only the txrd wires in a session of their own, with M7 open in the band (``grt::add_net_to_route``). It ended without overflow, but the router ran the first 40 bits down over the west region on M3 and took other bits 12 um sideways to a column it found cheaper, which the bus plan's layer rule does not allow (scratch runs, not kept). The station cells stand within 1.3 um of each other in x for every bit (measured on the clock-tree database), so straight guides need no such steps.
+A first try routed only the txrd wires in a session of their own, with M7 open in the band (``grt::add_net_to_route``). It ended without overflow, but the router ran the first 40 bits down over the west region on M3 and took other bits 12 um sideways to a column it found cheaper, which the bus plan's layer rule does not allow (scratch runs, not kept). The station cells stand within 1.3 um of each other in x for every bit (measured on the clock-tree database), so straight guides need no such steps. A second try routed every other net the same way, as a list given to the router, with M7 closed over the partitions, and ended with 2,522 overflowing edges, while the same nets routed clean once the txrd wires were taken off their pins instead (scratch runs, not kept).
 
 Global route
 ------------

@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-4)](doc/images/ulrx_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is now routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-4 on its GDS as written at c4ada82). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4 and merge-signoff-2). The top routes with no overflow and no router violation since the txrd wires are routed apart (run top-route-4, ff4ee0f). Its run (top-signoff-2) fails LVS on one short into lane 0 and leaves slack (setup -61.7 ps inside, -100.8 ps on a scan output in the functional mode, hold -22.1 ps), slew, clock slew, the early abstract's obstructions and IR drop (7.3% against 2.0%) open. Flat timing across the three levels gives setup -108.1 ps at SS and hold -25.3 ps at FF in the functional mode, and did not finish in the shift mode (run flat-timing-1). The fix of the GDS merge for the flipped lanes wrote the partitions' GDS files again after their runs, so their runs were repeated on the new files: the lane passes again (lane-signoff-4) and the merge's run gives the same result as before (merge-signoff-3). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is now routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-4 on its GDS as written at c4ada82). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4 and merge-signoff-2, 7aa4d52 and 1393a18). The top routes with no overflow and no router violation since the txrd wires are routed apart (run top-route-4, ff4ee0f). Its run (top-signoff-2, 602e5e5) fails LVS on one short into lane 0 and leaves slack (setup -61.7 ps inside, -100.8 ps on a scan output in the functional mode, hold -22.1 ps), slew, clock slew, the early abstract's obstructions and IR drop (7.3% against 2.0%) open. Flat timing across the three levels gives setup -108.1 ps at SS and hold -25.3 ps at FF in the functional mode, and did not finish in the shift mode (run flat-timing-1, ff4ee0f). The fix of the GDS merge for the flipped lanes wrote the partitions' GDS files again after their runs, so their runs were repeated on the new files: the lane passes again (lane-signoff-4, c4ada82) and the merge's run gives the same result as before (merge-signoff-3, c4ada82). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,14 +47,14 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the merge's slack (setup -85.1 ps, hold -25.3 ps), port-register skew, clock slew at the landing registers, slew and IR drop (run merge-route-4); every new global route of the crowded merge detours a different set of nets after repair (run merge-grt-seq), so its next build needs less crowding, the review's landing fixes (R4-1, R4-2) and an ECO stage for the last hold misses
-- the top's slack: the scan outputs in the functional mode against the project's 400 ps budget, the dispatch table's flags and the txrd stations' hold; slew on the register read bus and on the txrd wires, whose INVx4 drivers are too weak for 190 um of M7 (runs top-route-3, top-route-4)
-- the top was placed and routed on the lane's early abstract, whose obstructions end 0.14 um short of the final abstract's, so sign-off's macro check finds eight differences; the early views must take the final outline's obstructions, and LVS finds one short into lane 0 that is not yet located (run top-signoff-2)
-- the top's IR drop, 7.3% on VSS and 6.8% on VDD against its 2.0% share, whose cause is not yet examined; with the merge's drop on top, 8.3% against the 3% limit (runs top-signoff-2, ir-share-1)
-- flat timing in the shift mode, whose two sessions did not finish their check for unconstrained endpoints in an hour (run flat-timing-1)
-- the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range (run top-route-4)
-- the common insertion delay: lane 295.7 ps and merge 320.6 ps extracted against 310 ps (design review R4-3)
-- the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold, which flat timing puts at -14.9 ps at FF
+- the merge's slack (setup -85.1 ps, hold -25.3 ps), port-register skew, clock slew at the landing registers, slew and IR drop (runs merge-route-4 7aa4d52, merge-signoff-3 c4ada82); every new global route of the crowded merge detours a different set of nets after repair (run merge-grt-seq), so its next build needs less crowding, the review's landing fixes (R4-1, R4-2) and an ECO stage for the last hold misses
+- the top's slack: the scan outputs in the functional mode against the project's 400 ps budget, the dispatch table's flags and the txrd stations' hold; slew on the register read bus and on the txrd wires, whose INVx4 drivers are too weak for 190 um of M7 (runs top-route-3 7aa4d52, top-route-4 ff4ee0f)
+- the top was placed and routed on the lane's early abstract, whose obstructions end 0.14 um short of the final abstract's, so sign-off's macro check finds eight differences; the early views must take the final outline's obstructions, and LVS finds one short into lane 0 that is not yet located (run top-signoff-2, 602e5e5)
+- the top's IR drop, 7.3% on VSS and 6.8% on VDD against its 2.0% share, whose cause is not yet examined; with the merge's drop on top, 8.3% against the 3% limit (runs top-signoff-2 and ir-share-1, 602e5e5)
+- flat timing in the shift mode, whose two sessions did not finish their check for unconstrained endpoints in an hour (run flat-timing-1, ff4ee0f)
+- the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range (run bus-plan-2, ff4ee0f)
+- the common insertion delay: lane 295.7 ps and merge 320.6 ps extracted against 310 ps (runs lane-route-3 fe4ec94, merge-route-4 7aa4d52, targets-3 602e5e5; design review R4-3)
+- the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
 
 ## Layout of the repository
 
