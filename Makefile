@@ -70,7 +70,7 @@ route_env = DESIGN=$(design) BUILD_DIR=$(build) THREADS=$(or $(ROUTE_THREADS_$*)
 corners = flow/platform.tcl flow/corners.tcl flow/timing.tcl
 view_corners = SS TT FF
 
-.PHONY: $(foreach block,$(BLOCKS),$(block)-cts $(block)-grt $(block)-route $(block)-final $(block)-views) handoff
+.PHONY: $(foreach block,$(BLOCKS),$(block)-cts $(block)-grt $(block)-route $(block)-eco $(block)-final $(block)-views) handoff
 
 $(BLOCKS:=-cts): %-cts: %-place
 	$(late_env) $(STAGE) $(build) 4_cts 4_cts.odb \
@@ -90,11 +90,23 @@ $(BLOCKS:=-route): %-route: %-grt
 	  '$(setup)@TIMING,CLOCK TREE,ROUTING,FINISH' constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/detail_route.tcl
 
+# The last slew, setup and hold misses are repaired on the routed database of
+# the blocks named here (flow/eco.tcl), and the finishing stage reads its result.
+ECO_BLOCKS =
+routed = $(if $(filter $(1),$(ECO_BLOCKS)),5_3_eco 5_eco.odb,5_2_route 5_route.odb)
+
+$(BLOCKS:=-eco): %-eco: %-route
+	$(route_env) $(STAGE) $(build) 5_3_eco 5_eco.odb \
+	  $(build)/5_2_route.stamp $(corners) flow/eco.tcl flow/report.tcl \
+	  '$(setup)@TIMING,CLOCK TREE,ROUTING,FINISH' constraints/$(design).func.sdc \
+	  -- $(OPENROAD) flow/eco.tcl
+
+$(ECO_BLOCKS:=-final): %-final: %-eco
 $(BLOCKS:=-final): %-final: %-route
 	$(late_env) $(STAGE) $(build) 6_1_finish 6_final.odb \
-	  $(build)/5_2_route.stamp $(corners) flow/finish.tcl flow/report.tcl \
+	  $(build)/$(word 1,$(call routed,$*)).stamp $(corners) flow/finish.tcl flow/report.tcl \
 	  '$(setup)@TIMING,CLOCK TREE,FINISH' constraints/$(design).func.sdc \
-	  -- $(OPENROAD) flow/finish.tcl
+	  -- env ROUTED_DB=$(word 2,$(call routed,$*)) $(OPENROAD) flow/finish.tcl
 	$(late_env) $(STAGE) $(build) 6_2_gds 6_final.gds \
 	  $(build)/6_1_finish.stamp flow/gds.py \
 	  -- $(PYTHON_EXE) flow/gds.py $(design) $(build)/6_final.def $(build)/6_final.gds
@@ -136,7 +148,13 @@ top_load = $(load) $(top_setup)
 top_partitions = ulrx_lane ulrx_merge
 top_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/7_views_$(corner).stamp))
 top_early_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/5_4_early_views_$(corner).stamp))
-early = env PARTITION_VIEWS=views_early
+# The top is placed and routed on the partitions' final views. A trial may
+# start on the early views instead (TOP_VIEWS=views_early), whose obstructions
+# can end short of a partition's outline, so sign-off needs the final ones.
+TOP_VIEWS ?= views
+early = env PARTITION_VIEWS=$(TOP_VIEWS)
+top_partition_views = $(if $(filter views_early,$(TOP_VIEWS)),$(top_early_views),$(top_views))
+top_partition_target = $(if $(filter views_early,$(TOP_VIEWS)),early-views,handoff)
 top_gds = $(foreach partition,$(top_partitions),$(BUILD)/$(partition)/views/$(partition).lef:$(BUILD)/$(partition)/6_final.gds)
 rtl_top := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -147,9 +165,9 @@ top-synth:
 	  $(rtl_top) flow/platform.tcl flow/$(top)/synth.tcl flow/abc.script $(top_setup)@SYNTHESIS \
 	  -- yosys -c flow/$(top)/synth.tcl
 
-top-floorplan: top-synth early-views
+top-floorplan: top-synth $(top_partition_target)
 	$(top_env) $(STAGE) $(top_build) 2_1_floorplan 2_1_floorplan.odb \
-	  $(top_build)/1_synth.stamp $(top_early_views) \
+	  $(top_build)/1_synth.stamp $(top_partition_views) \
 	  $(top_load) flow/$(top)/floorplan.tcl flow/scan_swap.tcl constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/$(top)/floorplan.tcl
 
@@ -182,7 +200,7 @@ top-route: top-grt
 top-final: top-route handoff
 	$(top_late_env) $(STAGE) $(top_build) 6_1_finish 6_final.odb \
 	  $(top_build)/5_2_route.stamp $(top_views) $(corners) $(top_setup) flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
-	  -- $(OPENROAD) flow/finish.tcl
+	  -- env ROUTED_DB=5_route.odb $(OPENROAD) flow/finish.tcl
 	$(top_late_env) $(STAGE) $(top_build) 6_2_gds 6_final.gds \
 	  $(top_build)/6_1_finish.stamp flow/gds.py $(foreach partition,$(top_partitions),$(BUILD)/$(partition)/6_2_gds.stamp) \
 	  -- $(PYTHON_EXE) flow/gds.py $(top) $(top_build)/6_final.def $(top_build)/6_final.gds $(top_gds)

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $build/5_route.odb
+read_db $build/$::env(ROUTED_DB)
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]

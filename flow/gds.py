@@ -94,7 +94,10 @@ def main(design, def_file, gds_file, *partitions):
             errors += 1
     if errors:
         sys.exit(1)
-    merged.write(gds_file)
+    # No time stamps, so that the same layout always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    merged.write(gds_file, save)
     print(f"gds.py: {gds_file} with {merged.cells()} cells")
 
 

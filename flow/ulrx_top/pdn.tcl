@@ -24,8 +24,10 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing [expr {$stra
   -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] \
   -pitch $m7_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing [expr {$mesh_pitch / 2 - $mesh_strap_width}] \
-  -pitch $mesh_pitch -offset 2.0
+# The M8 straps go in VSS and VDD pairs, so that each strip, where the
+# stations draw most, holds a strap of both nets.
+add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing $m8_pair_spacing \
+  -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing [expr {$mesh_pitch / 2 - $mesh_strap_width}] \
   -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -38,9 +40,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-# The partitions' M6 straps are their supply pins, reached from the M7 straps
+# The partitions' M6 straps are their supply pins, reached from the M7 straps.
+# The core grid stops half a row from a partition, inside the rows' halo, so
+# that its M5 straps still reach the outermost rails of the rows beside it.
+set grid_halo 0.54
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
-  -halo [lrepeat 4 $partition_halo]
+  -halo [lrepeat 4 $grid_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # TXRD KEEP-OUT
@@ -59,6 +64,8 @@ set keep_out [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7]
 
 pdngen
 odb::dbObstruction_destroy $keep_out
+
+source flow/ulrx_top/column_straps.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $build/2_floorplan.odb

@@ -39,12 +39,30 @@ puts "port buffers moved beside their pins: $port_buffers"
 set_max_transition 320 [current_design]
 
 # The txrd wires between the stations cross lanes 0 and 1 on M7, where no row
-# can take a repeater. They are left unbuffered, each driven by a strong
-# inverter in the north station.
-set strong_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
+# can take a repeater. Each is driven by a strong inverter in the north station
+# and ends on a buffer beside its south flop. The south station is clocked 75 ps
+# after the north one, and the buffer and its own net take the hold repair that
+# the held wire cannot.
+set strong_inverter [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
+set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach net [$block getNets] {
-  if {[string match txrd_middle* [$net getName]]} {
-    [[$net getFirstOutput] getInst] swapMaster $strong_inverter
+  if {![regexp {^txrd_middle\\?\[(\d+)\\?\]$} [$net getName] -> bit]} {
+    continue
+  }
+  [[$net getFirstOutput] getInst] swapMaster $strong_inverter
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set flop [$iterm getInst]
+      set buffer [odb::dbInst_create $block $hold_buffer txrd_arrival_$bit]
+      set arrival [odb::dbNet_create $block txrd_arrival_$bit]
+      $iterm disconnect
+      $iterm connect $arrival
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $arrival
+      $buffer setLocation {*}[$flop getLocation]
+      $buffer setPlacementStatus PLACED
+      [$flop getGroup] addInst $buffer
+    }
   }
 }
 set_dont_touch [get_nets txrd_middle*]

@@ -96,14 +96,87 @@ proc keep_synchronizers_whole {flops} {
   return $ordered
 }
 
+set chain_report [open $build/reports/scan_chains.rpt w]
+set stitched 0
+
+# PARTITION CHAIN ENDS
+# Each partition chain ends on the top's clk flop nearest to its scan output
+# port, so that in the functional mode no port is driven across the die from a
+# partition.
+proc partition_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $net
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "$port is not driven by a partition through buffers"
+}
+
+foreach chain $partition_chains {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_x [[$port getBBox] xCenter]
+  set port_y [[$port getBBox] yCenter]
+  set nearest ""
+  set pool {}
+  foreach {leaf inst} [dict get $leaves clk] {
+    if {[string match *sync* [$inst getName]] || [string match txrd_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  set partition_side [partition_net $block "scan_out\[$chain\]"]
+  set output [[$nearest findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block [$nearest getName]_scan]
+    [$nearest findITerm QN] connect $output
+  }
+  foreach iterm [$partition_side getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  foreach bterm [$partition_side getBTerms] {
+    $bterm disconnect
+    $bterm connect $output
+  }
+  set input [$nearest findITerm SI]
+  $input disconnect
+  $input connect $partition_side
+  set remaining {}
+  foreach {leaf inst} [dict get $leaves clk] {
+    if {$inst ne $nearest} {
+      lappend remaining $leaf $inst
+    }
+  }
+  dict set leaves clk $remaining
+  puts $chain_report "$chain [$nearest getName]"
+  puts "scan chain $chain ends on [$nearest getName], [expr {$nearest_distance / double($dbu)}] um from its port"
+  incr stitched
+}
+
 # STITCH
 set band [expr {round($scan_band * $dbu)}]
 set chains_by_clock {}
 foreach {chain clock} $scan_chains {
   dict lappend chains_by_clock $clock $chain
 }
-set chain_report [open $build/reports/scan_chains.rpt w]
-set stitched 0
 dict for {clock chains} $chains_by_clock {
   if {![dict exists $leaves $clock]} {
     error "no scan flop is clocked by $clock"

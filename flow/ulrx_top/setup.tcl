@@ -38,6 +38,7 @@ set area_allowance 1.10
 set partition_halo 1.08
 set txrd_west 30.0                 ;# bit 0 of txrd_in and txrd_out
 set txrd_tracks 3                  ;# M7 tracks a bit
+set txrd_strap_bits 2              ;# a VDD and a VSS M7 strap beside every second bit
 
 # PDN
 set strap_pitch 5.4
@@ -47,13 +48,17 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set mesh_strap_width 1.6           ;# M8 and M9
 set mesh_pitch 21.6
+set m8_pair_spacing 2.5            ;# VSS and VDD M8 straps 4.1 um apart
+set m8_offset 1.76                 ;# pairs from 1.5 um and 195.9 um, in both strips
 
 # PLACEMENT
 set place_density 0.60
 
 # SCAN
-# Chains 0 to 9 are the partitions' own. The top's flops make chains 10 and 11
-# on clk and chain 12 on ring_clk.
+# Chains 0 to 9 are the partitions' own, each ending on one top flop beside
+# its port. The top's other flops make chains 10 and 11 on clk and chain 12 on
+# ring_clk.
+set partition_chains {0 1 2 3 4 5 6 7 8 9}
 set scan_chains {10 clk 11 clk 12 ring_clk}
 set scan_band 10.0
 

@@ -1,0 +1,93 @@
+source flow/corners.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROUTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach repair_corner $repair_corners {
+  read_spef -corner $repair_corner $build/5_route.spef
+}
+set stage 5_3_eco_before
+source flow/report.tcl
+report_corners 5_3_eco_before
+
+# NET SNAPSHOT
+# A net keeps its wires only if its pins and their cells stay where they were.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
+        [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+set before [net_pins $block]
+
+# REPAIR
+# Only new and resized cells are legalized. Every other cell is locked, so that
+# its wires stay valid.
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+if {![info exists layer_adjustments]} {
+  set layer_adjustments {}
+}
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+set locked {}
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# REROUTE
+set after [net_pins $block]
+set changed 0
+dict for {name entries} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "ECO: $changed nets to route"
+global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.congestion.rpt
+filler_placement [concat $decap_cells $filler_cells]
+check_placement
+detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $build/reports/5_3_eco.antenna.rpt
+write_db $build/5_eco.odb
