@@ -41,9 +41,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
 # The partitions' M6 straps are their supply pins, reached from the M7 straps.
-# The core grid stops half a row from a partition, inside the rows' halo, so
-# that its M5 straps still reach the outermost rails of the rows beside it.
-set grid_halo 0.54
+# The core grid stops 0.9 um from a partition, inside the rows' 1.08 um halo,
+# so that its M5 straps still reach the outermost rail of the rows beside it.
+# A halo of 0.54 um also let M6 straps run along the lanes' pin edges, and the
+# mid channel then overflowed.
+set grid_halo 0.9
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
   -halo [lrepeat 4 $grid_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
