@@ -144,7 +144,12 @@ top_env = DESIGN=$(top) BUILD_DIR=$(top_build) THREADS=$(THREADS)
 top_late_env = DESIGN=$(top) BUILD_DIR=$(top_build) THREADS=$(LATE_THREADS)
 top_route_env = DESIGN=$(top) BUILD_DIR=$(top_build) THREADS=$(ROUTE_THREADS)
 top_setup = flow/$(top)/setup.tcl
-top_load = $(load) $(top_setup)
+# Each stage counts only the sections of the setup that its scripts read.
+top_floorplan_setup = '$(top_setup)@SYNTHESIS,TIMING,FLOORPLAN'
+top_pdn_setup = '$(top_setup)@TIMING,FLOORPLAN,PDN'
+top_place_setup = '$(top_setup)@SYNTHESIS,TIMING,FLOORPLAN,PLACEMENT'
+top_cts_setup = '$(top_setup)@SYNTHESIS,TIMING,FLOORPLAN,SCAN,CLOCK TREE'
+top_route_setup = '$(top_setup)@SYNTHESIS,TIMING,CLOCK TREE,ROUTING,FINISH'
 top_partitions = ulrx_lane ulrx_merge
 top_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/7_views_$(corner).stamp))
 top_early_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/5_4_early_views_$(corner).stamp))
@@ -168,38 +173,38 @@ top-synth:
 top-floorplan: top-synth $(top_partition_target)
 	$(top_env) $(STAGE) $(top_build) 2_1_floorplan 2_1_floorplan.odb \
 	  $(top_build)/1_synth.stamp $(top_partition_views) \
-	  $(top_load) flow/$(top)/floorplan.tcl flow/scan_swap.tcl constraints/$(top).func.sdc \
+	  $(load) $(top_floorplan_setup) flow/$(top)/floorplan.tcl flow/scan_swap.tcl constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/$(top)/floorplan.tcl
 
 top-pdn: top-floorplan
 	$(top_env) $(STAGE) $(top_build) 2_2_pdn 2_floorplan.odb \
-	  $(top_build)/2_1_floorplan.stamp $(top_load) flow/$(top)/pdn.tcl \
+	  $(top_build)/2_1_floorplan.stamp $(load) $(top_pdn_setup) flow/$(top)/pdn.tcl flow/$(top)/column_straps.tcl \
 	  -- $(early) $(OPENROAD) flow/$(top)/pdn.tcl
 
 top-place: top-pdn
 	$(top_env) $(STAGE) $(top_build) 3_place 3_place.odb \
-	  $(top_build)/2_2_pdn.stamp $(top_load) flow/timing.tcl flow/$(top)/place.tcl flow/report.tcl constraints/$(top).func.sdc \
+	  $(top_build)/2_2_pdn.stamp $(load) $(top_place_setup) flow/timing.tcl flow/$(top)/place.tcl flow/report.tcl constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/$(top)/place.tcl
 
 top-cts: top-place
 	$(top_late_env) $(STAGE) $(top_build) 4_cts 4_cts.odb \
-	  $(top_build)/3_place.stamp $(corners) $(top_setup) flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/scan_order.tcl flow/report.tcl \
+	  $(top_build)/3_place.stamp $(corners) $(top_cts_setup) flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/scan_order.tcl flow/report.tcl \
 	  constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/$(top)/cts.tcl
 
 top-grt: top-cts
 	$(top_late_env) $(STAGE) $(top_build) 5_1_grt 5_1_grt.odb \
-	  $(top_build)/4_cts.stamp $(corners) $(top_setup) flow/$(top)/route.tcl flow/report.tcl constraints/$(top).func.sdc \
+	  $(top_build)/4_cts.stamp $(corners) $(top_route_setup) flow/$(top)/route.tcl flow/report.tcl constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/$(top)/route.tcl
 
 top-route: top-grt
 	$(top_route_env) $(STAGE) $(top_build) 5_2_route 5_route.odb \
-	  $(top_build)/5_1_grt.stamp $(corners) $(top_setup) flow/detail_route.tcl constraints/$(top).func.sdc \
+	  $(top_build)/5_1_grt.stamp $(corners) $(top_route_setup) flow/detail_route.tcl constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/detail_route.tcl
 
 top-final: top-route handoff
 	$(top_late_env) $(STAGE) $(top_build) 6_1_finish 6_final.odb \
-	  $(top_build)/5_2_route.stamp $(top_views) $(corners) $(top_setup) flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
+	  $(top_build)/5_2_route.stamp $(top_views) $(corners) $(top_route_setup) flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
 	  -- env ROUTED_DB=5_route.odb $(OPENROAD) flow/finish.tcl
 	$(top_late_env) $(STAGE) $(top_build) 6_2_gds 6_final.gds \
 	  $(top_build)/6_1_finish.stamp flow/gds.py $(foreach partition,$(top_partitions),$(BUILD)/$(partition)/6_2_gds.stamp) \
