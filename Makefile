@@ -92,12 +92,15 @@ $(BLOCKS:=-route): %-route: %-grt
 
 # The last slew, setup and hold misses are repaired on the routed database of
 # the blocks named here (flow/eco.tcl), and the finishing stage reads its result.
-ECO_BLOCKS =
+ECO_BLOCKS = merge
 routed = $(if $(filter $(1),$(ECO_BLOCKS)),5_3_eco 5_eco.odb,5_2_route 5_route.odb)
 
 $(BLOCKS:=-eco): %-eco: %-route
+	$(late_env) $(STAGE) $(build) 5_3_extract 5_route.spef \
+	  $(build)/5_2_route.stamp $(load) flow/extract.tcl '$(setup)@TIMING' \
+	  -- $(OPENROAD) flow/extract.tcl
 	$(route_env) $(STAGE) $(build) 5_3_eco 5_eco.odb \
-	  $(build)/5_2_route.stamp $(corners) flow/eco.tcl flow/report.tcl \
+	  $(build)/5_3_extract.stamp $(corners) flow/eco.tcl flow/report.tcl \
 	  '$(setup)@TIMING,CLOCK TREE,ROUTING,FINISH' constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/eco.tcl
 

@@ -7,9 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_route.spef
+# From flow/extract.tcl, run in a session of its own
 foreach repair_corner $repair_corners {
   read_spef -corner $repair_corner $build/5_route.spef
 }
@@ -86,8 +84,9 @@ dict for {name entries} $after {
 }
 puts "ECO: $changed nets to route"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.congestion.rpt
-filler_placement [concat $decap_cells $filler_cells]
-check_placement
+
+# The decaps are not placed again ahead of the router, whose wires now cross
+# their old places. The finishing stage fills every gap with fillers.
 detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build/reports/5_3_eco.antenna.rpt
 write_db $build/5_eco.odb

@@ -1,0 +1,73 @@
+merge-eco-1: repair on the routed merge, stopped in detailed route
+==================================================================
+
+``make merge-views`` at commit 0761943 with the merge in ``ECO_BLOCKS``: ``flow/eco.tcl`` on the merge's routed database of run merge-route-4, on eight threads. The script extracts the routed parasitics, repairs slew, setup and hold with them, legalizes only the new and resized cells, takes the wires off every net whose pins or cells changed, routes those nets globally and runs the detailed router.
+
+Repair
+------
+
+The repair itself did what the global-route stage could not (run merge-grt-seq)::
+
+   Iter | Removed | Resized | Inserted | Cloned | Pin   |  WNS     | Viol Endpts
+      0*|       0 |       0 |        0 |      0 |     0 |  -85.101 |     23
+   final|       0 |      19 |        0 |      3 |    12 |   -4.629 |      1
+   [INFO RSZ-0032] Inserted 201 hold buffers.
+   ECO: 443 nets to route
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - figure
+     - routed (merge-route-4)
+     - after the repair, before rerouting
+   * - SS
+     - setup WNS
+     - -85.1 ps
+     - -4.6 ps
+   * - FF
+     - hold WNS
+     - -25.3 ps
+     - +10.0 ps
+   * - SS
+     - slew violations
+     - 8 nets
+     - 0
+
+The figures after the repair rest on the extracted parasitics of the unchanged nets and on no wire at all for the 443 changed nets (``EST-0027``), so they are estimates.
+
+Detailed route
+--------------
+
+The router read guides for every net, not only for the 443 that had lost their wires, and went through the whole die again. Its first pass found far more violations than the merge's own detailed route (run merge-route-4) had at the same point::
+
+   [INFO DRT-0157] Number of guides:     361602
+       Completing 30% with 558109 violations.     (merge-route-4: 3148)
+       Completing 60% with 875880 violations.     (merge-route-4: 5253)
+
+The run was stopped 57 minutes in, before the end of that pass. Three scratch runs of the same script on the lane, each with a hold margin of 12 ps to give it about 150 buffers and some 300 nets to route, found the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - guides read by the router
+     - violations at 30% of the first pass
+   * - as in this run, no decap or filler placed ahead of the router
+     - 232,724
+     - 317,593
+   * - guides cleared on every net that kept its wires
+     - 1,995
+     - 317,595
+   * - parasitics read from a SPEF written in another session
+     - 232,724
+     - 77
+
+Extraction in the repair's own session drops the router's patches from the database in memory, as the finishing stage already notes, so the router then finds every unchanged wire in breach of the rules. The guides and the decaps were not the cause.
+
+Outcome
+-------
+
+Extraction now runs as a stage of its own (``flow/extract.tcl``, stage ``5_3_extract``), and the repair reads its SPEF. The decaps are no longer placed again ahead of the router, whose wires cross their old places; the finishing stage fills the gaps with fillers. The merge's ECO then runs again as run merge-eco-2.
+
+Meanwhile the merge was finished from its routed database as before, and its GDS, views and sign-off run were made again (merge-signoff-4, SIGNOFF OPEN with the same four open checks), because the finishing stage now names its input database and the GDS is written without time stamps.
