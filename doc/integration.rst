@@ -136,39 +136,39 @@ Scan
      - 1
      - both at 10 ns
 
-``scan_en`` is also the test enable of every clock gate. ``scan_mode`` bypasses the two reset synchronizers with ``rst_n`` and ``ring_rst_n`` and holds the chip enables of the 12 macros off, so the macros are not written during scan. There are 13 chains. Chains 0 to 7 pass through the lanes, 8 and 9 through the merge, 10 and 11 through the top's ``clk`` flops, and 12 through its ``ring_clk`` flops. No chain mixes the two clocks. The chains are stitched after placement, so their lengths will be known only from the first scan-inserted netlist.
+``scan_en`` is also the test enable of every clock gate. ``scan_mode`` bypasses the two reset synchronizers with ``rst_n`` and ``ring_rst_n`` and holds the chip enables of the 12 macros off, so the macros are not written during scan. There are 13 chains. Chains 0 to 7 pass through the lanes, 8 and 9 through the merge, 10 and 11 through the top's ``clk`` flops, and 12 through its ``ring_clk`` flops. Each of chains 0 to 9 ends on one top flop beside its ``scan_out`` port, so that no port is driven across the die in the functional mode. No chain mixes the two clocks. The chain lengths are those of the chain reports of the final databases (``build/LEVEL/reports/scan_chains.rpt``), which the scan shift run checks.
 
 Hand-off views
 --------------
 
-We plan to build the hand-off views with ``make handoff``, one set for each level. This target is not written yet, and none of the views below has been built.
+``make handoff`` builds the partitions' views from their routed databases, and ``make top-final`` the top's layout. Each Liberty file is written in a session of its own, one corner at a time, from the partition's SDC without its input drivers, derates and uncertainty.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``ulrx_top``
      - ``ulrx_lane``, ``ulrx_merge``
+     - ``ulrx_top``
    * - GDS
-     - full layout
-     - layout of the partition
+     - ``build/LEVEL/6_final.gds``
+     - ``build/ulrx_top/6_final.gds``, with the partitions' GDS merged in
    * - LEF
-     - abstract with pins and blockages
-     - abstract as the top places it
+     - ``build/LEVEL/views/LEVEL.lef``, the abstract that the top places
+     - not built
    * - Liberty
-     - timing model of the ports
-     - timing model of the partition ports
+     - ``build/LEVEL/views/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - not built
    * - netlist
-     - Verilog, scan inserted
-     - Verilog, scan inserted
+     - ``build/LEVEL/6_final.v``, scan inserted
+     - ``build/ulrx_top/6_final.v``, scan inserted
    * - SPEF
-     - extracted parasitics
-     - extracted parasitics
+     - ``build/LEVEL/6_final.spef``
+     - ``build/ulrx_top/6_final.spef``
    * - SDC
-     - func and shift
-     - func and shift
+     - ``constraints/LEVEL.func.sdc`` and ``.shift.sdc``; the view's own copy in ``views/``
+     - ``constraints/ulrx_top.func.sdc`` and ``.shift.sdc``
 
-The views are written under ``build/handoff/``, one folder for each level. Figures in them that rest on the typical-only macro models are estimates.
+The top's own abstract and timing model are not written yet, since the block is integrated flat. Figures in the views that rest on the typical-only macro models are estimates.
 
 Flat timing
 -----------

@@ -508,6 +508,12 @@ Power grid and IR drop
 
 The partitions route on M1 to M6 and the top's signals on M1 to M7. M8 and M9 carry the top's power mesh, which reaches the partitions' M6 straps through via stacks. The lane's grid is symmetric about its horizontal centre line, so R0 and MX copies land under the same top straps. The top is fed from a bump pattern of a stated pitch, not over every strap.
 
+The top's grid has three features that its floorplan needs:
+
+* Over the txrd pins (x 29 to 136 um) no wide M7 strap can stand, since the bus takes every third M7 track. Narrow VDD and VSS straps of the minimum width take the two free tracks beside every second bit, from the south strip to the north strip, and drop to every M6 strap that they cross, the lanes' supply pins included. Without them lanes 0 and 1 and both stations drew their current along M6 from the column's edges, and the top's drop was 7.3% (run top-signoff-2).
+* The M8 straps go in VSS and VDD pairs 4.1 um apart on the 21.6 um pitch, placed so that each 7 um strip holds a strap of both nets, because the stations draw most of the top's own current there.
+* The core grid stops 0.9 um from a partition, inside the 1.08 um halo of the rows, so that its M5 straps still reach the outermost rail of the rows beside a partition. With the full halo the rail at the top of each band of rows below a partition was fed only from the ends of the column.
+
 The drops of the two levels add, so the 3% allowed on each rail is shared out.
 
 .. list-table::
@@ -575,7 +581,7 @@ The txrd bus and the lane 0 and 1 buses share the strips, so they are kept apart
 
 * A strip is 7 um wide. At the M4 pitch of 48 nm it has 145 tracks and at the M6 pitch of 64 nm 109, so 254 in all, or about 190 at 75% use. A lane bus needs 151 wires and a supply pair, which leaves about 37 tracks.
 * The txrd bus takes three M7 tracks a bit, 544 x 3 x 64 nm = 104.4 um, which is why its pins span x 30 to 135 over column A, clear of the 152 to 164 channel.
-* Between the stations the txrd wires run about 195 um on M7 with no repeater, because they pass over lanes 0 and 1. By the layer figures of the ASAP7 platform (12.5 ohm and 0.147 fF per um) a wire is about 2.4 kOhm and 29 fF, a wire delay of some 35 ps, which leaves most of the cycle to the driver and the flops.
+* Between the stations the txrd wires run about 195 um on M7 with no repeater, because they pass over lanes 0 and 1. By the layer figures of the ASAP7 platform (12.5 ohm and 0.147 fF per um) a wire is about 2.4 kOhm and 29 fF, a wire delay of some 35 ps, which leaves most of the cycle to the driver and the flops. Each wire is driven by an INVx8 in the north station, since an INVx4 gave 368 ps of slew against the 320 ps limit (run top-route-4), and ends on a buffer beside its south flop, which takes the hold repair that the held wire cannot.
 
 Both neighbours' pin order is bit 0 at the west end, ascending eastward, at the same x on both edges. A script of the project will check the routed top against this table (layers, stations and pin order, by query).
 

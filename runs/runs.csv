@@ -92,3 +92,11 @@ bus-plan-1,7aa4d52 (scratch build),ulrx_top,"bus-plan check (routed, scratch)",,
 flat-timing-1-shift,ff4ee0f,all,"flat timing (shift, stopped)",,,,,,,,,"shift SS and FF sessions stopped after about an hour in check_setup, before any verdict; counted as failed"
 top-early-check,d1f16db,ulrx_top,early sign-off run on the synthesized netlist,,,,,,,,,"SIGNOFF PARTIAL, every check run passes with the new crossing entries, as CI's early run needs"
 top-design-check,d1f16db,ulrx_top,"sign-off --only lock,design",,,,,,,,,"both pass with the new crossing entries, as CI's bench run needs"
+lane-views-5,0761943,ulrx_lane,"final, GDS, views",13.9,0.0,6.0 (FF),0,0,,,,"finishing stage, GDS and views again from the routed database of lane-route-3: the finishing stage names its input database and the GDS has no time stamps; same layout"
+lane-signoff-5,0761943,ulrx_lane,sign-off (whole),13.9,,6.0 (FF),,,,,,"SIGNOFF PASS, 27 checks, on the GDS written without time stamps"
+merge-eco-1,0761943,ulrx_merge,ECO (stopped in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"875,880 at 60% of the first pass",,,,"repair on the routed merge: 19 resized, 3 cloned, 201 hold buffers, 443 nets to route; the router found every unchanged wire in breach, since extraction in the same session had dropped its patches; stopped after 57 min"
+eco-lane-trials,0761943 (scratch scripts),ulrx_lane,ECO (first pass of detailed route),,,,,"317,593 / 317,595 / 77 at 30%",,,,"three scratch ECOs on the routed lane with a 12 ps hold margin: as run, with guides cleared on unchanged nets, and with the SPEF read from another session; only the last routes cleanly"
+merge-views-5,0761943,ulrx_merge,"final, GDS, views",-85.1,-433.8,-25.3 (FF),0,0,26303,4510,54.1,"finishing stage, GDS and views again from the routed database of merge-route-4, for the same reasons as lane-views-5"
+merge-signoff-4,0761943,ulrx_merge,sign-off (whole),-85.1,,-25.3 (FF),,,,,,"SIGNOFF OPEN on the GDS written without time stamps: 23 passed; open: ir, slack, clocks, electrical, as in merge-signoff-3"
+top-grt-trial-5,0761943 (scratch build),ulrx_top,global route,,,,22,,,,,"the top on the final views with the column straps and a grid halo of 0.54 um: 22 overflowing g-cell edges on M2 and M4 at the mid channel's east end (x 179 um), where M6 straps now ran along the lanes' pin edges"
+top-route-5a,06981ee,ulrx_top,global route,,,,13,,,,,"grid halo 0.9 um, derate 0.25: 13 overflowing edges at the mid channel's east end (x 179 and 147 um) after 50 extra iterations (GRT-0116); the final views close the 0.14 um that the early abstract left open at the lanes' edges"
