@@ -257,24 +257,32 @@ latency:
 fourstate:
 	BUILD_DIR=$(BUILD)/fourstate tb/fourstate/run.sh rtl
 
-# Scan shift through every chain of the partitions. The chains are stitched
-# again at the clock tree, where the chain report is rewritten, so the
-# databases are taken from that stage on.
+# Scan shift through every chain of the partitions, and then flat through the
+# top with both partitions' netlists. The chains are stitched again at the
+# clock tree, where the chain report is rewritten, so the databases are taken
+# from that stage on.
 SCAN_LANE_ODB ?= $(BUILD)/ulrx_lane/6_final.odb
 SCAN_MERGE_ODB ?= $(BUILD)/ulrx_merge/6_final.odb
+SCAN_TOP_ODB ?= $(BUILD)/ulrx_top/6_final.odb
 scan_build = $(BUILD)/scan_shift
+scan_reports = $(foreach level,ulrx_top ulrx_lane ulrx_merge,$(level)=$(BUILD)/$(level)/reports/scan_chains.rpt)
 
 .PHONY: scan-shift
 scan-shift:
 	@mkdir -p $(scan_build)
-	@status=0; for entry in ulrx_lane:$(SCAN_LANE_ODB) ulrx_merge:$(SCAN_MERGE_ODB); do \
+	@status=0; for entry in ulrx_lane:$(SCAN_LANE_ODB) ulrx_merge:$(SCAN_MERGE_ODB) ulrx_top:$(SCAN_TOP_ODB); do \
 	  design=$${entry%%:*}; odb=$${entry#*:}; \
 	  ODB=$$odb NETLIST=$(scan_build)/$$design.v $(OPENROAD) tb/scan/netlist.tcl > $(scan_build)/$$design.netlist.log 2>&1 \
 	    || { echo "SCAN SHIFT FAIL $$design: no netlist from $$odb"; status=1; continue; }; \
+	done; \
+	for design in ulrx_lane ulrx_merge; do \
 	  BUILD_DIR=$(scan_build)/$$design MODELS_DIR=$(scan_build)/models THREADS=$(THREADS) \
 	    REPORTS=$$design=$(BUILD)/$$design/reports/scan_chains.rpt \
 	    tb/scan/run.sh $$design $(scan_build)/$$design.v || status=1; \
-	done; exit $$status
+	done; \
+	BUILD_DIR=$(scan_build)/ulrx_top MODELS_DIR=$(scan_build)/models THREADS=$(THREADS) REPORTS="$(scan_reports)" \
+	  tb/scan/run.sh ulrx_top $(scan_build)/ulrx_top.v $(scan_build)/ulrx_lane.v $(scan_build)/ulrx_merge.v || status=1; \
+	exit $$status
 
 model-test:
 	cd model && python3 -m unittest -q

@@ -102,7 +102,8 @@ set stitched 0
 # PARTITION CHAIN ENDS
 # Each partition chain ends on the top's clk flop nearest to its scan output
 # port, so that in the functional mode no port is driven across the die from a
-# partition.
+# partition. Only a flop with at most two loads on its output qualifies, since
+# a wide functional net makes the port path slow.
 proc partition_net {block port} {
   set net [[$block findBTerm $port] getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -128,9 +129,12 @@ foreach chain $partition_chains {
   set port_x [[$port getBBox] xCenter]
   set port_y [[$port getBBox] yCenter]
   set nearest ""
-  set pool {}
   foreach {leaf inst} [dict get $leaves clk] {
     if {[string match *sync* [$inst getName]] || [string match txrd_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm QN] getNet]
+    if {$output ne "NULL" && [$output getITermCount] + [$output getBTermCount] > 3} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -139,6 +143,9 @@ foreach chain $partition_chains {
       set nearest $inst
       set nearest_distance $distance
     }
+  }
+  if {$nearest eq ""} {
+    error "no top flop with a light output net can end scan chain $chain"
   }
   set partition_side [partition_net $block "scan_out\[$chain\]"]
   set output [[$nearest findITerm QN] getNet]

@@ -1,0 +1,65 @@
+top-route-5: the top on the final views, stopped in global route
+================================================================
+
+``make top-final`` at commits 06981ee and 4fe5b17: the top built from its floorplan on the partitions' final views (run lane-views-5 and merge-views-5), with the changes that the misses of run top-signoff-2 called for:
+
+* the final abstracts in place of the early ones, whose obstructions end 0.14 um short of the lane's outline (the macro check's eight differences, and the first suspect for the LVS short of ``net5882``, a repair buffer's net that ends beside lane 0);
+* narrow M7 straps on the free tracks beside every second txrd bit, M8 straps in VSS and VDD pairs so that both strips hold both nets, and a core-grid halo of 0.9 um, which reaches the rail at the top of each band of rows below a partition (Design specification, section Power grid and IR drop);
+* partition scan chains that end on a top flop beside their ports;
+* INVx8 drivers on the txrd wires, each ending on a buffer beside its south flop.
+
+IR drop of the new grid
+-----------------------
+
+OpenROAD's own static analysis (``analyze_power_grid``, sources on the M9 straps, the top's cells only, M8 and M9 given the extraction rules' resistance) on the placed trial database, in scratch sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD worst
+     - VSS worst
+     - where
+   * - as in top-route-4 (no column straps, halo 1.08 um)
+     - 28.5 mV
+     - 57.7 mV
+     - VSS: the rail at y 106.38 um, fed only from the column's ends
+   * - column straps every fourth bit, halo 0.54 um
+     - 13.4 mV
+     - 11.1 mV
+     - north station
+   * - and M8 pairs
+     - 12.8 mV
+     - 15.4 mV
+     - south station
+   * - every second bit, M8 pairs moved 1.2 um up (as built)
+     - 12.6 mV
+     - 10.5 mV
+     - west region at x 36 um, beside lane 1
+
+These figures leave out the partitions' current through the top's grid, which sign-off counts, so they serve only to compare grids. Sign-off measured 7.27% (50.9 mV) on the grid of top-route-4.
+
+Global route
+------------
+
+A scratch trial with a grid halo of 0.54 um overflowed on 22 g-cell edges at the mid channel's east end (x 179 um), where M6 straps now ran along the lanes' pin edges. With a halo of 0.9 um and the stock derate of 0.25 the run failed the same way after 50 extra iterations::
+
+   [INFO GRT-0096] Final congestion report:
+   Total          3290474        796842           24.22%             2 /  0 / 22     (halo 0.54 um, trial)
+   [ERROR GRT-0116] Global routing finished with congestion.                          (halo 0.9 um, 13 edges)
+
+With the final views the lanes' edges are closed to the last 0.14 um, which the early abstract had left open. With a derate of 0.20 the route converged after 15 extra iterations, and repair then gave::
+
+   setup    -52.963 ps at scan_out[8]  ->  -41.904 ps at scan_out[9]   (7 removed, 16 resized, 11 inserted)
+   hold     -20.683 ps at u_merge/buf_wr_ready  ->  -13.819 ps at u_merge/page_valid   (415 hold buffers, RSZ-0064)
+   detailed placement: 1,751 cells moved, at most 59.1 um, HPWL +6%
+
+The incremental route of the moved cells' nets was still in FastRoute's maze stage (``mazeRouteMSMD`` under ``endIncremental``) after 75 minutes on one thread, where run top-route-4 had taken seconds, and the run was stopped.
+
+Diagnosis
+---------
+
+* The 415 hold buffers are mostly on the east ports' paths into the merge (``buf_wr_ready``, ``page_valid``), where the 7 um east strip is full of port buffers, so detailed placement pushed them up to 59 um away and the incremental route then had to reroute some 1,750 cells' nets through the same strip. The kit's hold cells (``HB1xp67`` to ``HB4xp67``), which the platform's ``*xp*`` pattern bars, give the same delay in fewer cells; a scratch trial of the global-route stage with them freed for hold repair only is run top-grt-hb.
+* The chain-end flops were chosen by distance alone, and ``u_dispatch_table.open_count`` flops drive their own wide fan-out, so the scan outputs still miss in the functional mode (-41.9 ps at global route, against -100.8 ps before). The chain end should be the nearest flop with a light output net.
+
+The top stays at run top-route-4 and its sign-off run top-signoff-2 until a build of these changes is routed.
