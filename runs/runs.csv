@@ -102,3 +102,4 @@ top-grt-trial-5,0761943 (scratch build),ulrx_top,global route,,,,22,,,,,"the top
 top-route-5a,06981ee,ulrx_top,global route,,,,13,,,,,"grid halo 0.9 um, derate 0.25: 13 overflowing edges at the mid channel's east end (x 179 and 147 um) after 50 extra iterations (GRT-0116); the final views close the 0.14 um that the early abstract left open at the lanes' edges"
 top-route-5b,4fe5b17,ulrx_top,global route (stopped in incremental route),-41.9 (scan_out[9]),-41.9,-13.8 (FF),0,,,,,"final views, column straps, M8 pairs, halo 0.9 um, derate 0.20: converged after 15 extra iterations; 415 hold buffers, 1,751 cells moved up to 59 um; the incremental route was still in its maze stage after 75 min and was stopped"
 flat-timing-2-shift,4fe5b17,all,"flat timing (shift FF, stopped)",,,,,,,,,"one shift FF session on two threads on the finals of top-route-4 and merge-route-4: still in check_setup after 58 min with 333 generated clocks; stopped, counted as failed"
+top-grt-hb,8900aa5 (scratch script),ulrx_top,global route (repair only),-41.9 (scan_out[9]),-41.9,-20.7 (FF),0,,,,,"the global-route stage of top-route-5b with HB1xp67 to HB4xp67 freed for hold repair: 398 hold buffers, worst hold still at u_merge/buf_wr_ready, 1,734 cells moved up to 59 um, wire length +6%; stopped before the incremental route"

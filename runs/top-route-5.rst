@@ -59,7 +59,7 @@ The incremental route of the moved cells' nets was still in FastRoute's maze sta
 Diagnosis
 ---------
 
-* The 415 hold buffers are mostly on the east ports' paths into the merge (``buf_wr_ready``, ``page_valid``), where the 7 um east strip is full of port buffers, so detailed placement pushed them up to 59 um away and the incremental route then had to reroute some 1,750 cells' nets through the same strip. The kit's hold cells (``HB1xp67`` to ``HB4xp67``), which the platform's ``*xp*`` pattern bars, give the same delay in fewer cells; a scratch trial of the global-route stage with them freed for hold repair only is run top-grt-hb.
+* The worst hold endpoints are the east ports' paths into the merge (``buf_wr_ready``, ``page_valid``), which repair cannot mend: their buffers must stand in the 7 um east strip beside the merge's pins, where the port buffers already are, and detailed placement pushed cells up to 59 um away, so the incremental route had to reroute the nets of some 1,750 cells. A scratch trial of the stage with the kit's hold cells (``HB1xp67`` to ``HB4xp67``, which the platform's ``*xp*`` pattern bars) freed for hold repair (run top-grt-hb) inserted 398 buffers, left the worst endpoint at -20.7 ps, and moved 1,734 cells with the same 6% growth of wire length, so the cell type is not the cause. These inputs miss because the merge's registers lie later than the top's mean arrival at FF: the top balances every partition to the planned 310 ps at SS, while the merge's own tree measures 320.6 ps there (design review R4-3). The next build balances each partition to the insertion of its own view.
 * The chain-end flops were chosen by distance alone, and ``u_dispatch_table.open_count`` flops drive their own wide fan-out, so the scan outputs still miss in the functional mode (-41.9 ps at global route, against -100.8 ps before). The chain end should be the nearest flop with a light output net.
 
 The top stays at run top-route-4 and its sign-off run top-signoff-2 until a build of these changes is routed.
