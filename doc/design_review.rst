@@ -177,8 +177,8 @@ The last column names the test or run that covers each case. Results are kept in
    * - R4-3
      - The common insertion delay no longer holds. The lane measures 295.7 ps extracted, the merge 319.0 ps at its tree and 335.4 ps at global route, while the top balances both to pin arrival plus 310 ps. The west region's registers can then land 35 ps after the lanes' or 34 ps before the merge's.
      - serious
-     - None in this pass. Each partition is to be balanced to the insertion in its own SS view, and the lane's delay buffers set with extracted figures.
-     - ``check_targets.tcl`` comparison (open: lane 295.7 ps, merge 320.6 ps extracted, run merge-route-4)
+     - The top's tree now brings each partition's registers to the latest partition's at SS by the insertion in its own view, with delay buffers ahead of the earlier partitions' pin buffers (``flow/ulrx_top/cts.tcl``, section Partition alignment). Balanced to the planned 310 ps, the merge's registers stood 62 to 73 ps after the lanes' at SS and 66 ps after the west region's at FF, and hold repair at the east ports broke the top's global route (run top-route-5); aligned, the partitions spread 16 ps at SS (trial top-cts-align). At FF they then lie 31 ps after the west region, because the delay buffers speed up more from SS to FF than the partitions' trees.
+     - ``check_targets.tcl`` comparison (open: lane 295.7 ps, merge 320.6 ps extracted, run merge-route-4); the top's clock groups in ``4_cts.groups.rpt`` (open: not yet routed)
    * - R4-4
      - The lane's 100 ps ``rst_n`` budget counts the last reset stage's 68 ps but not the offset between its clock group and the lane's registers. With a reset group 20 ps late, as the balance allows, the top's side reaches about 114 ps at SS, and 116 ps with OCV on its branch.
      - serious if the lane's worst ``rst_n`` path has less than 16 ps of slack

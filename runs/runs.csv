@@ -103,3 +103,6 @@ top-route-5a,06981ee,ulrx_top,global route,,,,13,,,,,"grid halo 0.9 um, derate 0
 top-route-5b,4fe5b17,ulrx_top,global route (stopped in incremental route),-41.9 (scan_out[9]),-41.9,-13.8 (FF),0,,,,,"final views, column straps, M8 pairs, halo 0.9 um, derate 0.20: converged after 15 extra iterations; 415 hold buffers, 1,751 cells moved up to 59 um; the incremental route was still in its maze stage after 75 min and was stopped"
 flat-timing-2-shift,4fe5b17,all,"flat timing (shift FF, stopped)",,,,,,,,,"one shift FF session on two threads on the finals of top-route-4 and merge-route-4: still in check_setup after 58 min with 333 generated clocks; stopped, counted as failed"
 top-grt-hb,8900aa5 (scratch script),ulrx_top,global route (repair only),-41.9 (scan_out[9]),-41.9,-20.7 (FF),0,,,,,"the global-route stage of top-route-5b with HB1xp67 to HB4xp67 freed for hold repair: 398 hold buffers, worst hold still at u_merge/buf_wr_ready, 1,734 cells moved up to 59 um, wire length +6%; stopped before the incremental route"
+top-cts-align,8900aa5 with the alignment of cts.tcl (scratch build),ulrx_top,clock tree,-7.4,-7.4,+6.9 (FF),,,,,,"partitions aligned to their own views' insertion at SS: spread 16 ps at SS (was 62 to 73 ps between the lanes and the merge), west region 653.1 ps against partitions 661.7 ps at SS; at FF the partitions lie 31 ps after the west region (was 10 ps for the lanes and 66 ps for the merge)"
+top-cts-align-2,8900aa5 with the measured-step alignment (scratch build),ulrx_top,clock tree,-3.7,-3.7,+6.0 (FF),,,,,,"the alignment with each partition's own measured step: partitions within 18.5 ps at SS (lanes 647 to 660 ps, merge 641 ps); the step of a delay buffer is about 25 ps, so half a step is the limit"
+top-grt-align,8900aa5 with the alignment (scratch build),ulrx_top,global route (repair only),+0.3,0.0,-17.0 (FF),0,,,,,"on the clock tree of top-cts-align: converged after 19 extra iterations with no overflow; setup met after repair (scan outputs now end on lightly loaded flops), but 634 hold buffers left u_merge/buf_wr_ready at -17.0 ps, since the partitions lie 31 ps after the west region at FF; stopped before the incremental route"

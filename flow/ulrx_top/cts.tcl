@@ -347,8 +347,8 @@ detailed_placement -max_displacement {20 10}
 estimate_parasitics -placement
 
 # BALANCE
-# A partition's registers see the clock partition_insertion after its clk pin
-# at SS. Every other group (the west tree, each station, each channel group)
+# A partition's registers see the clock its own view's insertion after its clk
+# pin. Every other group (the west tree, each station, each channel group)
 # is brought to the partitions' mean arrival by delay buffers ahead of its
 # root.
 #
@@ -379,7 +379,7 @@ proc pin_arrival {name corner} {
 }
 
 # The views' own insertion at a corner, midway between their min and max
-# clock tree paths. At SS the planned partition_insertion stands in for it.
+# clock tree paths
 proc view_insertion {partition corner} {
   set file [open [partition_view $partition $corner]]
   set text [read $file]
@@ -409,7 +409,7 @@ foreach group $channel_groups {
 # {group {min mean max count}} at a corner. Registers not in a branch are the
 # west tree's, and the partitions count at their pins plus their insertion.
 proc group_arrivals {corner} {
-  global group_of partition_pins partition_insertion
+  global group_of partition_pins
   lassign [::clock_arrival::measure clk] name pins means
   set times {}
   dict for {pin corners} $pins {
@@ -419,7 +419,7 @@ proc group_arrivals {corner} {
   }
   foreach iterm $partition_pins {
     set inst [$iterm getInst]
-    set insertion [expr {$corner eq "SS" ? $partition_insertion : [view_insertion [[$inst getMaster] getName] $corner]}]
+    set insertion [view_insertion [[$inst getMaster] getName] $corner]
     dict lappend times partitions [expr {[pin_arrival [$inst getName]/clk $corner] + $insertion}]
   }
   set result {}
@@ -459,6 +459,51 @@ proc add_delay {name head} {
   return [list [get_full_name $buffer]/A]
 }
 
+set delay_count 0
+
+# PARTITION ALIGNMENT
+# The partitions' trees differ: the merge's registers see the clock some 35 ps
+# later after their pin than a lane's at SS, by their views. Delay buffers
+# ahead of the earlier partitions' pin buffers bring every partition's
+# registers to the latest one's arrival at SS, so that the ports between the
+# top and each partition meet one clock.
+proc register_arrival {name corner} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  return [expr {[pin_arrival $name/clk $corner] + [view_insertion $master $corner]}]
+}
+# Each partition counts with its own measured step, as the groups do below,
+# because the pin buffers share the trunk's last net and move with its load.
+set partition_heads [dict map {name place} $partition_buffers {list partition_clock_$name/A}]
+set partition_steps [dict map {name head} $partition_heads {expr {30.0}}]
+set arrivals [dict map {name head} $partition_heads {register_arrival $name SS}]
+for {set pass 0} {$pass < 4} {incr pass} {
+  puts [join [lmap {name arrival} $arrivals {format "%s %.1f" $name $arrival}] ", "]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set counts {}
+  dict for {name arrival} $arrivals {
+    set count [expr {int(($latest - $arrival) / [dict get $partition_steps $name] + 0.5)}]
+    for {set index 0} {$index < $count} {incr index} {
+      incr delay_count
+      dict set partition_heads $name [add_delay clock_delay_$delay_count [dict get $partition_heads $name]]
+    }
+    if {$count} {
+      dict set counts $name $count
+    }
+  }
+  if {![dict size $counts]} {
+    break
+  }
+  estimate_parasitics -placement
+  set previous $arrivals
+  set arrivals [dict map {name head} $partition_heads {register_arrival $name SS}]
+  dict for {name count} $counts {
+    set added [expr {[dict get $arrivals $name] - [dict get $previous $name]}]
+    if {$added > 0} {
+      dict set partition_steps $name [expr {$added / $count}]
+    }
+  }
+}
+
 set heads [dict merge [dict create west $west_roots partitions [list partition_trunk_0/A]] $station_heads $channel_heads]
 
 # Mean arrivals at SS, each station's taken at its skew
@@ -480,7 +525,6 @@ puts [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]
 # pass because their pins move by some picoseconds as the clock port's load
 # changes. Taken as the latest group's mean instead, it rose with every
 # overshoot, and the groups chased it from 608 to 712 ps.
-set delay_count 0
 set steps [dict map {group mean} $means {expr {30.0}}]
 for {set pass 0} {$pass < 6} {incr pass} {
   set target [dict get $means partitions]

@@ -64,7 +64,6 @@ set scan_band 10.0
 
 # CLOCK TREE
 set repair_corners {SS FF}
-set partition_insertion 310       ;# ps at SS, from a partition's clk pin to its registers
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
