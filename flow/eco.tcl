@@ -71,22 +71,74 @@ foreach inst $locked {
 check_placement
 
 # REROUTE
+# A net is routed again when its pins or cells changed, and so is every net of
+# a cell that abuts a new or resized one, whose pin access the new cell can
+# block (DRT-1231 in run merge-eco-2).
 set after [net_pins $block]
-set changed 0
+set reroute {}
 dict for {name entries} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
+    dict set reroute $name 1
   }
 }
-puts "ECO: $changed nets to route"
+set rows {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  dict lappend rows [[$inst getBBox] yMin] $inst
+  if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    lappend new_cells $inst
+  }
+}
+set reach [expr {round(0.5 * $dbu)}]
+foreach cell $new_cells {
+  set box [$cell getBBox]
+  foreach neighbour [dict get $rows [$box yMin]] {
+    set other [$neighbour getBBox]
+    if {[$other xMax] + $reach < [$box xMin] || [$other xMin] - $reach > [$box xMax]} {
+      continue
+    }
+    foreach iterm [$neighbour getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        dict set reroute [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $reroute] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $new_cells] new or resized cells, [dict size $reroute] nets to route"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.congestion.rpt
 
 # The decaps are not placed again ahead of the router, whose wires now cross
 # their old places. The finishing stage fills every gap with fillers.
-detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -drc_report_iter_step 5 -verbose 1
+# Should the router still stop on a pin without an access point, that pin's
+# net loses its wires and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  set log $build/reports/5_3_eco.route_$attempt.log
+  set status [catch {tee -file $log {detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -drc_report_iter_step 5 -verbose 1}} message]
+  if {!$status} {
+    break
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error "detailed route, attempt $attempt: $message"
+  }
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "ECO: $pin has no access point, [$net getName] routed again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 check_antennas -report_file $build/reports/5_3_eco.antenna.rpt
 write_db $build/5_eco.odb

@@ -71,3 +71,15 @@ Outcome
 Extraction now runs as a stage of its own (``flow/extract.tcl``, stage ``5_3_extract``), and the repair reads its SPEF. The decaps are no longer placed again ahead of the router, whose wires cross their old places; the finishing stage fills the gaps with fillers. The merge's ECO then runs again as run merge-eco-2.
 
 Meanwhile the merge was finished from its routed database as before, and its GDS, views and sign-off run were made again (merge-signoff-4, SIGNOFF OPEN with the same four open checks), because the finishing stage now names its input database and the GDS is written without time stamps.
+
+Second attempt (merge-eco-2)
+----------------------------
+
+``make merge-views`` at commit 2010ff9, with the parasitics from ``flow/extract.tcl`` in a session of their own. The repair gave the same figures as above, and the detailed router now behaved as in a normal route::
+
+   Number of violations = 2663     first pass, 46 min   (merge-route-4: 13416, 38 min)
+   Number of violations = 1530     second pass, 36 min  (merge-route-4: 2303, 58 min)
+   Completing 40% with 1526 violations.                 (third pass)
+   [ERROR DRT-1231] Pin buf_wr_data\[53\]_reg/SE does not have access point
+
+It stopped 1 h 55 min in, in its third pass, on a pin whose net the repair had not touched: a hold buffer now abuts the flop and blocks the access that the old wire used. The ECO script now also reroutes every net of a cell that abuts a new or resized cell, and runs the router again, at most three times, after taking the wires off the net of a pin that it reports without an access point. That version has not yet run on the merge; the build leaves the merge out of ``ECO_BLOCKS`` until it routes clean.

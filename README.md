@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-4)](doc/images/ulrx_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4, 7aa4d52, and merge-signoff-4, 0761943). A repair on its routed database reaches -4.6 ps and +10.0 ps before rerouting (run merge-eco-1); the first attempt broke in detailed route because extraction in the same session had dropped the router's patches, and the rerouted ECO (run merge-eco-2) had not finished at this commit. The top routes with no overflow and no router violation (run top-route-4, ff4ee0f). Its run (top-signoff-2, 602e5e5) fails LVS on one short into lane 0 and leaves slack (setup -61.7 ps inside, -100.8 ps on a scan output in the functional mode, hold -22.1 ps), slew, clock slew, the early abstract's obstructions and IR drop (7.3% against 2.0%) open. The causes of the IR drop are found and the grid is changed, and the top is now built on the final views, but that build stopped in global route (run top-route-5, 4fe5b17), so the top's figures are still those of top-route-4. Flat timing across the three levels gives setup -108.1 ps at SS and hold -25.3 ps at FF in the functional mode, and did not finish in the shift mode (runs flat-timing-1, ff4ee0f, and flat-timing-2-shift). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4, 7aa4d52, and merge-signoff-4, 0761943). A repair on its routed database reaches -4.6 ps and +10.0 ps before rerouting (run merge-eco-1); the first attempt broke in detailed route because extraction in the same session had dropped the router's patches, and the rerouted ECO (run merge-eco-2) stopped in its third routing pass on a pin that a new hold buffer had blocked (DRT-1231), so the build leaves the merge's ECO off until it routes clean. The top routes with no overflow and no router violation (run top-route-4, ff4ee0f). Its run (top-signoff-2, 602e5e5) fails LVS on one short into lane 0 and leaves slack (setup -61.7 ps inside, -100.8 ps on a scan output in the functional mode, hold -22.1 ps), slew, clock slew, the early abstract's obstructions and IR drop (7.3% against 2.0%) open. The causes of the IR drop are found and the grid is changed, and the top is now built on the final views, but that build stopped in global route (run top-route-5, 4fe5b17), so the top's figures are still those of top-route-4. Flat timing across the three levels gives setup -108.1 ps at SS and hold -25.3 ps at FF in the functional mode, and did not finish in the shift mode (runs flat-timing-1, ff4ee0f, and flat-timing-2-shift). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the merge's slack (setup -85.1 ps, hold -25.3 ps), port-register skew, clock slew at the landing registers, slew and IR drop (runs merge-route-4 7aa4d52, merge-signoff-4 0761943); the ECO stage on the routed merge (`flow/extract.tcl`, `flow/eco.tcl`) repairs setup to -4.6 ps and hold to +10.0 ps before rerouting, and its rerouted run (merge-eco-2) had reached the third pass of the detailed router with 1,530 violations left at this commit; a leaf buffer of lane 0's landing tree stands 72 um from its 14 sinks (171.9 ps of clock slew), which the ECO does not touch
+- the merge's slack (setup -85.1 ps, hold -25.3 ps), port-register skew, clock slew at the landing registers, slew and IR drop (runs merge-route-4 7aa4d52, merge-signoff-4 0761943); the ECO stage on the routed merge (`flow/extract.tcl`, `flow/eco.tcl`) repairs setup to -4.6 ps and hold to +10.0 ps before rerouting, and its rerouted run (merge-eco-2) fell to 1,530 violations in two passes of the detailed router and then stopped on a pin without an access point (DRT-1231), which the script now handles but has not yet run on the merge; a leaf buffer of lane 0's landing tree stands 72 um from its 14 sinks (171.9 ps of clock slew), which the ECO does not touch
 - the top's build on the final views (run top-route-5, 4fe5b17): global route converges with a derate of 0.20, but its hold repair puts some 400 buffers on the east ports' paths into the merge, which it cannot mend, detailed placement pushes cells up to 59 um through the full east strip, and the incremental route did not end in 75 minutes; the cause is the partitions' insertion, since the top balances both to the planned 310 ps at SS while the merge's registers lie 35 ps (SS) and 66 ps (FF) after the top's own (design review R4-3), so the next build balances each partition to the insertion of its own view
 - the top's slack of run top-route-4: the scan outputs in the functional mode, now driven by top flops beside the ports (-41.9 ps at global route in top-route-5, where the chain ends then drove wide nets; they now take lightly loaded flops), the dispatch table's flags and the txrd stations' hold; slew on the register read bus and on the txrd wires, now driven by INVx8 (runs top-route-4 ff4ee0f, top-route-5 4fe5b17)
 - the top's LVS short of `net5882` into lane 0 and the macro check's eight differences, both from the early abstract on which top-route-4 was routed; the build now uses the final views, not yet routed (runs top-signoff-2 602e5e5, top-route-5 4fe5b17)
