@@ -41,9 +41,7 @@ set before [net_pins $block]
 remove_fillers
 set masters {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 if {![info exists layer_adjustments]} {
   set layer_adjustments {}
