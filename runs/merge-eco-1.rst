@@ -82,4 +82,4 @@ Second attempt (merge-eco-2)
    Completing 40% with 1526 violations.                 (third pass)
    [ERROR DRT-1231] Pin buf_wr_data\[53\]_reg/SE does not have access point
 
-It stopped 1 h 55 min in, in its third pass, on a pin whose net the repair had not touched: a hold buffer now abuts the flop and blocks the access that the old wire used. The ECO script now also reroutes every net of a cell that abuts a new or resized cell, and runs the router again, at most three times, after taking the wires off the net of a pin that it reports without an access point. That version has not yet run on the merge; the build leaves the merge out of ``ECO_BLOCKS`` until it routes clean.
+It stopped 1 h 55 min in, in its third pass, on a pin whose net the repair had not touched: a hold buffer now abuts the flop and blocks the access that the old wire used. The ECO script now also reroutes every net of a cell that abuts a new or resized cell, and runs the router again, at most three times, after taking the wires off the net of a pin that it reports without an access point. That version has not yet run on the merge. A scratch run of it on the lane (run eco-lane-trial-4, a 12 ps hold margin, 153 new cells and 1,081 nets to route) met DRT-1231 in its third pass too, on ``u_context.context_record[1].fields[143]_reg/D``; the script read the pin from the router's log, took the net's wires off and started the router again, which had not finished at this commit. The build leaves the merge out of ``ECO_BLOCKS`` until it routes clean.

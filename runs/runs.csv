@@ -107,3 +107,4 @@ top-cts-align,8900aa5 with the alignment of cts.tcl (scratch build),ulrx_top,clo
 top-cts-align-2,8900aa5 with the measured-step alignment (scratch build),ulrx_top,clock tree,-3.7,-3.7,+6.0 (FF),,,,,,"the alignment with each partition's own measured step: partitions within 18.5 ps at SS (lanes 647 to 660 ps, merge 641 ps); the step of a delay buffer is about 25 ps, so half a step is the limit"
 top-grt-align,8900aa5 with the alignment (scratch build),ulrx_top,global route (repair only),+0.3,0.0,-17.0 (FF),0,,,,,"on the clock tree of top-cts-align: converged after 19 extra iterations with no overflow; setup met after repair (scan outputs now end on lightly loaded flops), but 634 hold buffers left u_merge/buf_wr_ready at -17.0 ps, since the partitions lie 31 ps after the west region at FF; stopped before the incremental route"
 merge-eco-2,2010ff9,ulrx_merge,ECO (failed in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"2663, 1530, then DRT-1231","",,,"extraction in a session of its own: the router's passes fell as in a normal route (2,663 and 1,530 violations) until DRT-1231 stopped it in the third pass on buf_wr_data[53]_reg/SE, 1 h 55 min in"
+eco-lane-trial-4,b6232e2 (scratch build; the ECO script with a 12 ps hold margin),ulrx_lane,ECO (detailed route running at this commit),,,,,"3382 after the first pass, 371 after the second; DRT-1231 caught in the third",,,,"the ECO script of this commit on the routed lane: 153 new cells, 1,081 nets rerouted with the abutting cells' nets; the router stopped on u_context.context_record[1].fields[143]_reg/D (DRT-1231), the script took that net's wires off and started the router again, which was still running at this commit"
