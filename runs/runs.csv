@@ -108,3 +108,6 @@ top-cts-align-2,8900aa5 with the measured-step alignment (scratch build),ulrx_to
 top-grt-align,8900aa5 with the alignment (scratch build),ulrx_top,global route (repair only),+0.3,0.0,-17.0 (FF),0,,,,,"on the clock tree of top-cts-align: converged after 19 extra iterations with no overflow; setup met after repair (scan outputs now end on lightly loaded flops), but 634 hold buffers left u_merge/buf_wr_ready at -17.0 ps, since the partitions lie 31 ps after the west region at FF; stopped before the incremental route"
 merge-eco-2,2010ff9,ulrx_merge,ECO (failed in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"2663, 1530, then DRT-1231","",,,"extraction in a session of its own: the router's passes fell as in a normal route (2,663 and 1,530 violations) until DRT-1231 stopped it in the third pass on buf_wr_data[53]_reg/SE, 1 h 55 min in"
 eco-lane-trial-4,b6232e2 (scratch build; the ECO script with a 12 ps hold margin),ulrx_lane,ECO (detailed route running at this commit),,,,,"3382 after the first pass, 371 after the second; DRT-1231 caught in the third",,,,"the ECO script of this commit on the routed lane: 153 new cells, 1,081 nets rerouted with the abutting cells' nets; the router stopped on u_context.context_record[1].fields[143]_reg/D (DRT-1231), the script took that net's wires off and started the router again, which was still running at this commit"
+ir-grid-trials,0761943 (scratch scripts),ulrx_top,IR drop (OpenROAD's own analysis),,,,,,,,,"analyze_power_grid at SS on the top's cells alone, M8 and M9 at the extraction rules' resistance: old grid 28.5 / 57.7 mV (VDD / VSS); column straps every fourth bit 13.4 / 11.1; with M8 pairs 12.8 / 15.4; every second bit with the pairs moved up 12.6 / 10.5 mV (as built); an edge-rail query found the rail at y 106.38 um unfed with a grid halo of 1.08 um and fed at 0.9 um"
+eco-lane-margin-40,0761943 (scratch script),ulrx_lane,ECO (repair only),,,,,,,,,"the ECO script on the routed lane with a 40 ps hold margin to force work: 4,790 hold buffers and then RSZ-0060 (maximum buffer count); the margin was lowered to 12 ps for the later lane trials"
+top-cts-one-loop,7d2e17b with the alignment folded into the group loop (scratch build),ulrx_top,clock tree (failed),,,,,,,,,"each partition as a group of its own in one balance loop, target the merge's registers: delay buffers ahead of the lanes unloaded the trunk's last net, the merge moved 10 ps earlier, and channel_0 ended 29.8 ps past the target ('clock balance stopped'); the alignment stays a loop of its own ahead of the groups"

@@ -11,7 +11,7 @@ top-route-5: the top on the final views, stopped in global route
 IR drop of the new grid
 -----------------------
 
-OpenROAD's own static analysis (``analyze_power_grid``, sources on the M9 straps, the top's cells only, M8 and M9 given the extraction rules' resistance) on the placed trial database, in scratch sessions:
+OpenROAD's own static analysis (run ir-grid-trials, ``analyze_power_grid``, sources on the M9 straps, the top's cells only, M8 and M9 given the extraction rules' resistance) on the placed trial database, in scratch sessions:
 
 .. list-table::
    :header-rows: 1

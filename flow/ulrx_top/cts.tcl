@@ -471,8 +471,11 @@ proc register_arrival {name corner} {
   set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
   return [expr {[pin_arrival $name/clk $corner] + [view_insertion $master $corner]}]
 }
-# Each partition counts with its own measured step, as the groups do below,
-# because the pin buffers share the trunk's last net and move with its load.
+# Each partition counts with its own measured step, as the groups do below.
+# This runs to the end before the other groups are balanced: the pin buffers
+# share the trunk's last net, so a delay buffer ahead of one lane moves the
+# merge by some picoseconds, and groups balanced in the same loop overshot the
+# moving target by 30 ps (trial top-cts-one-loop).
 set partition_heads [dict map {name place} $partition_buffers {list partition_clock_$name/A}]
 set partition_steps [dict map {name head} $partition_heads {expr {30.0}}]
 set arrivals [dict map {name head} $partition_heads {register_arrival $name SS}]

@@ -31,7 +31,9 @@ puts "txrd pins taken off: [expr {[llength $txrd_pins] / 2}]"
 # No M7 tracks are set aside for the txrd bus: a region adjustment on M7
 # wraps the capacity of every g-cell that a strap or a partition already
 # closes round to 65,534 (GRT-0114), and the other nets use little M7.
-set_global_routing_layer_adjustment M2-M7 $layer_adjustment
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -verbose -congestion_report_file $build/reports/5_1_grt.congestion.rpt
 

@@ -78,7 +78,7 @@ set hold_margin 10                 ;# ps, as in the partitions
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustment 0.20            ;# 0.25 left the mid channel's east end overflowing
+set layer_adjustments {M2-M7 0.20}  ;# 0.25 left the mid channel's east end overflowing
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 
 # FINISH
