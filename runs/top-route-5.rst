@@ -63,3 +63,34 @@ Diagnosis
 * The chain-end flops were chosen by distance alone, and ``u_dispatch_table.open_count`` flops drive their own wide fan-out, so the scan outputs still miss in the functional mode (-41.9 ps at global route, against -100.8 ps before). The chain end should be the nearest flop with a light output net.
 
 The top stays at run top-route-4 and its sign-off run top-signoff-2 until a build of these changes is routed.
+
+Partition alignment
+-------------------
+
+Scratch clock-tree runs from the placed database of this build, with each partition brought to the latest one's registers by its own view's insertion ahead of the other groups (``flow/ulrx_top/cts.tcl``, section Partition alignment):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - partitions at SS
+     - partitions against the west region at FF
+     - global route
+   * - as in this build (310 ps for every partition)
+     - lanes 571 to 582 ps, merge 644 ps
+     - lanes +10 ps, merge +66 ps
+     - 415 hold buffers, -13.8 ps left
+   * - top-cts-align (fixed 25 ps step)
+     - within 21 ps
+     - +31 ps
+     - top-grt-align: setup met (+0.3 ps), 634 hold buffers, -17.0 ps left at ``u_merge/buf_wr_ready``
+   * - top-cts-align-2 (measured steps, kept)
+     - within 18.5 ps
+     - +31 ps
+     - not run
+   * - top-cts-one-loop (partitions as groups of the main loop)
+     - stopped: ``clock balance stopped with channel_0 at 663.2 ps against 633.4 ps``
+     -
+     -
+
+The alignment removes the SS offset between the partitions, and the scan outputs now meet setup. The east ports' hold at FF does not improve, because the delay buffers gain more from SS to FF than the partitions' trees and leave every partition 31 ps after the top's own registers at FF. That offset belongs in the partitions' input budgets: the next build gives the partitions' inputs the hold room that the top's skew needs, instead of hold buffers in the east strip.
