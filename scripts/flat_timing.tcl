@@ -275,18 +275,77 @@ foreach line [regexp -all -inline -line {^(?:Warning|Error|\[WARNING|\[ERROR).*$
 }
 
 # GATED CLOCKS IN SHIFT
-# With SE held high, OpenSTA keeps only a conditional falling arc through the
-# ICG cells and leaves the registers behind them unclocked. In shift mode each
-# gate's output gets a combinational generated clock of its input instead.
+# With scan_en held high at the port, the constant reaches the SE pins of the
+# ICG cells, where OpenSTA keeps only a conditional falling arc and leaves the
+# registers behind them unclocked. In shift mode the case analysis is moved
+# from the port to the ends of its buffer tree, so that every scan flop and
+# any other load is held as the SDC holds it, while the gates' SE pins are
+# left unknown and each gate passes its clock through the arcs of an enabled
+# gate.
+set gate_scan_enables {}
 if {$mode eq "shift"} {
-  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-  set index 0
-  foreach gate $gates {
-    set name [get_full_name $gate]
-    create_generated_clock -name shift_gate_$index -combinational -source [get_pins $name/CLK] [get_pins $name/GCLK]
-    incr index
+  set port [sta::find_pin scan_en]
+  set value [sta::pin_case_logic_value $port]
+  if {$value ni {0 1}} {
+    fail "constraints: $sdc holds no value on scan_en"
+    finish
   }
-  note "$index clock-gate outputs given a combinational generated clock"
+
+  # Walk through buffers and inverters
+  set held {0 {} 1 {}}
+  set held_lib_pins {}
+  set pending [list $port $value]
+  while {[llength $pending]} {
+    set pending [lassign $pending driver level]
+    set pins [$driver connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {$pin eq $driver || ![$pin is_load] || !([$pin is_leaf] || [$pin is_top_level_port])} {
+        continue
+      }
+      set cell [expr {[$pin is_leaf] ? [[$pin instance] liberty_cell] : "NULL"}]
+      if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+        set outputs [[$pin instance] pin_iterator]
+        while {[$outputs has_next]} {
+          set output [$outputs next]
+          if {[$output is_driver]} {
+            lappend pending $output [expr {[$cell is_inverter] ? !$level : $level}]
+          }
+        }
+        $outputs finish
+        continue
+      }
+      set lib_pin [expr {$cell eq "NULL" ? "port" : "[$cell name]/[[$pin liberty_port] name]"}]
+      if {[string match ICG*/SE $lib_pin] && $level == 1} {
+        dict set gate_scan_enables [sta::get_full_name $pin] [$pin instance]
+      } else {
+        dict lappend held $level $pin
+        dict incr held_lib_pins "$lib_pin at $level"
+      }
+    }
+    $pins finish
+  }
+
+  # Case analysis off the port
+  unset_case_analysis [get_ports scan_en]
+  dict for {level pins} $held {
+    if {[llength $pins]} {
+      set_case_analysis $level $pins
+    }
+  }
+  set held_loads [join [lmap {lib_pin count} $held_lib_pins {string cat "$count $lib_pin"}] ", "]
+  note "scan_en held at $value on the ends of its buffer tree instead of at the port: $held_loads; the SE pins of [dict size $gate_scan_enables] clock gates left unknown"
+
+  # Clock-gate checks
+  # With SE high a gate ignores ENA, whose checks the library gives for SE low
+  # only, and SE itself is steady while the chains shift. The setup and hold
+  # checks of both pins are left out and the report says so.
+  set gates [dict values $gate_scan_enables]
+  if {[llength $gates]} {
+    set_disable_timing -from CLK -to ENA $gates
+    set_disable_timing -from CLK -to SE $gates
+  }
+  note "setup and hold checks of ENA and SE left out on [llength $gates] clock gates: with scan_en high the gate ignores ENA, and SE is steady while the chains shift"
 }
 set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells [lmap macro $macros {string cat */ $macro}]]
@@ -295,9 +354,11 @@ note "$sdc read with propagated clocks, cell delay derated to 0.90 early and 1.1
 step sdc
 
 # UNCONSTRAINED ENDPOINTS
-# Those whose checks the mode's case analysis disables are the SDC's own.
+# Those whose checks the mode's case analysis disables are the SDC's own. In
+# shift mode so are the clock gates' SE pins, whose checks are left out above.
 set unconstrained [capture check_setup -verbose -unconstrained_endpoints]
 set stated 0
+set gate_endpoints 0
 set unstated {}
 foreach line [split $unconstrained \n] {
   if {[regexp {unconstrained endpoint} $line] || [string trim $line] eq ""} {
@@ -308,6 +369,7 @@ foreach line [split $unconstrained \n] {
     fail "unconstrained: unparsed line in the check_setup report: $line"
     continue
   }
+  set gate [dict exists $gate_scan_enables [string trim $line]]
   set checks 0
   set disabled 0
   set edges [[lindex [$pin vertices] 0] in_edge_iterator]
@@ -315,20 +377,41 @@ foreach line [split $unconstrained \n] {
     set edge [$edges next]
     if {[$edge role] in {setup hold}} {
       incr checks
-      if {[$edge is_disabled_constant]} {
+      if {[$edge is_disabled_constant] || ($gate && [$edge is_disabled_constraint])} {
         incr disabled
       }
     }
   }
   $edges finish
-  if {$checks && $checks == $disabled} {
+  if {$checks && $checks == $disabled && $gate} {
+    incr gate_endpoints
+  } elseif {$checks && $checks == $disabled} {
     incr stated
   } else {
     lappend unstated [string trim $line]
   }
 }
+
+# check_setup also lists an endpoint whose only paths start at an unclocked
+# port, though a set_max_delay bounds them (the reset pipelines' first stage
+# behind the scan-mode bypass in shift).
+set bounded 0
+set open {}
+foreach name $unstated {
+  set ends [find_timing_paths -to [sta::find_pin $name] -path_delay max]
+  if {[llength $ends] && [[lindex $ends 0] is_path_delay]} {
+    incr bounded
+  } else {
+    lappend open $name
+  }
+}
+set unstated $open
 step unconstrained
 note "$stated endpoints unconstrained by the case analysis of mode $mode"
+note "$bounded endpoints reached only from unclocked ports, bounded by a max delay"
+if {$mode eq "shift"} {
+  note "$gate_endpoints clock-gate SE pins unconstrained, their checks left out as stated above"
+}
 if {[llength $unstated]} {
   fail "unconstrained: [llength $unstated] endpoints: [first $unstated]"
   set file [open $report a]

@@ -37,13 +37,20 @@ make_case black_box
 rm $work/black_box/ulrx_merge.v
 echo "// ulrx_merge left out" > $work/black_box/ulrx_merge.v
 
-# The top's nets to and from the merge lose their parasitics.
+# The top's nets to and from the merge lose their parasitics. A SPEF with a
+# name map names the merge's pins by its index (*123:clk).
 make_case top_nets
 rm $work/top_nets/ulrx_top.spef
-awk '/^\*D_NET/ { keep = 1; buffer = $0 "\n"; next }
-  keep && /^\*END/ { if (buffer !~ /u_merge:/) printf "%s%s\n", buffer, $0; keep = 0; next }
+awk 'FNR == NR { if (/^\*NAME_MAP/) names = 1; else if (/^\*[A-Z]/) names = 0
+    if (names && $2 == "u_merge") merge = $1 ":"; next }
+  /^\*D_NET/ { keep = 1; buffer = $0 "\n"; next }
+  keep && /^\*END/ { if (!index(buffer, "u_merge:") && (merge == "" || !index(buffer, merge))) printf "%s%s\n", buffer, $0
+    keep = 0; next }
   keep { buffer = buffer $0 "\n"; next }
-  { print }' ${spef[ulrx_top]} > $work/top_nets/ulrx_top.spef
+  { print }' ${spef[ulrx_top]} ${spef[ulrx_top]} > $work/top_nets/ulrx_top.spef
+if cmp -s ${spef[ulrx_top]} $work/top_nets/ulrx_top.spef; then
+  echo "the top's SPEF kept every net to the merge"; exit 1
+fi
 
 status=0
 check() {
