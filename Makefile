@@ -193,30 +193,53 @@ top-place: top-pdn
 
 top-cts: top-place
 	$(top_late_env) $(STAGE) $(top_build) 4_cts 4_cts.odb \
-	  $(top_build)/3_place.stamp $(corners) $(top_cts_setup) flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/scan_order.tcl flow/report.tcl \
+	  $(top_build)/3_place.stamp $(corners) $(top_cts_setup) flow/$(top)/port_reference.tcl flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/scan_order.tcl flow/report.tcl \
 	  constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/$(top)/cts.tcl
 
 top-grt: top-cts
 	$(top_late_env) $(STAGE) $(top_build) 5_1_grt 5_1_grt.odb \
-	  $(top_build)/4_cts.stamp $(corners) $(top_route_setup) flow/$(top)/route.tcl flow/report.tcl constraints/$(top).func.sdc \
+	  $(top_build)/4_cts.stamp $(corners) $(top_route_setup) flow/$(top)/port_reference.tcl flow/$(top)/route.tcl flow/report.tcl constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/$(top)/route.tcl
 
 top-route: top-grt
 	$(top_route_env) $(STAGE) $(top_build) 5_2_route 5_route.odb \
-	  $(top_build)/5_1_grt.stamp $(corners) $(top_route_setup) flow/detail_route.tcl constraints/$(top).func.sdc \
+	  $(top_build)/5_1_grt.stamp $(corners) $(top_route_setup) flow/$(top)/port_reference.tcl flow/detail_route.tcl constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/detail_route.tcl
 
-top-final: top-route handoff
+# The routed top's last misses are repaired as the partitions' are, when
+# ECO_BLOCKS names it.
+.PHONY: top-eco
+top-eco: top-route
+	$(top_late_env) $(STAGE) $(top_build) 5_3_extract 5_route.spef \
+	  $(top_build)/5_2_route.stamp $(load) flow/extract.tcl '$(top_setup)@TIMING' \
+	  -- $(early) $(OPENROAD) flow/extract.tcl
+	$(top_route_env) $(STAGE) $(top_build) 5_3_eco 5_eco.odb \
+	  $(top_build)/5_3_extract.stamp $(corners) flow/eco.tcl flow/$(top)/eco.tcl flow/$(top)/fences.tcl flow/report.tcl $(top_route_setup) flow/$(top)/port_reference.tcl \
+	  constraints/$(top).func.sdc \
+	  -- $(early) $(OPENROAD) flow/eco.tcl
+
+top_routed = $(call routed,$(top))
+top-final: $(if $(filter $(top),$(ECO_BLOCKS)),top-eco,top-route) handoff
 	$(top_late_env) $(STAGE) $(top_build) 6_1_finish 6_final.odb \
-	  $(top_build)/5_2_route.stamp $(top_views) $(corners) $(top_route_setup) flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
-	  -- env ROUTED_DB=5_route.odb $(OPENROAD) flow/finish.tcl
+	  $(top_build)/$(word 1,$(top_routed)).stamp $(top_views) $(corners) $(top_route_setup) flow/$(top)/port_reference.tcl flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
+	  -- env ROUTED_DB=$(word 2,$(top_routed)) $(OPENROAD) flow/finish.tcl
 	$(top_late_env) $(STAGE) $(top_build) 6_2_gds 6_final.gds \
 	  $(top_build)/6_1_finish.stamp flow/gds.py $(foreach partition,$(top_partitions),$(BUILD)/$(partition)/6_2_gds.stamp) \
 	  -- $(PYTHON_EXE) flow/gds.py $(top) $(top_build)/6_final.def $(top_build)/6_final.gds $(top_gds)
 	$(top_late_env) $(STAGE) $(top_build) 6_3_image 6_final.png \
 	  $(top_build)/6_1_finish.stamp flow/$(top)/image.py \
 	  -- $(PYTHON_EXE) flow/$(top)/image.py $(top_build)/6_final.def $(top_build)/6_final.png
+
+# The top's own views, one corner a session, for the chip's integration
+.PHONY: top-views
+top-views: top-final
+	@for corner in $(view_corners); do \
+	  $(top_late_env) $(STAGE) $(top_build) 7_views_$$corner views/$(top)_$$(echo $$corner | tr A-Z a-z).lib \
+	    $(top_build)/6_1_finish.stamp $(top_views) flow/platform.tcl flow/$(top)/views.tcl flow/$(top)/port_reference.tcl \
+	    $(top_setup) constraints/$(top).func.sdc \
+	    -- env VIEW_CORNER=$$corner $(OPENROAD) flow/$(top)/views.tcl || exit 1; \
+	done
 
 top-image: top-place
 	$(top_env) $(STAGE) $(top_build) 3_place_image 3_place.png \
@@ -333,7 +356,7 @@ ci-early:
 signoff: handoff
 	-signoff run signoff/ulrx_lane.toml -j 8 --out $(BUILD)/signoff/ulrx_lane
 	-signoff run signoff/ulrx_merge.toml -j 8 --out $(BUILD)/signoff/ulrx_merge
-	$(MAKE) top-final
+	$(MAKE) top-final top-views
 	-signoff run signoff/ulrx_top.toml -j 8 --out $(BUILD)/signoff/ulrx_top
 	@status=0; for check in flat-timing targets bus-plan scan-shift latency fourstate model check-faults; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \

@@ -20,7 +20,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+# The top's build, where the partitions are timing views, defines
+# ulrx_port_reference to find the register nearest the flat mean
+# (flow/ulrx_top/port_reference.tcl); every other session uses the helper.
+if {[info commands ulrx_port_reference] ne ""} {
+  set core [ulrx_port_reference clk]
+} else {
+  set core [at_mean_arrival clk]
+}
 set ring [at_mean_arrival ring_clk]
 
 # PHY STREAMS

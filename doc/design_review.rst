@@ -192,5 +192,5 @@ The last column names the test or run that covers each case. Results are kept in
    * - R4-6
      - The top's flow counts its port budgets from its own registers' mean, and flat timing from all registers, which lie an estimated 12 to 23 ps later at FF. The south station's early clock leaves ``txrd_out`` hold at +21 ps in the flow, so flat timing may see +9 to -2 ps.
      - minor
-     - None in this pass. Flat timing decides, and ``txrd_out`` gets hold margin if it fails.
+     - The top's build now chooses its port reference against an estimate of the flat mean, with each partition counted at its registers' number, pin arrival and view insertion (Design specification, section Clock trees; run top-route-6). The register chosen stands 14.1 ps from that estimate at the worse corner, about as far as the top's own mean (9.4 ps at SS, 14.4 ps at FF), because no top register scales from SS to FF as the partitions do. Flat timing decides, and ``txrd_out`` gets hold margin if it fails.
      - flat timing (open: no ``txrd_out`` port among the 20 worst hold paths of run flat-timing-1, and the south station's own registers miss hold by 14.9 ps at FF)

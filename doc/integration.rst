@@ -215,7 +215,7 @@ A session fails (exit 1) on any of these:
    * - slack
      - setup or hold WNS is negative
 
-Note that a full false path in the SDC would show as an unconstrained endpoint and fail the session. The top's SDCs have none. In the shift mode, OpenSTA disables the unconditional ``CLK`` to ``GCLK`` arc of the ICGx cells once case analysis sets their ``SE`` pin to 1, although the cell then passes the clock, and only a conditional falling arc is left. Every rising-edge flop behind a clock gate is then without a clock, so the shift sessions fail on unconstrained endpoints until this is resolved. After a link or parasitics failure the session stops before timing. A negative slack is printed as a FAIL line with its figure, and the reports are still written in full.
+Note that a full false path in the SDC would show as an unconstrained endpoint and fail the session. The top's SDCs have none. In the shift mode, OpenSTA disables the unconditional ``CLK`` to ``GCLK`` arc of the ICGx cells once case analysis sets their ``SE`` pin to 1, although the cell then passes the clock, and only a conditional falling arc is left. The session therefore moves the SDC's case analysis on ``scan_en`` from the port to the loads at the ends of its buffer tree (33,645 scan flops' ``SE`` pins, the only other loads being the 333 clock gates' ``SE`` pins) and leaves the gates' ``SE`` free, so that each gate keeps the clock arcs of an enabled gate and every gated register is clocked from its root. The setup and hold checks of the gates' ``ENA`` and ``SE`` pins are left out in the shift mode, because with ``SE`` high the gate ignores ``ENA`` and ``SE`` is steady while the chains shift, and the report says so in a NOTE. An earlier version gave each gate's output a generated clock of its own, and with 333 of them the session never left ``check_setup`` (run flat-timing-2-shift). The reset pipelines' first stages, whose only paths in the shift mode start at ``rst_n`` through the scan-mode bypass, are listed by ``check_setup`` although their ``set_max_delay`` bounds them, and are counted apart in a NOTE. After a link or parasitics failure the session stops before timing. A negative slack is printed as a FAIL line with its figure, and the reports are still written in full.
 
 Each session writes ``build/flat_timing/MODE_CORNER.rpt`` with the inputs, what was read, the instance count, any drivers without loads, any unconstrained endpoints, then for setup and for hold the WNS, the TNS, the number of failing endpoints and the 20 worst paths across all path groups. Its last line is the summary, one line for each mode and corner, which ``make flat-timing`` prints for all four. The log ``MODE_CORNER.log`` beside it gives the time of each step, and the run time and peak memory of the session. No figures are given here until the finished levels have been timed.
 

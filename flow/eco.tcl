@@ -48,9 +48,15 @@ foreach {layers adjustment} $layer_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+if {[file exists flow/$design/eco.tcl]} {
+  source flow/$design/eco.tcl
+}
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+if {[info commands eco_before_placement] ne ""} {
+  eco_before_placement
+}
 set locked {}
 dict for {name master} $masters {
   set inst [$block findInst $name]

@@ -83,3 +83,17 @@ Second attempt (merge-eco-2)
    [ERROR DRT-1231] Pin buf_wr_data\[53\]_reg/SE does not have access point
 
 It stopped 1 h 55 min in, in its third pass, on a pin whose net the repair had not touched: a hold buffer now abuts the flop and blocks the access that the old wire used. The ECO script now also reroutes every net of a cell that abuts a new or resized cell, and runs the router again, at most three times, after taking the wires off the net of a pin that it reports without an access point. That version has not yet run on the merge. A scratch run of it on the lane (run eco-lane-trial-4, a 12 ps hold margin, 153 new cells and 1,081 nets to route) met DRT-1231 in its third pass too, on ``u_context.context_record[1].fields[143]_reg/D``; the script read the pin from the router's log, took the net's wires off and started the router again, which had not finished at this commit. The build leaves the merge out of ``ECO_BLOCKS`` until it routes clean.
+
+Third attempt (merge-eco-3)
+---------------------------
+
+The ECO script of commit c89c96c, with the neighbours' nets and the router's retry, in a scratch folder on the routed merge of run merge-route-4 and its SPEF from ``flow/extract.tcl``, on eight threads. The repair gave the figures above again (setup -4.6 ps, hold +10.0 ps, 201 hold buffers), and 221 new or resized cells with their neighbours gave 1,066 nets to route, against 443 in merge-eco-2::
+
+   Number of violations = 5265     first pass
+   Number of violations = 1639     second pass
+   Completing 40% with 1589 violations.                 (third pass)
+   [ERROR DRT-1231] Pin buf_wr_data\[53\]_reg/SE does not have access point
+   ECO: buf_wr_data\[53\]_reg/SE has no access point, net873 routed again
+   Completing 50% with 3329 violations.                 (retry, first pass)
+
+The same pin stopped the router in the same pass, although its abutting cells' nets had been rerouted from the start, so the blockage is not a wire of a neighbour's net. The retry was stopped after 2 h 50 min in all, in its first pass, to give its cores to the top (run top-route-6). The pin's access, with the hold buffer beside the flop, is the next thing to look at: moving that one buffer a site away, or keeping hold buffers off the sites next to a scan flop's SE pin, before the router starts again.

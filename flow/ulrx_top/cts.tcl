@@ -378,19 +378,7 @@ proc pin_arrival {name corner} {
   return [sta::time_sta_ui $arrival]
 }
 
-# The views' own insertion at a corner, midway between their min and max
-# clock tree paths
-proc view_insertion {partition corner} {
-  set file [open [partition_view $partition $corner]]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    regexp "timing_type : $type;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(.(\[0-9.\]+)" $text -> value
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-}
+# view_insertion: flow/ulrx_top/port_reference.tcl
 
 set group_of {}
 foreach {fence flops} $station_flops {

@@ -74,6 +74,7 @@ set station_segment_buffer BUFx8_ASAP7_75t_L
 set station_leaf_buffer BUFx4_ASAP7_75t_L
 set station_skew {north 140 south 65} ;# ps at SS ahead of the other groups
 set hold_margin 10                 ;# ps, as in the partitions
+source flow/ulrx_top/port_reference.tcl
 
 # ROUTING
 set signal_layers M2-M7

@@ -1,0 +1,107 @@
+# PORT REFERENCE OF THE TOP'S BUILD
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival in the SDC). Sign-off reads the flat layout, where about
+# four registers in five stand inside the partitions. The top's build sees the
+# partitions as timing views, whose registers no session lists, so there the
+# mean was that of the top's own 7,159 registers: at FF some 25 ps earlier
+# than the flat mean (run top-route-5, 4_cts.groups.rpt of the alignment
+# trial), which showed the east ports' hold into the merge worse than sign-off
+# does and hid as much at the outputs. The top's SDC calls this procedure when
+# it exists, and the top's build defines it: it names the top register whose
+# arrival is nearest the flat mean at every corner, as at_mean_arrival does,
+# with each partition counted as its registers at its clk pin's arrival plus
+# its view's insertion. Other sessions, sign-off and the flat timing among
+# them, use at_mean_arrival itself.
+#
+# The register is chosen once, in the clock tree stage, and kept as a property
+# of the block, because a later session reads the SDC before its parasitics
+# and would choose from arrivals without wires.
+
+# The views' own insertion at a corner in ps, midway between their min and max
+# clock tree paths
+proc view_insertion {partition corner} {
+  set file [open [partition_view $partition $corner]]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(.(\[0-9.\]+)" $text -> value]} {
+      error "no $type in the $corner view of $partition"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Registers of each partition, counted in its synthesized netlist; scan
+# stitching and repair add or remove none.
+proc partition_register_count {partition} {
+  set file [open [file dirname $::build]/$partition/1_synth.v]
+  set count [regexp -all -line {^\s*(SDF|DFF|DHL|DLL|ASYNC_DFF)\w*\s} [read $file]]
+  close $file
+  if {!$count} {
+    error "no registers counted in the netlist of $partition"
+  }
+  return $count
+}
+
+proc ulrx_port_reference {clock} {
+  global ulrx_register_counts
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block "port reference $name"]
+  if {$property ne "NULL"} {
+    set pin [sta::find_pin [$property getValue]]
+    if {$pin eq "NULL"} {
+      error "ulrx_port_reference: the port reference [$property getValue] of $name is gone"
+    }
+    puts "port reference of $name: [$property getValue], as chosen in the clock tree stage"
+    return [list -clock $name -reference_pin $pin]
+  }
+  set total [dict size $pins]
+  set sums [dict map {corner mean} $means {expr {$mean * $total}}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![info exists ulrx_register_counts($master)]} {
+      set ulrx_register_counts($master) [partition_register_count $master]
+    }
+    set count $ulrx_register_counts($master)
+    set vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $arrivals $name]} {
+      error "no $name arrival at [$inst getName]/clk"
+    }
+    dict for {corner mean} $means {
+      set time [expr {[dict get $arrivals $name $corner] + [sta::time_ui_sta [view_insertion $master $corner]]}]
+      dict set sums $corner [expr {[dict get $sums $corner] + $count * $time}]
+    }
+    incr total $count
+  }
+  set flat [dict map {corner sum} $sums {expr {$sum / $total}}]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $flat $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "ulrx_port_reference: $name reaches no register upright"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  odb::dbStringProperty_create $block "port reference $name" $label
+  puts [format "port reference of %s: %s, %.1f ps from the flat mean (%s)" $name $label [sta::time_sta_ui $off] \
+    [join [lmap {corner time} $flat {format "%s %.1f" $corner [sta::time_sta_ui $time]}] ", "]]
+  return [list -clock $name -reference_pin $pin]
+}

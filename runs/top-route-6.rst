@@ -1,0 +1,105 @@
+top-route-6: the top on the final views and the new grid, routed, signed off, and repaired by ECO
+=================================================================================================
+
+``make top-final`` at the commit of this record, from the floorplan (the SDC had changed), on the partitions' final views of runs lane-views-5 and merge-views-5, with the grid, chain ends and txrd drivers of run top-route-5 and the partition alignment of trial top-cts-align-2. Placement repeats run top-route-5 exactly (the same ``3_place.odb``, byte for byte). Detailed route ran on six threads beside the merge's ECO trial on eight (run merge-eco-3).
+
+.. image:: ../doc/images/ulrx_top_final.png
+
+The routed top, drawn by ``flow/ulrx_top/image.py``: M7 over column A carries the txrd wires, partitions in black, the narrow M7 column straps beside every second txrd bit.
+
+Port reference
+--------------
+
+The port budgets count from the register nearest the mean clock arrival. In the top's build the partitions are timing views, so that mean was the top's own 7,159 registers', where sign-off averages over all 33,649. The build now estimates the flat mean, each partition counted with its registers at its pin's arrival plus its view's insertion, and chooses the top register nearest it at both corners in the clock tree stage (``flow/ulrx_top/port_reference.tcl``)::
+
+   port reference of clk: u_dispatch_xbar.g_stream[0].g_queue[0].u_queue.push_entry[3]_reg/CLK,
+     14.1 ps from the flat mean (SS 626.3, FF 380.2)
+
+The top's own mean was 635.7 ps at SS and 365.8 ps at FF (``4_cts.corners.rpt``), so the new choice stands about as far from the flat mean as the old one. No top register scales from SS to FF as the partitions' registers do. The clock tree's hold repair came out the same as in the alignment trial (1,647 hold buffers against 1,652, the east ports at +6.1 ps at FF against +6.0 ps).
+
+The choice is kept as a property of the block, because a stage that reads the SDC before its parasitics would choose again from arrivals without wires. A first version estimated placement parasitics ahead of the SDC in the global-route stage instead, which stopped the stage after global route with ``EST-0104 inconsistent parasitics state``.
+
+Global route and detailed route
+-------------------------------
+
+Global route converged with no overflow at the derate of 0.20, and its repair needed 71 hold buffers, where trial top-grt-align, on the tree of the fixed-step alignment and with the SDC read before any parasitics, had needed 634 and left -17.0 ps. Which of the two differences made the gain was not tried apart::
+
+   Total          3432885        706959           20.59%             0 /  0 /  0
+   setup   -50.257 ps at scan_out[9]        ->  -7.658 ps at scan_out[8]
+   hold    -12.040 ps at u_merge/page_valid ->  -12.040 ps (71 hold buffers, RSZ-0064)
+   detailed placement: 1,390 cells moved, at most 59.7 um, HPWL +2%
+
+The incremental route of the moved cells' nets now ended at once. The east ports' hold at the merge is held by their setup, which is 6.5 ps at ``page_valid`` and -3.5 ps at ``buf_wr_ready`` at SS, so repair cannot add delay there. The stage's own final report reads hold -58.3 ps on the txrd stations, because the txrd wires have no global route and no parasitics at that stage.
+
+Detailed route took 91 minutes on six threads (56 in run top-route-4, which ran alone)::
+
+   iteration 0   Number of violations = 15594
+   iteration 1   Number of violations = 2718
+   iteration 3   Number of violations = 103
+   iteration 11  Number of violations = 0
+
+.. list-table:: The routed top in the flow's own report (``6_final.corners.rpt``)
+   :header-rows: 1
+
+   * - corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - clock mean
+     - skew
+   * - SS
+     - -61.0 ps
+     - -2046.1 ps
+     - -5.0 ps
+     - 631.2 ps
+     - 195.8 ps
+   * - FF
+     - +138.4 ps
+     - 0.0 ps
+     - -5.3 ps
+     - 364.3 ps
+     - 123.3 ps
+
+Sign-off of the routed top (run top-signoff-3)
+----------------------------------------------
+
+``signoff run signoff/ulrx_top.toml -j 8`` on the routed top, 45 minutes, 39 of them in drc::
+
+   SIGNOFF FAIL ulrx_top (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, macros, power, lvs, parasitics, record; open: ir, slack, clocks, electrical, levels
+
+* ``lvs`` and ``macros`` now pass, and fail only because their pending rows had nothing left to cover. The short of run top-signoff-2 and the eight abstract differences are gone with the final views. ``drc`` passes.
+* Every netlist check stopped in yosys: ``Cannot add cell `\txrd_arrival_0' because a signal with the same name was already created``. Placement names each txrd arrival buffer and its output net alike, which a Verilog netlist cannot hold, and ``parasitics`` missed the same 524 nets. This stopped ``rtl``, ``structure``, ``crossings``, ``equiv``, ``power``, ``gatesim`` and, through the activity, ``ir``, so the new grid's drop was not measured.
+* slack: setup -61.0 ps at ``scan_out[8]`` in the functional mode and -35.2 ps inside (``opened_lane[2]_reg`` to the dispatch table's flags, 114 endpoints); hold -5.0 to -5.4 ps on 13 to 16 txrd station paths (``txrd_middle`` to ``txrd_out``) at every corner.
+* electrical: 355 slew pins at SS, the worst 360.8 ps on wide select nets in the dispatch crossbar's queues.
+* clocks: clock slew 69.4 ps at TT on 6 dispatch queue registers, against 60 ps.
+* record: the figures of runs/signoff.csv were those of top-signoff-2.
+
+The scan output path shows what the chain ends left: the chain-end flop stands beside its port on the west edge, but repair in the clock tree stage buffered its output as one tree with its functional loads, and the port's branch ran east to x 273 um and back through eight buffers::
+
+   u_dispatch_xbar.g_stream[1].g_queue[0].u_queue.push_entry[12]_reg/QN   778.8
+   wire2826/Y (BUFx12_ASAP7_75t_L)   at x 273.6 um                          1092.7
+   output1180/A   slew 273.6 ps                                             1241.6
+   scan_out[8]                                                              1301.6   slack -61.0
+
+ECO on the routed top
+---------------------
+
+``make top-final ECO_BLOCKS=ulrx_top`` adds the partitions' ECO stage to the top (``flow/extract.tcl``, ``flow/eco.tcl``) with a hook of the top's own (``flow/ulrx_top/eco.tcl``) that renames the 544 arrival nets, moves each scan output's buffer onto its chain-end flop's own output net (35 buffers removed on scan_out[4] to scan_out[9]), and joins the new cells to the fence they stand in. Repair then gave::
+
+   slew     12 nets, 24 buffers
+   setup    -4.652 ps left at u_merge/buf_wr_ready (14 resized, 2 inserted)
+   hold     -5.263 ps at txrd_out[92]_reg/D -> +9.439 ps (185 hold buffers, margin 10 ps)
+   ECO: 221 new or resized cells, 1693 nets to route
+
+A first try stopped in detailed placement (``DPL-0036``, 79 of 206 cells without a legal site), because the new cells inside the fences had joined none, and a second one on the region check (``DPL-0033``), because every cell outside a group had joined one, the locked ones too. Only new and resized cells now join.
+
+ECO_RESULT
+
+Not run or not measured
+-----------------------
+
+* IR drop of the new grid at sign-off (stopped by the netlist names in top-signoff-3).
+* The clock slew of the dispatch queue registers is not repaired by the ECO, which leaves clock nets alone.
+* The build still names the arrival nets alike in placement (``flow/ulrx_top/place.tcl``), and the ECO stage renames them. A top built without the ECO stage fails every netlist check.
+* ``fences.tcl`` repeats the two procedures of the clock tree stage, whose script still holds its own copy.
