@@ -208,13 +208,14 @@ top-route: top-grt
 	  -- $(early) $(OPENROAD) flow/detail_route.tcl
 
 # The routed top's last misses are repaired as the partitions' are, when
-# ECO_BLOCKS names it.
+# ECO_BLOCKS names it. Nothing else runs beside it in a build.
+TOP_ECO_THREADS ?= 12
 .PHONY: top-eco
 top-eco: top-route
 	$(top_late_env) $(STAGE) $(top_build) 5_3_extract 5_route.spef \
 	  $(top_build)/5_2_route.stamp $(load) flow/extract.tcl '$(top_setup)@TIMING' \
 	  -- $(early) $(OPENROAD) flow/extract.tcl
-	$(top_route_env) $(STAGE) $(top_build) 5_3_eco 5_eco.odb \
+	DESIGN=$(top) BUILD_DIR=$(top_build) THREADS=$(TOP_ECO_THREADS) $(STAGE) $(top_build) 5_3_eco 5_eco.odb \
 	  $(top_build)/5_3_extract.stamp $(corners) flow/eco.tcl flow/$(top)/eco.tcl flow/$(top)/fences.tcl flow/report.tcl $(top_route_setup) flow/$(top)/port_reference.tcl \
 	  constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/eco.tcl

@@ -141,7 +141,7 @@ Scan
 Hand-off views
 --------------
 
-``make handoff`` builds the partitions' views from their routed databases, and ``make top-final`` the top's layout. Each Liberty file is written in a session of its own, one corner at a time, from the partition's SDC without its input drivers, derates and uncertainty.
+``make handoff`` builds the partitions' views from their routed databases, ``make top-final`` the top's layout and ``make top-views`` the top's own abstract and timing models. Each Liberty file is written in a session of its own, one corner at a time, from the partition's SDC without its input drivers, derates and uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +154,10 @@ Hand-off views
      - ``build/ulrx_top/6_final.gds``, with the partitions' GDS merged in
    * - LEF
      - ``build/LEVEL/views/LEVEL.lef``, the abstract that the top places
-     - not built
+     - ``build/ulrx_top/views/ulrx_top.lef``
    * - Liberty
      - ``build/LEVEL/views/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - not built
+     - ``build/ulrx_top/views/ulrx_top_ss.lib``, ``_tt.lib``, ``_ff.lib``, with the partitions as their views
    * - netlist
      - ``build/LEVEL/6_final.v``, scan inserted
      - ``build/ulrx_top/6_final.v``, scan inserted
@@ -168,7 +168,7 @@ Hand-off views
      - ``constraints/LEVEL.func.sdc`` and ``.shift.sdc``; the view's own copy in ``views/``
      - ``constraints/ulrx_top.func.sdc`` and ``.shift.sdc``
 
-The top's own abstract and timing model are not written yet, since the block is integrated flat. Figures in the views that rest on the typical-only macro models are estimates.
+The top's timing models read the partitions' views of the same corner, and the port reference register that the top's clock tree stage chose. Its FF model gives a minimum clock tree path (249.6 ps) above its maximum (186.1 ps), as OpenSTA wrote it on the database of run top-route-4, and we have not traced why. The chip should time the block flat, with the netlists and SPEF of all three levels, as the flat timing does. Figures in the views that rest on the typical-only macro models are estimates.
 
 Flat timing
 -----------

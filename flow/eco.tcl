@@ -123,7 +123,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.con
 # net loses its wires and the route is run again.
 for {set attempt 1} {1} {incr attempt} {
   set log $build/reports/5_3_eco.route_$attempt.log
-  set status [catch {tee -file $log {detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -drc_report_iter_step 5 -verbose 1}} message]
+  set status [catch {tee -file $log "detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -drc_report_iter_step 5 -verbose 1"} message]
   if {!$status} {
     break
   }

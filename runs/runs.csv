@@ -112,8 +112,8 @@ ir-grid-trials,0761943 (scratch scripts),ulrx_top,IR drop (OpenROAD's own analys
 eco-lane-margin-40,0761943 (scratch script),ulrx_lane,ECO (repair only),,,,,,,,,"the ECO script on the routed lane with a 40 ps hold margin to force work: 4,790 hold buffers and then RSZ-0060 (maximum buffer count); the margin was lowered to 12 ps for the later lane trials"
 top-cts-one-loop,7d2e17b with the alignment folded into the group loop (scratch build),ulrx_top,clock tree (failed),,,,,,,,,"each partition as a group of its own in one balance loop, target the merge's registers: delay buffers ahead of the lanes unloaded the trunk's last net, the merge moved 10 ps earlier, and channel_0 ended 29.8 ps past the target ('clock balance stopped'); the alignment stays a loop of its own ahead of the groups"
 flat-timing-3,2710747,all,"flat timing (shift SS and FF, func FF)",565.3 (shift SS),0.0,"-22.1 (shift SS), -25.3 (shift FF), -25.3 (func FF)",,,,,,"the shift mode with scan_en held at the ends of its tree and the clock gates' SE free: 213 s and 245 s a session on two threads, where 333 generated clocks never left check_setup; func FF unchanged against the earlier script; on the finals of top-route-4, merge-route-4 and lane-route-3"
-top-cts-6,see top-route-6,ulrx_top,clock tree,-3.8,-3.8,+6.1 (FF),,,,,,"port reference chosen against the flat mean's estimate (push_entry[3]_reg, 14.1 ps from it, where the top's own mean was 9.4 and 14.4 ps from it); 1,647 hold buffers"
-top-route-6,see top-route-6,ulrx_top,"global route",-7.7 (scan_out[8]),-14.4,-12.0 (FF),0,,,,,"71 hold buffers (RSZ-0064 on the east ports, held by their setup); 1,390 cells moved up to 59.7 um; incremental route ended at once"
-top-route-6,see top-route-6,ulrx_top,"final, GDS",-61.0,-2046.1,"-5.0 (SS), -5.3 (FF)",0,0,109181,,,"detailed route 91 min on six threads beside an eight-thread ECO trial, 11 iterations; 355 slew violations; scan_out[8] -61.0 ps through a detour of its chain end's buffer tree"
-top-signoff-3,see top-route-6,ulrx_top,sign-off (whole),"-61.0 (scan_out[8]), -35.2 (inside)",,"-5.0 (SS), -5.3 (FF)",,0 (drc passes),,,,"SIGNOFF FAIL: lvs and macros pass (rows to remove); every netlist check and ir stopped in yosys on txrd_arrival_N, an instance and a net of the same name; 355 slew pins; clock slew 69.4 ps on 6 pins; 45 min"
+top-cts-6,f08379e,ulrx_top,clock tree,-3.8,-3.8,+6.1 (FF),,,,,,"port reference chosen against the flat mean's estimate (push_entry[3]_reg, 14.1 ps from it, where the top's own mean was 9.4 and 14.4 ps from it); 1,647 hold buffers"
+top-route-6,f08379e,ulrx_top,"global route",-7.7 (scan_out[8]),-14.4,-12.0 (FF),0,,,,,"71 hold buffers (RSZ-0064 on the east ports, held by their setup); 1,390 cells moved up to 59.7 um; incremental route ended at once"
+top-route-6,f08379e,ulrx_top,"final, GDS",-61.0,-2046.1,"-5.0 (SS), -5.3 (FF)",0,0,109181,,,"detailed route 91 min on six threads beside an eight-thread ECO trial, 11 iterations; 355 slew violations; scan_out[8] -61.0 ps through a detour of its chain end's buffer tree"
+top-signoff-3,f08379e,ulrx_top,sign-off (whole),"-61.0 (scan_out[8]), -35.2 (inside)",,"-5.0 (SS), -5.3 (FF)",,0 (drc passes),,,,"SIGNOFF FAIL: lvs and macros pass (rows to remove); every netlist check and ir stopped in yosys on txrd_arrival_N, an instance and a net of the same name; 355 slew pins; clock slew 69.4 ps on 6 pins; 45 min"
 merge-eco-3,c89c96c (scratch build),ulrx_merge,ECO (stopped in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"5265, 1639, then DRT-1231 and a retry","",,,"neighbours' nets rerouted too (1,066 nets): DRT-1231 again on buf_wr_data[53]_reg/SE in the third pass; the retry took the net's wires off and started again; stopped after 2 h 50 min for the top's cores"

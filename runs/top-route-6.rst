@@ -1,7 +1,7 @@
 top-route-6: the top on the final views and the new grid, routed, signed off, and repaired by ECO
 =================================================================================================
 
-``make top-final`` at the commit of this record, from the floorplan (the SDC had changed), on the partitions' final views of runs lane-views-5 and merge-views-5, with the grid, chain ends and txrd drivers of run top-route-5 and the partition alignment of trial top-cts-align-2. Placement repeats run top-route-5 exactly (the same ``3_place.odb``, byte for byte). Detailed route ran on six threads beside the merge's ECO trial on eight (run merge-eco-3).
+``make top-final`` at commit f08379e (the flow files as they stand there), from the floorplan (the SDC had changed), on the partitions' final views of runs lane-views-5 and merge-views-5, with the grid, chain ends and txrd drivers of run top-route-5 and the partition alignment of trial top-cts-align-2. Placement repeats run top-route-5 exactly (the same ``3_place.odb``, byte for byte). Detailed route ran on six threads beside the merge's ECO trial on eight (run merge-eco-3).
 
 .. image:: ../doc/images/ulrx_top_final.png
 
@@ -94,7 +94,13 @@ ECO on the routed top
 
 A first try stopped in detailed placement (``DPL-0036``, 79 of 206 cells without a legal site), because the new cells inside the fences had joined none, and a second one on the region check (``DPL-0033``), because every cell outside a group had joined one, the locked ones too. Only new and resized cells now join.
 
-ECO_RESULT
+The third try routed the 1,693 nets to no violation in eleven passes and 35 minutes on six threads::
+
+   iteration 0   Number of violations = 3464
+   iteration 3   Number of violations = 46
+   iteration 4   Number of violations = 0
+
+and then stopped on ``ODB-0269 Unable to open $build/reports/5_3_eco.drc.rpt to write markers``: the router's command went to ``tee`` in braces, so ``$build`` reached it unsubstituted, and the routed result was lost with the session. The command is now built in quotes, and the stage runs again on twelve threads (``TOP_ECO_THREADS``), since nothing else runs beside it in a build.
 
 Not run or not measured
 -----------------------

@@ -2,31 +2,31 @@
 
 SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It takes the PSDU words of a trigger-based PPDU from the four decoder clusters of the PHY, steers each user to one of four de-aggregation lanes, splits every A-MPDU into MPDUs, checks delimiters and FCS, parses the MAC header and writes each MPDU into the shared buffer with its descriptors. It keeps the block-ack scoreboards of 64 sessions and the last buffer-status report of each station, and it carries the transmit path's 544-bit read-data bus from its north edge to its south edge. It is written in SystemVerilog and built in ASAP7 for 1.0 GHz at SS, as a top (`ulrx_top`) holding four hardened lanes (`ulrx_lane`) and one hardened merge partition (`ulrx_merge`).
 
-![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-4, ff4ee0f)](doc/images/ulrx_top_final.png)
+![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-6, f08379e)](doc/images/ulrx_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4, 7aa4d52, and merge-signoff-4, 0761943). A repair on its routed database reaches -4.6 ps and +10.0 ps before rerouting (run merge-eco-1, 0761943); the first attempt broke in detailed route because extraction in the same session had dropped the router's patches, and the rerouted ECO (run merge-eco-2, 2010ff9) stopped in its third routing pass on a pin that a new hold buffer had blocked (DRT-1231), so the build leaves the merge's ECO off until it routes clean. The top routes with no overflow and no router violation (run top-route-4, ff4ee0f). Its run (top-signoff-2, 602e5e5) fails LVS on one short into lane 0 and leaves slack (setup -61.7 ps inside, -100.8 ps on a scan output in the functional mode, hold -22.1 ps), slew, clock slew, the early abstract's obstructions and IR drop (7.3% against 2.0%) open. The causes of the IR drop are found and the grid is changed, and the top is now built on the final views, but that build stopped in global route (run top-route-5, 4fe5b17), so the top's figures are still those of top-route-4 (ff4ee0f). Flat timing across the three levels gives setup -108.1 ps at SS and hold -25.3 ps at FF in the functional mode, and did not finish in the shift mode (runs flat-timing-1, ff4ee0f, and flat-timing-2-shift, 4fe5b17). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4, 7aa4d52, and merge-signoff-4, 0761943). A repair on its routed database reaches -4.6 ps and +10.0 ps before rerouting (run merge-eco-1, 0761943), but the reroute stopped twice on the same pin without an access point (DRT-1231 on `buf_wr_data[53]_reg/SE`, runs merge-eco-2, 2010ff9, and merge-eco-3, c89c96c), so the build leaves the merge's ECO off. The top is now built on the partitions' final views with the changed power grid, and routes with no overflow and no router violation (run top-route-6, f08379e). Its run (top-signoff-3, f08379e) passes LVS, the macro check and DRC, which the early abstract had failed before, and fails every netlist check, because placement named each txrd arrival buffer and its output net alike. It leaves slack (setup -61.0 ps on `scan_out[8]` in the functional mode, -35.2 ps inside, hold -5.3 ps on the txrd stations), 355 slew pins and clock slew on 6 pins open, and the IR drop of the new grid unmeasured. An ECO stage on the routed top renames those nets, takes out the scan outputs' detours and repairs slew and hold. Its first route ended with no violation and was lost to an error of the script in writing the router's report, and it runs again (run top-route-6). Flat timing across the three levels gives setup -108.1 ps at SS and hold -25.3 ps at FF in the functional mode (run flat-timing-1, ff4ee0f), and now finishes in the shift mode too, with hold -22.1 ps at SS and -25.3 ps at FF on the same finals (run flat-timing-3, 2710747). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -85.1 ps (-4.6 ps estimated after the routed-database repair, before rerouting); top -61.7 ps inside and -100.8 ps on a scan output in the functional mode (sign-off, the partitions by their views); flat -108.1 ps | lane-signoff-5 0761943, merge-signoff-4 0761943, merge-eco-1 0761943, top-route-4 ff4ee0f, flat-timing-1 ff4ee0f |
-| hold at FF | >= 0 | lane +6.0 ps; merge -25.3 ps (18 scan links); top -16.3 ps at FF and -22.1 ps at SS (txrd stations); flat -25.3 ps at FF | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f, flat-timing-1 ff4ee0f |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -85.1 ps (-4.6 ps estimated after the routed-database repair, before rerouting); top -61.0 ps on `scan_out[8]` in the functional mode and -35.2 ps inside (sign-off, the partitions by their views); flat -108.1 ps on the finals of top-route-4 | lane-signoff-5 0761943, merge-signoff-4 0761943, merge-eco-1 0761943, top-signoff-3 f08379e, flat-timing-1 ff4ee0f |
+| hold at FF | >= 0 | lane +6.0 ps; merge -25.3 ps (18 scan links); top -5.3 ps at FF and -5.0 ps at SS (txrd stations); flat -25.3 ps at FF on the finals of top-route-4 | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52, top-signoff-3 f08379e, flat-timing-1 ff4ee0f |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge and the top miss hold in both modes (scan links, txrd stations); all 13 chains shift clean flat through the three final databases | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5, scan-shift-5 1393a18 |
 | port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port-register skew 14.8 ps); the merge's port registers spread 53.5 ps against 50 ps; the top's SDC checks pass, and its only port miss is lane 3's scan output in the functional mode (-100.8 ps against the project's 400 ps) | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5 |
 | utilization | lanes 54%, merge 52% | lane 54.3%; merge 54.1%, 0.1 point outside the 2-point band | lane-route-3 fe4ec94, merge-route-4 7aa4d52 |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with the txrd bus on M7 (104.3 mm) and no router violation; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with no router violation; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-6 f08379e |
 | SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 1.13% (VDD) and 1.01% (VSS) over its 1.0% share; top 7.27% (VSS) and 6.83% (VDD) over its 2.0% share; OpenROAD's own analysis of the top's cells alone at SS reads 12.6 mV (VDD) and 10.5 mV (VSS) on the changed top grid against 28.5 and 57.7 mV on the routed one, an estimate that leaves out the partitions' current | lane-signoff-5 0761943, merge-signoff-4 0761943, top-signoff-2 602e5e5, ir-grid-trials 0761943 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 1.13% (VDD) and 1.01% (VSS) over its 1.0% share; top 7.27% (VSS) and 6.83% (VDD) over its 2.0% share on the old grid; on the changed grid, routed in top-route-6, sign-off could not measure it (top-signoff-3 stopped on the netlist names); OpenROAD's own analysis of the top's cells alone at SS reads 12.6 mV (VDD) and 10.5 mV (VSS) on the changed grid against 28.5 and 57.7 mV on the old one, an estimate that leaves out the partitions' current | lane-signoff-5 0761943, merge-signoff-4 0761943, top-signoff-2 602e5e5, top-signoff-3 f08379e, ir-grid-trials 0761943 |
 | input rate (workload) | at least 95% | 100% | rtl-freeze-1 96af347 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 96af347 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-3 96af347 |
 | credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-3 96af347 |
 | coverage | 90% of lines and branches | top 99.8% and 99.8% on the frozen RTL; lane configuration 100% and 100%; merge 97.7% and 95.3% on the RTL before the freeze | rtl-freeze-1 96af347, lane-signoff-2 fe4ec94, coverage-1 d0ac4bc |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | rtl-freeze-1 96af347, lane-signoff-2 fe4ec94, mutants-4 7d03df5 |
-| cells | about 120,000 as placed | lane 22,660 routed (x 4), merge 26,303 routed, top 37,465 at global route with 6,529 taps: about 154,000 | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
+| cells | about 120,000 as placed | lane 22,660 routed (x 4), merge 26,303 routed, top 37,874 at global route with 6,529 taps: about 154,000 | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-6 f08379e |
 
 The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 429.3 x 202.0 um, derived in the specification from the synthesized areas of the frozen RTL (section Outline as built; floorplan of run top-route-2, 5000a1a).
 
@@ -42,21 +42,21 @@ Closed at this commit:
 - the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-2, fe4ec94, and lane-signoff-5, 0761943)
 - GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4, 7aa4d52, and top-route-4, ff4ee0f)
 - the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3, 7aa4d52, and top-route-4, ff4ee0f)
-- flat timing of the three levels on their final netlists and parasitics in the functional mode (run flat-timing-1, ff4ee0f)
+- flat timing of the three levels on their final netlists and parasitics in the functional mode (run flat-timing-1, ff4ee0f), and in the shift mode (run flat-timing-3, 2710747)
+- the top on the partitions' final views: LVS, the macro check and DRC pass (run top-signoff-3, f08379e)
 - own scripts for the targets that the sign-off tool does not measure, flat timing and the bus-plan check, each seen to fail on a bad input (`scripts/`, `tests/faults/`)
 
 Open, each with its figure in `signoff/pending`:
 
 - the merge's slack (setup -85.1 ps, hold -25.3 ps), port-register skew, clock slew at the landing registers, slew and IR drop (runs merge-route-4 7aa4d52, merge-signoff-4 0761943); the ECO stage on the routed merge (`flow/extract.tcl`, `flow/eco.tcl`) repairs setup to -4.6 ps and hold to +10.0 ps before rerouting, and its rerouted run (merge-eco-2, 2010ff9) fell to 1,530 violations in two passes of the detailed router and then stopped on a pin without an access point (DRT-1231), which the script now handles but has not yet run on the merge; a leaf buffer of lane 0's landing tree stands 72 um from its 14 sinks (171.9 ps of clock slew), which the ECO does not touch
-- the top's build on the final views (run top-route-5, 4fe5b17): global route converges with a derate of 0.20, but its hold repair puts some 400 buffers on the east ports' paths into the merge, which it cannot mend, detailed placement pushes cells up to 59 um through the full east strip, and the incremental route did not end in 75 minutes; the cause is the partitions' insertion, since the top balances both to the planned 310 ps at SS while the merge's registers lie 35 ps (SS) and 66 ps (FF) after the top's own (design review R4-3), so the next build balances each partition to the insertion of its own view
-- the top's slack of run top-route-4 (ff4ee0f): the scan outputs in the functional mode, now driven by top flops beside the ports (-41.9 ps at global route in top-route-5, 4fe5b17, where the chain ends then drove wide nets; they now take lightly loaded flops), the dispatch table's flags and the txrd stations' hold; slew on the register read bus and on the txrd wires, now driven by INVx8 (runs top-route-4 ff4ee0f, top-route-5 4fe5b17)
-- the top's LVS short of `net5882` into lane 0 and the macro check's eight differences, both from the early abstract on which top-route-4 (ff4ee0f) was routed; the build now uses the final views, not yet routed (runs top-signoff-2 602e5e5, top-route-5 4fe5b17)
-- the top's IR drop, 7.3% on VSS and 6.8% on VDD against its 2.0% share (run top-signoff-2, 602e5e5): no M7 strap stood over the txrd column, and the rail at the top of each band of rows below a partition was fed only from the column's ends; the changed grid (narrow column straps, M8 pairs in both strips, a grid halo of 0.9 um) is not yet routed (run top-route-5, 4fe5b17)
-- flat timing in the shift mode, whose sessions with 333 generated clocks did not finish their check for unconstrained endpoints in an hour, three times (runs flat-timing-1 ff4ee0f, flat-timing-2-shift 4fe5b17)
+- the top's slack (run top-signoff-3, f08379e): `scan_out[8]` and `[9]` in the functional mode (-61.0 ps), whose chain-end flops stand beside their ports but whose port branches the clock tree stage's repair buffered into their functional trees, out to x 273 um and back; the dispatch table's flags from `opened_lane` (-35.2 ps, 114 endpoints); hold on 16 txrd station paths (-5.3 ps); 355 slew pins on the dispatch crossbar's select nets and clock slew on 6 dispatch queue registers (69.4 ps at TT against 60 ps)
+- the top's netlist checks and IR drop (run top-signoff-3, f08379e): placement names each txrd arrival buffer and its output net alike (`txrd_arrival_N`), which stops yosys in every netlist check and in the activity for IR drop; the top's ECO stage renames the nets (`flow/ulrx_top/eco.tcl`), and `flow/ulrx_top/place.tcl` still names them alike
+- the top's IR drop on the changed grid, not measured at sign-off (see above); 7.3% on VSS and 6.8% on VDD on the old grid (run top-signoff-2, 602e5e5)
+- flat timing on the finals of top-route-6: not run; on those of top-route-4 the shift mode misses hold by 22.1 ps at SS (txrd stations) and 25.3 ps at FF (the merge's scan links), and the functional mode as in flat-timing-1 (run flat-timing-3, 2710747)
 - the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range (run bus-plan-2, ff4ee0f)
 - the common insertion delay: lane 295.7 ps and merge 320.6 ps extracted against 310 ps (runs lane-route-3 fe4ec94, merge-route-4 7aa4d52, targets-3 602e5e5; design review R4-3)
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
-- the top's own LEF and Liberty views are not built; the partitions' views and every level's GDS, netlist, SPEF and SDC are (Integration notes, section Hand-off views)
+- the top's own LEF and Liberty views: `make top-views` writes them (Integration notes, section Hand-off views), but not yet on a routed top that passes sign-off
 
 ## Layout of the repository
 
