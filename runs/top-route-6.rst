@@ -94,9 +94,11 @@ ECO on the routed top
 
 A first try stopped in detailed placement (``DPL-0036``, 79 of 206 cells without a legal site), because the new cells inside the fences had joined none, and a second one on the region check (``DPL-0033``), because every cell outside a group had joined one, the locked ones too. Only new and resized cells now join.
 
-The third try routed the 1,693 nets to no violation in eleven passes and 35 minutes on six threads::
+The third try routed the 1,693 nets to no violation in five passes and about 40 minutes on six threads::
 
    iteration 0   Number of violations = 3464
+   iteration 1   Number of violations = 272
+   iteration 2   Number of violations = 176
    iteration 3   Number of violations = 46
    iteration 4   Number of violations = 0
 
