@@ -117,3 +117,4 @@ top-route-6,f08379e,ulrx_top,"global route",-7.7 (scan_out[8]),-14.4,-12.0 (FF),
 top-route-6,f08379e,ulrx_top,"final, GDS",-61.0,-2046.1,"-5.0 (SS), -5.3 (FF)",0,0,109181,,,"detailed route 91 min on six threads beside an eight-thread ECO trial, 11 iterations; 355 slew violations; scan_out[8] -61.0 ps through a detour of its chain end's buffer tree"
 top-signoff-3,f08379e,ulrx_top,sign-off (whole),"-61.0 (scan_out[8]), -35.2 (inside)",,"-5.0 (SS), -5.3 (FF)",,0 (drc passes),,,,"SIGNOFF FAIL: lvs and macros pass (rows to remove); every netlist check and ir stopped in yosys on txrd_arrival_N, an instance and a net of the same name; 355 slew pins; clock slew 69.4 ps on 6 pins; 45 min"
 merge-eco-3,c89c96c (scratch build),ulrx_merge,ECO (stopped in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"5265, 1639, then DRT-1231 and a retry","",,,"neighbours' nets rerouted too (1,066 nets): DRT-1231 again on buf_wr_data[53]_reg/SE in the third pass; the retry took the net's wires off and started again; stopped after 2 h 50 min for the top's cores"
+top-eco-6,078a96b,ulrx_top,"ECO, final, GDS",-5.4 (buf_wr_ready into the merge),-6.6,"-4.4 (SS), -4.6 (FF)",,0,,,,"the top's ECO stage on the routed top-route-6: 544 arrival nets renamed, 35 detour buffers of scan_out[4] to [9] removed, 24 slew buffers, 14 resized, 185 hold buffers; 1,693 nets rerouted to 0 violations in five passes, 29 min on twelve threads, 0 antenna violations; slew violations 355 to 5"

@@ -102,7 +102,31 @@ The third try routed the 1,693 nets to no violation in five passes and about 40 
    iteration 3   Number of violations = 46
    iteration 4   Number of violations = 0
 
-and then stopped on ``ODB-0269 Unable to open $build/reports/5_3_eco.drc.rpt to write markers``: the router's command went to ``tee`` in braces, so ``$build`` reached it unsubstituted, and the routed result was lost with the session. The command is now built in quotes, and the stage runs again on twelve threads (``TOP_ECO_THREADS``), since nothing else runs beside it in a build.
+and then stopped on ``ODB-0269 Unable to open $build/reports/5_3_eco.drc.rpt to write markers``: the router's command went to ``tee`` in braces, so ``$build`` reached it unsubstituted, and the routed result was lost with the session. The command is now built in quotes, and the stage ran again on twelve threads (``TOP_ECO_THREADS``), since nothing else runs beside it in a build. It gave the same passes (3464, 272, 176, 46, 0) in 29 minutes for the whole stage, and the finishing stage then read:
+
+.. list-table:: The flow's own report before and after the ECO (``5_3_eco_before`` and ``6_final.corners.rpt``)
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - after the ECO
+   * - setup WNS at SS
+     - -61.0 ps (116 endpoints)
+     - -5.4 ps (3 endpoints)
+   * - setup TNS at SS
+     - -2046.1 ps
+     - -6.6 ps
+   * - hold WNS at SS and FF
+     - -5.0 and -5.3 ps (16 endpoints)
+     - -4.4 and -4.6 ps (2 endpoints)
+   * - slew violations at SS
+     - 355
+     - 5
+   * - clock skew at SS
+     - 195.8 ps
+     - 196.6 ps
+
+What is left: ``buf_wr_ready`` into the merge at -5.4 ps, the east port whose hold and setup windows meet (above); two dispatch table flags from a PHY ingress reset flop at -0.7 and -0.5 ps; hold on ``txrd_out[141]`` and ``[541]`` at -4.6 and -4.4 ps; slew at the inputs of two arrival buffers at the end of their txrd wires (322.2 and 320.8 ps), which the ECO does not touch since the wires are fixed, and on three queue entries (up to 320.1 ps).
 
 Not run or not measured
 -----------------------
