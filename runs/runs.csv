@@ -118,3 +118,7 @@ top-route-6,f08379e,ulrx_top,"final, GDS",-61.0,-2046.1,"-5.0 (SS), -5.3 (FF)",0
 top-signoff-3,f08379e,ulrx_top,sign-off (whole),"-61.0 (scan_out[8]), -35.2 (inside)",,"-5.0 (SS), -5.3 (FF)",,0 (drc passes),,,,"SIGNOFF FAIL: lvs and macros pass (rows to remove); every netlist check and ir stopped in yosys on txrd_arrival_N, an instance and a net of the same name; 355 slew pins; clock slew 69.4 ps on 6 pins; 45 min"
 merge-eco-3,c89c96c (scratch build),ulrx_merge,ECO (stopped in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"5265, 1639, then DRT-1231 and a retry","",,,"neighbours' nets rerouted too (1,066 nets): DRT-1231 again on buf_wr_data[53]_reg/SE in the third pass; the retry took the net's wires off and started again; stopped after 2 h 50 min for the top's cores"
 top-eco-6,078a96b,ulrx_top,"ECO, final, GDS",-5.4 (buf_wr_ready into the merge),-6.6,"-4.4 (SS), -4.6 (FF)",,0,,,,"the top's ECO stage on the routed top-route-6: 544 arrival nets renamed, 35 detour buffers of scan_out[4] to [9] removed, 24 slew buffers, 14 resized, 185 hold buffers; 1,693 nets rerouted to 0 violations in five passes, 29 min on twelve threads, 0 antenna violations; slew violations 355 to 5"
+flat-timing-4,4c235c4,all,flat timing (all four sessions),-85.1 (func SS),-872.5,"-4.4 (SS), -25.3 (FF)",,,,,,"on the top after its ECO (top-route-6): the top's own misses are down to two txrd station hold paths; the merge's block-ack path and scan links as in merge-signoff-4; the east ports into the merge miss setup by up to 25.7 ps at SS; 234 to 288 s a session on one thread"
+bus-plan-3,4c235c4,ulrx_top,bus-plan check (routed),,,,,,,,,"on the top after its ECO (top-route-6): pins, order, stations and feedthroughs pass; the layer rule fails on 43 of 549 txrd nets (4 of 548 in bus-plan-2), which step to M5 and M6 beside the new M7 column straps, and on every lane bus"
+top-signoff-4,4c235c4,ulrx_top,sign-off (whole),-6.4 (buf_wr_ready into the merge),,"-4.4 (SS), -4.6 (FF)",,0 (drc passes),,,,"SIGNOFF FAIL only on the ir row left in pending: 24 passed; IR drop 1.16% (VDD) and 0.97% (VSS) within the 2.0% share; every netlist check passes with the arrival nets renamed; open: slack, clocks (70.3 ps on 6 pins), electrical (5 slew pins), levels; 47 min"
+targets-7,4c235c4,all,project target checks,,,,,,,,,"IR share passes (2.29% VDD, 1.97% VSS with the merge); utilization of the merge 54.1% against 52 +- 2 and the common insertion delay (lane 295.7, merge 320.6 ps) fail; SLVT 0% at every level"

@@ -41,16 +41,16 @@ ulrx_top,bench_input_rate_pct,100
 ulrx_top,bench_short_mpdu_rate_pct,100
 ulrx_top,bench_window_end_ns,9393
 ulrx_top,bench_window_start_ns,5393
-ulrx_top,cell_area_um2,5404.79
+ulrx_top,cell_area_um2,5429.29
 ulrx_top,core_area_um2,86020.8
 ulrx_top,die_area_um2,86701.4
 ulrx_top,excepted_endpoints,1312
 ulrx_top,exceptions,28
-ulrx_top,hold_slack_ns,-0.022095
+ulrx_top,hold_slack_ns,-0.005034
 ulrx_top,max_delays_ns,1
 ulrx_top,period_ns,1
-ulrx_top,power_mw,14.4533
-ulrx_top,setup_slack_ns,-0.100843
+ulrx_top,power_mw,85.5784
+ulrx_top,setup_slack_ns,-0.006449
 ulrx_top,synth_cells,26118
 ulrx_top,timed_endpoints,32787
-ulrx_top,wire_length_um,553594
+ulrx_top,wire_length_um,518913

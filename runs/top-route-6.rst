@@ -128,10 +128,29 @@ and then stopped on ``ODB-0269 Unable to open $build/reports/5_3_eco.drc.rpt to 
 
 What is left: ``buf_wr_ready`` into the merge at -5.4 ps, the east port whose hold and setup windows meet (above); two dispatch table flags from a PHY ingress reset flop at -0.7 and -0.5 ps; hold on ``txrd_out[141]`` and ``[541]`` at -4.6 and -4.4 ps; slew at the inputs of two arrival buffers at the end of their txrd wires (322.2 and 320.8 ps), which the ECO does not touch since the wires are fixed, and on three queue entries (up to 320.1 ps).
 
+Sign-off after the ECO (run top-signoff-4)
+------------------------------------------
+
+``signoff run signoff/ulrx_top.toml -j 10 --record`` at commit 4c235c4 on the top after its ECO, 47 minutes::
+
+   SIGNOFF FAIL ulrx_top (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical, levels
+
+With the arrival nets renamed, every netlist check passes (``rtl``, ``structure``, ``crossings``, ``equiv``, ``power``, ``gatesim``, ``parasitics``), and so do ``lvs``, ``macros``, ``drc`` and ``routing``. ``ir`` fails only because its pending row had nothing left to cover, and the row is gone. The changed grid holds the top's drop within its share::
+
+   VDD   Worstcase IR drop: 8.11e-03 V   Percentage drop  : 1.16 %    (6.83% on the old grid, top-signoff-2)
+   VSS   Worstcase IR drop: 6.78e-03 V   Percentage drop  : 0.97 %    (7.27%)
+
+* slack: setup -6.4 ps at SS on ``buf_wr_ready`` into the merge (4 endpoints); hold -4.4 ps at SS, -5.0 ps at TT and -4.6 ps at FF on ``txrd_middle[141]`` and ``[541]`` to ``txrd_out``, the two paths that the ECO's reroute left short.
+* electrical: 5 slew pins at SS, the worst 322.2 ps at ``txrd_arrival_5/A``.
+* clocks: 70.3 ps at TT on the same 6 dispatch queue registers.
+* levels: the merge's own run is OPEN.
+
+The project's IR-share check then passes with the merge as the worst partition (2.29% on VDD and 1.97% on VSS against 3%, run targets-7).
+
 Not run or not measured
 -----------------------
 
-* IR drop of the new grid at sign-off (stopped by the netlist names in top-signoff-3).
+* A second ECO round for the last two hold paths, the east port's setup and the slew pins.
 * The clock slew of the dispatch queue registers is not repaired by the ECO, which leaves clock nets alone.
 * The build still names the arrival nets alike in placement (``flow/ulrx_top/place.tcl``), and the ECO stage renames them. A top built without the ECO stage fails every netlist check.
 * ``fences.tcl`` repeats the two procedures of the clock tree stage, whose script still holds its own copy.

@@ -4,14 +4,14 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-6, f08379e)](doc/images/ulrx_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4, 7aa4d52, and merge-signoff-4, 0761943). A repair on its routed database reaches -4.6 ps and +10.0 ps before rerouting (run merge-eco-1, 0761943), but the reroute stopped twice on the same pin without an access point (DRT-1231 on `buf_wr_data[53]_reg/SE`, runs merge-eco-2, 2010ff9, and merge-eco-3, c89c96c), so the build leaves the merge's ECO off. The top is now built on the partitions' final views with the changed power grid, and routes with no overflow and no router violation (run top-route-6, f08379e). Its run (top-signoff-3, f08379e) passes LVS, the macro check and DRC, which the early abstract had failed before, and fails every netlist check, because placement named each txrd arrival buffer and its output net alike. It leaves slack (setup -61.0 ps on `scan_out[8]` in the functional mode, -35.2 ps inside, hold -5.3 ps on the txrd stations), 355 slew pins and clock slew on 6 pins open, and the IR drop of the new grid unmeasured. An ECO stage on the routed top renames those nets, takes out the scan outputs' detours and repairs slew and hold. Its first route ended with no violation and was lost to an error of the script in writing the router's report, and it runs again (run top-route-6). Flat timing across the three levels gives setup -108.1 ps at SS and hold -25.3 ps at FF in the functional mode (run flat-timing-1, ff4ee0f), and now finishes in the shift mode too, with hold -22.1 ps at SS and -25.3 ps at FF on the same finals (run flat-timing-3, 2710747). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4, 7aa4d52, and merge-signoff-4, 0761943). A repair on its routed database reaches -4.6 ps and +10.0 ps before rerouting (run merge-eco-1, 0761943), but the reroute stopped twice on the same pin without an access point (DRT-1231 on `buf_wr_data[53]_reg/SE`, runs merge-eco-2, 2010ff9, and merge-eco-3, c89c96c), so the build leaves the merge's ECO off. The top is now built on the partitions' final views with the changed power grid, and routes with no overflow and no router violation (run top-route-6, f08379e). Its first run (top-signoff-3, f08379e) passed LVS, the macro check and DRC, which the early abstract had failed before, and stopped in every netlist check, because placement named each txrd arrival buffer and its output net alike. An ECO stage on the routed top renames those nets, takes out the scan outputs' detours and repairs slew and hold, and reroutes clean (run top-route-6, 078a96b). Its run (top-signoff-4, 4c235c4) passes 24 checks, IR drop among them (1.16% on VDD and 0.97% on VSS against the top's 2.0% share, 7.27% before the grid was changed), and leaves slack (setup -6.4 ps on `buf_wr_ready` into the merge, hold -4.6 ps on two txrd station paths), 5 slew pins, clock slew on 6 pins and the merge's open run open. Flat timing across the three levels, on the top after its ECO, gives setup -85.1 ps at SS (the merge's block-ack path, and the east ports into the merge up to -25.7 ps) and hold -4.4 ps at SS and -25.3 ps at FF (the merge's scan links), in both modes (run flat-timing-4, 4c235c4). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -85.1 ps (-4.6 ps estimated after the routed-database repair, before rerouting); top -61.0 ps on `scan_out[8]` in the functional mode and -35.2 ps inside (sign-off, the partitions by their views); flat -108.1 ps on the finals of top-route-4 | lane-signoff-5 0761943, merge-signoff-4 0761943, merge-eco-1 0761943, top-signoff-3 f08379e, flat-timing-1 ff4ee0f |
-| hold at FF | >= 0 | lane +6.0 ps; merge -25.3 ps (18 scan links); top -5.3 ps at FF and -5.0 ps at SS (txrd stations); flat -25.3 ps at FF on the finals of top-route-4 | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52, top-signoff-3 f08379e, flat-timing-1 ff4ee0f |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -85.1 ps (-4.6 ps estimated after the routed-database repair, before rerouting); top -6.4 ps on `buf_wr_ready` into the merge after its ECO, -61.0 ps before (sign-off, the partitions by their views); flat -85.1 ps, the merge's own path | lane-signoff-5 0761943, merge-signoff-4 0761943, merge-eco-1 0761943, top-signoff-3 f08379e, top-signoff-4 4c235c4, flat-timing-4 4c235c4 |
+| hold at FF | >= 0 | lane +6.0 ps; merge -25.3 ps (18 scan links); top -4.6 ps at FF and -4.4 ps at SS on two txrd station paths after its ECO; flat -25.3 ps at FF (the merge's scan links) | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52, top-signoff-4 4c235c4, flat-timing-4 4c235c4 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge and the top miss hold in both modes (scan links, txrd stations); all 13 chains shift clean flat through the three final databases | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5, scan-shift-5 1393a18 |
@@ -19,7 +19,7 @@ The design is **not signed off**. The RTL is frozen at commit 96af347. Every lev
 | utilization | lanes 54%, merge 52% | lane 54.3%; merge 54.1%, 0.1 point outside the 2-point band | lane-route-3 fe4ec94, merge-route-4 7aa4d52 |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with no router violation; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-6 f08379e |
 | SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 1.13% (VDD) and 1.01% (VSS) over its 1.0% share; top 7.27% (VSS) and 6.83% (VDD) over its 2.0% share on the old grid; on the changed grid, routed in top-route-6, sign-off could not measure it (top-signoff-3 stopped on the netlist names); OpenROAD's own analysis of the top's cells alone at SS reads 12.6 mV (VDD) and 10.5 mV (VSS) on the changed grid against 28.5 and 57.7 mV on the old one, an estimate that leaves out the partitions' current | lane-signoff-5 0761943, merge-signoff-4 0761943, top-signoff-2 602e5e5, top-signoff-3 f08379e, ir-grid-trials 0761943 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 1.13% (VDD) and 1.01% (VSS) over its 1.0% share; top 1.16% (VDD) and 0.97% (VSS) on the changed grid, within its 2.0% share, and 7.27% (VSS) on the old one; top plus the merge 2.29% (VDD) and 1.97% (VSS) against 3%; OpenROAD's own analysis of the top's cells alone at SS reads 12.6 mV (VDD) and 10.5 mV (VSS) on the changed grid against 28.5 and 57.7 mV on the old one, an estimate that leaves out the partitions' current | lane-signoff-5 0761943, merge-signoff-4 0761943, top-signoff-2 602e5e5, top-signoff-4 4c235c4, targets-7 4c235c4, ir-grid-trials 0761943 |
 | input rate (workload) | at least 95% | 100% | rtl-freeze-1 96af347 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 96af347 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-3 96af347 |
@@ -43,20 +43,20 @@ Closed at this commit:
 - GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4, 7aa4d52, and top-route-4, ff4ee0f)
 - the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3, 7aa4d52, and top-route-4, ff4ee0f)
 - flat timing of the three levels on their final netlists and parasitics in the functional mode (run flat-timing-1, ff4ee0f), and in the shift mode (run flat-timing-3, 2710747)
-- the top on the partitions' final views: LVS, the macro check and DRC pass (run top-signoff-3, f08379e)
+- the top on the partitions' final views: LVS, the macro check, DRC, the netlist checks and IR drop pass (runs top-signoff-3, f08379e, and top-signoff-4, 4c235c4)
 - own scripts for the targets that the sign-off tool does not measure, flat timing and the bus-plan check, each seen to fail on a bad input (`scripts/`, `tests/faults/`)
 
 Open, each with its figure in `signoff/pending`:
 
 - the merge's slack (setup -85.1 ps, hold -25.3 ps), port-register skew, clock slew at the landing registers, slew and IR drop (runs merge-route-4 7aa4d52, merge-signoff-4 0761943); the ECO stage on the routed merge (`flow/extract.tcl`, `flow/eco.tcl`) repairs setup to -4.6 ps and hold to +10.0 ps before rerouting, and its rerouted run (merge-eco-2, 2010ff9) fell to 1,530 violations in two passes of the detailed router and then stopped on a pin without an access point (DRT-1231), which the script now handles but has not yet run on the merge; a leaf buffer of lane 0's landing tree stands 72 um from its 14 sinks (171.9 ps of clock slew), which the ECO does not touch
-- the top's slack (run top-signoff-3, f08379e): `scan_out[8]` and `[9]` in the functional mode (-61.0 ps), whose chain-end flops stand beside their ports but whose port branches the clock tree stage's repair buffered into their functional trees, out to x 273 um and back; the dispatch table's flags from `opened_lane` (-35.2 ps, 114 endpoints); hold on 16 txrd station paths (-5.3 ps); 355 slew pins on the dispatch crossbar's select nets and clock slew on 6 dispatch queue registers (69.4 ps at TT against 60 ps)
-- the top's netlist checks and IR drop (run top-signoff-3, f08379e): placement names each txrd arrival buffer and its output net alike (`txrd_arrival_N`), which stops yosys in every netlist check and in the activity for IR drop; the top's ECO stage renames the nets (`flow/ulrx_top/eco.tcl`), and `flow/ulrx_top/place.tcl` still names them alike
-- the top's IR drop on the changed grid, not measured at sign-off (see above); 7.3% on VSS and 6.8% on VDD on the old grid (run top-signoff-2, 602e5e5)
-- flat timing on the finals of top-route-6: not run; on those of top-route-4 the shift mode misses hold by 22.1 ps at SS (txrd stations) and 25.3 ps at FF (the merge's scan links), and the functional mode as in flat-timing-1 (run flat-timing-3, 2710747)
-- the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range (run bus-plan-2, ff4ee0f)
+- the top's slack after its ECO (run top-signoff-4, 4c235c4): `buf_wr_ready` into the merge at -6.4 ps, an east port whose hold at FF and setup at SS leave almost no window, and hold on two txrd station paths at -4.6 ps after the ECO's reroute; 5 slew pins at the ends of fixed txrd wires and on three queue entries; clock slew on 6 dispatch queue registers (70.3 ps at TT against 60 ps), which the ECO leaves alone; a second ECO round was not run
+- placement names each txrd arrival buffer and its output net alike (`flow/ulrx_top/place.tcl`), and only the top's ECO stage renames them, so a top built without that stage fails every netlist check (run top-signoff-3); the clock tree stage's repair buffers the partition chains' port branches into their functional trees, and only the ECO stage takes the detours out
+- flat timing (run flat-timing-4, 4c235c4): the merge's own misses (setup -85.1 ps, hold -25.3 ps), the east ports into the merge at SS (up to -25.7 ps, where the top's build sees them through the merge's views at -6.4 ps) and two txrd station hold paths (-4.4 ps)
+- the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 43 txrd wires step to M5 and M6 beside the M7 column straps (run bus-plan-3, 4c235c4)
 - the common insertion delay: lane 295.7 ps and merge 320.6 ps extracted against 310 ps (runs lane-route-3 fe4ec94, merge-route-4 7aa4d52, targets-3 602e5e5; design review R4-3)
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
-- the top's own LEF and Liberty views: `make top-views` writes them (Integration notes, section Hand-off views), but not yet on a routed top that passes sign-off
+- the top's own LEF and Liberty views are written by `make top-views` from the top after its ECO, whose run is not yet clean (Integration notes, section Hand-off views)
+- the merge's utilization, 54.1% against 52% +- 2 (run targets-7, 4c235c4)
 
 ## Layout of the repository
 
