@@ -92,9 +92,10 @@ $(BLOCKS:=-route): %-route: %-grt
 
 # The last slew, setup and hold misses are repaired on the routed database of
 # the blocks named here (flow/eco.tcl), and the finishing stage reads its result.
-# None is named by default until the merge's ECO routes clean (runs merge-eco-1
-# and merge-eco-2); make merge-views ECO_BLOCKS=merge runs it.
-ECO_BLOCKS ?=
+# The top is named (run top-route-6). The merge is not, until its reroute gets
+# past DRT-1231 (runs merge-eco-2 and merge-eco-3); make merge-views
+# ECO_BLOCKS="merge ulrx_top" runs it.
+ECO_BLOCKS ?= ulrx_top
 routed = $(if $(filter $(1),$(ECO_BLOCKS)),5_3_eco 5_eco.odb,5_2_route 5_route.odb)
 
 $(BLOCKS:=-eco): %-eco: %-route
