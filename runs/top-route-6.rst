@@ -154,3 +154,5 @@ Not run or not measured
 * The clock slew of the dispatch queue registers is not repaired by the ECO, which leaves clock nets alone.
 * The build still names the arrival nets alike in placement (``flow/ulrx_top/place.tcl``), and the ECO stage renames them. A top built without the ECO stage fails every netlist check.
 * ``fences.tcl`` repeats the two procedures of the clock tree stage, whose script still holds its own copy.
+* The clock tree stage counts a partition's registers at its clk pin's late arrival plus its view's insertion when it aligns and balances the groups, while the port reference and sign-off count every register at the middle of its early and late arrivals. With the 5% derates that puts the partitions some 15 ps later at SS in the balance than in the port reference. This was found by reading the scripts and was not changed in this run.
+* The top's east ports into the merge meet by the merge's views in the build but miss setup by up to 25.7 ps in flat timing (run flat-timing-4); their budget window was not worked on.
