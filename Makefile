@@ -194,7 +194,7 @@ top-place: top-pdn
 
 top-cts: top-place
 	$(top_late_env) $(STAGE) $(top_build) 4_cts 4_cts.odb \
-	  $(top_build)/3_place.stamp $(corners) $(top_cts_setup) flow/$(top)/port_reference.tcl flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/scan_order.tcl flow/report.tcl \
+	  $(top_build)/3_place.stamp $(corners) $(top_cts_setup) flow/$(top)/port_reference.tcl flow/$(top)/fences.tcl flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/scan_order.tcl flow/report.tcl \
 	  constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/$(top)/cts.tcl
 

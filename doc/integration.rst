@@ -168,7 +168,7 @@ Hand-off views
      - ``constraints/LEVEL.func.sdc`` and ``.shift.sdc``; the view's own copy in ``views/``
      - ``constraints/ulrx_top.func.sdc`` and ``.shift.sdc``
 
-The top's timing models read the partitions' views of the same corner, and the port reference register that the top's clock tree stage chose. Its FF model gives a minimum clock tree path (249.6 ps) above its maximum (186.1 ps), as OpenSTA wrote it on the database of run top-route-4, and we have not traced why. The chip should time the block flat, with the netlists and SPEF of all three levels, as the flat timing does. Figures in the views that rest on the typical-only macro models are estimates.
+The top's timing models read the partitions' views of the same corner, and the port reference register that the top's clock tree stage chose. Its FF model gives a minimum clock tree path (269.4 ps) above its maximum (179.2 ps), as OpenSTA wrote it for the top of run top-route-6 (and 249.6 against 186.1 ps on that of top-route-4), and we have not traced why. The chip should time the block flat, with the netlists and SPEF of all three levels, as the flat timing does. Figures in the views that rest on the typical-only macro models are estimates.
 
 Flat timing
 -----------

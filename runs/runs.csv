@@ -122,3 +122,9 @@ flat-timing-4,4c235c4,all,flat timing (all four sessions),-85.1 (func SS),-872.5
 bus-plan-3,4c235c4,ulrx_top,bus-plan check (routed),,,,,,,,,"on the top after its ECO (top-route-6): pins, order, stations and feedthroughs pass; the layer rule fails on 43 of 549 txrd nets (4 of 548 in bus-plan-2), which step to M5 and M6 beside the new M7 column straps, and on every lane bus"
 top-signoff-4,4c235c4,ulrx_top,sign-off (whole),-6.4 (buf_wr_ready into the merge),,"-4.4 (SS), -4.6 (FF)",,0 (drc passes),,,,"SIGNOFF FAIL only on the ir row left in pending: 24 passed; IR drop 1.16% (VDD) and 0.97% (VSS) within the 2.0% share; every netlist check passes with the arrival nets renamed; open: slack, clocks (70.3 ps on 6 pins), electrical (5 slew pins), levels; 47 min"
 targets-7,4c235c4,all,project target checks,,,,,,,,,"IR share passes (2.29% VDD, 1.97% VSS with the merge); utilization of the merge 54.1% against 52 +- 2 and the common insertion delay (lane 295.7, merge 320.6 ps) fail; SLVT 0% at every level"
+top-grt-est,2710747 with uncommitted scripts,ulrx_top,global route (failed),,,,0,,,,,"placement parasitics estimated ahead of the SDC so that its port reference saw wires: global route converged with no overflow, then estimate_parasitics -global_routing stopped with EST-0104 inconsistent parasitics state; replaced by the reference kept from the clock tree stage"
+top-views-trial,2710747 with uncommitted scripts (scratch),ulrx_top,top views (trials),,,,,,,,,"flow/ulrx_top/views.tcl on the final database of top-route-4 at FF: first stopped on the corner named default (no view ulrx_lane_default.lib), then on write_timing_model -corner (the option is -scene); the third wrote ulrx_top_ff.lib, whose minimum clock tree path (249.6 ps) lies above its maximum (186.1 ps)"
+top-eco-6a,f08379e,ulrx_top,ECO (failed in detailed placement),"-4.7 (estimate)",,+9.4 (estimate),,,,,,"185 hold buffers and 24 slew buffers; DPL-0036: 79 of 206 cells without a legal site, since new cells inside the fences had joined none"
+top-eco-6b,f08379e with the fence join of every cell,ulrx_top,ECO (failed in detailed placement),,,,,,,,,"DPL-0033 region check (55 cells): every cell outside a group had joined one, the locked ones too; only new and resized cells join since"
+top-eco-6c,f08379e with the fence join of new cells,ulrx_top,ECO (failed after detailed route),,,,,"3464, 272, 176, 46, 0",,,,"the reroute of 1,693 nets ended with no violation in five passes, then ODB-0269 on $build/reports/5_3_eco.drc.rpt: the router's command in braces left $build unsubstituted, and the result was lost with the session"
+faults-flat-timing,2710747 and f08379e,all,fault test of flat timing,,,,,,,,,"tests/faults/flat_timing_fails.sh, twice: flat timing fails on a missing SPEF, on the merge as a black box and on the top's nets to the merge without parasitics, now removed through the SPEF's name map"

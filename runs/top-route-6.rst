@@ -153,6 +153,7 @@ Not run or not measured
 * A second ECO round for the last two hold paths, the east port's setup and the slew pins.
 * The clock slew of the dispatch queue registers is not repaired by the ECO, which leaves clock nets alone.
 * The build still names the arrival nets alike in placement (``flow/ulrx_top/place.tcl``), and the ECO stage renames them. A top built without the ECO stage fails every netlist check.
-* ``fences.tcl`` repeats the two procedures of the clock tree stage, whose script still holds its own copy.
+* The clock tree stage now sources ``flow/ulrx_top/fences.tcl`` in place of its own copy of the two procedures (commit after f7817a0). The procedures are the same, with an optional list of cells whose default is every cell, so the top's stages from the clock tree on are stale by their inputs and will run again, which was not done in this run.
+* The top's views (``make top-views``) were written from the top after its ECO; the FF model gives a minimum clock tree path of 269.4 ps above its maximum of 179.2 ps.
 * The clock tree stage counts a partition's registers at its clk pin's late arrival plus its view's insertion when it aligns and balances the groups, while the port reference and sign-off count every register at the middle of its early and late arrivals. With the 5% derates that puts the partitions some 15 ps later at SS in the balance than in the port reference. This was found by reading the scripts and was not changed in this run.
 * The top's east ports into the merge meet by the merge's views in the build but miss setup by up to 25.7 ps in flat timing (run flat-timing-4); their budget window was not worked on.
