@@ -18,7 +18,7 @@ puts "txrd arrival nets renamed: $renamed"
 # (-61.0 ps in the functional mode, run top-route-6). The port's output buffer
 # is therefore moved onto the flop's own output net, and the chain of
 # single-load buffers that led to it is removed.
-proc single_load_driver {net} {
+proc net_driver {net} {
   set driver NULL
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -32,7 +32,7 @@ set block [ord::get_db_block]
 set removed 0
 foreach chain $partition_chains {
   set port [$block findBTerm scan_out\[$chain\]]
-  set output_iterm [single_load_driver [$port getNet]]
+  set output_iterm [net_driver [$port getNet]]
   if {$output_iterm eq "NULL"} {
     error "scan_out\[$chain\] has no driving cell"
   }
@@ -41,7 +41,7 @@ foreach chain $partition_chains {
   set net [$input_iterm getNet]
   set chain_buffers {}
   while {1} {
-    set driver [single_load_driver $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       error "the branch of scan_out\[$chain\] has no driver"
     }
@@ -57,7 +57,7 @@ foreach chain $partition_chains {
   # The net reached is the first with other loads: the flop's output or the
   # first shared buffer's. Take the flop's own net when a shared buffer stands
   # between.
-  set head [[single_load_driver $net] getInst]
+  set head [[net_driver $net] getInst]
   if {![string match BUF* [[$head getMaster] getName]]} {
     set flop_net $net
   } else {

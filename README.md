@@ -55,7 +55,7 @@ Open, each with its figure in `signoff/pending`:
 - the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 43 txrd wires step to M5 and M6 beside the M7 column straps (run bus-plan-3, 4c235c4)
 - the common insertion delay: lane 295.7 ps and merge 320.6 ps extracted against 310 ps (runs lane-route-3 fe4ec94, merge-route-4 7aa4d52, targets-3 602e5e5; design review R4-3)
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
-- the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views); `make top-views` writes the top's LEF and Liberty at SS, TT and FF (run top-route-6, f7817a0)
+- the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views); `make top-views` writes the top's LEF and Liberty at SS, TT and FF (run top-route-6, 4c235c4)
 - the merge's utilization, 54.1% against 52% +- 2 (run targets-7, 4c235c4)
 
 ## Layout of the repository
