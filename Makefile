@@ -103,7 +103,7 @@ $(BLOCKS:=-eco): %-eco: %-route
 	  $(build)/5_2_route.stamp $(load) flow/extract.tcl '$(setup)@TIMING' \
 	  -- $(OPENROAD) flow/extract.tcl
 	$(route_env) $(STAGE) $(build) 5_3_eco 5_eco.odb \
-	  $(build)/5_3_extract.stamp $(corners) flow/eco.tcl flow/report.tcl \
+	  $(build)/5_3_extract.stamp $(corners) flow/eco.tcl $(wildcard flow/$(design)/eco.tcl) flow/report.tcl \
 	  '$(setup)@TIMING,CLOCK TREE,ROUTING,FINISH' constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/eco.tcl
 

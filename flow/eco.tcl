@@ -38,7 +38,6 @@ set before [net_pins $block]
 # REPAIR
 # Only new and resized cells are legalized. Every other cell is locked, so that
 # its wires stay valid.
-remove_fillers
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -57,10 +56,53 @@ repair_timing -hold -hold_margin $hold_margin
 if {[info commands eco_before_placement] ne ""} {
   eco_before_placement
 }
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+
+# FILL AROUND CHANGED CELLS
+# Decaps and fillers are taken out only near the changed cells, so that the
+# router finds every other pin with the neighbours that its first route had.
+# With all of them taken out, the merge's reroute kept 712 M1 spacing
+# violations through two passes and stopped on DRT-1231 at a flop with no new
+# cell beside it, only the decaps gone (runs merge-eco-2 and merge-eco-3).
+set fill_window [expr {round(4.0 * $dbu)}]
+set fill_rows [expr {round(0.6 * $dbu)}]
+set spacers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend spacers $inst
+  }
+}
+set windows {}
+foreach cell $changed {
+  lassign [$cell getLocation] x y
+  set cell_box [list [expr {$x - $fill_window}] [expr {$y - $fill_rows}] [expr {$x + $fill_window}] [expr {$y + $fill_rows}]]
+  dict set windows [$cell getName] $cell_box
+}
+set cleared {}
+foreach spacer $spacers {
+  set box [$spacer getBBox]
+  dict for {name window} $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      lappend cleared $spacer
+      break
+    }
+  }
+}
+foreach spacer $cleared {
+  odb::dbInst_destroy $spacer
+}
+puts "ECO: [llength $cleared] of [llength $spacers] decaps and fillers taken out around [llength $changed] changed cells"
+
 set locked {}
-dict for {name master} $masters {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -83,16 +125,13 @@ dict for {name entries} $after {
   }
 }
 set rows {}
-set new_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
     continue
   }
   dict lappend rows [[$inst getBBox] yMin] $inst
-  if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    lappend new_cells $inst
-  }
 }
+set new_cells $changed
 set reach [expr {round(0.5 * $dbu)}]
 foreach cell $new_cells {
   set box [$cell getBBox]
@@ -123,7 +162,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.con
 # net loses its wires and the route is run again.
 for {set attempt 1} {1} {incr attempt} {
   set log $build/reports/5_3_eco.route_$attempt.log
-  set status [catch {tee -file $log "detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -drc_report_iter_step 5 -verbose 1"} message]
+  set status [catch {tee -file $log "detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -drc_report_iter_step 1 -verbose 1"} message]
   if {!$status} {
     break
   }
