@@ -156,6 +156,7 @@ top_pdn_setup = '$(top_setup)@TIMING,FLOORPLAN,PDN'
 top_place_setup = '$(top_setup)@SYNTHESIS,TIMING,FLOORPLAN,PLACEMENT'
 top_cts_setup = '$(top_setup)@SYNTHESIS,TIMING,FLOORPLAN,SCAN,CLOCK TREE'
 top_route_setup = '$(top_setup)@SYNTHESIS,TIMING,CLOCK TREE,ROUTING,FINISH'
+top_eco_setup = '$(top_setup)@SYNTHESIS,TIMING,SCAN,CLOCK TREE,ROUTING,FINISH'
 top_partitions = ulrx_lane ulrx_merge
 top_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/7_views_$(corner).stamp))
 top_early_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/5_4_early_views_$(corner).stamp))
@@ -194,7 +195,7 @@ top-place: top-pdn
 
 top-cts: top-place
 	$(top_late_env) $(STAGE) $(top_build) 4_cts 4_cts.odb \
-	  $(top_build)/3_place.stamp $(corners) $(top_cts_setup) flow/$(top)/port_reference.tcl flow/$(top)/fences.tcl flow/$(top)/cts.tcl flow/$(top)/scan.tcl flow/scan_order.tcl flow/report.tcl \
+	  $(top_build)/3_place.stamp $(corners) $(top_cts_setup) flow/$(top)/port_reference.tcl flow/$(top)/fences.tcl flow/$(top)/cts.tcl flow/clock_leaves.tcl flow/$(top)/scan.tcl flow/$(top)/scan_outputs.tcl flow/scan_order.tcl flow/report.tcl \
 	  constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/$(top)/cts.tcl
 
@@ -217,7 +218,7 @@ top-eco: top-route
 	  $(top_build)/5_2_route.stamp $(load) flow/extract.tcl '$(top_setup)@TIMING' \
 	  -- $(early) $(OPENROAD) flow/extract.tcl
 	DESIGN=$(top) BUILD_DIR=$(top_build) THREADS=$(TOP_ECO_THREADS) $(STAGE) $(top_build) 5_3_eco 5_eco.odb \
-	  $(top_build)/5_3_extract.stamp $(corners) flow/eco.tcl flow/$(top)/eco.tcl flow/$(top)/fences.tcl flow/report.tcl $(top_route_setup) flow/$(top)/port_reference.tcl \
+	  $(top_build)/5_3_extract.stamp $(corners) flow/eco.tcl flow/$(top)/eco.tcl flow/$(top)/scan_outputs.tcl flow/$(top)/fences.tcl flow/report.tcl $(top_eco_setup) flow/$(top)/port_reference.tcl \
 	  constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/eco.tcl
 

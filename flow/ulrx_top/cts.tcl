@@ -56,6 +56,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+source flow/clock_leaves.tcl
+puts "clock leaf buffers added: [split_clock_leaves $clock_leaf_reach $clock_leaf_buffer]"
 estimate_parasitics -placement
 set port_net [[$block findBTerm clk] getNet]
 set west_roots {}
@@ -274,23 +276,18 @@ estimate_parasitics -placement
 # 5,417 buffers against 1,583 with the skew. The long txrd_middle wires between
 # the stations and the txrd_out budget take up the skew (north to south hold
 # +75 ps at FF when balanced, south to txrd_out +59 ps).
+
+# A partition's clk pin counts at the middle of its early and late arrivals,
+# as every register does in the port reference and in sign-off. Its late
+# arrival alone put the partitions 18 to 20 ps later at SS with the 5% derates.
 proc pin_arrival {name corner} {
   sta::worst_slack_cmd max
   set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set arrival {}
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ (\S+) ([v^])} [$path tag] -> path_corner clock mark]
-        && $path_corner eq $corner && $clock eq "clk"} {
-      set arrival [$path arrival]
-    }
-  }
-  $paths finish
-  if {$arrival eq ""} {
+  set arrivals [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $arrivals clk $corner]} {
     error "no clock arrival at $name at $corner"
   }
-  return [sta::time_sta_ui $arrival]
+  return [sta::time_sta_ui [dict get $arrivals clk $corner]]
 }
 
 # view_insertion: flow/ulrx_top/port_reference.tcl
@@ -491,6 +488,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+
+# SCAN OUTPUT BRANCHES
+# This follows hold repair, because the short branches need none (the ports
+# keep some 45 ps of hold slack at FF).
+source flow/ulrx_top/scan_outputs.tcl
+puts "scan output branches: [shorten_scan_outputs $partition_chains] buffers removed"
+
+# LEGALIZATION
 puts "repair cells moved off the partitions: [clear_partitions]"
 puts "repair cells joined to fences: [join_fences]"
 detailed_placement -max_displacement {20 10}

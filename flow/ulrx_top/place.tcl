@@ -43,7 +43,12 @@ set_max_transition 320 [current_design]
 # and ends on a buffer beside its south flop. The south station is clocked 75 ps
 # after the north one, and the buffer and its own net take the hold repair that
 # the held wire cannot.
-set strong_inverter [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
+# INVx13 is the kit's largest inverter. With INVx8 the longest wires ended at
+# 322.2 ps against the 320 ps limit (txrd_arrival_5/A, run top-signoff-4), and
+# INVx13 gives 309.8 ps on the routes of run top-route-6. Its larger input slows
+# the station flop by more than it speeds the wire, so hold between the
+# stations gains 4 to 7 ps.
+set strong_inverter [[ord::get_db] findMaster INVx13_ASAP7_75t_L]
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach net [$block getNets] {
   if {![regexp {^txrd_middle\\?\[(\d+)\\?\]$} [$net getName] -> bit]} {
@@ -54,7 +59,8 @@ foreach net [$block getNets] {
     if {[$iterm isInputSignal]} {
       set flop [$iterm getInst]
       set buffer [odb::dbInst_create $block $hold_buffer txrd_arrival_$bit]
-      set arrival [odb::dbNet_create $block txrd_arrival_$bit]
+      # A Verilog netlist cannot hold a net and a cell of one name.
+      set arrival [odb::dbNet_create $block txrd_arrival_net_$bit]
       $iterm disconnect
       $iterm connect $arrival
       [$buffer findITerm A] connect $net
