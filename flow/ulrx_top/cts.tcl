@@ -447,6 +447,12 @@ for {set pass 0} {$pass < 6} {incr pass} {
       dict set heads $group [add_delay clock_delay_$delay_count [dict get $heads $group]]
     }
   }
+
+  # Each pass is measured legalized. Legalized only after the loop, the south
+  # station moved 5 ps later and the partitions 6 ps earlier, past the limit
+  # below (top-route-7).
+  join_fences
+  detailed_placement -max_displacement {20 10}
   estimate_parasitics -placement
   set previous $means
   set means [aligned_means]
@@ -458,16 +464,12 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
   }
 }
-join_fences
-detailed_placement -max_displacement {20 10}
-estimate_parasitics -placement
-set means [aligned_means]
 set target [dict get $means partitions]
 
-# Half a delay buffer, and the drift of the groups in the last legalization
-# (5 ps on the west tree)
+# Half a group's own delay step, which reached 36 ps on the south feed, and
+# 5 ps for the partitions' pins, which move as the clock port's load changes
 dict for {group mean} $means {
-  if {abs($target - $mean) > 20} {
+  if {abs($target - $mean) > [dict get $steps $group] / 2 + 5} {
     error [format "clock balance stopped with %s at %.1f ps against %.1f ps" $group $mean $target]
   }
 }
