@@ -74,7 +74,11 @@ set leaf_size 20                   ;# station flops a leaf buffer
 set station_segments 4
 set station_segment_buffer BUFx8_ASAP7_75t_L
 set station_leaf_buffer BUFx4_ASAP7_75t_L
-set station_skew {north 140 south 65} ;# ps at SS ahead of the other groups
+# The stations keep their place against the port reference. The other groups
+# now meet the partitions at the middle of their pins' arrivals, 15 ps earlier
+# at SS than the late arrival that 140 and 65 ps were set against, and with the
+# old skews hold repair put 874 buffers on txrd_out (top-route-7).
+set station_skew {north 125 south 50} ;# ps at SS ahead of the other groups
 set hold_margin 10                 ;# ps, as in the partitions
 source flow/ulrx_top/port_reference.tcl
 
