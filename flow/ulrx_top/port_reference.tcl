@@ -84,8 +84,18 @@ proc ulrx_port_reference {clock} {
     incr total $count
   }
   set flat [dict map {corner sum} $sums {expr {$sum / $total}}]
+  # Candidates are the registers of the west fence, on the west tree. A
+  # channel flop's clock comes along the partition trunk,
+  # whose long wires the clock tree stage estimates on M5 and global route
+  # puts elsewhere: u_top_reset_pipeline.stage[1]_reg, chosen 3.2 ps from the
+  # flat mean, read 43 ps later at FF with the platform's clock wire model,
+  # and hold repair at global route put 1,041 buffers on txrd_out (top-route-7).
   set ranked {}
   dict for {pin corners} $pins {
+    set group [[[sta::sta_to_db_pin $pin] getInst] getGroup]
+    if {$group eq "NULL" || [$group getName] ne "west"} {
+      continue
+    }
     set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $rising $name]} {
       continue
