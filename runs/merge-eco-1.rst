@@ -97,3 +97,17 @@ The ECO script of commit c89c96c, with the neighbours' nets and the router's ret
    Completing 50% with 3329 violations.                 (retry, first pass)
 
 The same pin stopped the router in the same pass, although its abutting cells' nets had been rerouted from the start, so the blockage is not a wire of a neighbour's net. The retry was stopped after 2 h 50 min in all, in its first pass, to give its cores to the top (run top-route-6). The pin's access, with the hold buffer beside the flop, is the next thing to look at: moving that one buffer a site away, or keeping hold buffers off the sites next to a scan flop's SE pin, before the router starts again.
+
+Fourth attempt (merge-eco-4)
+----------------------------
+
+``make merge-eco`` at commit a4ffe69, on eight threads. The merge's second and third reroutes had both stopped on ``buf_wr_data[53]_reg/SE``, and no new cell stood within half a micron of that flop: the only change around it was the decaps that the script had taken out of the whole die ahead of legalization. The script now takes decaps and fillers out only within 4 um of a new or resized cell (5,474 of 40,355), so that every other pin keeps the neighbours of its first route. The repair gave the same figures as before (setup -4.6 ps, hold +10.0 ps, 201 hold buffers, 221 new or resized cells, 1,067 nets to route).
+
+The first pass ended with 5,446 violations in 48 minutes, about as in merge-eco-3 (5,265), and with the same stubborn M1 spacing count::
+
+   Viol/Layer          M1     M2     V2     M3  ...
+   Metal Spacing      733    699      0    167  ...   (merge-eco-3: 712)
+
+So the M1 markers do not come from the decaps taken out. Ten minutes into the second pass the kernel stopped the router for lack of memory (``Out of memory: Killed process 5156 (openroad.bin) ... anon-rss:16771988kB``). Beside it ran the top's global route and two whole-die runs of the router's own checker (``drt::check_drc``) on the merge's routed and ECO-placed databases, which were meant to locate the M1 markers. One of them reached 24 GB before it was stopped in turn. The checker on the ECO-placed database, before any rerouting, shows the wires of the changed nets still in place (376 M1 shorts, 220 M1 minimum-area markers) and does not answer the question. The whole-die checker is not run beside a route again on this machine (47 GB).
+
+The stage was started again with the same inputs.

@@ -128,3 +128,10 @@ top-eco-6a,f08379e,ulrx_top,ECO (failed in detailed placement),"-4.7 (estimate)"
 top-eco-6b,f08379e with the fence join of every cell,ulrx_top,ECO (failed in detailed placement),,,,,,,,,"DPL-0033 region check (55 cells): every cell outside a group had joined one, the locked ones too; only new and resized cells join since"
 top-eco-6c,f08379e with the fence join of new cells,ulrx_top,ECO (failed after detailed route),,,,,"3464, 272, 176, 46, 0",,,,"the reroute of 1,693 nets ended with no violation in five passes, then ODB-0269 on $build/reports/5_3_eco.drc.rpt: the router's command in braces left $build unsubstituted, and the result was lost with the session"
 faults-flat-timing,2710747 and f08379e,all,fault test of flat timing,,,,,,,,,"tests/faults/flat_timing_fails.sh, twice: flat timing fails on a missing SPEF, on the merge as a black box and on the top's nets to the merge without parasitics, now removed through the SPEF's name map"
+merge-ir-1,0761943 (scratch scripts and build),ulrx_merge,IR drop (OpenROAD's own analysis),,,,,,,,,"cause of the merge's 1.13% / 1.01%: the BSR table's current (2.82 mW by sign-off) through two or three V4 taps a pin at the core pitch; an instance grid of M5 straps at 1.8 um over fakeram7_64x28 estimates 0.57% / 0.56% with sign-off's powers and sources, and builds clean in the flow's grid stage (lane grid identical); not routed"
+merge-eco-4a,a4ffe69,ulrx_merge,ECO (stopped in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,5446 (first pass),,,,"decaps and fillers taken out only within 4 um of the 221 new or resized cells (5,474 of 40,355); first pass as in merge-eco-3 with 733 M1 spacing markers; killed by the kernel for lack of memory ten minutes into the second pass, beside two whole-die drt::check_drc runs (up to 24 GB) and the top's global route; started again"
+top-cts-7a,c975cba,ulrx_top,clock tree (failed),,,,,,,,,"the balance with the partitions at their pins' middle arrival stopped: south station 647.7 ps against 623.1 ps, on 36 ps delay steps and a final legalization that moved the station 5 ps later and the partitions 6 ps earlier"
+top-grt-7b,a8e4445,ulrx_top,global route (stopped),,,-5.0 (txrd_out),0,,,,,"balance legalized each pass (80 delay buffers, 626.8 ps); hold repair put 874 buffers on txrd_out and legalization moved 2,119 cells up to 59 um, wire length +15%"
+top-grt-7c,e759dd4,ulrx_top,global route (stopped),,,-4.6 (txrd_out),0,,,,,"station skews 125 and 50 ps: 1,041 hold buffers, wire length +19%; the port reference was a mid-channel reset flop, 3.2 ps from the flat mean at the tree and 43 ps late at FF with the platform's clock wire model"
+top-route-7,664bc4c,ulrx_top,global route,+0.5 (after repair),,-4.4 (u_merge/page_valid),0,,37590,5617.6,80.9,"port reference among the west fence's registers (push_entry[18]_reg, 10.5 ps from the flat mean); 5 leaf buffers, 36 scan-output detour buffers removed at the tree; 69 hold buffers, wire length +2%; the stage's final report reads -33.7 ps setup (opened_lane[4]_reg, 126 ends) and -45.6 ps hold (txrd wires without parasitics)"
+merge-cts-next,664bc4c with the next build's changes (scratch build),ulrx_merge,clock tree (trial),+4.1,0.0,+3.2 (FF),,,,,,"the BSR table's M5 grid, the band without head_tag[4] (289 cells a lane) and leaf splitting (9 buffers): mean insertion 308.3 ps at SS against 319.0 ps in merge-route-4, skew 76.5 against 65.1 ps; two threads beside the routes"

@@ -1,0 +1,24 @@
+top-route-7: the top rebuilt with its weaknesses mended at their source
+=======================================================================
+
+Run top-route-6 left four weaknesses that only its ECO stage covered, or that nothing covered: placement named each txrd arrival buffer and its net alike, the clock tree stage's repair buffered each partition chain's scan output into its chain end's functional tree, the clock balance counted the partitions at their pins' late arrival while the port reference counts the middle of early and late, and one leaf of a stream's stage clock served registers 88 um below its buffer (70.3 ps of clock slew at TT against 60 ps). This build mends each where it arises, on the same partition views as top-route-6 (lane-views-5, merge-views-5):
+
+* placement names the arrival nets ``txrd_arrival_net_N`` and drives the txrd wires with INVx13 in place of INVx8. On the routes of top-route-6 the worst arrival input would read 309.8 ps in place of 322.2 ps at SS, and hold between the stations gains 4 to 7 ps, since the larger input slows the north flop by more than the wire speeds up (what-if on ``5_eco.odb`` with its parasitics);
+* the clock tree stage puts each scan output's buffer back on its chain end's own net after its repair (``flow/ulrx_top/scan_outputs.tcl``, shared with the ECO stage). On the tree of top-route-6 this removed 36 buffers and took scan_out[8] from +1.7 ps to +443 ps of setup;
+* ``pin_arrival`` returns the middle of a partition pin's early and late arrivals, 18 to 20 ps earlier at SS than the late one;
+* leaves whose registers stand further than 40 um from their buffer are split after the west tree is built (``flow/clock_leaves.tcl``). On the tree of top-route-6 five leaves got a buffer of their own, and the worst clock slew at SS, with placement parasitics, fell from 85.2 ps to 45.8 ps.
+
+Clock tree: three tries
+-----------------------
+
+The first try stopped in the balance::
+
+   west 634.9, channel_2 629.0, north 624.3, south 642.6, channel_0 635.8, channel_1 620.6, partitions 629.4
+   Error: cts.tcl, 473 clock balance stopped with south at 647.7 ps against 623.1 ps
+
+A delay buffer added 36 ps on the south feed, so rounding left the station 13 ps past the target, and the single legalization after the loop then moved the station 5 ps later and the partitions 6 ps earlier. Each pass is now measured legalized, and a group may stand half its own measured step plus 5 ps from the target. The second try balanced the groups to 626.8 ps with 80 delay buffers.
+
+Its global route then needed 874 hold buffers, all on ``txrd_out`` (-5.0 ps at ``txrd_out[400]``, 579 endpoints), and legalizing them in the south strip spread 2,119 cells up to 59 um, for 15% more wire length. Two causes were found in turn:
+
+* The stations' skews of 140 and 65 ps had been set against the old target, which lay 15 ps late. They are now 125 and 50 ps, so that the stations keep their place against the port reference. The third try balanced to 627.4 ps with 82 delay buffers, but its global route still needed 1,041 hold buffers (-4.6 ps at ``txrd_out[385]``, 19% more wire length) and was stopped before detailed route.
+* With the partitions counted earlier, the register nearest the flat mean was a reset pipeline flop in the mid channel, ``u_top_reset_pipeline.stage[1]_reg``, 3.2 ps from the mean at the tree. Its clock comes along the partition trunk, whose long wires the tree stage estimates on M5. In a session with the platform's clock wire model the same flop read 423.0 ps at FF against the flat mean of 379.3 ps, which moves every output's hold window. The port reference is now chosen among the west fence's registers only.
