@@ -46,6 +46,20 @@ foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The clock nets lose the tree builder's non-default rules. In the merge's
+# reroutes 342 of its 394 nets with such a rule, touched or not, kept M1 and
+# M2 spacing markers against the rails through every pass (1,370 of 1,701
+# markers after the second pass of merge-eco-4). The top's tree has no rule,
+# and its reroutes converged.
+set cleared_rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared_rules
+  }
+}
+puts "ECO: non-default rules taken off $cleared_rules nets"
 global_route -start_incremental
 if {[file exists flow/$design/eco.tcl]} {
   source flow/$design/eco.tcl
