@@ -48,9 +48,9 @@ foreach {layers adjustment} $layer_adjustments {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The clock nets lose the tree builder's non-default rules. In the merge's
-# reroutes 342 of its 394 nets with such a rule, touched or not, kept M1 and
-# M2 spacing markers against the rails through every pass (1,370 of 1,701
-# markers after the second pass of merge-eco-4). The top's tree has no rule,
+# fourth reroute 342 of its 394 nets with such a rule kept M1 and M2 spacing
+# markers against the rails through every pass (1,370 of 1,701 markers after
+# the second pass, run merge-eco-4). The top's tree has no rule,
 # and its reroutes converged.
 set cleared_rules 0
 foreach net [$block getNets] {
