@@ -167,17 +167,17 @@ The last column names the test or run that covers each case. Results are kept in
    * - R4-1
      - In the merge the 12 ``head_context_hot`` registers share their clock gate with the 145 head data and tag registers held in the edge band, so the tree under that gate spans the band and the arbiter. At global route a context register is clocked at 389.9 ps, 183.7 ps below its gate's pin (206.2 ps), where gated flops sat 65 to 88 ps below their gates before the band. The pop loop into the clock-gate enables misses by 100.1 ps. A delay at the gates' clock pins gains nothing, because the launching register and the capturing gate move together.
      - serious
-     - None in this pass. The next build of the merge gives the context registers a clock gate of their own (an RTL change with this row and run merge-route-3 as its reason) or keeps the band off the head registers.
+     - None in the routed merge. Its next build splits every leaf whose registers stand further than 40 um from their buffer (``flow/clock_leaves.tcl``), which gave the context registers of lanes 0 and 2 buffers of their own in a trial of that build's clock tree (run merge-cts-next). The pop loop into the gate enables is judged again at that build's global route.
      - global route of the merge's next build (open)
    * - R4-2
      - The band holds all 17 tag bits, among them the status bit ``head_tag[4]``, which feeds the arbiter's requests, the pop and so the gate enables of all four lanes. The band registers therefore do have a path back to the arbiter.
      - serious
-     - The status bit is to be left out of the band in the next build.
+     - The merge's next build leaves ``head_tag[4]`` out of the band (``flow/ulrx_merge/global_place.tcl``, 289 cells a lane in run merge-cts-next).
      - global route of the merge's next build (open)
    * - R4-3
      - The common insertion delay no longer holds. The lane measures 295.7 ps extracted, the merge 319.0 ps at its tree and 335.4 ps at global route, while the top balances both to pin arrival plus 310 ps. The west region's registers can then land 35 ps after the lanes' or 34 ps before the merge's.
      - serious
-     - The top's tree now brings each partition's registers to the latest partition's at SS by the insertion in its own view, with delay buffers ahead of the earlier partitions' pin buffers (``flow/ulrx_top/cts.tcl``, section Partition alignment). Balanced to the planned 310 ps, the merge's registers stood 62 to 73 ps after the lanes' at SS and 66 ps after the west region's at FF, and hold repair at the east ports broke the top's global route (run top-route-5); aligned, the partitions spread 16 ps at SS (trial top-cts-align). At FF they then lie 31 ps after the west region, because the delay buffers speed up more from SS to FF than the partitions' trees.
+     - The top's tree now brings each partition's registers to the latest partition's at SS by the insertion in its own view, with delay buffers ahead of the earlier partitions' pin buffers (``flow/ulrx_top/cts.tcl``, section Partition alignment). Balanced to the planned 310 ps, the merge's registers stood 62 to 73 ps after the lanes' at SS and 66 ps after the west region's at FF, and hold repair at the east ports broke the top's global route (run top-route-5); aligned, the partitions spread 16 ps at SS (trial top-cts-align). At FF they then lie 31 ps after the west region, because the delay buffers speed up more from SS to FF than the partitions' trees. The balance counts each partition at the middle of its pin's early and late arrivals since run top-route-7, as sign-off counts registers, where the late arrival had put the other groups 15 ps after the partitions at SS. A trial of the merge's next clock tree reaches 308.3 ps at SS (run merge-cts-next).
      - ``check_targets.tcl`` comparison (open: lane 295.7 ps, merge 320.6 ps extracted, run merge-route-4); the top's clock groups in ``4_cts.groups.rpt`` (open: not yet routed)
    * - R4-4
      - The lane's 100 ps ``rst_n`` budget counts the last reset stage's 68 ps but not the offset between its clock group and the lane's registers. With a reset group 20 ps late, as the balance allows, the top's side reaches about 114 ps at SS, and 116 ps with OCV on its branch.
@@ -192,5 +192,5 @@ The last column names the test or run that covers each case. Results are kept in
    * - R4-6
      - The top's flow counts its port budgets from its own registers' mean, and flat timing from all registers, which lie an estimated 12 to 23 ps later at FF. The south station's early clock leaves ``txrd_out`` hold at +21 ps in the flow, so flat timing may see +9 to -2 ps.
      - minor
-     - The top's build now chooses its port reference against an estimate of the flat mean, with each partition counted at its registers' number, pin arrival and view insertion (Design specification, section Clock trees; run top-route-6). The register chosen stands 14.1 ps from that estimate at the worse corner, about as far as the top's own mean (9.4 ps at SS, 14.4 ps at FF), because no top register scales from SS to FF as the partitions do. Flat timing decides, and ``txrd_out`` gets hold margin if it fails.
+     - The top's build now chooses its port reference against an estimate of the flat mean, with each partition counted at its registers' number, pin arrival and view insertion (Design specification, section Clock trees; run top-route-6). The register chosen stands 14.1 ps from that estimate at the worse corner, about as far as the top's own mean (9.4 ps at SS, 14.4 ps at FF), because no top register scales from SS to FF as the partitions do. Flat timing decides, and ``txrd_out`` gets hold margin if it fails. Since run top-route-7 only the west fence's registers are candidates: a mid-channel reset flop chosen 3.2 ps from the estimate sat 43 ps late at FF with another clock wire model, and hold repair then put 1,041 buffers on ``txrd_out``.
      - flat timing (open: no ``txrd_out`` port among the 20 worst hold paths of run flat-timing-1, and the south station's own registers miss hold by 14.9 ps at FF)

@@ -110,4 +110,14 @@ The first pass ended with 5,446 violations in 48 minutes, about as in merge-eco-
 
 So the M1 markers do not come from the decaps taken out. Ten minutes into the second pass the kernel stopped the router for lack of memory (``Out of memory: Killed process 5156 (openroad.bin) ... anon-rss:16771988kB``). Beside it ran the top's global route and two whole-die runs of the router's own checker (``drt::check_drc``) on the merge's routed and ECO-placed databases, which were meant to locate the M1 markers. One of them reached 24 GB before it was stopped in turn. The checker on the ECO-placed database, before any rerouting, shows the wires of the changed nets still in place (376 M1 shorts, 220 M1 minimum-area markers) and does not answer the question. The whole-die checker is not run beside a route again on this machine (47 GB).
 
-The stage was started again with the same inputs.
+The stage was started again with the same inputs. Its first pass repeated the figures above exactly (5,446 violations), and its second pass ended with 1,701 (merge-eco-3: 1,639)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4  ...
+   Metal Spacing      733    626      0     50      0      1  ...
+
+The router's markers after that pass (``5_3_eco.drc.rpt-1.rpt``) name the cause. 1,370 of the 1,455 M1 and M2 spacing markers lie between a clock net and a rail, mostly the root nets of the gated clocks (``clknet_0_u_blockack.g_session[38].setup_clk`` against ``VDD`` at 1.31, 105.00 um), and 342 of the 394 nets that carry one of the tree builder's non-default rules (``CTS_NDR_0`` to ``CTS_NDR_193``) have such a marker. The merge's tree was built with the builder's default rules, while the top's was built with none and its reroute converged in five passes. The router cannot mend a spacing rule against a rail at a pin, so these counts stay through every pass, and the third pass would not have ended clean. The run was stopped in its third pass, 1 h 50 min in, and did not reach DRT-1231.
+
+Fifth attempt (merge-eco-5)
+---------------------------
+
+The ECO script now takes the non-default rule off every net ahead of its incremental global route (commit 1e90005). The existing wires keep their spacing, and the rerouted ones follow the technology's rules, which are the ones that sign-off checks.

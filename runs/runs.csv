@@ -135,3 +135,4 @@ top-grt-7b,a8e4445,ulrx_top,global route (stopped),,,-5.0 (txrd_out),0,,,,,"bala
 top-grt-7c,e759dd4,ulrx_top,global route (stopped),,,-4.6 (txrd_out),0,,,,,"station skews 125 and 50 ps: 1,041 hold buffers, wire length +19%; the port reference was a mid-channel reset flop, 3.2 ps from the flat mean at the tree and 43 ps late at FF with the platform's clock wire model"
 top-route-7,664bc4c,ulrx_top,global route,+0.5 (after repair),,-4.4 (u_merge/page_valid),0,,37590,5617.6,80.9,"port reference among the west fence's registers (push_entry[18]_reg, 10.5 ps from the flat mean); 5 leaf buffers, 36 scan-output detour buffers removed at the tree; 69 hold buffers, wire length +2%; the stage's final report reads -33.7 ps setup (opened_lane[4]_reg, 126 ends) and -45.6 ps hold (txrd wires without parasitics)"
 merge-cts-next,664bc4c with the next build's changes (scratch build),ulrx_merge,clock tree (trial),+4.1,0.0,+3.2 (FF),,,,,,"the BSR table's M5 grid, the band without head_tag[4] (289 cells a lane) and leaf splitting (9 buffers): mean insertion 308.3 ps at SS against 319.0 ps in merge-route-4, skew 76.5 against 65.1 ps; two threads beside the routes"
+merge-eco-4,a4ffe69,ulrx_merge,ECO (stopped in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"5446, 1701",,,,"started again after merge-eco-4a, same figures; after the second pass 1,370 of 1,455 M1 and M2 spacing markers lay between clock nets and rails, on 342 of the 394 nets with a tree builder's non-default rule; stopped in the third pass, since those markers stay through every pass"
