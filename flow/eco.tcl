@@ -161,6 +161,24 @@ foreach cell $new_cells {
     }
   }
 }
+# A net that the router left with a marker is routed again too (reg_wdata[153]
+# against u_lane0 on M4 after 64 passes, top-route-7).
+set marker_file $build/reports/5_route.drc.rpt
+if {[file exists $marker_file]} {
+  set file [open $marker_file]
+  set marked {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    if {$name ni {VDD VSS}} {
+      if {[$block findNet $name] eq "NULL"} {
+        error "the router's marker names $name, which is not a net"
+      }
+      dict set reroute $name 1
+      dict set marked $name 1
+    }
+  }
+  close $file
+  puts "ECO: [dict size $marked] nets with a router marker"
+}
 foreach name [dict keys $reroute] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
