@@ -22,3 +22,24 @@ Its global route then needed 874 hold buffers, all on ``txrd_out`` (-5.0 ps at `
 
 * The stations' skews of 140 and 65 ps had been set against the old target, which lay 15 ps late. They are now 125 and 50 ps, so that the stations keep their place against the port reference. The third try balanced to 627.4 ps with 82 delay buffers, but its global route still needed 1,041 hold buffers (-4.6 ps at ``txrd_out[385]``, 19% more wire length) and was stopped before detailed route.
 * With the partitions counted earlier, the register nearest the flat mean was a reset pipeline flop in the mid channel, ``u_top_reset_pipeline.stage[1]_reg``, 3.2 ps from the mean at the tree. Its clock comes along the partition trunk, whose long wires the tree stage estimates on M5. In a session with the platform's clock wire model the same flop read 423.0 ps at FF against the flat mean of 379.3 ps, which moves every output's hold window. The port reference is now chosen among the west fence's registers only.
+
+Global route and detailed route
+-------------------------------
+
+With the reference on the west tree (``push_entry[18]_reg`` of stream 3, 10.5 ps from the flat mean), global route converged with no overflow at the derate of 0.20 and its repair needed 69 hold buffers, as in top-route-6 (71), with 2% more wire length after legalization::
+
+   Total          3432913        691802           20.15%             0 /  0 /  0
+   setup   after repair +0.5 ps (u_dispatch_table.pending[35]_reg/D)
+   hold    -4.4 ps at u_merge/page_valid, held by its setup (69 hold buffers)
+
+The stage's own final report reads setup -33.7 ps (``opened_lane[4]_reg`` into the dispatch table, 126 ends) and hold -45.6 ps, the second on the txrd wires that have no parasitics at that stage, against -64.5 and -58.3 ps in top-route-6. The clock tree stage split five leaves and removed 36 scan-output detour buffers, and the arrival nets came out as ``txrd_arrival_net_N``.
+
+Detailed route took 94 minutes on six threads, beside the merge's ECO on eight, and ended after 49 passes with one marker that no pass mended::
+
+   iteration 0   Number of violations = 15460     (top-route-6: 15594)
+   iteration 1   Number of violations = 2869
+   iteration 3   Number of violations = 170
+   iteration 5   Number of violations = 59
+   then 1 to the end:  Metal Spacing on M4, reg_wdata[153] against u_lane0 at (38.15, 119.81)
+
+The ECO stage now reroutes every net that the routing stage left with a marker. Its first start, which did not, was stopped a minute in.
