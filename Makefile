@@ -91,11 +91,9 @@ $(BLOCKS:=-route): %-route: %-grt
 	  -- $(OPENROAD) flow/detail_route.tcl
 
 # The last slew, setup and hold misses are repaired on the routed database of
-# the blocks named here (flow/eco.tcl), and the finishing stage reads its result.
-# The top is named (run top-route-6). The merge is not, until its reroute gets
-# past DRT-1231 (runs merge-eco-2 and merge-eco-3); make merge-views
-# ECO_BLOCKS="merge ulrx_top" runs it.
-ECO_BLOCKS ?= ulrx_top
+# the blocks named here (flow/eco.tcl), and the finishing stage reads its result
+# (runs top-route-6 and merge-eco-1).
+ECO_BLOCKS ?= merge ulrx_top
 routed = $(if $(filter $(1),$(ECO_BLOCKS)),5_3_eco 5_eco.odb,5_2_route 5_route.odb)
 
 $(BLOCKS:=-eco): %-eco: %-route

@@ -121,3 +121,14 @@ Fifth attempt (merge-eco-5)
 ---------------------------
 
 The ECO script now takes the non-default rule off every net ahead of its incremental global route (commit 1e90005). The existing wires keep their spacing, and the rerouted ones follow the technology's rules, which are the ones that sign-off checks.
+
+Its detailed route then converged as the top's does, in five passes and 20 minutes on eight threads, with no DRT-1231::
+
+   iteration 0   Number of violations = 3876      (merge-eco-4: 5446)
+   iteration 1   Number of violations = 257       (merge-eco-4: 1701)
+   iteration 2   Number of violations = 148
+   iteration 3   Number of violations = 14
+   iteration 4   Number of violations = 0
+   [INFO ANT-0002] Found 0 net violations.
+
+The session then stopped before writing its database, on ``Error: eco.tcl, 199 Ambiguous command name "p"``. The ECO script had been edited on disk while the run was in flight (the router-marker step of commit 1db0573 for the top), and OpenROAD reads its script as it goes, so it met a fragment of the new text. No script of a running stage is edited since. The stage ran again as merge-eco-6 with the script of commit 1db0573, whose marker step finds no marker in the merge's routed database, and gave the same passes (3876, 257, 148, 14, 0). The whole stage took 33.5 minutes, against 3 h 42 min for the merge's first detailed route.

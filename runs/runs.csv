@@ -136,3 +136,5 @@ top-grt-7c,e759dd4,ulrx_top,global route (stopped),,,-4.6 (txrd_out),0,,,,,"stat
 top-route-7,664bc4c,ulrx_top,global route,+0.5 (after repair),,-4.4 (u_merge/page_valid),0,,37590,5617.6,80.9,"port reference among the west fence's registers (push_entry[18]_reg, 10.5 ps from the flat mean); 5 leaf buffers, 36 scan-output detour buffers removed at the tree; 69 hold buffers, wire length +2%; the stage's final report reads -33.7 ps setup (opened_lane[4]_reg, 126 ends) and -45.6 ps hold (txrd wires without parasitics)"
 merge-cts-next,664bc4c with the next build's changes (scratch build),ulrx_merge,clock tree (trial),+4.1,0.0,+3.2 (FF),,,,,,"the BSR table's M5 grid, the band without head_tag[4] (289 cells a lane) and leaf splitting (9 buffers): mean insertion 308.3 ps at SS against 319.0 ps in merge-route-4, skew 76.5 against 65.1 ps; two threads beside the routes"
 merge-eco-4,a4ffe69,ulrx_merge,ECO (stopped in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"5446, 1701",,,,"started again after merge-eco-4a, same figures; after the second pass 1,370 of 1,455 M1 and M2 spacing markers lay between clock nets and rails, on 342 of the 394 nets with a tree builder's non-default rule; stopped in the third pass, since those markers stay through every pass"
+merge-eco-5,cf4643d,ulrx_merge,ECO (lost before its database),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"3876, 257, 148, 14, 0",,,,"non-default rules taken off 394 clock nets ahead of the reroute: five passes to no violation in 20 minutes of routing, no DRT-1231, 0 antenna violations; the session then stopped on a fragment of the ECO script, edited on disk during the run, before write_db"
+merge-eco-6,1db0573,ulrx_merge,"ECO, routed",-4.6 (estimate before rerouting),,+10.0 (FF estimate),,"3876, 257, 148, 14, 0",,,,"as merge-eco-5 to its end: 201 hold buffers, 221 new or resized cells, 1,067 nets rerouted to no violation; 33.5 minutes for the whole stage on eight threads"
