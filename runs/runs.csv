@@ -138,3 +138,4 @@ merge-cts-next,664bc4c with the next build's changes (scratch build),ulrx_merge,
 merge-eco-4,a4ffe69,ulrx_merge,ECO (stopped in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"5446, 1701",,,,"started again after merge-eco-4a, same figures; after the second pass 1,370 of 1,455 M1 and M2 spacing markers lay between clock nets and rails, on 342 of the 394 nets with a tree builder's non-default rule; stopped in the third pass, since those markers stay through every pass"
 merge-eco-5,cf4643d,ulrx_merge,ECO (lost before its database),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,"3876, 257, 148, 14, 0",,,,"non-default rules taken off 394 clock nets ahead of the reroute: five passes to no violation in 20 minutes of routing, no DRT-1231, 0 antenna violations; the session then stopped on a fragment of the ECO script, edited on disk during the run, before write_db"
 merge-eco-6,1db0573,ulrx_merge,"ECO, routed",-4.6 (estimate before rerouting),,+10.0 (FF estimate),,"3876, 257, 148, 14, 0",,,,"as merge-eco-5 to its end: 201 hold buffers, 221 new or resized cells, 1,067 nets rerouted to no violation; 33.5 minutes for the whole stage on eight threads"
+top-eco-7,1db0573,ulrx_top,ECO (stopped in detailed route),-24.3 (estimate before rerouting),,+10.0 (estimate),,"DRT-1231, then 6018, 2289, 2088, 1895, 1883, 1881",,,,"on the routed top-route-7 (setup -43.3, hold -39.5 ps at SS): 641 hold buffers, 679 new or resized cells, 2,769 nets with the one marked net; DRT-1231 on dropped_words[33]_reg/SE in the first pass, the retry converged too slowly and was stopped after six passes; six threads beside the merge's ECO and sign-off"

@@ -43,3 +43,23 @@ Detailed route took 94 minutes on six threads, beside the merge's ECO on eight, 
    then 1 to the end:  Metal Spacing on M4, reg_wdata[153] against u_lane0 at (38.15, 119.81)
 
 The ECO stage now reroutes every net that the routing stage left with a marker. Its first start, which did not, was stopped a minute in.
+
+ECO
+---
+
+The ECO stage on six threads beside the merge's own (``TOP_ECO_THREADS=6`` on the command line; the build's default is twelve) read the routed top at::
+
+   corner  setup WNS  setup TNS   hold WNS
+   SS          -43.3    -2928.6      -39.5
+   FF          187.0        0.0      -22.2
+
+against -61.0, -2046.1 and -5.0 ps for top-route-6. Hold is worse by about 35 ps, worst on scan links into the dispatch queues (``g_stream[3].g_queue[2].u_queue.entry[23]_reg/SI``), which the leaf splits and the earlier groups may explain; it was not traced. Repair left setup at -24.3 ps on ``u_merge/buf_wr_ready`` (-4.7 ps in top-route-6) and put in 641 hold buffers (185), for 679 new or resized cells and 2,769 nets to route, among them the marked ``reg_wdata[153]``.
+
+The router stopped in its first pass on ``[ERROR DRT-1231] Pin dropped_words\[33\]_reg/SE does not have access point``. The script took that net's wires off and started again, and the second attempt got past the pin but converged slowly (6,018, 2,289, 2,088 and 1,895 violations in its first four passes, against 3,464, 272, 176 and 46 in top-route-6), with M2 and M3 shorts and end-of-line keep-outs the largest groups. It was stopped after its sixth pass (1,883 and 1,881), so this build has no final database, views or sign-off run. The top's last whole run stays top-signoff-4 on top-route-6.
+
+Not run or not measured
+-----------------------
+
+* The rebuilt top's finishing stage, GDS, views and sign-off run.
+* The cause of the worse hold on the routed top and of DRT-1231 on a scan-enable pin, which also stopped the merge's reroutes merge-eco-2 and merge-eco-3 while its clock nets kept their rules.
+* Whether keeping decaps outside the changed cells' windows helps or hinders the top's reroute, which converged in top-route-6 with all of them taken out.

@@ -4,14 +4,14 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-6, f08379e)](doc/images/ulrx_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge is routed with no router violation, and its run passes 23 checks and leaves slack (setup -85.1 ps, hold -25.3 ps), clock skew and slew at port registers, 22 slew pins and IR drop (1.13% against its 1.0% share) open (runs merge-route-4, 7aa4d52, and merge-signoff-4, 0761943). A repair on its routed database reaches -4.6 ps and +10.0 ps before rerouting (run merge-eco-1, 0761943), but the reroute stopped twice on the same pin without an access point (DRT-1231 on `buf_wr_data[53]_reg/SE`, runs merge-eco-2, 2010ff9, and merge-eco-3, c89c96c), so the build leaves the merge's ECO off. The top is now built on the partitions' final views with the changed power grid, and routes with no overflow and no router violation (run top-route-6, f08379e). Its first run (top-signoff-3, f08379e) passed LVS, the macro check and DRC, which the early abstract had failed before, and stopped in every netlist check, because placement named each txrd arrival buffer and its output net alike. An ECO stage on the routed top renames those nets, takes out the scan outputs' detours and repairs slew and hold, and reroutes clean (run top-route-6, 078a96b). Its run (top-signoff-4, 4c235c4) passes 24 checks, IR drop among them (1.16% on VDD and 0.97% on VSS against the top's 2.0% share, 7.27% before the grid was changed), and leaves slack (setup -6.4 ps on `buf_wr_ready` into the merge, hold -4.6 ps on two txrd station paths), 5 slew pins, clock slew on 6 pins and the merge's open run open. Flat timing across the three levels, on the top after its ECO, gives setup -85.1 ps at SS (the merge's block-ack path, and the east ports into the merge up to -25.7 ps) and hold -4.4 ps at SS and -25.3 ps at FF (the merge's scan links), in both modes (run flat-timing-4, 4c235c4). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge's ECO stage now reroutes its repair clean in 33.5 minutes, once the clock nets' non-default rules are taken off, where three earlier reroutes kept 1,370 spacing markers against the rails or stopped on DRT-1231 (runs merge-eco-1 to merge-eco-6, 1db0573). Its run on the result (merge-signoff-6, 1db0573) passes hold, which missed by 25.3 ps before, and leaves setup -45.6 ps on the register bus's path into the block-ack engine (23 endpoints, -85.1 ps before), 22 slew pins, clock skew and slew at port registers and IR drop (1.13% against its 1.0% share) open. The IR drop comes from the BSR table's current through too few taps, and a finer M5 grid over that macro is estimated at 0.57% (run merge-ir-1); it waits for the merge's next build, as do leaf splitting for the landing clocks and the band without the status bit (trial merge-cts-next). The top's last whole run is top-signoff-4 (4c235c4) on top-route-6: 24 checks pass, IR drop among them (1.16% and 0.97% against the top's 2.0% share), and slack (setup -6.4 ps on `buf_wr_ready` into the merge, hold -4.6 ps on two txrd station paths), 5 slew pins, clock slew on 6 pins and the merge's open run stay open. The top was rebuilt with those weaknesses mended at their source (arrival net names, txrd drivers, scan output branches, the balance's partition arrival, the port reference, leaf splitting) and routes with no overflow (run top-route-7), but its ECO reroute stopped on DRT-1231 and then converged too slowly, so that build has no sign-off run. Flat timing on the top of top-route-6 with the merge after its ECO is in run flat-timing-5. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -85.1 ps (-4.6 ps estimated after the routed-database repair, before rerouting); top -6.4 ps on `buf_wr_ready` into the merge after its ECO, -61.0 ps before (sign-off, the partitions by their views); flat -85.1 ps, the merge's own path | lane-signoff-5 0761943, merge-signoff-4 0761943, merge-eco-1 0761943, top-signoff-3 f08379e, top-signoff-4 4c235c4, flat-timing-4 4c235c4 |
-| hold at FF | >= 0 | lane +6.0 ps; merge -25.3 ps (18 scan links); top -4.6 ps at FF and -4.4 ps at SS on two txrd station paths after its ECO; flat -25.3 ps at FF (the merge's scan links) | lane-signoff-2 fe4ec94, merge-route-4 7aa4d52, top-signoff-4 4c235c4, flat-timing-4 4c235c4 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -45.6 ps after its ECO (-85.1 ps routed); top -6.4 ps on `buf_wr_ready` into the merge after its ECO, -61.0 ps before (sign-off, the partitions by their views); flat -85.1 ps, the merge's own path | lane-signoff-5 0761943, merge-signoff-6 1db0573, merge-signoff-4 0761943, top-signoff-3 f08379e, top-signoff-4 4c235c4, flat-timing-4 4c235c4 |
+| hold at FF | >= 0 | lane +6.0 ps; merge met after its ECO (-25.3 ps on 18 scan links routed); top -4.6 ps at FF and -4.4 ps at SS on two txrd station paths after its ECO; flat -25.3 ps at FF (the merge's scan links) | lane-signoff-2 fe4ec94, merge-signoff-6 1db0573, merge-route-4 7aa4d52, top-signoff-4 4c235c4, flat-timing-4 4c235c4 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge and the top miss hold in both modes (scan links, txrd stations); all 13 chains shift clean flat through the three final databases | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5, scan-shift-5 1393a18 |
@@ -48,15 +48,15 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the merge's slack (setup -85.1 ps, hold -25.3 ps), port-register skew, clock slew at the landing registers, slew and IR drop (runs merge-route-4 7aa4d52, merge-signoff-4 0761943); the ECO stage on the routed merge (`flow/extract.tcl`, `flow/eco.tcl`) repairs setup to -4.6 ps and hold to +10.0 ps before rerouting, and its rerouted run (merge-eco-2, 2010ff9) fell to 1,530 violations in two passes of the detailed router and then stopped on a pin without an access point (DRT-1231), which the script now handles but has not yet run on the merge; a leaf buffer of lane 0's landing tree stands 72 um from its 14 sinks (171.9 ps of clock slew), which the ECO does not touch
+- the merge after its ECO (run merge-signoff-6, 1db0573): setup -45.6 ps on the register bus's 21-cell path from `u_registers.address` into `u_blockack.last_reg` (23 endpoints), which repair on the routed database cannot close and whose estimate before rerouting was -4.6 ps; 22 slew pins, worst 439.7 ps at `_27255_/A1`; port-register skew and clock slew at the landing registers, where leaf buffers of lanes 0 and 2 stand 33 to 70 um from their registers; IR drop 1.13% and 1.01% at the BSR table. The merge's next build carries the finer grid over the BSR table (run merge-ir-1), leaf splitting and the band without the status bit, which its clock tree trial reached at 308.3 ps mean insertion (run merge-cts-next); none of them is routed yet
 - the top's slack after its ECO (run top-signoff-4, 4c235c4): `buf_wr_ready` into the merge at -6.4 ps, an east port whose hold at FF and setup at SS leave almost no window, and hold on two txrd station paths at -4.6 ps after the ECO's reroute; 5 slew pins at the ends of fixed txrd wires and on three queue entries; clock slew on 6 dispatch queue registers (70.3 ps at TT against 60 ps), which the ECO leaves alone; a second ECO round was not run
-- placement names each txrd arrival buffer and its output net alike (`flow/ulrx_top/place.tcl`), and only the top's ECO stage renames them, so a top built without that stage fails every netlist check (run top-signoff-3); the clock tree stage's repair buffers the partition chains' port branches into their functional trees, and only the ECO stage takes the detours out
+- the rebuilt top (run top-route-7): placement names the arrival nets apart, the tree stage takes out the scan outputs' detours and splits far leaves, and the balance and port reference follow sign-off's mean; its routed database reads hold -39.5 ps at SS before the ECO, worse than top-route-6 and not traced, and its ECO reroute stopped on DRT-1231 at `dropped_words[33]_reg/SE` and then converged too slowly (1,881 violations after six passes), so the top is to be rebuilt on the merge's next build
 - flat timing (run flat-timing-4, 4c235c4): the merge's own misses (setup -85.1 ps, hold -25.3 ps), the east ports into the merge at SS (up to -25.7 ps, where the top's build sees them through the merge's views at -6.4 ps) and two txrd station hold paths (-4.4 ps)
 - the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 43 txrd wires step to M5 and M6 beside the M7 column straps (run bus-plan-3, 4c235c4)
 - the common insertion delay: lane 295.7 ps and merge 320.6 ps extracted against 310 ps (runs lane-route-3 fe4ec94, merge-route-4 7aa4d52, targets-3 602e5e5; design review R4-3)
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
 - the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views); `make top-views` writes the top's LEF and Liberty at SS, TT and FF (run top-route-6, 4c235c4)
-- the merge's utilization, 54.1% against 52% +- 2 (run targets-7, 4c235c4)
+- the merge's utilization, 54.1% against 52% +- 2 before its ECO, whose 201 hold buffers were not counted again (run targets-7, 4c235c4)
 
 ## Layout of the repository
 
