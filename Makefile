@@ -74,7 +74,7 @@ view_corners = SS TT FF
 
 $(BLOCKS:=-cts): %-cts: %-place
 	$(late_env) $(STAGE) $(build) 4_cts 4_cts.odb \
-	  $(build)/3_2_place.stamp $(corners) flow/cts.tcl flow/scan_restitch.tcl flow/scan_order.tcl flow/scan_check.tcl flow/$(design)/clock.tcl flow/report.tcl \
+	  $(build)/3_2_place.stamp $(corners) flow/cts.tcl flow/clock_leaves.tcl flow/scan_restitch.tcl flow/scan_order.tcl flow/scan_check.tcl flow/$(design)/clock.tcl flow/report.tcl \
 	  '$(setup)@TIMING,CLOCK TREE' constraints/$(design).func.sdc \
 	  -- $(OPENROAD) flow/cts.tcl
 

@@ -31,6 +31,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
 # The macros' supply pins are M4 stripes, reached from the M5 straps above them.
+# The cells in dense_macros get M5 straps of their own at a finer pitch, because
+# the core pitch leaves a macro as short as the BSR table two or three taps on
+# each of its few pins. pdngen takes the core straps off the macro and its halo,
+# and the new straps land on the M6 straps that already cross it.
+if {[info exists dense_macros]} {
+  define_pdn_grid -name dense_macros -voltage_domains CORE -macro -cells $dense_macros -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid dense_macros -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $dense_strap_pitch -offset 0.3
+  add_pdn_connect -grid dense_macros -layers {M4 M5}
+  add_pdn_connect -grid dense_macros -layers {M5 M6}
+}
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
 

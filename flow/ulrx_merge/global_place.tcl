@@ -32,6 +32,11 @@ foreach {lane target} $targets {
   set members {}
   foreach inst [$block getInsts] {
     set name [string map [list "\\" ""] [$inst getName]]
+    # The status bit feeds the arbiter's requests and the pop, so it stays
+    # free beside the arbiter (design review, row R4-2).
+    if {[regexp "^g_lane\\\[$lane\\\]\\.u_landing\\.head_tag\\\[4\\\]" $name]} {
+      continue
+    }
     if {[regexp "^g_lane\\\[$lane\\\]\\.u_landing\\.(head|tail)_(data|tag)\\\[" $name]} {
       lappend members $inst
     }

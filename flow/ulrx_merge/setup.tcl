@@ -25,6 +25,8 @@ set queue_channel 18.36            ;# rows of 14 um inside the halos
 set strap_pitch 5.4
 set m5_strap_width 0.12
 set m6_strap_width 0.288
+set dense_macros {fakeram7_64x28}  ;# BSR table, 2.8 mW through eight M4 pins a net
+set dense_strap_pitch 1.8
 
 # SCAN
 set scan_chains 2
@@ -41,6 +43,8 @@ set clock_insertion 310           ;# ps at SS, mean at the registers, common to 
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 10                     ;# flat timing reads block hold a few ps worse
+set clock_leaf_reach 40.0              ;# um from a leaf buffer to its furthest register
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set hold_buffer_percent 40             ;# at 30 the hold repair stopped after 6,739 buffers
 
 # ROUTING
