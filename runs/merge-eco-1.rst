@@ -132,3 +132,41 @@ Its detailed route then converged as the top's does, in five passes and 20 minut
    [INFO ANT-0002] Found 0 net violations.
 
 The session then stopped before writing its database, on ``Error: eco.tcl, 199 Ambiguous command name "p"``. The ECO script had been edited on disk while the run was in flight (the router-marker step of commit 1db0573 for the top), and OpenROAD reads its script as it goes, so it met a fragment of the new text. No script of a running stage is edited since. The stage ran again as merge-eco-6 with the script of commit 1db0573, whose marker step finds no marker in the merge's routed database, and gave the same passes (3876, 257, 148, 14, 0). The whole stage took 33.5 minutes, against 3 h 42 min for the merge's first detailed route.
+
+Sign-off after the ECO (merge-signoff-6)
+----------------------------------------
+
+``make merge-views`` finished the ECO's database, and ``signoff run signoff/ulrx_merge.toml -j 8 --record`` judged it::
+
+   SIGNOFF OPEN ulrx_merge (not signed off): 23 passed; open: ir, slack, clocks, electrical
+   fail setup/func/SS: -0.045579 ns (at least 0), u_registers.address[9]_reg/QN to u_blockack.last_reg/D; 23 of 13195 endpoints miss
+   fail slew/func/SS: 22 pins over; worst _27255_/A1 0.4397 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.053992 ns (at most 0.05) ... 166 of 4128 port registers over
+   fail slew/func/TT: 172.76 ps (at most 60), g_lane[0].u_landing.tail_context_hot[0]_reg/CLK; 35 of 6306 pins over
+   fail drop/VDD: 1.13 % (at most 1), 7.91 mV at u_bsr.u_table.u_macro
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed (merge-signoff-4)
+     - repair, before rerouting (estimate)
+     - after the ECO (merge-signoff-6)
+   * - setup WNS at SS
+     - -85.1 ps, 51 endpoints
+     - -4.6 ps
+     - -45.6 ps, 23 endpoints
+   * - hold WNS at FF
+     - -25.3 ps, 18 endpoints
+     - +10.0 ps
+     - +9.7 ps
+   * - slew pins at SS
+     - 22
+     - 0 (8 nets seen)
+     - 22
+   * - port-register skew at SS
+     - 53.5 ps
+     -
+     - 54.0 ps
+
+Hold is closed. The setup miss is the register bus's 21-cell path from ``u_registers.address`` into the block-ack engine's ``last_reg``, whose repair before rerouting rested on no wire for the changed nets, so the estimate of -4.6 ps was 41 ps too kind. The repair saw 8 slew nets where sign-off counts 22 pins, and left those pins as they were; why it saw fewer was not traced. The clock figures and the IR drop are those of the routed merge, since the ECO leaves the tree and the grid alone.

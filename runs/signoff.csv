@@ -23,18 +23,18 @@ ulrx_merge,bench_input_rate_pct,100
 ulrx_merge,bench_short_mpdu_rate_pct,100
 ulrx_merge,bench_window_end_ns,9393
 ulrx_merge,bench_window_start_ns,5393
-ulrx_merge,cell_area_um2,4443.15
+ulrx_merge,cell_area_um2,4459.38
 ulrx_merge,core_area_um2,14205.8
 ulrx_merge,die_area_um2,14490.9
 ulrx_merge,excepted_endpoints,0
 ulrx_merge,exceptions,4
-ulrx_merge,hold_slack_ns,-0.025298
+ulrx_merge,hold_slack_ns,0.009698
 ulrx_merge,period_ns,1
-ulrx_merge,power_mw,20.364
-ulrx_merge,setup_slack_ns,-0.085101
+ulrx_merge,power_mw,20.3717
+ulrx_merge,setup_slack_ns,-0.045579
 ulrx_merge,synth_cells,21354
 ulrx_merge,timed_endpoints,27175
-ulrx_merge,wire_length_um,317526
+ulrx_merge,wire_length_um,318102
 ulrx_top,bench_burst_rate_pct,100
 ulrx_top,bench_cycles,20128
 ulrx_top,bench_input_rate_pct,100
