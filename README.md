@@ -10,8 +10,8 @@ The design is **not signed off**. The RTL is frozen at commit 96af347. Every lev
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -45.6 ps after its ECO (-85.1 ps routed); top -6.4 ps on `buf_wr_ready` into the merge after its ECO, -61.0 ps before (sign-off, the partitions by their views); flat -85.1 ps, the merge's own path | lane-signoff-5 0761943, merge-signoff-6 1db0573, merge-signoff-4 0761943, top-signoff-3 f08379e, top-signoff-4 4c235c4, flat-timing-4 4c235c4 |
-| hold at FF | >= 0 | lane +6.0 ps; merge met after its ECO (-25.3 ps on 18 scan links routed); top -4.6 ps at FF and -4.4 ps at SS on two txrd station paths after its ECO; flat -25.3 ps at FF (the merge's scan links) | lane-signoff-2 fe4ec94, merge-signoff-6 1db0573, merge-route-4 7aa4d52, top-signoff-4 4c235c4, flat-timing-4 4c235c4 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -45.6 ps after its ECO (-85.1 ps routed); top -6.4 ps on `buf_wr_ready` into the merge after its ECO, -61.0 ps before (sign-off, the partitions by their views); flat -45.6 ps, the merge's own path (-85.1 ps before its ECO) | lane-signoff-5 0761943, merge-signoff-6 1db0573, merge-signoff-4 0761943, top-signoff-3 f08379e, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
+| hold at FF | >= 0 | lane +6.0 ps; merge met after its ECO (-25.3 ps on 18 scan links routed); top -4.6 ps at FF and -4.4 ps at SS on two txrd station paths after its ECO; flat -4.6 ps at FF on two txrd station paths (-25.3 ps on the merge's scan links before its ECO) | lane-signoff-2 fe4ec94, merge-signoff-6 1db0573, merge-route-4 7aa4d52, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge and the top miss hold in both modes (scan links, txrd stations); all 13 chains shift clean flat through the three final databases | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5, scan-shift-5 1393a18 |
@@ -51,7 +51,7 @@ Open, each with its figure in `signoff/pending`:
 - the merge after its ECO (run merge-signoff-6, 1db0573): setup -45.6 ps on the register bus's 21-cell path from `u_registers.address` into `u_blockack.last_reg` (23 endpoints), which repair on the routed database cannot close and whose estimate before rerouting was -4.6 ps; 22 slew pins, worst 439.7 ps at `_27255_/A1`; port-register skew and clock slew at the landing registers, where leaf buffers of lanes 0 and 2 stand 33 to 70 um from their registers; IR drop 1.13% and 1.01% at the BSR table. The merge's next build carries the finer grid over the BSR table (run merge-ir-1), leaf splitting and the band without the status bit, which its clock tree trial reached at 308.3 ps mean insertion (run merge-cts-next); none of them is routed yet
 - the top's slack after its ECO (run top-signoff-4, 4c235c4): `buf_wr_ready` into the merge at -6.4 ps, an east port whose hold at FF and setup at SS leave almost no window, and hold on two txrd station paths at -4.6 ps after the ECO's reroute; 5 slew pins at the ends of fixed txrd wires and on three queue entries; clock slew on 6 dispatch queue registers (70.3 ps at TT against 60 ps), which the ECO leaves alone; a second ECO round was not run
 - the rebuilt top (run top-route-7): placement names the arrival nets apart, the tree stage takes out the scan outputs' detours and splits far leaves, and the balance and port reference follow sign-off's mean; its routed database reads hold -39.5 ps at SS before the ECO, worse than top-route-6 and not traced, and its ECO reroute stopped on DRT-1231 at `dropped_words[33]_reg/SE` and then converged too slowly (1,881 violations after six passes), so the top is to be rebuilt on the merge's next build
-- flat timing (run flat-timing-4, 4c235c4): the merge's own misses (setup -85.1 ps, hold -25.3 ps), the east ports into the merge at SS (up to -25.7 ps, where the top's build sees them through the merge's views at -6.4 ps) and two txrd station hold paths (-4.4 ps)
+- flat timing (run flat-timing-5, 15856a1, with the merge after its ECO): the merge's own setup (-45.6 ps, the block-ack engine), the east ports into the merge at SS (up to -22.8 ps, where the top's build sees them through the merge's views at -6.4 ps) and two txrd station hold paths (-4.4 ps)
 - the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 43 txrd wires step to M5 and M6 beside the M7 column straps (run bus-plan-3, 4c235c4)
 - the common insertion delay: lane 295.7 ps and merge 320.6 ps extracted against 310 ps (runs lane-route-3 fe4ec94, merge-route-4 7aa4d52, targets-3 602e5e5; design review R4-3)
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
