@@ -142,4 +142,5 @@ top-eco-7,1db0573,ulrx_top,ECO (stopped in detailed route),-24.3 (estimate befor
 merge-signoff-6,1db0573,ulrx_merge,sign-off (whole),-45.6 (u_registers.address[9] to u_blockack.last_reg),-113.6 (flow report),+9.7 (FF),,0 (drc passes),,4459.4,,"SIGNOFF OPEN on the merge after its ECO: 23 passed; open: slack (setup only, 23 endpoints; hold met, -25.3 ps before), electrical (22 slew pins, worst 439.7 ps), clocks (port skew 54.0 ps, clock slew 172.8 ps at TT on 35 pins), ir (1.13% / 1.01%); about 28 minutes on eight threads"
 flat-timing-5,15856a1,all,flat timing (all four sessions),-45.6 (func SS),-608.7,"-4.4 (SS), -4.6 (FF)",,,,,,"the merge after its ECO (merge-eco-6) with the top of top-route-6 and the lane of lane-route-3: the merge's scan-link hold misses are gone; setup on the merge's block-ack paths and the east ports into the merge (page_valid up to -22.8 ps); two txrd station hold paths"
 targets-8,15856a1,ulrx_merge,project target checks (merge at SS),,,,,,26509,4526,54.2,"check_targets.tcl on the merge after its ECO: utilization 54.2% against 52 +- 2 fails (54.1% before the 201 hold buffers); SLVT 0%; mean insertion 321.0 ps at SS, skew 86.6 ps"
-scan-shift-6,15856a1,all,scan shift simulation,,,,,,,,,"make scan-shift on the final databases, the merge's after its ECO: both merge chains (3,156 and 3,150 flops) and both lane chains shift clean in three runs each"
+scan-shift-6,15856a1,all,scan shift simulation,,,,,,,,,"make scan-shift on the final databases, the merge's after its ECO: both merge chains (3,156 and 3,150 flops) and both lane chains shift clean in three runs each; SCAN SHIFT FAIL on the top's chains 10 and 11 (8 listed flops not traced, 8 traced not listed), because the top's chain report now comes from the tree stage of top-route-7 while its final database is still that of top-route-6; the top is checked again on its next final database"
+ci-check-15856a1,15856a1 (scratch build folder),all,make ci,,,,,,,,,"make ci BUILD=<scratch folder> after the grid and Makefile changes: model tests, case check, the top's lock, design, bench, mutants and coverage, the lane through placement with its floorplan check and early run, the merge's and top's synthesis with their early runs; rc 0"
