@@ -58,6 +58,7 @@ Open, each with its figure in `signoff/pending`:
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
 - the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views); `make top-views` writes the top's LEF and Liberty at SS, TT and FF (run top-route-6, 4c235c4)
 - the merge's utilization, 54.2% after its ECO against 52% +- 2 (run targets-8, 15856a1; 54.1% before it)
+- the scan shift check of the top's chains 10 and 11, whose report now comes from the rebuilt top's tree stage while the final database is still the old top's (run scan-shift-6, 15856a1); the partitions' chains shift clean
 
 ## Layout of the repository
 
