@@ -87,4 +87,4 @@ make ci
 
 It runs the model's unit tests and the case-generator check, then in parallel `signoff run signoff/ulrx_top.toml --only lock,design,bench,mutants,coverage`, the lane's flow through placement with the floorplan check and its failing-input test and the lane's early sign-off run, and the merge's and top's synthesis with their early runs. `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds every level from a clean checkout to GDS and views, the top's ECO stage included (`ECO_BLOCKS`, default `ulrx_top`), runs the sign-off tool at each level, and then the project's own checks (`flat-timing`, `targets`, `bus-plan`, `scan-shift`, `latency`, `fourstate`, `model`, `check-faults`). It takes hours and runs outside CI.
+`make signoff` builds every level from a clean checkout to GDS and views, the ECO stages of the merge and the top included (`ECO_BLOCKS`, default `merge ulrx_top`), runs the sign-off tool at each level, and then the project's own checks (`flat-timing`, `targets`, `bus-plan`, `scan-shift`, `latency`, `fourstate`, `model`, `check-faults`). It takes hours and runs outside CI.
