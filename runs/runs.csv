@@ -128,7 +128,7 @@ top-eco-6a,f08379e,ulrx_top,ECO (failed in detailed placement),"-4.7 (estimate)"
 top-eco-6b,f08379e with the fence join of every cell,ulrx_top,ECO (failed in detailed placement),,,,,,,,,"DPL-0033 region check (55 cells): every cell outside a group had joined one, the locked ones too; only new and resized cells join since"
 top-eco-6c,f08379e with the fence join of new cells,ulrx_top,ECO (failed after detailed route),,,,,"3464, 272, 176, 46, 0",,,,"the reroute of 1,693 nets ended with no violation in five passes, then ODB-0269 on $build/reports/5_3_eco.drc.rpt: the router's command in braces left $build unsubstituted, and the result was lost with the session"
 faults-flat-timing,2710747 and f08379e,all,fault test of flat timing,,,,,,,,,"tests/faults/flat_timing_fails.sh, twice: flat timing fails on a missing SPEF, on the merge as a black box and on the top's nets to the merge without parasitics, now removed through the SPEF's name map"
-merge-ir-1,0761943 (scratch scripts and build),ulrx_merge,IR drop (OpenROAD's own analysis),,,,,,,,,"cause of the merge's 1.13% / 1.01%: the BSR table's current (2.82 mW by sign-off) through two or three V4 taps a pin at the core pitch; an instance grid of M5 straps at 1.8 um over fakeram7_64x28 estimates 0.57% / 0.56% with sign-off's powers and sources, and builds clean in the flow's grid stage (lane grid identical); not routed"
+merge-ir-1,a4ffe69 (scratch scripts and build),ulrx_merge,IR drop (OpenROAD's own analysis),,,,,,,,,"cause of the merge's 1.13% / 1.01%: the BSR table's current (2.82 mW by sign-off) through two or three V4 taps a pin at the core pitch; an instance grid of M5 straps at 1.8 um over fakeram7_64x28 estimates 0.57% / 0.56% with sign-off's powers and sources, and builds clean in the flow's grid stage (lane grid identical); not routed"
 merge-eco-4a,a4ffe69,ulrx_merge,ECO (stopped in detailed route),"-4.6 (estimate, before rerouting)",,+10.0 (FF),,5446 (first pass),,,,"decaps and fillers taken out only within 4 um of the 221 new or resized cells (5,474 of 40,355); first pass as in merge-eco-3 with 733 M1 spacing markers; killed by the kernel for lack of memory ten minutes into the second pass, beside two whole-die drt::check_drc runs (up to 24 GB) and the top's global route; started again"
 top-cts-7a,c975cba,ulrx_top,clock tree (failed),,,,,,,,,"the balance with the partitions at their pins' middle arrival stopped: south station 647.7 ps against 623.1 ps, on 36 ps delay steps and a final legalization that moved the station 5 ps later and the partitions 6 ps earlier"
 top-grt-7b,a8e4445,ulrx_top,global route (stopped),,,-5.0 (txrd_out),0,,,,,"balance legalized each pass (80 delay buffers, 626.8 ps); hold repair put 874 buffers on txrd_out and legalization moved 2,119 cells up to 59 um, wire length +15%"
@@ -144,3 +144,7 @@ flat-timing-5,15856a1,all,flat timing (all four sessions),-45.6 (func SS),-608.7
 targets-8,15856a1,ulrx_merge,project target checks (merge at SS),,,,,,26509,4526,54.2,"check_targets.tcl on the merge after its ECO: utilization 54.2% against 52 +- 2 fails (54.1% before the 201 hold buffers); SLVT 0%; mean insertion 321.0 ps at SS, skew 86.6 ps"
 scan-shift-6,15856a1,all,scan shift simulation,,,,,,,,,"make scan-shift on the final databases, the merge's after its ECO: both merge chains (3,156 and 3,150 flops) and both lane chains shift clean in three runs each; SCAN SHIFT FAIL on the top's chains 10 and 11 (8 listed flops not traced, 8 traced not listed), because the top's chain report now comes from the tree stage of top-route-7 while its final database is still that of top-route-6; the top is checked again on its next final database"
 ci-check-15856a1,15856a1 (scratch build folder),all,make ci,,,,,,,,,"make ci BUILD=<scratch folder> after the grid and Makefile changes: model tests, case check, the top's lock, design, bench, mutants and coverage, the lane through placement with its floorplan check and early run, the merge's and top's synthesis with their early runs; rc 0"
+top-route-7,664bc4c,ulrx_top,detailed route,-43.3,-2928.6,"-39.5 (SS), -22.2 (FF)",0,1,,,,"94 minutes on six threads, 49 passes: 15460, 2869, ..., 59, then one M4 spacing marker (reg_wdata[153] against u_lane0) to the end; figures from the ECO stage's report before repair"
+top-whatif-7,c975cba (scratch sessions),ulrx_top,what-if sessions,,,,,,,,,"on the databases of top-route-6: INVx13 txrd drivers 309.8 ps worst arrival slew against 322.2 ps and north-to-south hold +4 to +7 ps; the middle pin arrival 18 to 20 ps earlier at SS; the scan-output correction at the tree removes 36 buffers (scan_out[8] +1.7 to +443 ps); leaf splitting on its tree adds 5 buffers, worst clock slew at SS 85.2 to 45.8 ps with placement parasitics"
+top-eco-7a,1e90005,ulrx_top,ECO (stopped),,,,,,,,,"the ECO stage's first start on top-route-7, before the router-marker step; stopped a minute in so that the marked net reg_wdata[153] would be rerouted"
+merge-pin-access,a4ffe69 (scratch sessions),ulrx_merge,pin access and placement trials,,,,,,,,,"the ECO's repair and placement alone on the routed merge: no new cell within half a micron of buf_wr_data[53]_reg, whose SE pin has its access point after pin_access on the routed, the ECO-placed and the decap-free database alike (stdCellPinNoAp 0); the diagnosis of DRT-1231 was therefore left open"
