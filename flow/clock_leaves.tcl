@@ -25,19 +25,20 @@ proc split_clock_leaves {max_distance buffer_master} {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-        lappend far [list $iterm $x $y]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} {
+        lappend far [list $distance $iterm $x $y]
       }
     }
 
     # Groups grow from the register furthest from the buffer.
-    set far [lsort -decreasing -command [list far_order $driver_x $driver_y] $far]
+    set far [lsort -integer -decreasing -index 0 $far]
     while {[llength $far]} {
-      lassign [lindex $far 0] seed seed_x seed_y
+      lassign [lindex $far 0] distance seed seed_x seed_y
       set group {}
       set rest {}
       foreach entry $far {
-        lassign $entry iterm x y
+        lassign $entry distance iterm x y
         if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
           lappend group $entry
         } else {
@@ -49,7 +50,7 @@ proc split_clock_leaves {max_distance buffer_master} {
       set sum_y 0
       set pins {}
       foreach entry $group {
-        lassign $entry iterm x y
+        lassign $entry distance iterm x y
         incr sum_x $x
         incr sum_y $y
         lappend pins [sta::find_pin [$iterm getName]]
@@ -64,12 +65,4 @@ proc split_clock_leaves {max_distance buffer_master} {
     }
   }
   return $added
-}
-
-proc far_order {x0 y0 a b} {
-  lassign $a - ax ay
-  lassign $b - bx by
-  set da [expr {abs($ax - $x0) + abs($ay - $y0)}]
-  set db [expr {abs($bx - $x0) + abs($by - $y0)}]
-  return [expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}]
 }

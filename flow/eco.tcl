@@ -50,8 +50,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The clock nets lose the tree builder's non-default rules. In the merge's
 # fourth reroute 342 of its 394 nets with such a rule kept M1 and M2 spacing
 # markers against the rails through every pass (1,370 of 1,701 markers after
-# the second pass, run merge-eco-4). The top's tree has no rule,
-# and its reroutes converged.
+# the second pass, run merge-eco-4). The top's tree has no rule, and its
+# reroutes converged.
 set cleared_rules 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -168,10 +168,11 @@ if {[file exists $marker_file]} {
   set file [open $marker_file]
   set marked {}
   foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    if {$name ni {VDD VSS}} {
-      if {[$block findNet $name] eq "NULL"} {
-        error "the router's marker names $name, which is not a net"
-      }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the router's marker names $name, which is not a net"
+    }
+    if {![$net isSpecial]} {
       dict set reroute $name 1
       dict set marked $name 1
     }

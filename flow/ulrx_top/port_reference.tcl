@@ -85,11 +85,11 @@ proc ulrx_port_reference {clock} {
   }
   set flat [dict map {corner sum} $sums {expr {$sum / $total}}]
   # Candidates are the registers of the west fence, on the west tree. A
-  # channel flop's clock comes along the partition trunk,
-  # whose long wires the clock tree stage estimates on M5 and global route
-  # puts elsewhere: u_top_reset_pipeline.stage[1]_reg, chosen 3.2 ps from the
-  # flat mean, read 43 ps later at FF with the platform's clock wire model,
-  # and hold repair at global route put 1,041 buffers on txrd_out (top-route-7).
+  # channel flop's clock comes along the partition trunk, whose long wires the
+  # clock tree stage estimates on M5 and global route puts elsewhere:
+  # u_top_reset_pipeline.stage[1]_reg, chosen 3.2 ps from the flat mean, read
+  # 43 ps later at FF with the platform's clock wire model, and hold repair at
+  # global route put 1,041 buffers on txrd_out (top-route-7).
   set ranked {}
   dict for {pin corners} $pins {
     set group [[[sta::sta_to_db_pin $pin] getInst] getGroup]
