@@ -607,6 +607,18 @@ RTL freeze
 
 The RTL is frozen at commit 96af347, which brought in the pipelined block-ack engine. At that commit the sign-off bench passes all twelve runs with an input rate of 100% on the workload and on 78-byte QoS MPDUs, line and branch coverage are 99.8% at the top, and the mutant draw catches 28 of 30 and 19 of 20 in control logic (run rtl-freeze-1). A later change to the RTL needs a reason from a report, a review or a failing test.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+     - reason
+   * - ``merge_registers``
+     - ``session_request`` comes from a flop of its own, loaded with the value that ``busy & is_session`` takes in the next cycle, so the port's behaviour is unchanged in every cycle
+     - the merge's setup miss of -45.6 ps at SS runs from ``u_registers.address[9]`` through the session decode and the 64-way table read select into ``u_blockack.last`` (21 cells, sign-off report of run merge-signoff-6)
+
 .. list-table::
    :header-rows: 1
 

@@ -43,6 +43,8 @@ module merge_registers (
   logic [11:0] address;
   logic        is_session;
   logic        is_bsr;
+  logic        next_busy;
+  logic        next_is_session;
   logic        complete;
   logic [31:0] read_value;
   logic [31:0] dropped_mpdus;
@@ -63,7 +65,6 @@ module merge_registers (
   assign is_session = address[11:6] == 6'h00;
   assign is_bsr = address[11:6] == 6'h01;
   assign session_index = address[5:0];
-  assign session_request = busy & is_session;
   assign session_write = write;
   assign bsr_read_request = busy & ~write & is_bsr;
 
@@ -99,13 +100,20 @@ module merge_registers (
     end
   end
 
+  // The session request selects the block-ack table read, so it comes from
+  // its own flop, which always equals busy & is_session.
+  assign next_busy = reg_valid | (busy & ~complete);
+  assign next_is_session = reg_valid ? (reg_addr[11:6] == 6'h00) : is_session;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy     <= 1'b0;
-      reg_done <= 1'b0;
+      busy            <= 1'b0;
+      session_request <= 1'b0;
+      reg_done        <= 1'b0;
     end else begin
-      busy     <= reg_valid | (busy & ~complete);
-      reg_done <= complete;
+      busy            <= next_busy;
+      session_request <= next_busy & next_is_session;
+      reg_done        <= complete;
     end
   end
 
