@@ -82,23 +82,49 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set insertion [mean_clock_arrival clk SS]
 puts [format "insertion delay at SS %.1f ps, target %.1f ps" $insertion $clock_insertion]
-if {$insertion > $clock_insertion + 5} {
-  error "the tree's insertion delay is over the target by more than 5 ps"
-}
 
 # The block's insertion delay is brought up to the common target by buffers
 # between the clock port and the tree, so that the top balances one value.
+# The routed tree reads a block's own amount away from these placement
+# parasitics, so the aim allows for it. A buffer is added while the gap is
+# over half the last buffer's step, and taken out again when it overshoots
+# by more than it gained, because the steps range from 10 to 22 ps and a
+# fixed 5 ps window left the merge 12.9 ps over.
+set aim [expr {$clock_insertion - $clock_extraction_offset}]
+if {$insertion > $aim + 5} {
+  error "the tree's insertion delay is over the target by more than 5 ps"
+}
 set root_net [[$block findBTerm clk] getNet]
 set root_load [lindex [$root_net getITerms] 0]
 set delay_count 0
-while {$insertion < $clock_insertion - 5} {
+set step 0.0
+while {$aim - $insertion > max(5.0, $step / 2.0)} {
   lassign [$root_load getAvgXY] - x y
   incr delay_count
   insert_buffer -buffer_cell $clock_root_buffer -net [$root_net getName] -buffer_name clock_delay_$delay_count \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set root_net [[$block findBTerm clk] getNet]
   estimate_parasitics -placement
+  set previous $insertion
   set insertion [mean_clock_arrival clk SS]
+  set step [expr {$insertion - $previous}]
+  if {$insertion - $aim > $aim - $previous} {
+    set buffer [[lindex [$root_net getITerms] 0] getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    incr delay_count -1
+    estimate_parasitics -placement
+    set insertion [mean_clock_arrival clk SS]
+    break
+  }
 }
 puts [format "insertion delay at SS %.1f ps after %d delay buffers" $insertion $delay_count]
 

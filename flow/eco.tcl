@@ -64,9 +64,78 @@ global_route -start_incremental
 if {[file exists flow/$design/eco.tcl]} {
   source flow/$design/eco.tcl
 }
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# DRIVERS OF SLOW NETS
+# repair_design has no parasitics for the nets that it builds (EST-0027), and
+# it left 22 pins over the slew limit on the merge's extracted wires (run
+# merge-signoff-6). The drivers of nets still over it are sized up, at most
+# three steps, and keep their wires' parasitics.
+proc slew_violator_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_cells -of_objects $driver] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# The next size of one family and threshold voltage, scan flops included
+proc stronger_master {master} {
+  global dont_use
+  if {![regexp {^(.*)x(\d+)f?(_ASAP7_75t_.*)$} $master -> family size suffix]} {
+    return ""
+  }
+  set choices {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[string first ${family}x $name] != 0 || ![regexp "^x(\\d+)f?$suffix\$" [string range $name [string length $family] end] -> other]} {
+        continue
+      }
+      if {$other <= $size} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name] && ![string match SDFH* $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend choices [list $other $name]
+      }
+    }
+  }
+  return [lindex [lsort -integer -index 0 $choices] 0 1]
+}
+
+set sized_drivers {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set drivers [slew_violator_drivers]
+  puts "ECO: slew pass $pass, [llength $drivers] drivers"
+  foreach cell $drivers {
+    set master [get_property $cell ref_name]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      puts "ECO: no stronger cell than $master for [get_full_name $cell]"
+      continue
+    }
+    replace_cell $cell $stronger
+    dict set sized_drivers [get_full_name $cell] 1
+  }
+}
+puts "ECO: [dict size $sized_drivers] drivers sized up, [sta::max_slew_violation_count] slew violations left"
 if {[info commands eco_before_placement] ne ""} {
   eco_before_placement
 }

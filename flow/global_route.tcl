@@ -15,7 +15,7 @@ global_route -verbose -congestion_report_file $build/reports/5_1_grt.congestion.
 
 # REPAIR
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -repair_tns 100 -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

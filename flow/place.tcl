@@ -20,7 +20,7 @@ source flow/scan_stitch.tcl
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 
 # DETAILED PLACEMENT
 detailed_placement

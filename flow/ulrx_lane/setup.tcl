@@ -30,6 +30,7 @@ set place_density 0.60
 # CLOCK TREE
 set repair_corners {SS FF}
 set clock_insertion 310           ;# ps at SS, mean at the registers, common to both partitions
+set clock_extraction_offset -16.7 ;# ps, extracted minus estimated insertion (run lane-route-3)
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 10                     ;# flat timing reads block hold a few ps worse

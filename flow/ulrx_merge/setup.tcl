@@ -34,12 +34,14 @@ set scan_band 10.0
 
 # PLACEMENT
 set place_density 0.45                ;# standard cells fill about 40% of the area beside the macros
+set max_wire_length 100               ;# um, see flow/timing.tcl
 
 # CLOCK TREE
 set repair_corners {SS FF}
 # The tree over the merge's 192 clock gates reaches 309 ps at SS unbuffered,
 # the slowest of the partitions, and sets the common value.
 set clock_insertion 310           ;# ps at SS, mean at the registers, common to both partitions
+set clock_extraction_offset 1.6   ;# ps, extracted minus estimated insertion (run merge-route-4)
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 10                     ;# flat timing reads block hold a few ps worse
