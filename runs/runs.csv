@@ -148,3 +148,9 @@ top-route-7,664bc4c,ulrx_top,detailed route,-43.3,-2928.6,"-39.5 (SS), -22.2 (FF
 top-whatif-7,c975cba (scratch sessions),ulrx_top,what-if sessions,,,,,,,,,"on the databases of top-route-6: INVx13 txrd drivers 309.8 ps worst arrival slew against 322.2 ps and north-to-south hold +4 to +7 ps; the middle pin arrival 18 to 20 ps earlier at SS; the scan-output correction at the tree removes 36 buffers (scan_out[8] +1.7 to +443 ps); leaf splitting on its tree adds 5 buffers, worst clock slew at SS 85.2 to 45.8 ps with placement parasitics"
 top-eco-7a,1e90005,ulrx_top,ECO (stopped),,,,,,,,,"the ECO stage's first start on top-route-7, before the router-marker step; stopped a minute in so that the marked net reg_wdata[153] would be rerouted"
 merge-pin-access,a4ffe69 (scratch sessions),ulrx_merge,pin access and placement trials,,,,,,,,,"the ECO's repair and placement alone on the routed merge: no new cell within half a micron of buf_wr_data[53]_reg, whose SE pin has its access point after pin_access on the routed, the ECO-placed and the decap-free database alike (stdCellPinNoAp 0); the diagnosis of DRT-1231 was therefore left open"
+ci-top-8,fc729c8,ulrx_top,"sign-off run (lock, design, bench, mutants, coverage)",,,,,,,,,"signoff run --only lock,design,bench,mutants,coverage on the RTL with the merge's session-request flop: SIGNOFF PARTIAL, 5 passed; its log was lost with the machine it ran on"
+merge-place-8a,ec36b08 with max_wire_length 60 (scratch),ulrx_merge,placement (trial),,,,,,,,50.5,"repair with wires capped at 60 um: 703 buffers; abandoned for 100 um (237 buffers, 50.0%); its log was lost with the machine"
+merge-slew-8,ec36b08 (scratch session on the final database of merge-eco-6),ulrx_merge,ECO step (trial),,,,,,,,,"sizing up the drivers of nets over the slew limit on extracted wires: 22 to 12 pins; the 12 left were on one 107 um net (net5120), wire-resistance bound, which placement estimates had not flagged; repair_design -max_wire_length 60 on the routed database would add 850 buffers, 100 um 214"
+lane-route-9,ec36b08,ulrx_lane,"final, GDS, views",17.6,0.0,5.9 (FF),0,0,20084,3392.3,51.1,"whole build in an empty build folder on a new machine; tree 261.4 to 334.3 ps placed after 4 delay buffers (aim 326.7 = 310 + 16.7), 317.4 ps mean and 30.7 ps skew at SS extracted; global route -5.9 ps; detailed route 26 min on 6 threads, 0 markers; cells, area and utilization at placement"
+lane-signoff-9,ec36b08,ulrx_lane,sign-off run,17.6,0.0,5.9,0,0,,3748.9,,"SIGNOFF PASS ulrx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults"
+merge-route-9,ec36b08,ulrx_merge,"ECO, final, GDS, views",-66.1,-184.9,3.8 (FF),0,0,,3924.5,50.0,"wires capped at 100 um in repair (237 long wires); tree 290.8 to 300.8 ps after 1 delay buffer, 300.6 ps mean at SS extracted, skew 108.3 ps (max 378.0 ps at lane 0's landing registers); global route -102.4 ps, 36 slew; detailed route 2 h 28 min on 8 threads, 0 markers; ECO before repair -94.2 ps, 1 driver sized, 0 slew left, 171 cells, 937 nets; worst lane0_data[117] to g_lane[0].u_landing.tail_data[117]_reg/D (14 ends); area and utilization at placement"
