@@ -5,36 +5,36 @@ ulrx_lane,bench_input_rate_pct,100
 ulrx_lane,bench_short_mpdu_rate_pct,100
 ulrx_lane,bench_window_end_ns,9393
 ulrx_lane,bench_window_start_ns,5393
-ulrx_lane,cell_area_um2,3746.54
-ulrx_lane,core_area_um2,12130.6
-ulrx_lane,die_area_um2,12376.7
+ulrx_lane,cell_area_um2,3748.9
+ulrx_lane,core_area_um2,12131
+ulrx_lane,die_area_um2,12377
 ulrx_lane,excepted_endpoints,0
 ulrx_lane,exceptions,4
-ulrx_lane,hold_slack_ns,0.00598
+ulrx_lane,hold_slack_ns,0.00589
 ulrx_lane,period_ns,1
-ulrx_lane,power_mw,12.5139
-ulrx_lane,setup_slack_ns,0.013903
+ulrx_lane,power_mw,12.522
+ulrx_lane,setup_slack_ns,0.017592
 ulrx_lane,synth_cells,20276
 ulrx_lane,timed_endpoints,21136
-ulrx_lane,wire_length_um,153456
+ulrx_lane,wire_length_um,1.5347e+05
 ulrx_merge,bench_burst_rate_pct,100
 ulrx_merge,bench_cycles,20128
 ulrx_merge,bench_input_rate_pct,100
 ulrx_merge,bench_short_mpdu_rate_pct,100
 ulrx_merge,bench_window_end_ns,9393
 ulrx_merge,bench_window_start_ns,5393
-ulrx_merge,cell_area_um2,4459.38
-ulrx_merge,core_area_um2,14205.8
-ulrx_merge,die_area_um2,14490.9
+ulrx_merge,cell_area_um2,4507
+ulrx_merge,core_area_um2,14206
+ulrx_merge,die_area_um2,14491
 ulrx_merge,excepted_endpoints,0
 ulrx_merge,exceptions,4
-ulrx_merge,hold_slack_ns,0.009698
+ulrx_merge,hold_slack_ns,0.003787
 ulrx_merge,period_ns,1
-ulrx_merge,power_mw,20.3717
-ulrx_merge,setup_slack_ns,-0.045579
-ulrx_merge,synth_cells,21354
-ulrx_merge,timed_endpoints,27175
-ulrx_merge,wire_length_um,318102
+ulrx_merge,power_mw,20.362
+ulrx_merge,setup_slack_ns,-0.071142
+ulrx_merge,synth_cells,21676
+ulrx_merge,timed_endpoints,27179
+ulrx_merge,wire_length_um,3.1436e+05
 ulrx_top,bench_burst_rate_pct,100
 ulrx_top,bench_cycles,20128
 ulrx_top,bench_input_rate_pct,100
