@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-6, f08379e)](doc/images/ulrx_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge's ECO stage now reroutes its repair clean in 33.5 minutes, once the clock nets' non-default rules are taken off, where three earlier reroutes kept 1,370 spacing markers against the rails or stopped on DRT-1231 (runs merge-eco-1 to merge-eco-6, 1db0573). Its run on the result (merge-signoff-6, 1db0573) passes hold, which missed by 25.3 ps before, and leaves setup -45.6 ps on the register bus's path into the block-ack engine (23 endpoints, -85.1 ps before), 22 slew pins, clock skew and slew at port registers and IR drop (1.13% against its 1.0% share) open. The IR drop comes from the BSR table's current through too few taps, and a finer M5 grid over that macro is estimated at 0.57% (run merge-ir-1, a4ffe69); it waits for the merge's next build, as do leaf splitting for the landing clocks and the band without the status bit (trial merge-cts-next, 664bc4c). The top's last whole run is top-signoff-4 (4c235c4) on top-route-6: 24 checks pass, IR drop among them (1.16% and 0.97% against the top's 2.0% share), and slack (setup -6.4 ps on `buf_wr_ready` into the merge, hold -4.6 ps on two txrd station paths), 5 slew pins, clock slew on 6 pins and the merge's open run stay open. The top was rebuilt with those weaknesses mended at their source (arrival net names, txrd drivers, scan output branches, the balance's partition arrival, the port reference, leaf splitting) and routes with no overflow (run top-route-7, 664bc4c), but its ECO reroute stopped on DRT-1231 and then converged too slowly, so that build has no sign-off run (run top-eco-7, 1db0573). Flat timing on the top of top-route-6 with the merge after its ECO is in run flat-timing-5 (15856a1). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge's ECO stage now reroutes its repair clean in 33.5 minutes, once the clock nets' non-default rules are taken off, where three earlier reroutes kept 1,370 spacing markers against the rails or stopped on DRT-1231 (runs merge-eco-1 to merge-eco-6, 1db0573). Its run on the result (merge-signoff-6, 1db0573) passes hold, which missed by 25.3 ps before, and leaves setup -45.6 ps on the register bus's path into the block-ack engine (23 endpoints, -85.1 ps before), 22 slew pins, clock skew and slew at port registers and IR drop (1.13% against its 1.0% share) open. The IR drop comes from the BSR table's current through too few taps, and a finer M5 grid over that macro is estimated at 0.57% (run merge-ir-1, a4ffe69); it waits for the merge's next build, as do leaf splitting for the landing clocks and the band without the status bit (trial merge-cts-next, 664bc4c). The top's last whole run is top-signoff-4 (4c235c4) on top-route-6: 24 checks pass, IR drop among them (1.16% and 0.97% against the top's 2.0% share), and slack (setup -6.4 ps on `buf_wr_ready` into the merge, hold -4.6 ps on two txrd station paths), 5 slew pins, clock slew on 6 pins and the merge's open run stay open. The top was rebuilt with those weaknesses mended at their source (arrival net names, txrd drivers, scan output branches, the balance's partition arrival, the port reference, leaf splitting) and routes with no overflow (run top-route-7, 664bc4c), but its ECO reroute stopped on DRT-1231 and then converged too slowly, so that build has no sign-off run (run top-eco-7, 1db0573). Flat timing on the top of top-route-6 with the merge after its ECO is in run flat-timing-5 (15856a1). Every miss is listed with its figure in `signoff/pending`. In a whole rebuild from an empty build folder at ec36b08 the lane passes again (lane-signoff-9: +17.6 ps setup, +5.9 ps hold, 317.4 ps mean insertion) and the merge's run fails on slack and clocks only, besides its figures record (merge-signoff-9).
 
 ## Targets and results
 
@@ -49,15 +49,15 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the merge after its ECO (run merge-signoff-6, 1db0573): setup -45.6 ps on the register bus's 21-cell path from `u_registers.address` into `u_blockack.last_reg` (23 endpoints), which repair on the routed database cannot close and whose estimate before rerouting was -4.6 ps; 22 slew pins, worst 439.7 ps at `_27255_/A1`; port-register skew and clock slew at the landing registers, where leaf buffers of lanes 0 and 2 stand 33 to 70 um from their registers; IR drop 1.13% and 1.01% at the BSR table. The merge's next build carries the finer grid over the BSR table (run merge-ir-1, a4ffe69), leaf splitting and the band without the status bit, which its clock tree trial reached at 308.3 ps mean insertion (run merge-cts-next, 664bc4c); none of them is routed yet
+- the merge rebuilt from an empty build folder (runs merge-route-9 and merge-signoff-9, ec36b08): setup -71.1 ps at SS on lane 0's input ports into its landing registers (21 endpoints), where 15 hold buffers from the clock tree stage keep +97.7 ps of hold at FF once routed; port-register skew 77.5 ps and clock slew 130.6 ps at TT on 21 pins. Electrical and IR drop now pass. The earlier figure after merge-eco-6 was -45.6 ps on the block-ack path (merge-signoff-6, 1db0573)
 - the top's slack after its ECO (run top-signoff-4, 4c235c4): `buf_wr_ready` into the merge at -6.4 ps, an east port whose hold at FF and setup at SS leave almost no window, and hold on two txrd station paths at -4.6 ps after the ECO's reroute; 5 slew pins at the ends of fixed txrd wires and on three queue entries; clock slew on 6 dispatch queue registers (70.3 ps at TT against 60 ps), which the ECO leaves alone; a second ECO round was not run
 - the rebuilt top (runs top-route-7, 664bc4c, and top-eco-7, 1db0573): placement names the arrival nets apart, the tree stage takes out the scan outputs' detours and splits far leaves, and the balance and port reference follow sign-off's mean; its routed database reads hold -39.5 ps at SS before the ECO, worse than top-route-6 and not traced, and its ECO reroute stopped on DRT-1231 at `dropped_words[33]_reg/SE` and then converged too slowly (1,881 violations after six passes), so the top is to be rebuilt on the merge's next build
 - flat timing (run flat-timing-5, 15856a1, with the merge after its ECO): the merge's own setup (-45.6 ps, the block-ack engine), the east ports into the merge at SS (up to -22.8 ps, where the top's build sees them through the merge's views at -6.4 ps) and two txrd station hold paths (-4.4 ps)
 - the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 43 txrd wires step to M5 and M6 beside the M7 column straps (run bus-plan-3, 4c235c4)
-- the common insertion delay: lane 295.7 ps and merge 320.6 ps extracted against 310 ps (runs lane-route-3 fe4ec94, merge-route-4 7aa4d52, targets-3 602e5e5; design review R4-3)
+- the common insertion delay now holds at the partitions: lane 317.4 ps and merge 300.6 ps extracted against 310 ps +- 10 (runs lane-route-9, merge-route-9, targets-9, ec36b08); the merge's tree skew is 108.3 ps and the top was not rebuilt on these views (design review R4-3)
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
 - the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views); `make top-views` writes the top's LEF and Liberty at SS, TT and FF (run top-route-6, 4c235c4)
-- the merge's utilization, 54.2% after its ECO against 52% +- 2 (run targets-8, 15856a1; 54.1% before it)
+- the merge's utilization, 54.6% against 52% +- 2 (run targets-9, ec36b08): 50.0% at placement, then 3,431 hold buffers at the clock tree stage, most on lane input ports (54.2% in targets-8)
 - the scan shift check of the top's chains 10 and 11, whose report now comes from the rebuilt top's tree stage while the final database is still the old top's (run scan-shift-6, 15856a1); the partitions' chains shift clean
 
 ## Layout of the repository
