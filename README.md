@@ -10,13 +10,13 @@ The design is **not signed off**. The RTL is frozen at commit 96af347. Every lev
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -45.6 ps after its ECO (-85.1 ps routed); top -6.4 ps on `buf_wr_ready` into the merge after its ECO, -61.0 ps before (sign-off, the partitions by their views); flat -45.6 ps, the merge's own path (-85.1 ps before its ECO) | lane-signoff-5 0761943, merge-signoff-6 1db0573, merge-signoff-4 0761943, top-signoff-3 f08379e, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -71.1 ps (merge-signoff-9, ec36b08; -45.6 ps after the ECO of merge-signoff-6); top -6.4 ps on `buf_wr_ready` into the merge after its ECO, -61.0 ps before (sign-off, the partitions by their views); flat -45.6 ps, the merge's own path (-85.1 ps before its ECO) | lane-signoff-5 0761943, merge-signoff-6 1db0573, merge-signoff-4 0761943, top-signoff-3 f08379e, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
 | hold at FF | >= 0 | lane +6.0 ps; merge met after its ECO (-25.3 ps on 18 scan links routed); top -4.6 ps at FF and -4.4 ps at SS on two txrd station paths after its ECO; flat -4.6 ps at FF on two txrd station paths (-25.3 ps on the merge's scan links before its ECO) | lane-signoff-2 fe4ec94, merge-signoff-6 1db0573, merge-route-4 7aa4d52, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge and the top miss hold in both modes (scan links, txrd stations); all 13 chains shift clean flat through the three final databases | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5, scan-shift-5 1393a18 |
 | port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port-register skew 14.8 ps); the merge's port registers spread 53.5 ps against 50 ps; the top's SDC checks pass, and its only port miss is lane 3's scan output in the functional mode (-100.8 ps against the project's 400 ps) | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5 |
-| utilization | lanes 54%, merge 52% | lane 54.3%; merge 54.2% after its ECO, 0.2 point outside the 2-point band | lane-route-3 fe4ec94, targets-8 15856a1 |
+| utilization | lanes 54%, merge 52% | lane 54.3%; merge 54.6%, outside the 2-point band (targets-9, ec36b08; 54.2% in targets-8) | lane-route-3 fe4ec94, targets-8 15856a1 |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with no router violation; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-6 f08379e |
 | SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
 | static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 1.13% (VDD) and 1.01% (VSS) over its 1.0% share; top 1.16% (VDD) and 0.97% (VSS) on the changed grid, within its 2.0% share, and 7.27% (VSS) on the old one; top plus the merge 2.29% (VDD) and 1.97% (VSS) against 3%; OpenROAD's own analysis of the top's cells alone at SS reads 12.6 mV (VDD) and 10.5 mV (VSS) on the changed grid against 28.5 and 57.7 mV on the old one, an estimate that leaves out the partitions' current | lane-signoff-5 0761943, merge-signoff-4 0761943, top-signoff-2 602e5e5, top-signoff-4 4c235c4, targets-7 4c235c4, ir-grid-trials 0761943 |
@@ -57,7 +57,7 @@ Open, each with its figure in `signoff/pending`:
 - the common insertion delay now holds at the partitions: lane 317.4 ps and merge 300.6 ps extracted against 310 ps +- 10 (runs lane-route-9, merge-route-9, targets-9, ec36b08); the merge's tree skew is 108.3 ps and the top was not rebuilt on these views (design review R4-3)
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
 - the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views); `make top-views` writes the top's LEF and Liberty at SS, TT and FF (run top-route-6, 4c235c4)
-- the merge's utilization, 54.6% against 52% +- 2 (run targets-9, ec36b08): 50.0% at placement, then 3,431 hold buffers at the clock tree stage, most on lane input ports (54.2% in targets-8)
+- the merge's utilization, 54.6% against 52% +- 2 (run targets-9, ec36b08): 50.0% at placement, then 3,431 hold buffers at the clock tree stage; one chain of them on a lane 0 input port was traced, the rest were not counted (54.2% in targets-8)
 - the scan shift check of the top's chains 10 and 11, whose report now comes from the rebuilt top's tree stage while the final database is still the old top's (run scan-shift-6, 15856a1); the partitions' chains shift clean
 
 ## Layout of the repository
