@@ -60,6 +60,15 @@ proc split_clock_leaves {max_distance buffer_master} {
       set name [$net getName]_split_$added
       insert_buffer -buffer_cell $buffer_master -net [sta::find_net [$net getName]] -load_pins $pins \
         -location [list $centre_x $centre_y] -buffer_name clkbuf_split_$added -net_name $name
+
+      # The new buffer takes its input from the leaf buffer's own input, so
+      # that the split registers stay at the leaf's depth. Hung on the leaf
+      # net, the merge's landing registers came one stage late (40 ps at SS),
+      # and their port paths then needed hold buffers for it.
+      set split_buffer [[[[lindex $group 0 1] getNet] getFirstOutput] getInst]
+      set split_input [$split_buffer findITerm A]
+      $split_input disconnect
+      $split_input connect [[[$driver getInst] findITerm A] getNet]
       puts [format "clock leaf %s: %d registers to a buffer at %.1f %.1f um" [$net getName] [llength $group] $centre_x $centre_y]
       incr added
     }

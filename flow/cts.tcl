@@ -86,30 +86,38 @@ puts [format "insertion delay at SS %.1f ps, target %.1f ps" $insertion $clock_i
 # The block's insertion delay is brought up to the common target by buffers
 # between the clock port and the tree, so that the top balances one value.
 # The routed tree reads a block's own amount away from these placement
-# parasitics, so the aim allows for it. A buffer is added while the gap is
-# over half the last buffer's step, and taken out again when it overshoots
-# by more than it gained, because the steps range from 10 to 22 ps and a
-# fixed 5 ps window left the merge 12.9 ps over.
+# parasitics, so the aim allows for it. A whole buffer moves the mean by 10
+# to 33 ps, and the merge ended 10.7 ps short of its aim with the next step
+# 22 ps, so each new buffer is also sized among the tree's buffers, and it
+# stays only if it brings the mean nearer the aim.
 set aim [expr {$clock_insertion - $clock_extraction_offset}]
 if {$insertion > $aim + 5} {
   error "the tree's insertion delay is over the target by more than 5 ps"
 }
-set root_net [[$block findBTerm clk] getNet]
-set root_load [lindex [$root_net getITerms] 0]
+proc placed_insertion {} {
+  estimate_parasitics -placement
+  return [mean_clock_arrival clk SS]
+}
+set root_load [lindex [[[$block findBTerm clk] getNet] getITerms] 0]
 set delay_count 0
-set step 0.0
-while {$aim - $insertion > max(5.0, $step / 2.0)} {
+while {$aim - $insertion > 5.0} {
   lassign [$root_load getAvgXY] - x y
   incr delay_count
-  insert_buffer -buffer_cell $clock_root_buffer -net [$root_net getName] -buffer_name clock_delay_$delay_count \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set root_net [[$block findBTerm clk] getNet]
-  estimate_parasitics -placement
+  insert_buffer -buffer_cell $clock_root_buffer -net [[[$block findBTerm clk] getNet] getName] \
+    -buffer_name clock_delay_$delay_count -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
   set previous $insertion
-  set insertion [mean_clock_arrival clk SS]
-  set step [expr {$insertion - $previous}]
-  if {$insertion - $aim > $aim - $previous} {
-    set buffer [[lindex [$root_net getITerms] 0] getInst]
+  set best {}
+  foreach master $clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set value [placed_insertion]
+    if {![llength $best] || abs($aim - $value) < abs($aim - [lindex $best 1])} {
+      set best [list $master $value]
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  set insertion [placed_insertion]
+  if {abs($aim - $insertion) >= abs($aim - $previous)} {
     set input_net [[$buffer findITerm A] getNet]
     set output_net [[$buffer findITerm Y] getNet]
     foreach iterm [$output_net getITerms] {
@@ -121,10 +129,10 @@ while {$aim - $insertion > max(5.0, $step / 2.0)} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output_net
     incr delay_count -1
-    estimate_parasitics -placement
-    set insertion [mean_clock_arrival clk SS]
+    set insertion [placed_insertion]
     break
   }
+  puts [format "delay buffer %d: %s, %.1f ps" $delay_count [lindex $best 0] $insertion]
 }
 puts [format "insertion delay at SS %.1f ps after %d delay buffers" $insertion $delay_count]
 

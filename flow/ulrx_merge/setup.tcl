@@ -14,7 +14,10 @@ set flavours {L}
 
 # FLOORPLAN
 set utilization 0.52
-set area_allowance 1.10
+# The cells grow by a fifth from the scan netlist to the routed block (3,350
+# and 460 um2 to 4,574 um2 in run merge-route-9), twice the lane's growth,
+# because the lane buses' and the macros' hold buffers come at the tree stage.
+set area_allowance 1.20
 set die_height 187.92              ;# the 188 um column, in whole row pairs
 set core_margin 0.54
 set macro_halo {2.0 2.0}
