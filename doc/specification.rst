@@ -348,7 +348,7 @@ The heights come first. Two lanes stand in a column between the 7 um north and s
 Outline as built
 ~~~~~~~~~~~~~~~~
 
-The floorplan stages size each partition from its synthesized cell area, with the flops counted at their scan twins' size and 10% allowed for repair and the clock tree, at the utilization target. The height is fixed by the column, so the width follows. The top's west region holds the top's own cells, the txrd stations aside, at 55% over the die height.
+The floorplan stages size each partition from its synthesized cell area, with the flops counted at their scan twins' size and an allowance for repair and the clock tree, at the utilization target. The lane allows 10%. The merge allows 20%, because the hold buffers of its lane bus inputs and macro pins come at the tree stage (its cells grew from 3,810 to 4,574 um\ :sup:`2` in run merge-route-9, and the 10% allowance left it at 54.6%). The height is fixed by the column, so the width follows. The top's west region holds the top's own cells, the txrd stations aside, at 55% over the die height.
 
 .. list-table::
    :header-rows: 1
@@ -368,12 +368,12 @@ The floorplan stages size each partition from its synthesized cell area, with th
      - (3,394 x 1.10 + 2,809) / 0.54 = 12,130 um\ :sup:`2`
      - 141.48 x 87.48 um
    * - merge
-     - 3,341 um\ :sup:`2`
+     - 3,350 um\ :sup:`2`
      - 460 um\ :sup:`2`
      - 3,178 um\ :sup:`2`
      - 52%
-     - (3,801 x 1.10 + 3,178) / 0.52 = 14,150 um\ :sup:`2`
-     - 77.11 x 187.92 um
+     - (3,810 x 1.20 + 3,178) / 0.52 = 14,903 um\ :sup:`2`
+     - 81.00 x 187.92 um
    * - top, west region
      - 3,850 um\ :sup:`2`
      - 
@@ -382,7 +382,7 @@ The floorplan stages size each partition from its synthesized cell area, with th
      - 3,850 x 1.10 / 0.55 / 201.96 = 38.18 um wide
      - 
 
-The die is then 38.18 + 2 x (141.48 + 12) + 77.11 + 7.02 = 429.3 um wide and 87.48 + 12.96 + 87.48 + 2 x 7.02 = 201.96 um high (the mid channel is rounded up to whole row pairs). This is 49 um wider than the plan's first estimate, because the lane synthesized with 12 contexts and the top's own logic came out at about twice its estimate (floorplan reports of runs lane-route-3, merge-route-3 and top-route-2, on the frozen RTL). The regions below keep the plan's order with these widths.
+The die is then 38.18 + 2 x (141.48 + 12) + 81.00 + 7.02 = 433.2 um wide and 87.48 + 12.96 + 87.48 + 2 x 7.02 = 201.96 um high (the mid channel is rounded up to whole row pairs). This is 49 um wider than the plan's first estimate, because the lane synthesized with 12 contexts and the top's own logic came out at about twice its estimate (floorplan reports of runs lane-route-3, merge-route-3 and top-route-2, on the frozen RTL). The regions below keep the plan's order with these widths.
 
 Regions
 ~~~~~~~

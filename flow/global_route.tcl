@@ -16,7 +16,11 @@ global_route -verbose -congestion_report_file $build/reports/5_1_grt.congestion.
 # REPAIR
 estimate_parasitics -global_routing
 repair_design {*}$repair_design_args
-repair_timing -repair_tns 100 -hold_margin $hold_margin
+if {![info exists grt_hold_repair] || $grt_hold_repair} {
+  repair_timing -repair_tns 100 -hold_margin $hold_margin
+} else {
+  repair_timing -setup -repair_tns 100
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.incremental.rpt

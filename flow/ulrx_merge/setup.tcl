@@ -59,6 +59,11 @@ set clock_layers M4-M6
 # detailed route then took 40 to 60 minutes a pass. Global route is steered
 # up the stack instead.
 set layer_adjustments {M2 0.50 M3 0.45 M4 0.20 M5 0.15 M6 0.10}
+# Global routes read the long clock branches far slower than placement or
+# extraction does. One split leaf buffer of lane 0's landing clock read 224 ps
+# at SS there against 43 ps placed, and 799 endpoints then failed hold, so
+# hold is repaired at the tree stage and again on extracted wires only.
+set grt_hold_repair 0
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 
 # FINISH
