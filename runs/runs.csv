@@ -156,3 +156,5 @@ lane-signoff-9,ec36b08,ulrx_lane,sign-off run,17.6,0.0,5.9,0,0,,3748.9,,"SIGNOFF
 merge-route-9,ec36b08,ulrx_merge,"ECO, final, GDS, views",-66.1,-184.9,3.8 (FF),0,0,,3924.5,50.0,"wires capped at 100 um in repair (237 long wires); tree 290.8 to 300.8 ps after 1 delay buffer, 300.6 ps mean at SS extracted, skew 108.3 ps (max 378.0 ps at lane 0's landing registers); global route -102.4 ps, 36 slew; detailed route 2 h 28 min on 8 threads, 0 markers; ECO before repair -94.2 ps, 1 driver sized, 0 slew left, 171 cells, 937 nets; worst lane0_data[117] to g_lane[0].u_landing.tail_data[117]_reg/D (14 ends); area and utilization at placement"
 merge-signoff-9,ec36b08,ulrx_merge,sign-off run,-71.1,,0.0,0,0,,4507,,"SIGNOFF FAIL ulrx_merge: 23 passed; electrical and IR drop now pass, so their pending rows came out; slack open (-71.1 ps, 21 ends); clocks open (port-register skew 77.5 ps at SS, clock slew 130.6 ps at TT); record failed until the figures table took this run's figures"
 targets-9,ec36b08,"ulrx_lane, ulrx_merge",targets at SS,,,,,,,,"54.4, 54.6","lane: utilization 54.4% (54 +- 2) pass, SLVT 0%, insertion 317.4 ps, skew 30.7 ps; merge: utilization 54.6% (52 +- 2) fail, SLVT 0%, insertion 300.6 ps, skew 108.3 ps; the top and the compare step were not run"
+lane-route-10,8acb840,ulrx_lane,"final, GDS, views",16.7,0.0,6.6 (FF),0,0,20084,3392.3,51.1,"tree stage with delay buffers sized among BUFx4, BUFx8 and BUFx12: 261.4 to 331.4 ps placed after 3 buffers (aim 326.7), 309.1 ps mean and 28.5 ps skew at SS extracted (317.4 ps in lane-route-9); global route +0.2 ps; detailed route 30 min on 6 threads, 0 markers; cells, area and utilization at placement"
+lane-signoff-10,8acb840,ulrx_lane,sign-off run,16.7,,6.6,0,0,,3750.6,,"SIGNOFF PASS ulrx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults; the figures table took this run's figures. The next commit changes flow/global_route.tcl only where a block sets grt_hold_repair, which the lane does not"

@@ -5,18 +5,18 @@ ulrx_lane,bench_input_rate_pct,100
 ulrx_lane,bench_short_mpdu_rate_pct,100
 ulrx_lane,bench_window_end_ns,9393
 ulrx_lane,bench_window_start_ns,5393
-ulrx_lane,cell_area_um2,3748.9
+ulrx_lane,cell_area_um2,3750.6
 ulrx_lane,core_area_um2,12131
 ulrx_lane,die_area_um2,12377
 ulrx_lane,excepted_endpoints,0
 ulrx_lane,exceptions,4
-ulrx_lane,hold_slack_ns,0.00589
+ulrx_lane,hold_slack_ns,0.006604
 ulrx_lane,period_ns,1
-ulrx_lane,power_mw,12.522
-ulrx_lane,setup_slack_ns,0.017592
+ulrx_lane,power_mw,12.504
+ulrx_lane,setup_slack_ns,0.016746
 ulrx_lane,synth_cells,20276
 ulrx_lane,timed_endpoints,21136
-ulrx_lane,wire_length_um,1.5347e+05
+ulrx_lane,wire_length_um,1.5367e+05
 ulrx_merge,bench_burst_rate_pct,100
 ulrx_merge,bench_cycles,20128
 ulrx_merge,bench_input_rate_pct,100
