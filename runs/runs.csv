@@ -158,3 +158,5 @@ merge-signoff-9,ec36b08,ulrx_merge,sign-off run,-71.1,,0.0,0,0,,4507,,"SIGNOFF F
 targets-9,ec36b08,"ulrx_lane, ulrx_merge",targets at SS,,,,,,,,"54.4, 54.6","lane: utilization 54.4% (54 +- 2) pass, SLVT 0%, insertion 317.4 ps, skew 30.7 ps; merge: utilization 54.6% (52 +- 2) fail, SLVT 0%, insertion 300.6 ps, skew 108.3 ps; the top and the compare step were not run"
 lane-route-10,8acb840,ulrx_lane,"final, GDS, views",16.7,0.0,6.6 (FF),0,0,20084,3392.3,51.1,"tree stage with delay buffers sized among BUFx4, BUFx8 and BUFx12: 261.4 to 331.4 ps placed after 3 buffers (aim 326.7), 309.1 ps mean and 28.5 ps skew at SS extracted (317.4 ps in lane-route-9); global route +0.2 ps; detailed route 30 min on 6 threads, 0 markers; cells, area and utilization at placement"
 lane-signoff-10,8acb840,ulrx_lane,sign-off run,16.7,,6.6,0,0,,3750.6,,"SIGNOFF PASS ulrx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults; the figures table took this run's figures. The next commit changes flow/global_route.tcl only where a block sets grt_hold_repair, which the lane does not"
+merge-cts-10a,7db17e6 with leaf splits at the leaf's depth (scratch build folder),ulrx_merge,clock tree (trial),-3.8,-3.8,+4.5 (FF),,,,,,"on the placement of merge-route-9: split leaf buffers fed from the leaf buffer's input net in place of its output; max clock arrival 337.8 to 318.0 ps and skew 63.9 to 44.1 ps at SS; port registers within +18 and -26 ps of the mean (+38 before); hold buffers 3,479 against 3,431, since the landing registers' input paths need about 40 ps at FF for OCV, uncertainty and margin whatever their skew"
+merge-grt-10b,8acb840,ulrx_merge,global route (stopped),-179.7 (before repair),,-129.5 (SI of head_context_hot[5]),,,,,51.2 (tree stage),"core 79.9 x 186.8 um at a 20% allowance; tree 264.9 to 311.3 ps with a BUFx4 and a BUFx8 delay buffer (aim 308.4), 3,608 hold buffers at the tree stage; global route then read lane 0's split leaf buffers at 224 ps at SS (43 ps placed, FF arrivals up to 140.9 ps later than placed) on a 54 fF net, and 799 endpoints failed hold; stopped during its hold repair"

@@ -189,6 +189,24 @@ dict for {clock chains} $chains_by_clock {
     error "no scan flop is clocked by $clock"
   }
   set flops [keep_synchronizers_whole [clock_order [dict get $leaves $clock] $band]]
+
+  # The txrd stations are clocked early (station_skew), so every link from a
+  # station flop to another flop needs hold buffers for the skew. Taken in
+  # location order, the chains left the stations many times, and the worst
+  # hold of the routed top in run top-route-7 (-39.5 ps) was on a scan link
+  # into a dispatch queue. The stations now close their chain, south first,
+  # so that only the north station's last flop leaves toward the scan output.
+  set ordered {}
+  set stations {txrd_south {} txrd_north {}}
+  foreach inst $flops {
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [dict exists $stations [$group getName]]} {
+      dict lappend stations [$group getName] $inst
+    } else {
+      lappend ordered $inst
+    }
+  }
+  set flops [concat $ordered {*}[dict values $stations]]
   set length [expr {int(ceil([llength $flops] / double([llength $chains])))}]
   foreach chain $chains {
     set members [lrange $flops 0 [expr {$length - 1}]]
