@@ -15,7 +15,9 @@ report_cell_usage -verbose -file $prefix.cells.rpt
 
 # SUMMARY
 set summary [open $prefix.summary.rpt w]
-set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+# The summary follows the core clock. A path of the top's crossing bound (a
+# set_max_delay from ring_rst_n) crashed OpenSTA when its points were read.
+set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -path_group clk] 0]
 puts $summary [format "setup WNS             %8.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "setup TNS             %8.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "setup failing ends    %8d of %d" [sta::endpoint_violation_count max] [sta::endpoint_count]]
