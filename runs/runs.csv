@@ -161,3 +161,4 @@ lane-signoff-10,8acb840,ulrx_lane,sign-off run,16.7,,6.6,0,0,,3750.6,,"SIGNOFF P
 merge-cts-10a,7db17e6 with leaf splits at the leaf's depth (scratch build folder),ulrx_merge,clock tree (trial),-3.8,-3.8,+4.5 (FF),,,,,,"on the placement of merge-route-9: split leaf buffers fed from the leaf buffer's input net in place of its output; max clock arrival 337.8 to 318.0 ps and skew 63.9 to 44.1 ps at SS; port registers within +18 and -26 ps of the mean (+38 before); hold buffers 3,479 against 3,431, since the landing registers' input paths need about 40 ps at FF for OCV, uncertainty and margin whatever their skew"
 merge-grt-10b,8acb840,ulrx_merge,global route (stopped),-179.7 (before repair),,-129.5 (SI of head_context_hot[5]),,,,,51.2 (tree stage),"core 79.9 x 186.8 um at a 20% allowance; tree 264.9 to 311.3 ps with a BUFx4 and a BUFx8 delay buffer (aim 308.4), 3,608 hold buffers at the tree stage; global route then read lane 0's split leaf buffers at 224 ps at SS (43 ps placed, FF arrivals up to 140.9 ps later than placed) on a 54 fF net, and 799 endpoints failed hold; stopped during its hold repair"
 lane-signoff-11,d26544e,ulrx_lane,sign-off run,16.7,,6.6,0,0,,3750.6,,"SIGNOFF PASS ulrx_lane: 28 passed, the same figures as lane-signoff-10, on the lane rebuilt from its global route after the change to flow/global_route.tcl (same database); the next commit's change to flow/report.tcl touches reports only"
+top-grt-13,d26544e with 13d0b47's report fix,ulrx_top,global route (trial on early views),-4.7,-8.7,"-53.2 (txrd_middle to txrd_out, wires without parasitics at this stage)",0,,37351,,81.0,"the top on the partitions' global-route views (TOP_VIEWS=views_early) with the stations closing the clk chains: placement first stopped on an OpenSTA crash in the stage summary (points of the ring_rst_n crossing bound path), mended in 13d0b47; tree stage 1,223 hold buffers on 619 endpoints, 36 scan-output detour buffers removed; global route with no overflow, 55 hold buffers; no scan link among the worst hold paths"
