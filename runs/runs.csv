@@ -162,3 +162,4 @@ merge-cts-10a,7db17e6 with leaf splits at the leaf's depth (scratch build folder
 merge-grt-10b,8acb840,ulrx_merge,global route (stopped),-179.7 (before repair),,-129.5 (SI of head_context_hot[5]),,,,,51.2 (tree stage),"core 79.9 x 186.8 um at a 20% allowance; tree 264.9 to 311.3 ps with a BUFx4 and a BUFx8 delay buffer (aim 308.4), 3,608 hold buffers at the tree stage; global route then read lane 0's split leaf buffers at 224 ps at SS (43 ps placed, FF arrivals up to 140.9 ps later than placed) on a 54 fF net, and 799 endpoints failed hold; stopped during its hold repair"
 lane-signoff-11,d26544e,ulrx_lane,sign-off run,16.7,,6.6,0,0,,3750.6,,"SIGNOFF PASS ulrx_lane: 28 passed, the same figures as lane-signoff-10, on the lane rebuilt from its global route after the change to flow/global_route.tcl (same database); the next commit's change to flow/report.tcl touches reports only"
 top-grt-13,d26544e with 13d0b47's report fix,ulrx_top,global route (trial on early views),-4.7,-8.7,"-53.2 (txrd_middle to txrd_out, wires without parasitics at this stage)",0,,37351,,81.0,"the top on the partitions' global-route views (TOP_VIEWS=views_early) with the stations closing the clk chains: placement first stopped on an OpenSTA crash in the stage summary (points of the ring_rst_n crossing bound path), mended in 13d0b47; tree stage 1,223 hold buffers on 619 endpoints, 36 scan-output detour buffers removed; global route with no overflow, 55 hold buffers; no scan link among the worst hold paths"
+top-route-13,13d0b47,ulrx_top,"detailed route and ECO (trial on early views)",-48.2 (+0.1 estimated after repair),-745.6,"-8.9 (SS), -9.6 (FF) before the ECO; +4.3 estimated after",0,0,,,,"the top of top-grt-13 routed in 32 min on six threads to no marker (14 passes); before the ECO the worst hold was u_lane0_reset_pipeline.stage[0]_reg/SI and txrd station paths (top-route-7: -39.5 ps on a scan link into a dispatch queue), setup worst u_lane0/in_ready to lane_in_data[22]_reg by the lane's global-route view; ECO on six threads: 19 cells sized, 2 cloned, 207 hold buffers, 261 new or resized cells and 1,634 nets rerouted to no violation in five passes, 15 min in all (top-eco-7 stopped on DRT-1231); not finished, since the finishing stage needs the partitions' final views"
