@@ -382,7 +382,7 @@ The floorplan stages size each partition from its synthesized cell area, with th
      - 3,850 x 1.10 / 0.55 / 201.96 = 38.18 um wide
      - 
 
-The die is then 38.18 + 2 x (141.48 + 12) + 81.00 + 7.02 = 433.2 um wide and 87.48 + 12.96 + 87.48 + 2 x 7.02 = 201.96 um high (the mid channel is rounded up to whole row pairs). This is 49 um wider than the plan's first estimate, because the lane synthesized with 12 contexts and the top's own logic came out at about twice its estimate (floorplan reports of runs lane-route-3, merge-route-3 and top-route-2, on the frozen RTL). The regions below keep the plan's order with these widths.
+The die is then 38.18 + 2 x (141.48 + 12) + 81.00 + 7.02 = 433.2 um wide and 87.48 + 12.96 + 87.48 + 2 x 7.02 = 201.96 um high (the mid channel is rounded up to whole row pairs). This is 49 um wider than the plan's first estimate, because the lane synthesized with 12 contexts and the top's own logic came out at about twice its estimate (floorplan reports of runs lane-route-3, merge-route-10 and top-route-2, on the frozen RTL). The regions below keep the plan's order with these widths.
 
 Regions
 ~~~~~~~

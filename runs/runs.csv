@@ -163,3 +163,7 @@ merge-grt-10b,8acb840,ulrx_merge,global route (stopped),-179.7 (before repair),,
 lane-signoff-11,d26544e,ulrx_lane,sign-off run,16.7,,6.6,0,0,,3750.6,,"SIGNOFF PASS ulrx_lane: 28 passed, the same figures as lane-signoff-10, on the lane rebuilt from its global route after the change to flow/global_route.tcl (same database); the next commit's change to flow/report.tcl touches reports only"
 top-grt-13,d26544e with 13d0b47's report fix,ulrx_top,global route (trial on early views),-4.7,-8.7,"-53.2 (txrd_middle to txrd_out, wires without parasitics at this stage)",0,,37351,,81.0,"the top on the partitions' global-route views (TOP_VIEWS=views_early) with the stations closing the clk chains: placement first stopped on an OpenSTA crash in the stage summary (points of the ring_rst_n crossing bound path), mended in 13d0b47; tree stage 1,223 hold buffers on 619 endpoints, 36 scan-output detour buffers removed; global route with no overflow, 55 hold buffers; no scan link among the worst hold paths"
 top-route-13,13d0b47,ulrx_top,"detailed route and ECO (trial on early views)",-48.2 (+0.1 estimated after repair),-745.6,"-8.9 (SS), -9.6 (FF) before the ECO; +4.3 estimated after",0,0,,,,"the top of top-grt-13 routed in 32 min on six threads to no marker (14 passes); before the ECO the worst hold was u_lane0_reset_pipeline.stage[0]_reg/SI and txrd station paths (top-route-7: -39.5 ps on a scan link into a dispatch queue), setup worst u_lane0/in_ready to lane_in_data[22]_reg by the lane's global-route view; ECO on six threads: 19 cells sized, 2 cloned, 207 hold buffers, 261 new or resized cells and 1,634 nets rerouted to no violation in five passes, 15 min in all (top-eco-7 stopped on DRT-1231); not finished, since the finishing stage needs the partitions' final views"
+merge-route-10,4948e6b,ulrx_merge,"ECO, final, GDS, views",-97.3,-2897.4,0.4 (FF),0,0,,4586,52.0,"core 79.92 x 186.84 um at a 20% allowance; tree 264.9 to 311.3 ps with a BUFx4 and a BUFx8 delay buffer, 3,608 hold buffers; split leaves at the leaf's depth; global route repairs setup only (-72.5 ps, no overflow); detailed route 1 h 53 min on 8 threads, 0 markers; before the ECO -48.3 ps setup, -28.2 ps hold at FF, lane 0's context registers +80.1 ps after the mean at SS; ECO 703 cells and 2,639 nets rerouted in 44 passes (67 min) to 0 markers, then -97.3 ps on lane0_tag[1] to head_context_hot[5] through 6 hold buffers; 306.2 ps mean insertion, skew 108.2 ps; utilization 52.0% and area from check_targets (targets-10)"
+targets-10,4948e6b,ulrx_merge,project target checks (merge at SS),,,,,,26892,4586,52.0,"utilization 52.0% (52 +- 2) passes, 54.6% in targets-9; SLVT 0%; registers' clock 279.6 to 387.8 ps, mean 306.2 ps, skew 108.2 ps at SS"
+targets-10b,4948e6b,"ulrx_lane, ulrx_merge",targets at SS and the insertion compare,,,,,,,,"54.4, 52.0","lane (lane-route-10): utilization 54.4% pass, SLVT 0%, mean insertion 309.1 ps, skew 28.5 ps; compare: lane 309.1 ps and merge 306.2 ps against 310 +- 10, 2.9 ps apart, pass; the top and the FF runs were not run"
+merge-signoff-10,4948e6b,ulrx_merge,sign-off run,-114.6,,0.4,0,0,,4519.3,,"SIGNOFF FAIL ulrx_merge: 24 passed; open: slack (setup -114.6 ps at SS, lane0_tag[1] to g_lane[0].u_landing.head_context_hot[5]_reg/D, 98 endpoints) and clocks (port-register skew 81.5 ps at SS, 18 of 4,129 port registers, worst tail_context_hot[3]_reg at 387.8 ps against the 306.2 ps mean; 72.9 ps at TT and 66.8 ps at FF; clock slew 142.6 ps at TT on 19 pins of u_blockack.g_session[52]); failed: electrical (slew 0.337 ns at FF against 0.32 ns on 13 pins of one net, load_slew783 to ba_resp_data[49]_reg/SE, new here) and record (core and die area from the wider outline and the setup figure, before the figures table took this run's figures); drc, IR drop, gatesim and the rest pass"

@@ -4,19 +4,19 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-6, f08379e)](doc/images/ulrx_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level is routed to GDS and has a whole sign-off run. The lane passes (runs lane-route-3 and lane-signoff-2, fe4ec94, and again as lane-signoff-5 on its GDS as now written, without time stamps, at 0761943). The merge's ECO stage now reroutes its repair clean in 33.5 minutes, once the clock nets' non-default rules are taken off, where three earlier reroutes kept 1,370 spacing markers against the rails or stopped on DRT-1231 (runs merge-eco-1 to merge-eco-6, 1db0573). Its run on the result (merge-signoff-6, 1db0573) passes hold, which missed by 25.3 ps before, and leaves setup -45.6 ps on the register bus's path into the block-ack engine (23 endpoints, -85.1 ps before), 22 slew pins, clock skew and slew at port registers and IR drop (1.13% against its 1.0% share) open. The IR drop comes from the BSR table's current through too few taps, and a finer M5 grid over that macro is estimated at 0.57% (run merge-ir-1, a4ffe69); it waits for the merge's next build, as do leaf splitting for the landing clocks and the band without the status bit (trial merge-cts-next, 664bc4c). The top's last whole run is top-signoff-4 (4c235c4) on top-route-6: 24 checks pass, IR drop among them (1.16% and 0.97% against the top's 2.0% share), and slack (setup -6.4 ps on `buf_wr_ready` into the merge, hold -4.6 ps on two txrd station paths), 5 slew pins, clock slew on 6 pins and the merge's open run stay open. The top was rebuilt with those weaknesses mended at their source (arrival net names, txrd drivers, scan output branches, the balance's partition arrival, the port reference, leaf splitting) and routes with no overflow (run top-route-7, 664bc4c), but its ECO reroute stopped on DRT-1231 and then converged too slowly, so that build has no sign-off run (run top-eco-7, 1db0573). Flat timing on the top of top-route-6 with the merge after its ECO is in run flat-timing-5 (15856a1). Every miss is listed with its figure in `signoff/pending`. In a whole rebuild from an empty build folder at ec36b08 the lane passes again (lane-signoff-9: +17.6 ps setup, +5.9 ps hold, 317.4 ps mean insertion) and the merge's run fails on slack and clocks only, besides its figures record (merge-signoff-9).
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level has been routed to GDS and has had a whole sign-off run. The lane passes in a build from an empty folder at 8acb840 (runs lane-route-10 and lane-signoff-10, again as lane-signoff-11 at d26544e), with its mean clock insertion at 309.1 ps against the common 310 ps. The merge was rebuilt with its clock leaves, delay buffers, outline and hold repair changed (run merge-route-10, 4948e6b); its status is in the open list below. The top's last whole run is still top-signoff-4 (4c235c4) on top-route-6, built on partition views that no longer exist. A trial of the top on the partitions' global-route views routed to no marker in 32 minutes, and its ECO rerouted 207 hold buffers clean in 15 minutes (runs top-grt-13 and top-route-13, 13d0b47), where the ECO of top-route-7 stopped. The top has not been built on the final views of this commit. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +13.9 ps; merge -71.1 ps (merge-signoff-9, ec36b08; -45.6 ps after the ECO of merge-signoff-6); top -6.4 ps on `buf_wr_ready` into the merge after its ECO, -61.0 ps before (sign-off, the partitions by their views); flat -45.6 ps, the merge's own path (-85.1 ps before its ECO) | lane-signoff-5 0761943, merge-signoff-6 1db0573, merge-signoff-4 0761943, top-signoff-3 f08379e, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
-| hold at FF | >= 0 | lane +6.0 ps; merge met after its ECO (-25.3 ps on 18 scan links routed); top -4.6 ps at FF and -4.4 ps at SS on two txrd station paths after its ECO; flat -4.6 ps at FF on two txrd station paths (-25.3 ps on the merge's scan links before its ECO) | lane-signoff-2 fe4ec94, merge-signoff-6 1db0573, merge-route-4 7aa4d52, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge -114.6 ps on lane 0's context registers (-71.1 ps in merge-signoff-9, -45.6 ps after the ECO of merge-signoff-6); top -6.4 ps on `buf_wr_ready` into the merge after its ECO, on earlier partition views; flat -45.6 ps on earlier views | lane-signoff-10 8acb840, merge-signoff-10 4948e6b, merge-signoff-6 1db0573, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
+| hold at FF | >= 0 | lane +6.6 ps; merge +0.4 ps after its ECO; top -4.6 ps at FF and -4.4 ps at SS on two txrd station paths after its ECO, on earlier views; flat -4.6 ps at FF on the same paths | lane-signoff-10 8acb840, merge-signoff-10 4948e6b, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge and the top miss hold in both modes (scan links, txrd stations); all 13 chains shift clean flat through the three final databases | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5, scan-shift-5 1393a18 |
-| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (port-register skew 14.8 ps); the merge's port registers spread 53.5 ps against 50 ps; the top's SDC checks pass, and its only port miss is lane 3's scan output in the functional mode (-100.8 ps against the project's 400 ps) | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5 |
-| utilization | lanes 54%, merge 52% | lane 54.3%; merge 54.6%, outside the 2-point band (targets-9, ec36b08; 54.2% in targets-8) | lane-route-3 fe4ec94, targets-8 15856a1 |
+| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (lane-signoff-10 passes its port-register skew); the merge's lane 0 context registers stand 81.5 ps after the mean against 50 ps (merge-signoff-10, 4948e6b); the top's SDC checks pass, and its only port miss is lane 3's scan output in the functional mode (-100.8 ps against the project's 400 ps) | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5 |
+| utilization | lanes 54%, merge 52% | lane 54.4%; merge 52.0% (54.6% before its outline allowed for the tree stage's hold buffers) | targets-10b 4948e6b, targets-10 4948e6b |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with no router violation; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-6 f08379e |
 | SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
 | static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 1.13% (VDD) and 1.01% (VSS) over its 1.0% share; top 1.16% (VDD) and 0.97% (VSS) on the changed grid, within its 2.0% share, and 7.27% (VSS) on the old one; top plus the merge 2.29% (VDD) and 1.97% (VSS) against 3%; OpenROAD's own analysis of the top's cells alone at SS reads 12.6 mV (VDD) and 10.5 mV (VSS) on the changed grid against 28.5 and 57.7 mV on the old one, an estimate that leaves out the partitions' current | lane-signoff-5 0761943, merge-signoff-4 0761943, top-signoff-2 602e5e5, top-signoff-4 4c235c4, targets-7 4c235c4, ir-grid-trials 0761943 |
@@ -28,7 +28,7 @@ The design is **not signed off**. The RTL is frozen at commit 96af347. Every lev
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | rtl-freeze-1 96af347, lane-signoff-2 fe4ec94, mutants-4 7d03df5 |
 | cells | about 120,000 as placed | lane 22,660 routed (x 4), merge 26,303 routed, top 37,874 at global route with 6,529 taps: about 154,000 | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-6 f08379e |
 
-The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 429.3 x 202.0 um, derived in the specification from the synthesized areas of the frozen RTL (section Outline as built; floorplan of run top-route-2, 5000a1a).
+The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 433.2 x 202.0 um, derived in the specification from the synthesized areas of the frozen RTL and the merge's 20% allowance (section Outline as built; merge floorplan of run merge-route-10, 4948e6b). The top was last built at 429.3 um wide (run top-route-6), before the merge's outline grew.
 
 ## What is closed and what is open
 
@@ -39,7 +39,7 @@ Closed at this commit:
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
 - RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at the top on it, and the partitions' mutant draws pass
 - latency bench, four-state Icarus run, scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-5, 1393a18), and gate-level runs of the synthesized partitions from random starts
-- the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-2, fe4ec94, and lane-signoff-5, 0761943)
+- the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-2, fe4ec94, lane-signoff-5, 0761943, and lane-signoff-10, 8acb840, from an empty build folder)
 - GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4, 7aa4d52, and top-route-4, ff4ee0f)
 - the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3, 7aa4d52, and top-route-4, ff4ee0f)
 - flat timing of the three levels on their final netlists and parasitics in the functional mode (run flat-timing-1, ff4ee0f), and in the shift mode (run flat-timing-3, 2710747)
@@ -49,15 +49,15 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the merge rebuilt from an empty build folder (runs merge-route-9 and merge-signoff-9, ec36b08): setup -71.1 ps at SS on lane 0's input ports into its landing registers (21 endpoints), where 15 hold buffers from the clock tree stage keep +97.7 ps of hold at FF once routed; port-register skew 77.5 ps and clock slew 130.6 ps at TT on 21 pins. Electrical and IR drop now pass. The earlier figure after merge-eco-6 was -45.6 ps on the block-ack path (merge-signoff-6, 1db0573)
+- the merge (runs merge-route-10 and merge-signoff-10, 4948e6b): setup -114.6 ps at SS on lane 0's input ports into its context registers (98 endpoints), port-register skew 81.5 ps on the same registers, which stand about 85 um from the rest of their clock gate's registers, clock slew 142.6 ps at TT on 19 block-ack session registers, and slew 0.337 ns at FF on one scan-enable net. Utilization (52.0%) and the common insertion delay (306.2 ps) now pass. The record names a clone of the lane's clock gate beside the context registers as the next step
 - the top's slack after its ECO (run top-signoff-4, 4c235c4): `buf_wr_ready` into the merge at -6.4 ps, an east port whose hold at FF and setup at SS leave almost no window, and hold on two txrd station paths at -4.6 ps after the ECO's reroute; 5 slew pins at the ends of fixed txrd wires and on three queue entries; clock slew on 6 dispatch queue registers (70.3 ps at TT against 60 ps), which the ECO leaves alone; a second ECO round was not run
 - the rebuilt top (runs top-route-7, 664bc4c, and top-eco-7, 1db0573): placement names the arrival nets apart, the tree stage takes out the scan outputs' detours and splits far leaves, and the balance and port reference follow sign-off's mean; its routed database reads hold -39.5 ps at SS before the ECO, worse than top-route-6 and not traced, and its ECO reroute stopped on DRT-1231 at `dropped_words[33]_reg/SE` and then converged too slowly (1,881 violations after six passes), so the top is to be rebuilt on the merge's next build
 - flat timing (run flat-timing-5, 15856a1, with the merge after its ECO): the merge's own setup (-45.6 ps, the block-ack engine), the east ports into the merge at SS (up to -22.8 ps, where the top's build sees them through the merge's views at -6.4 ps) and two txrd station hold paths (-4.4 ps)
 - the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 43 txrd wires step to M5 and M6 beside the M7 column straps (run bus-plan-3, 4c235c4)
-- the common insertion delay now holds at the partitions: lane 317.4 ps and merge 300.6 ps extracted against 310 ps +- 10 (runs lane-route-9, merge-route-9, targets-9, ec36b08); the merge's tree skew is 108.3 ps and the top was not rebuilt on these views (design review R4-3)
+- the common insertion delay holds at both partitions (lane 309.1 ps, merge 306.2 ps against 310 ps +- 10, run targets-10b, 4948e6b); the merge's tree skew is 108.2 ps, and the top was not rebuilt on these views (design review R4-3)
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
 - the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views); `make top-views` writes the top's LEF and Liberty at SS, TT and FF (run top-route-6, 4c235c4)
-- the merge's utilization, 54.6% against 52% +- 2 (run targets-9, ec36b08): 50.0% at placement, then 3,431 hold buffers at the clock tree stage; one chain of them on a lane 0 input port was traced, the rest were not counted (54.2% in targets-8)
+- the rebuilt top: a trial on the partitions' global-route views routed to no marker and its ECO rerouted clean with the txrd stations closing the clk chains (runs top-grt-13 and top-route-13, 13d0b47); the top has not been built or signed off on the final views of this commit
 - the scan shift check of the top's chains 10 and 11, whose report now comes from the rebuilt top's tree stage while the final database is still the old top's (run scan-shift-6, 15856a1); the partitions' chains shift clean
 
 ## Layout of the repository
