@@ -57,7 +57,7 @@ Open, each with its figure in `signoff/pending`:
 - the common insertion delay holds at both partitions (lane 309.1 ps, merge 306.2 ps against 310 ps +- 10, run targets-10b, 4948e6b); the merge's tree skew is 108.2 ps, and the top was not rebuilt on these views (design review R4-3)
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
 - the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views); `make top-views` writes the top's LEF and Liberty at SS, TT and FF (run top-route-6, 4c235c4)
-- the rebuilt top: a trial on the partitions' global-route views routed to no marker and its ECO rerouted clean with the txrd stations closing the clk chains (runs top-grt-13 and top-route-13, 13d0b47); the top has not been built or signed off on the final views of this commit
+- the rebuilt top: a trial on the partitions' global-route views routed to no marker and its ECO rerouted clean with the txrd stations closing the clk chains (runs top-grt-13 and top-route-13, 13d0b47); on the final views of this commit the top reaches global route with no overflow and -21.7 ps of setup on `buf_wr_ready` into the merge (run top-grt-14, 47b29d1), and has no routed database or sign-off run yet
 - the scan shift check of the top's chains 10 and 11, whose report now comes from the rebuilt top's tree stage while the final database is still the old top's (run scan-shift-6, 15856a1); the partitions' chains shift clean
 
 ## Layout of the repository
