@@ -169,3 +169,4 @@ targets-10b,4948e6b,"ulrx_lane, ulrx_merge",targets at SS and the insertion comp
 merge-signoff-10,4948e6b,ulrx_merge,sign-off run,-114.6,,0.4,0,0,,4519.3,,"SIGNOFF FAIL ulrx_merge: 24 passed; open: slack (setup -114.6 ps at SS, lane0_tag[1] to g_lane[0].u_landing.head_context_hot[5]_reg/D, 98 endpoints) and clocks (port-register skew 81.5 ps at SS, 18 of 4,129 port registers, worst tail_context_hot[3]_reg at 387.8 ps against the 306.2 ps mean; 72.9 ps at TT and 66.8 ps at FF; clock slew 142.6 ps at TT on 19 pins of u_blockack.g_session[52]); failed: electrical (slew 0.337 ns at FF against 0.32 ns on 13 pins of one net, load_slew783 to ba_resp_data[49]_reg/SE, new here) and record (core and die area from the wider outline and the setup figure, before the figures table took this run's figures); drc, IR drop, gatesim and the rest pass"
 ci-check-47b29d1,47b29d1 (scratch build folder),all,make ci,,,,,,,,,"make ci BUILD=<scratch folder> after this session's flow changes: exit 0 in about 7 min; the top's lock, design, bench, coverage and mutants pass (SIGNOFF PARTIAL, 5 passed, the rest not run by design), the lane through placement and the early runs pass"
 top-grt-14,47b29d1,ulrx_top,global route (on the final views),-21.7,-52.3,"-51.9 (txrd_middle to txrd_out, wires without parasitics at this stage)",0,,37478,,,"the top on the final views of lane-route-10 and merge-route-10 (make -o handoff, since the lane's stage stamps predate the report-only change of 13d0b47), die 433.188 x 201.960 um; tree balanced to 633.5 ps at SS with 84 delay buffers, 1,369 hold buffers; global route with no overflow, 42 hold buffers, worst setup buf_wr_ready into u_merge; detailed route started at the end of the session, so no routed database, views or sign-off run"
+top-route-14,47b29d1,ulrx_top,detailed route (running at the end of the session),,,,0,"15903, 3024, 2257, 229, 132, 99, 52, 52",,,,"the top of top-grt-14 in detailed route on six threads: 52 markers after eight passes in 34 min when the session's records were written (the trial on early views reached none after 14 passes); no routed database, ECO, views or sign-off run from this build"
