@@ -170,3 +170,6 @@ merge-signoff-10,4948e6b,ulrx_merge,sign-off run,-114.6,,0.4,0,0,,4519.3,,"SIGNO
 ci-check-47b29d1,47b29d1 (scratch build folder),all,make ci,,,,,,,,,"make ci BUILD=<scratch folder> after this session's flow changes: exit 0 in about 7 min; the top's lock, design, bench, coverage and mutants pass (SIGNOFF PARTIAL, 5 passed, the rest not run by design), the lane through placement and the early runs pass"
 top-grt-14,47b29d1,ulrx_top,global route (on the final views),-21.7,-52.3,"-51.9 (txrd_middle to txrd_out, wires without parasitics at this stage)",0,,37478,,,"the top on the final views of lane-route-10 and merge-route-10 (make -o handoff, since the lane's stage stamps predate the report-only change of 13d0b47), die 433.188 x 201.960 um; tree balanced to 633.5 ps at SS with 84 delay buffers, 1,369 hold buffers; global route with no overflow, 42 hold buffers, worst setup buf_wr_ready into u_merge; detailed route started at the end of the session, so no routed database, views or sign-off run"
 top-route-14,47b29d1,ulrx_top,detailed route (running at the end of the session),,,,0,"15903, 3024, 2257, 229, 132, 99, 52, 52",,,,"the top of top-grt-14 in detailed route on six threads: 52 markers after eight passes in 34 min when the session's records were written (the trial on early views reached none after 14 passes); no routed database, ECO, views or sign-off run from this build"
+merge-grt-10,7db17e6,ulrx_merge,global route (stopped),-102.4,-1784.4,24.7,,,,,,"the merge rebuilt unchanged from an empty folder on a new machine, the same figures as merge-route-9 at the tree stage (3,431 hold buffers, 337.8 ps max clock) and at global route; its databases served the analyses of merge-cts-10a and merge-grt-10b, and it was stopped at the start of detailed route"
+merge-cts-10,8acb840's parent with the 20% allowance,ulrx_merge,clock tree (stopped at global route),10.0,0.0,22.4,,,,,51.1,"core 79.92 x 186.84 um; whole BUFx12 delay buffers took the tree from 264.9 to 297.7 ps against the aim of 308.4 ps, the next step 22 ps, which led to sizing each delay buffer (8acb840)"
+lane-route-10a,7db17e6,ulrx_lane,detailed route (stopped),,,,,,,,,"the lane rebuilt unchanged from an empty folder, stopped in detailed route when the tree stage's scripts changed (8acb840); its tree and global route matched lane-route-9"

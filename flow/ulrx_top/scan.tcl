@@ -192,10 +192,11 @@ dict for {clock chains} $chains_by_clock {
 
   # The txrd stations are clocked early (station_skew), so every link from a
   # station flop to another flop needs hold buffers for the skew. Taken in
-  # location order, the chains left the stations many times, and the worst
-  # hold of the routed top in run top-route-7 (-39.5 ps) was on a scan link
-  # into a dispatch queue. The stations now close their chain, south first,
-  # so that only the north station's last flop leaves toward the scan output.
+  # location order, a chain can leave a station wherever its bands cross the
+  # strips, and the worst hold of the routed top in run top-route-7 (-39.5 ps)
+  # was on a scan link into a dispatch queue. The stations now close their
+  # chain, south first, so that only the north station's last flop leaves
+  # toward the scan output.
   set ordered {}
   set stations {txrd_south {} txrd_north {}}
   foreach inst $flops {
