@@ -64,7 +64,10 @@ global_route -start_incremental
 if {[file exists flow/$design/eco.tcl]} {
   source flow/$design/eco.tcl
 }
-repair_design {*}$repair_design_args
+# The reroute changes the new nets' wires, and sign-off read one scan enable
+# net of the merge 5% over the slew limit at FF where the routed estimate had
+# it under (run merge-signoff-10), so slew is repaired with that margin.
+repair_design {*}$repair_design_args -slew_margin 5
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 

@@ -1,3 +1,124 @@
+# CLOCK GATE COPIES
+# Lane 0's landing registers lie in a band along the north edge, about 110 um
+# from their context registers, which the placer keeps beside the page logic
+# and the gates' enables. One tree under each gate spanned both groups, and
+# its branch to the context registers came 82 ps late at SS (run
+# merge-signoff-10). A gate's registers are grouped by place, and a group more
+# than clock_gate_split from the largest gets a copy of the gate at its centre.
+# The group nearest the gate keeps it. The copies share the gate's enable and
+# test enable, and the tree builder then balances them like any other gate.
+set link [expr {round($clock_gate_link * $dbu)}]
+set split [expr {round($clock_gate_split * $dbu)}]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+
+  # Registers within clock_gate_link of a group join it.
+  set groups {}
+  while {[llength $sinks]} {
+    set group [list [lindex $sinks 0]]
+    set sinks [lrange $sinks 1 end]
+    for {set i 0} {$i < [llength $group]} {incr i} {
+      lassign [[lindex $group $i] getAvgXY] - x y
+      set rest {}
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] - other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= $link} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set sinks $rest
+    }
+    lappend groups $group
+  }
+  if {[llength $groups] < 2} {
+    continue
+  }
+
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+  set centres {}
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  }
+  lassign [lindex $centres 0] main_x main_y
+  set sets [list [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] centre [lrange $centres 1 end] {
+    lassign $centre x y
+    if {abs($x - $main_x) + abs($y - $main_y) > $split} {
+      lappend sets $group
+    } else {
+      lset sets 0 [concat [lindex $sets 0] $group]
+    }
+  }
+  if {[llength $sets] < 2} {
+    continue
+  }
+
+  # The set nearest the gate keeps it.
+  lassign [$gate getLocation] gate_x gate_y
+  set placed_sets {}
+  foreach set_sinks $sets {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $set_sinks {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $set_sinks]}]
+    set y [expr {$sum_y / [llength $set_sinks]}]
+    lappend placed_sets [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y $set_sinks]
+  }
+  set placed_sets [lsort -integer -index 0 $placed_sets]
+  foreach entry [lrange $placed_sets 1 end] {
+    lassign $entry - x y set_sinks
+    incr gate_copies
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$gate_copies]
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set copy_net [odb::dbNet_create $block [$gated_net getName]_copy$gate_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $set_sinks {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend gated_nets [$copy_net getName]
+    puts [format "clock gate copy %s: %d registers at %.1f %.1f um" [$copy getName] [llength $set_sinks] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+puts "clock gate copies: $gate_copies"
+if {$gate_copies} {
+  global_connect
+  detailed_placement
+}
+
+# TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
