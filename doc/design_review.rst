@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began. The reviewers had no part in the plan and received only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. A second review of the corrected plan found six more faults (R2-1 to R2-6). Rows R2-7 to R2-14 settle the items that the first review did not reach. The changes made after that (segment descriptors, the descriptor ordering rule, the window start on the block-ack port, the update queue, the pending dispatch writes, the ring node's reset rules and twelve contexts) were reviewed again by one reviewer with no part in them, with the results in rows R3-1 to R3-5. The back-end changes of the first full pass (the common insertion delay of 310 ps, the top's clock tree in groups with early txrd stations, the lane's 100 ps reset budget and the merge's landing bands) were reviewed by one more reviewer with no part in them, with the results in rows R4-1 to R4-6, of which only R4-5 is fixed so far. The other fixes are in the Design specification or the Interface specification, and no requirement was eased.
+The plan was reviewed before design work began. The reviewers had no part in the plan and received only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. A second review of the corrected plan found six more faults (R2-1 to R2-6). Rows R2-7 to R2-14 settle the items that the first review did not reach. The changes made after that (segment descriptors, the descriptor ordering rule, the window start on the block-ack port, the update queue, the pending dispatch writes, the ring node's reset rules and twelve contexts) were reviewed again by one reviewer with no part in them, with the results in rows R3-1 to R3-5. The back-end changes of the first full pass (the common insertion delay of 310 ps, the top's clock tree in groups with early txrd stations, the lane's 100 ps reset budget and the merge's landing bands) were reviewed by one more reviewer with no part in them, with the results in rows R4-1 to R4-6, of which R4-5 is closed. The other fixes are in the Design specification or the Interface specification, and no requirement was eased.
 
 The last column names the test or run that covers each case. Results are kept in the run records, not here. A cover marked later has not been run yet.
 
@@ -188,9 +188,9 @@ The last column names the test or run that covers each case. Results are kept in
      - The sign-off tool holds registers on port paths within 50 ps of the mean. The north station is 135 ps off at SS and the south station 60 ps, so all 1,088 station registers would fail the top's clock check.
      - minor
      - The stations are listed under ``[[timing.offset]]`` in the top's sign-off configuration, with the hold reason.
-     - the top's sign-off run, check ``clocks`` (open)
+     - the top's sign-off run, check ``clocks`` (passes in run top-signoff-5, 8d5b587, with the 1,088 station registers held apart by the listed offsets)
    * - R4-6
      - The top's flow counts its port budgets from its own registers' mean, and flat timing from all registers, which lie an estimated 12 to 23 ps later at FF. The south station's early clock leaves ``txrd_out`` hold at +21 ps in the flow, so flat timing may see +9 to -2 ps.
      - minor
      - The top's build now chooses its port reference against an estimate of the flat mean, with each partition counted at its registers' number, pin arrival and view insertion (Design specification, section Clock trees; run top-route-6). The register chosen stands 14.1 ps from that estimate at the worse corner, about as far as the top's own mean (9.4 ps at SS, 14.4 ps at FF), because no top register scales from SS to FF as the partitions do. Flat timing decides, and ``txrd_out`` gets hold margin if it fails. Since run top-route-7 only the west fence's registers are candidates: a mid-channel reset flop chosen 3.2 ps from the estimate sat 43 ps late at FF with another clock wire model, and hold repair then put 1,041 buffers on ``txrd_out``.
-     - flat timing (open: no ``txrd_out`` port among the 20 worst hold paths of run flat-timing-1, and the south station's own registers miss hold by 14.9 ps at FF)
+     - flat timing (open: no ``txrd_out`` port path misses hold in run flat-timing-6, 8d5b587, and the path from the north station into the south station's bit 481 misses by 5.9 ps at FF)

@@ -16,7 +16,7 @@ ulrx_lane,power_mw,12.504
 ulrx_lane,setup_slack_ns,0.016746
 ulrx_lane,synth_cells,20276
 ulrx_lane,timed_endpoints,21136
-ulrx_lane,wire_length_um,1.5367e+05
+ulrx_lane,wire_length_um,153670
 ulrx_merge,bench_burst_rate_pct,100
 ulrx_merge,bench_cycles,20128
 ulrx_merge,bench_input_rate_pct,100
@@ -34,7 +34,7 @@ ulrx_merge,power_mw,20.326
 ulrx_merge,setup_slack_ns,-0.11456
 ulrx_merge,synth_cells,21676
 ulrx_merge,timed_endpoints,27179
-ulrx_merge,wire_length_um,3.1866e+05
+ulrx_merge,wire_length_um,318660
 ulrx_top,bench_burst_rate_pct,100
 ulrx_top,bench_cycles,20128
 ulrx_top,bench_input_rate_pct,100
@@ -46,11 +46,11 @@ ulrx_top,core_area_um2,86020.8
 ulrx_top,die_area_um2,86701.4
 ulrx_top,excepted_endpoints,1312
 ulrx_top,exceptions,28
-ulrx_top,hold_slack_ns,-0.005034
+ulrx_top,hold_slack_ns,-0.007579
 ulrx_top,max_delays_ns,1
 ulrx_top,period_ns,1
 ulrx_top,power_mw,85.5784
-ulrx_top,setup_slack_ns,-0.006449
+ulrx_top,setup_slack_ns,-0.028987
 ulrx_top,synth_cells,26118
 ulrx_top,timed_endpoints,32787
 ulrx_top,wire_length_um,518913

@@ -2,24 +2,24 @@
 
 SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It takes the PSDU words of a trigger-based PPDU from the four decoder clusters of the PHY, steers each user to one of four de-aggregation lanes, splits every A-MPDU into MPDUs, checks delimiters and FCS, parses the MAC header and writes each MPDU into the shared buffer with its descriptors. It keeps the block-ack scoreboards of 64 sessions and the last buffer-status report of each station, and it carries the transmit path's 544-bit read-data bus from its north edge to its south edge. It is written in SystemVerilog and built in ASAP7 for 1.0 GHz at SS, as a top (`ulrx_top`) holding four hardened lanes (`ulrx_lane`) and one hardened merge partition (`ulrx_merge`).
 
-![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-6, f08379e)](doc/images/ulrx_top_final.png)
+![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-15, 8d5b587)](doc/images/ulrx_top_route15.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level has been routed to GDS and has had a whole sign-off run. The lane passes in a build from an empty folder at 8acb840 (runs lane-route-10 and lane-signoff-10, again as lane-signoff-11 at d26544e), with its mean clock insertion at 309.1 ps against the common 310 ps. The merge was rebuilt with its clock leaves, delay buffers, outline and hold repair changed (run merge-route-10, 4948e6b); its status is in the open list below. The top's last whole run is still top-signoff-4 (4c235c4) on top-route-6, built on partition views that no longer exist. A trial of the top on the partitions' global-route views routed to no marker in 32 minutes, and its ECO rerouted 207 hold buffers clean in 15 minutes (runs top-grt-13 and top-route-13, 13d0b47), where the ECO of top-route-7 stopped. The top has not been built on the final views of this commit. Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level has been routed to GDS and has had a whole sign-off run. The lane passes in a build from an empty folder at 8acb840 (runs lane-route-10 and lane-signoff-10, again as lane-signoff-11 at d26544e), with its mean clock insertion at 309.1 ps against the common 310 ps. The merge was rebuilt with its clock leaves, delay buffers, outline and hold repair changed (run merge-route-10, 4948e6b); its status is in the open list below. The top was built on the final views of lane-route-10 and merge-route-10 through its ECO, GDS and views, and had a whole sign-off run (runs top-route-15 and top-signoff-5, 8d5b587). Its clock port skew, clock slew and electrical checks now pass, and it misses setup by 29.0 ps on the east inputs into the merge, hold by 7.6 ps on one txrd station bit, and the routing check on two router markers. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge -114.6 ps on lane 0's context registers (-71.1 ps in merge-signoff-9, -45.6 ps after the ECO of merge-signoff-6); top -6.4 ps on `buf_wr_ready` into the merge after its ECO, on earlier partition views; flat -45.6 ps on earlier views | lane-signoff-10 8acb840, merge-signoff-10 4948e6b, merge-signoff-6 1db0573, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
-| hold at FF | >= 0 | lane +6.6 ps; merge +0.4 ps after its ECO; top -4.6 ps at FF and -4.4 ps at SS on two txrd station paths after its ECO, on earlier views; flat -4.6 ps at FF on the same paths | lane-signoff-10 8acb840, merge-signoff-10 4948e6b, top-signoff-4 4c235c4, flat-timing-5 15856a1 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge -114.6 ps on lane 0's context registers (-71.1 ps in merge-signoff-9, -45.6 ps after the ECO of merge-signoff-6); top -29.0 ps on `buf_wr_ready` into the merge, the merge's budget for its east inputs leaving the top too little; flat -39.8 ps on the same inputs | lane-signoff-10 8acb840, merge-signoff-10 4948e6b, merge-signoff-6 1db0573, top-signoff-5 8d5b587, flat-timing-6 8d5b587 |
+| hold at FF | >= 0 | lane +6.6 ps; merge +0.4 ps after its ECO; top -5.9 ps at FF and -7.6 ps at SS on txrd station bit 481 after its ECO; flat the same | lane-signoff-10 8acb840, merge-signoff-10 4948e6b, top-signoff-5 8d5b587, flat-timing-6 8d5b587 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge and the top miss hold in both modes (scan links, txrd stations); all 13 chains shift clean flat through the three final databases | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5, scan-shift-5 1393a18 |
-| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (lane-signoff-10 passes its port-register skew); the merge's lane 0 context registers stand 81.5 ps after the mean against 50 ps (merge-signoff-10, 4948e6b); the top's SDC checks pass, and its only port miss is lane 3's scan output in the functional mode (-100.8 ps against the project's 400 ps) | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5 |
+| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (lane-signoff-10 passes its port-register skew); the merge's lane 0 context registers stand 81.5 ps after the mean against 50 ps (merge-signoff-10, 4948e6b); the top's port registers lie within 34.8 ps of its mean at SS, and its SDC checks pass | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-5 8d5b587 |
 | utilization | lanes 54%, merge 52% | lane 54.4%; merge 52.0% (54.6% before its outline allowed for the tree stage's hold buffers) | targets-10b 4948e6b, targets-10 4948e6b |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with no router violation; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-6 f08379e |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with two M4 router markers at the lanes' west edge; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-15 8d5b587 |
 | SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 1.13% (VDD) and 1.01% (VSS) over its 1.0% share; top 1.16% (VDD) and 0.97% (VSS) on the changed grid, within its 2.0% share, and 7.27% (VSS) on the old one; top plus the merge 2.29% (VDD) and 1.97% (VSS) against 3%; OpenROAD's own analysis of the top's cells alone at SS reads 12.6 mV (VDD) and 10.5 mV (VSS) on the changed grid against 28.5 and 57.7 mV on the old one, an estimate that leaves out the partitions' current | lane-signoff-5 0761943, merge-signoff-4 0761943, top-signoff-2 602e5e5, top-signoff-4 4c235c4, targets-7 4c235c4, ir-grid-trials 0761943 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 1.13% (VDD) and 1.01% (VSS) over its 1.0% share; top 1.10% (VDD) and 0.91% (VSS) within its 2.0% share (top-signoff-5), 7.27% (VSS) on the grid before the change; top plus the merge 2.29% (VDD) and 1.97% (VSS) against 3%; OpenROAD's own analysis of the top's cells alone at SS reads 12.6 mV (VDD) and 10.5 mV (VSS) on the changed grid against 28.5 and 57.7 mV on the old one, an estimate that leaves out the partitions' current | lane-signoff-5 0761943, merge-signoff-4 0761943, top-signoff-2 602e5e5, top-signoff-4 4c235c4, targets-7 4c235c4, ir-grid-trials 0761943 |
 | input rate (workload) | at least 95% | 100% | rtl-freeze-1 96af347 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 96af347 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-3 96af347 |
@@ -49,16 +49,13 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the merge (runs merge-route-10 and merge-signoff-10, 4948e6b): setup -114.6 ps at SS on lane 0's input ports into its context registers (98 endpoints), port-register skew 81.5 ps on the same registers, which stand about 85 um from the rest of their clock gate's registers, clock slew 142.6 ps at TT on 19 block-ack session registers, and slew 0.337 ns at FF on one scan-enable net. Utilization (52.0%) and the common insertion delay (306.2 ps) now pass. The record names a clone of the lane's clock gate beside the context registers as the next step
-- the top's slack after its ECO (run top-signoff-4, 4c235c4): `buf_wr_ready` into the merge at -6.4 ps, an east port whose hold at FF and setup at SS leave almost no window, and hold on two txrd station paths at -4.6 ps after the ECO's reroute; 5 slew pins at the ends of fixed txrd wires and on three queue entries; clock slew on 6 dispatch queue registers (70.3 ps at TT against 60 ps), which the ECO leaves alone; a second ECO round was not run
-- the rebuilt top (runs top-route-7, 664bc4c, and top-eco-7, 1db0573): placement names the arrival nets apart, the tree stage takes out the scan outputs' detours and splits far leaves, and the balance and port reference follow sign-off's mean; its routed database reads hold -39.5 ps at SS before the ECO, worse than top-route-6 and not traced, and its ECO reroute stopped on DRT-1231 at `dropped_words[33]_reg/SE` and then converged too slowly (1,881 violations after six passes), so the top is to be rebuilt on the merge's next build
-- flat timing (run flat-timing-5, 15856a1, with the merge after its ECO): the merge's own setup (-45.6 ps, the block-ack engine), the east ports into the merge at SS (up to -22.8 ps, where the top's build sees them through the merge's views at -6.4 ps) and two txrd station hold paths (-4.4 ps)
-- the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 43 txrd wires step to M5 and M6 beside the M7 column straps (run bus-plan-3, 4c235c4)
-- the common insertion delay holds at both partitions (lane 309.1 ps, merge 306.2 ps against 310 ps +- 10, run targets-10b, 4948e6b); the merge's tree skew is 108.2 ps, and the top was not rebuilt on these views (design review R4-3)
-- the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold; flat timing puts the south station registers at -14.9 ps at FF (run flat-timing-1, ff4ee0f)
-- the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views); `make top-views` writes the top's LEF and Liberty at SS, TT and FF (run top-route-6, 4c235c4)
-- the rebuilt top: a trial on the partitions' global-route views routed to no marker and its ECO rerouted clean with the txrd stations closing the clk chains (runs top-grt-13 and top-route-13, 13d0b47); on the final views of this commit the top reaches global route with no overflow and -21.7 ps of setup on `buf_wr_ready` into the merge (run top-grt-14, 47b29d1), and has no routed database or sign-off run yet
-- the scan shift check of the top's chains 10 and 11, whose report now comes from the rebuilt top's tree stage while the final database is still the old top's (run scan-shift-6, 15856a1); the partitions' chains shift clean
+- the merge (runs merge-route-10 and merge-signoff-10, 4948e6b): setup -114.6 ps at SS on lane 0's input ports into its context registers (98 endpoints), port-register skew 81.5 ps on the same registers, which stood 110 um from the rest of their clock gate's registers, clock slew 142.6 ps at TT on 19 block-ack session registers, and slew 0.337 ns at FF on one scan-enable net. The next build gives such a far group a copy of its clock gate and repairs slew in the ECO with a margin (8d5b587)
+- the top (runs top-route-15 and top-signoff-5, 8d5b587): setup -29.0 ps on `buf_wr_ready` into the merge, whose SDC gives its east inputs 600 ps, 50 ps after the top's 550 ps, which the top's port buffer, wire and derate exceed; hold -7.6 ps at SS on one txrd station bit; two M4 router markers at the lanes' west edge that the ECO's reroute left; the levels check while the merge's own run fails
+- flat timing (run flat-timing-6, 8d5b587): setup -39.8 ps at SS on the east inputs into the merge (28 endpoints), the same cause as the top's; hold on the txrd station bit of the top
+- the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 77 txrd wires step to M5 and M6 beside the M7 column straps; txrd bit 15 also reaches `scan_out[11]`, since a station flop ends that chain (run bus-plan-4, 8d5b587)
+- the merge's tree skew of 108.2 ps (run merge-route-10) and the top's 174.8 ps over its own registers with the stations early by design (run targets-11); the common insertion delay holds at both partitions (lane 309.1 ps, merge 306.2 ps against 310 ps +- 10, run targets-10b, 4948e6b)
+- the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold
+- the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views)
 
 ## Layout of the repository
 
