@@ -69,7 +69,10 @@ if {[file exists flow/$design/eco.tcl]} {
 # it under (run merge-signoff-10), so slew is repaired with that margin.
 repair_design {*}$repair_design_args -slew_margin 5
 repair_timing -setup -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # DRIVERS OF SLOW NETS
 # repair_design has no parasitics for the nets that it builds (EST-0027), and

@@ -38,7 +38,7 @@ Closed at this commit:
 - reference model, directed cases and their generator (`model/`, `tests/cases/`)
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
 - RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at the top on it, and the partitions' mutant draws pass
-- latency bench, four-state Icarus run, scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-5, 1393a18), and gate-level runs of the synthesized partitions from random starts
+- latency bench, four-state Icarus run, scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-7, 8d5b587), and gate-level runs of the synthesized partitions from random starts
 - the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-2, fe4ec94, lane-signoff-5, 0761943, and lane-signoff-10, 8acb840, from an empty build folder)
 - GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4, 7aa4d52, and top-route-4, ff4ee0f)
 - the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3, 7aa4d52, and top-route-4, ff4ee0f)
