@@ -194,9 +194,9 @@ dict for {clock chains} $chains_by_clock {
   # station flop to another flop needs hold buffers for the skew. Taken in
   # location order, a chain can leave a station wherever its bands cross the
   # strips, and the worst hold of the routed top in run top-route-7 (-39.5 ps)
-  # was on a scan link into a dispatch queue. The stations now close their
-  # chain, south first, so that only the north station's last flop leaves
-  # toward the scan output.
+  # was on a scan link into a dispatch queue. The stations now come last in
+  # their chain, south first, so that only the north station's last flop
+  # leaves the stations.
   set ordered {}
   set stations {txrd_south {} txrd_north {}}
   foreach inst $flops {
@@ -207,7 +207,32 @@ dict for {clock chains} $chains_by_clock {
       lappend ordered $inst
     }
   }
-  set flops [concat $ordered {*}[dict values $stations]]
+  set station_flops [concat {*}[dict values $stations]]
+
+  # A station flop's QN is its txrd bit, so a chain must not end on one: its
+  # scan output would hang on the bus (txrd bit 15 reached scan_out[11] in run
+  # bus-plan-4). The regular flop nearest the last station flop closes the
+  # chain instead, a synchronizer stage never.
+  if {[llength $station_flops] && [llength $ordered]} {
+    lassign [[lindex $station_flops end] getLocation] last_x last_y
+    set closing 0
+    set shortest inf
+    for {set i 0} {$i < [llength $ordered]} {incr i} {
+      if {[string match *_stage* [[lindex $ordered $i] getName]]} {
+        continue
+      }
+      lassign [[lindex $ordered $i] getLocation] x y
+      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      if {$distance < $shortest} {
+        set shortest $distance
+        set closing $i
+      }
+    }
+    set closing_flop [lindex $ordered $closing]
+    set ordered [lreplace $ordered $closing $closing]
+    lappend station_flops $closing_flop
+  }
+  set flops [concat $ordered $station_flops]
   set length [expr {int(ceil([llength $flops] / double([llength $chains])))}]
   foreach chain $chains {
     set members [lrange $flops 0 [expr {$length - 1}]]
@@ -215,6 +240,10 @@ dict for {clock chains} $chains_by_clock {
     if {[string match *first_stage* [[lindex $members end] getName]]} {
       lappend members [lindex $flops 0]
       set flops [lrange $flops 1 end]
+    }
+    set last_group [[lindex $members end] getGroup]
+    if {$last_group ne "NULL" && [dict exists $stations [$last_group getName]]} {
+      error "scan chain $chain would end on the station flop [[lindex $members end] getName]"
     }
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $members {
