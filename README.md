@@ -14,7 +14,7 @@ The design is **not signed off**. The RTL is frozen at commit 96af347. Every lev
 | hold at FF | >= 0 | lane +6.6 ps; merge +0.4 ps after its ECO; top -5.9 ps at FF and -7.6 ps at SS on txrd station bit 481 after its ECO; flat the same | lane-signoff-10 8acb840, merge-signoff-10 4948e6b, top-signoff-5 8d5b587, flat-timing-6 8d5b587 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
-| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge and the top miss hold in both modes (scan links, txrd stations); all 13 chains shift clean flat through the three final databases | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-2 602e5e5, scan-shift-5 1393a18 |
+| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge meets hold in both modes after its ECO; the top misses hold by 7.6 ps in both modes on one txrd station bit; all 13 chains of the top and the partitions' chains shift clean through the three final databases | lane-signoff-10 8acb840, merge-signoff-10 4948e6b, top-signoff-5 8d5b587, scan-shift-7 8d5b587 |
 | port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (lane-signoff-10 passes its port-register skew); the merge's lane 0 context registers stand 81.5 ps after the mean against 50 ps (merge-signoff-10, 4948e6b); the top's port registers lie within 34.8 ps of its mean at SS, and its SDC checks pass | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-5 8d5b587 |
 | utilization | lanes 54%, merge 52% | lane 54.4%; merge 52.0% (54.6% before its outline allowed for the tree stage's hold buffers) | targets-10b 4948e6b, targets-10 4948e6b |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with two M4 router markers at the lanes' west edge; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-15 8d5b587 |
