@@ -119,8 +119,13 @@ if {$gate_copies} {
 }
 
 # TREE
+# The tree's nets get no non-default rule. Thirty of the block-ack session
+# gates stand within 6 x 12 um beside their enable decode, and with the rule
+# on their root nets detailed route kept 68 markers there through seven passes,
+# 15 of them on session 39's gated clock (run merge-route-11). The ECO takes
+# the rule off every clock net it reroutes for the same reason (merge-eco-4).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # The context-hot registers of lanes 0 and 2 stand apart from the band that
 # holds the rest of their gate's registers, and the tree left their leaf
@@ -128,3 +133,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # against 60 ps, run merge-signoff-4).
 source flow/clock_leaves.tcl
 puts "clock leaf buffers added: [split_clock_leaves $clock_leaf_reach $clock_leaf_buffer]"
+
+# The gates and the tree's buffers keep a free site on each side through the
+# stage's legalization, so that the session gates' cluster, with 67 tree
+# buffers added to it (86% of its area), spreads out.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_* [$inst getName]]} {
+    lappend clock_cells $inst
+  }
+}
+set_placement_padding -instances [lmap inst $clock_cells {sta::find_instance [$inst getName]}] -left 1 -right 1
+puts "clock cells padded: [llength $clock_cells]"
