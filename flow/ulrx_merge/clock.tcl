@@ -134,14 +134,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 source flow/clock_leaves.tcl
 puts "clock leaf buffers added: [split_clock_leaves $clock_leaf_reach $clock_leaf_buffer]"
 
-# The gates and the tree's buffers keep a free site on each side through the
-# stage's legalization, so that the session gates' cluster, with 67 tree
-# buffers added to it (86% of its area), spreads out.
+# The gates and the tree's buffers keep four free sites on each side through
+# the stage's legalization, so that the session gates' cluster, with 67 tree
+# buffers added to it (86% of its area), spreads out. One site each moved two
+# cells out of it.
 set clock_cells {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_* [$inst getName]]} {
     lappend clock_cells $inst
   }
 }
-set_placement_padding -instances [lmap inst $clock_cells {sta::find_instance [$inst getName]}] -left 1 -right 1
+set_placement_padding -instances [lmap inst $clock_cells {sta::find_instance [$inst getName]}] -left 4 -right 4
 puts "clock cells padded: [llength $clock_cells]"
