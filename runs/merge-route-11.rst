@@ -39,7 +39,7 @@ Figures
      - 368.2 ps, 72.6 ps
    * - detailed route
      - 0 markers after 1 h 53 min
-     - 68 markers from the 5th pass on (see below)
+     - 68 markers from the 5th pass to the 7th, then none, 3 h 26 min
 
 At global route the worst setup paths are the block-ack engine's (``session_index[3]`` to ``u_blockack.move``, -26.1 ps) and the pop loop into the new copy's enable (-12.3 ps).
 
@@ -55,4 +55,6 @@ The router came down to 76 markers in four passes and then stayed at 68, each pa
 
 The markers lie between x 35.5 and 39.2 um and y 135.7 and 145.3 um (15 on M2, 26 on M3, 18 on M4). Their nets are the block-ack session gates' clocks: ``g_session[39].state_clk`` alone has 15, and the root nets of sessions 63, 10, 37, 47, 35 and 32 most of the rest. That spot holds 30 of the 64 session state gates, beside the session decode that drives their enables, and the tree put 67 buffers next to them, with the tree's double-spacing rule on each root net. Its cells fill 86% of a 6 x 12 um box. The same cluster is where merge-signoff-10 read 142.6 ps of clock slew on session 52. merge-route-10 passed through the same spot with 29, 3 and 1 markers in its last passes.
 
-The next build (merge-route-12) builds the tree without the non-default rule and pads gates and tree buffers by four sites through the tree stage's legalization.
+The seventh pass, in the router's mode for stubborn tiles, cleared them, and detailed route ended with no marker after 3 h 26 min (12,387 s). The ECO then took 9.7 minutes, and the finished block reads setup -5.0 ps at SS (one endpoint, ``session_index[0]`` to ``u_blockack.move``), hold +9.3 ps at FF and a clock skew of 77.9 ps at SS in the flow's final report, with 18 slew violations. It was not signed off, because merge-route-12, started beside it once the cause was known, finished first.
+
+merge-route-12 (b014c07) builds the tree without the non-default rule and pads gates and tree buffers by four sites through the tree stage's legalization. Its detailed route took 9 minutes.
