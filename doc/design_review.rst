@@ -168,7 +168,7 @@ The last column names the test or run that covers each case. Results are kept in
      - In the merge the 12 ``head_context_hot`` registers share their clock gate with the 145 head data and tag registers held in the edge band, so the tree under that gate spans the band and the arbiter. At global route a context register is clocked at 389.9 ps, 183.7 ps below its gate's pin (206.2 ps), where gated flops sat 65 to 88 ps below their gates before the band. The pop loop into the clock-gate enables misses by 100.1 ps. A delay at the gates' clock pins gains nothing, because the launching register and the capturing gate move together.
      - serious
      - Split leaves did not bring the context registers nearer the root (81.5 ps of port-register skew in run merge-signoff-10). Since 8d5b587 a group of a gate's registers more than 80 um from the gate's largest group gets a copy of the gate at its centre (``flow/ulrx_merge/clock.tcl``), which gives lane 0's two band groups a gate of their own. At global route the clock max fell from 414.5 to 368.2 ps at SS, and the pop loop into a copy's enable reads -12.3 ps (run merge-route-11).
-     - global route of merge-route-11 (clock skew 72.6 ps against 117.8 ps); port-register skew in the merge's next sign-off run (open)
+     - global route of merge-route-11 (clock skew 72.6 ps against 117.8 ps); port-register skew 35.2 ps at SS in run merge-signoff-12 (passes)
    * - R4-2
      - The band holds all 17 tag bits, among them the status bit ``head_tag[4]``, which feeds the arbiter's requests, the pop and so the gate enables of all four lanes. The band registers therefore do have a path back to the arbiter.
      - serious

@@ -126,7 +126,46 @@ proc stronger_master {master} {
   return [lindex [lsort -integer -index 0 $choices] 0 1]
 }
 
+# A driver that is already the strongest of its family keeps its nearer
+# loads, and the farther half gets a buffer of its own at their centre. A
+# BUFx24 drove 36 scan-enable pins of the merge over about 40 um at 0.371 ns
+# of slew (run merge-signoff-12), and repair_design left that net alone.
+proc split_far_loads {cell buffer_master} {
+  set driver [get_pins -of_objects $cell -filter "direction == output"]
+  set net [get_nets -of_objects $driver]
+  lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin $x $y]
+  }
+  set loads [lsort -integer -decreasing -index 0 $loads]
+  set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+  if {![llength $far]} {
+    return 0
+  }
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach entry $far {
+    lassign $entry - pin x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins $pin
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # Without -buffer_name, insert_buffer crashed in its name uniquifier here.
+  set name slew_split_[incr ::slew_splits]
+  insert_buffer -buffer_cell $buffer_master -net $net -load_pins $pins -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+  puts "ECO: [llength $pins] of [llength $loads] loads of [get_full_name $net] split off"
+  return 1
+}
+
 set sized_drivers {}
+set split_drivers {}
+set slew_splits 0
+set split_buffer BUFx12_ASAP7_75t_L
 for {set pass 1} {$pass <= 3} {incr pass} {
   set drivers [slew_violator_drivers]
   puts "ECO: slew pass $pass, [llength $drivers] drivers"
@@ -134,14 +173,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set master [get_property $cell ref_name]
     set stronger [stronger_master $master]
     if {$stronger eq ""} {
-      puts "ECO: no stronger cell than $master for [get_full_name $cell]"
+      set name [get_full_name $cell]
+      if {![dict exists $split_drivers $name] && [split_far_loads $cell $split_buffer]} {
+        dict set split_drivers $name 1
+      }
       continue
     }
     replace_cell $cell $stronger
     dict set sized_drivers [get_full_name $cell] 1
   }
 }
-puts "ECO: [dict size $sized_drivers] drivers sized up, [sta::max_slew_violation_count] slew violations left"
+puts "ECO: [dict size $sized_drivers] drivers sized up, [dict size $split_drivers] nets split, [sta::max_slew_violation_count] slew violations left"
 if {[info commands eco_before_placement] ne ""} {
   eco_before_placement
 }
