@@ -4,14 +4,14 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-15, 8d5b587)](doc/images/ulrx_top_route15.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level has been routed to GDS and has had a whole sign-off run. The lane passes in a build from an empty folder at 8acb840 (runs lane-route-10 and lane-signoff-10, again as lane-signoff-11 at d26544e), with its mean clock insertion at 309.1 ps against the common 310 ps. The merge was rebuilt with copies of lane 0's landing gates beside their band and a tree without non-default rules (runs merge-route-12 and merge-signoff-12, b014c07). Its clocks now pass, and it misses setup by 2.6 ps on `page_valid` and the slew limit on one scan-enable net. The top was built on the final views of lane-route-10 and merge-route-10 through its ECO, GDS and views, and had a whole sign-off run (runs top-route-15 and top-signoff-5, 8d5b587). Its clock port skew, clock slew and electrical checks now pass, and it misses setup by 29.0 ps on the east inputs into the merge, hold by 7.6 ps on one txrd station bit, and the routing check on two router markers. Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level has been routed to GDS and has had a whole sign-off run. The lane passes in a build from an empty folder at 8acb840 (runs lane-route-10 and lane-signoff-10, again as lane-signoff-11 at d26544e), with its mean clock insertion at 309.1 ps against the common 310 ps. The merge was rebuilt with copies of lane 0's landing gates beside their band and a tree without non-default rules (runs merge-route-12, b014c07, and merge-signoff-13, 3a0f923, with the ECO that splits an over-loaded scan-enable net). Its clocks and electrical checks now pass, and it misses only setup, by 2.6 ps on `page_valid`. The top was built on the final views of lane-route-10 and merge-route-10 through its ECO, GDS and views, and had a whole sign-off run (runs top-route-15 and top-signoff-5, 8d5b587). Its clock port skew, clock slew and electrical checks now pass, and it misses setup by 29.0 ps on the east inputs into the merge, hold by 7.6 ps on one txrd station bit, and the routing check on two router markers. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge -2.6 ps on `page_valid` (-114.6 ps in merge-signoff-10, before its gate copies); top -29.0 ps on `buf_wr_ready` into the merge, the merge's budget for its east inputs leaving the top too little; flat -39.8 ps on the same inputs | lane-signoff-10 8acb840, merge-signoff-12 b014c07, top-signoff-5 8d5b587, flat-timing-6 8d5b587 |
-| hold at FF | >= 0 | lane +6.6 ps; merge +7.5 ps after its ECO; top -5.9 ps at FF and -7.6 ps at SS on txrd station bit 481 after its ECO; flat the same | lane-signoff-10 8acb840, merge-signoff-12 b014c07, top-signoff-5 8d5b587, flat-timing-6 8d5b587 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge -2.6 ps on `page_valid` (-114.6 ps in merge-signoff-10, before its gate copies); top -29.0 ps on `buf_wr_ready` into the merge, the merge's budget for its east inputs leaving the top too little; flat -39.8 ps on the same inputs | lane-signoff-10 8acb840, merge-signoff-13 3a0f923, top-signoff-5 8d5b587, flat-timing-6 8d5b587 |
+| hold at FF | >= 0 | lane +6.6 ps; merge +7.5 ps after its ECO; top -5.9 ps at FF and -7.6 ps at SS on txrd station bit 481 after its ECO; flat the same | lane-signoff-10 8acb840, merge-signoff-13 3a0f923, top-signoff-5 8d5b587, flat-timing-6 8d5b587 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge meets hold in both modes after its ECO; the top misses hold by 7.6 ps in both modes on one txrd station bit; all 13 chains of the top and the partitions' chains shift clean through the three final databases | lane-signoff-10 8acb840, merge-signoff-10 4948e6b, top-signoff-5 8d5b587, scan-shift-7 8d5b587 |
@@ -49,7 +49,7 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the merge (runs merge-route-12 and merge-signoff-12, b014c07): setup -2.6 ps at SS on `page_valid` into the page queue (5 endpoints), and slew 0.371 ns at FF on one scan-enable net whose driver is already a BUFx24, which the ECO does not yet split; its clocks, drop and every other check pass
+- the merge (runs merge-route-12 and merge-signoff-13, 3a0f923): setup -2.6 ps at SS on `page_valid` into the page queue (4 endpoints); every other check passes
 - the top (runs top-route-15 and top-signoff-5, 8d5b587): setup -29.0 ps on `buf_wr_ready` into the merge, whose SDC gives its east inputs 600 ps, 50 ps after the top's 550 ps, which the top's port buffer, wire and derate exceed; hold -7.6 ps at SS on one txrd station bit; two M4 router markers at the lanes' west edge that the ECO's reroute left; the levels check while the merge's own run fails
 - flat timing (run flat-timing-6, 8d5b587): setup -39.8 ps at SS on the east inputs into the merge (28 endpoints), the same cause as the top's; hold on the txrd station bit of the top
 - the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 77 txrd wires step to M5 and M6 beside the M7 column straps; txrd bit 15 also reaches `scan_out[11]`, since a station flop ends that chain (run bus-plan-4, 8d5b587)
