@@ -80,9 +80,6 @@ set station_leaf_buffer BUFx4_ASAP7_75t_L
 # old skews hold repair put 874 buffers on txrd_out (top-route-7).
 set station_skew {north 125 south 50} ;# ps at SS ahead of the other groups
 set hold_margin 10                 ;# ps, as in the partitions
-# The ECO's repair leaves hold at 10 ps or more, and its reroute then took
-# 17.6 ps or more from one txrd station path (bit 481 at -7.6 ps, top-route-15).
-set eco_hold_margin 20             ;# ps
 source flow/ulrx_top/port_reference.tcl
 
 # ROUTING
