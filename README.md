@@ -2,24 +2,24 @@
 
 SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It takes the PSDU words of a trigger-based PPDU from the four decoder clusters of the PHY, steers each user to one of four de-aggregation lanes, splits every A-MPDU into MPDUs, checks delimiters and FCS, parses the MAC header and writes each MPDU into the shared buffer with its descriptors. It keeps the block-ack scoreboards of 64 sessions and the last buffer-status report of each station, and it carries the transmit path's 544-bit read-data bus from its north edge to its south edge. It is written in SystemVerilog and built in ASAP7 for 1.0 GHz at SS, as a top (`ulrx_top`) holding four hardened lanes (`ulrx_lane`) and one hardened merge partition (`ulrx_merge`).
 
-![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-15, 8d5b587)](doc/images/ulrx_top_route15.png)
+![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-17, c4cab35)](doc/images/ulrx_top_route17.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347. Every level has been routed to GDS and has had a whole sign-off run. The lane passes in a build from an empty folder at 8acb840 (runs lane-route-10 and lane-signoff-10, again as lane-signoff-11 at d26544e), with its mean clock insertion at 309.1 ps against the common 310 ps. The merge was rebuilt with copies of lane 0's landing gates beside their band and a tree without non-default rules (runs merge-route-12, b014c07, and merge-signoff-13, 3a0f923, with the ECO that splits an over-loaded scan-enable net). Its clocks and electrical checks now pass, and it misses only setup, by 2.6 ps on `page_valid`. The top was built on the final views of lane-route-10 and merge-route-10 through its ECO, GDS and views, and had a whole sign-off run (runs top-route-15 and top-signoff-5, 8d5b587). Its clock port skew, clock slew and electrical checks now pass, and it misses setup by 29.0 ps on the east inputs into the merge, hold by 7.6 ps on one txrd station bit, and the routing check on two router markers. Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347. Every level has been routed to GDS and has had a whole sign-off run. The lane passes in a build from an empty folder at 8acb840 (runs lane-route-10 and lane-signoff-10, again as lane-signoff-11 at d26544e), with its mean clock insertion at 309.1 ps against the common 310 ps. The merge was rebuilt with copies of lane 0's landing gates beside their band and a tree without non-default rules (runs merge-route-12, b014c07, and merge-signoff-13, 3a0f923, with the ECO that splits an over-loaded scan-enable net). Its clocks and electrical checks now pass, and it misses only setup, by 2.6 ps on `page_valid`. The top was last built on the views of lane-route-10 and merge-route-12 and had a whole sign-off run (runs top-route-17 and top-signoff-6, c4cab35). Its ECO's reroute stalled at about 1,450 markers, so it was finished from the routed database, and it misses setup by 27.2 ps in the dispatch table, hold by 5.6 ps on `buf_wr_ready`, the slew limit on 239 pins and the routing check on one router marker. Its build before that, with its ECO, missed setup by 29.0 ps on the east inputs and hold by 7.6 ps on one txrd bit, with clocks and electrical passing (runs top-route-15 and top-signoff-5, 8d5b587). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge -2.6 ps on `page_valid` (-114.6 ps in merge-signoff-10, before its gate copies); top -29.0 ps on `buf_wr_ready` into the merge, the merge's budget for its east inputs leaving the top too little; flat -39.8 ps on the same inputs | lane-signoff-10 8acb840, merge-signoff-13 3a0f923, top-signoff-5 8d5b587, flat-timing-6 8d5b587 |
-| hold at FF | >= 0 | lane +6.6 ps; merge +7.5 ps after its ECO; top -5.9 ps at FF and -7.6 ps at SS on txrd station bit 481 after its ECO; flat the same | lane-signoff-10 8acb840, merge-signoff-13 3a0f923, top-signoff-5 8d5b587, flat-timing-6 8d5b587 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge -2.6 ps on `page_valid` (-114.6 ps in merge-signoff-10, before its gate copies); top -27.2 ps in the dispatch table without its ECO (-29.0 ps on the east inputs after the ECO of top-route-15); flat -38.7 ps on `page_valid` and `ba_req_valid` into the merge | lane-signoff-10 8acb840, merge-signoff-13 3a0f923, top-signoff-6 c4cab35, top-signoff-5 8d5b587, flat-timing-7 c4cab35 |
+| hold at FF | >= 0 | lane +6.6 ps; merge +7.5 ps after its ECO; top -5.6 ps at FF on `buf_wr_ready` into the merge; flat -7.1 ps at FF on the 544 `txrd_out` ports | lane-signoff-10 8acb840, merge-signoff-13 3a0f923, top-signoff-6 c4cab35, flat-timing-7 c4cab35 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
-| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge meets hold in both modes after its ECO; the top misses hold by 7.6 ps in both modes on one txrd station bit; all 13 chains of the top and the partitions' chains shift clean through the three final databases | lane-signoff-10 8acb840, merge-signoff-10 4948e6b, top-signoff-5 8d5b587, scan-shift-7 8d5b587 |
-| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (lane-signoff-10 passes its port-register skew); the merge's port registers lie within 35.2 ps of its mean at SS (merge-signoff-12, b014c07); the top's port registers lie within 34.8 ps of its mean at SS, and its SDC checks pass | lane-signoff-2 fe4ec94, merge-signoff-2 1393a18, top-signoff-5 8d5b587 |
+| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge meets hold in both modes after its ECO; the top misses hold by 5.6 ps at FF in both modes on `buf_wr_ready`; all 13 chains of the top and the partitions' chains shift clean through the three final databases | lane-signoff-10 8acb840, merge-signoff-13 3a0f923, top-signoff-6 c4cab35, scan-shift-7 8d5b587 |
+| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (lane-signoff-10 passes its port-register skew); the merge's port registers lie within 35.2 ps of its mean at SS (merge-signoff-12, b014c07); the top's port registers lie within 32.7 ps of its mean at SS, and its SDC checks pass | lane-signoff-2 fe4ec94, merge-signoff-12 b014c07, top-signoff-6 c4cab35 |
 | utilization | lanes 54%, merge 52% | lane 54.4%; merge 51.1% | targets-10b 4948e6b, targets-12 b014c07 |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with two M4 router markers at the lanes' west edge; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-15 8d5b587 |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with one M4 router marker at lane 0's west edge; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-12 b014c07, top-route-17 c4cab35 |
 | SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 0.57% (VDD) and 0.45% (VSS) within its 1.0% share (merge-signoff-12); top 1.10% (VDD) and 0.91% (VSS) within its 2.0% share (top-signoff-5), 7.27% (VSS) on the grid before the change; top plus the merge 2.29% (VDD) and 1.97% (VSS) against 3%; OpenROAD's own analysis of the top's cells alone at SS reads 12.6 mV (VDD) and 10.5 mV (VSS) on the changed grid against 28.5 and 57.7 mV on the old one, an estimate that leaves out the partitions' current | lane-signoff-5 0761943, merge-signoff-4 0761943, top-signoff-2 602e5e5, top-signoff-4 4c235c4, targets-7 4c235c4, ir-grid-trials 0761943 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.86%; merge 0.57% (VDD) and 0.45% (VSS) within its 1.0% share (merge-signoff-12); top 1.16% (VDD) and 0.92% (VSS) within its 2.0% share (top-signoff-6), 7.27% (VSS) on the grid before the change; top plus the merge 2.29% (VDD) and 1.97% (VSS) against 3%; OpenROAD's own analysis of the top's cells alone at SS reads 12.6 mV (VDD) and 10.5 mV (VSS) on the changed grid against 28.5 and 57.7 mV on the old one, an estimate that leaves out the partitions' current | lane-signoff-5 0761943, merge-signoff-4 0761943, top-signoff-2 602e5e5, top-signoff-4 4c235c4, targets-7 4c235c4, ir-grid-trials 0761943 |
 | input rate (workload) | at least 95% | 100% | rtl-freeze-1 96af347 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 96af347 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-3 96af347 |
@@ -50,9 +50,9 @@ Closed at this commit:
 Open, each with its figure in `signoff/pending`:
 
 - the merge (runs merge-route-12 and merge-signoff-13, 3a0f923): setup -2.6 ps at SS on `page_valid` into the page queue (4 endpoints); every other check passes
-- the top (runs top-route-15 and top-signoff-5, 8d5b587): setup -29.0 ps on `buf_wr_ready` into the merge, whose SDC gives its east inputs 600 ps, 50 ps after the top's 550 ps, which the top's port buffer, wire and derate exceed; hold -7.6 ps at SS on one txrd station bit; two M4 router markers at the lanes' west edge that the ECO's reroute left; the levels check while the merge's own run fails
-- flat timing (run flat-timing-6, 8d5b587): setup -39.8 ps at SS on the east inputs into the merge (28 endpoints), the same cause as the top's; hold on the txrd station bit of the top
-- the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 77 txrd wires step to M5 and M6 beside the M7 column straps; txrd bit 15 also reaches `scan_out[11]`, since a station flop ends that chain (run bus-plan-4, 8d5b587)
+- the top (runs top-route-17 and top-signoff-6, c4cab35): setup -27.2 ps on 390 dispatch table endpoints and 239 slew pins, both left because the ECO's reroute stalled at about 1,450 markers after DRT-1231 and the block was finished without it (cause not found); hold -5.6 ps at FF on `buf_wr_ready`; one M4 router marker at lane 0's west edge; the levels check while the merge's own run fails. The top's balance counts the merge at the midpoint of its view's clock tree paths (273.6 ps), 43 ps before its registers' mean
+- flat timing (run flat-timing-7, c4cab35): setup -38.7 ps at SS on the east inputs into the merge and on the dispatch table (467 endpoints), hold -7.1 ps at FF on the 544 `txrd_out` ports
+- the bus plan's layer rule: the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel, since the flow gives no bus a layer range, and 60 txrd wires step to M5 and M6 beside the M7 column straps (run bus-plan-5, c4cab35)
 - the top's clock skew of 174.8 ps over its own registers, with the stations early by design (run targets-11); the common insertion delay holds at both partitions (lane 309.1 ps, merge 316.6 ps against 310 ps +- 10, run targets-12, b014c07)
 - the faults of design review rows R4-1 to R4-6 other than R4-5: the merge's landing bands, the common insertion delay, the lane's reset budget against the top's reset groups, and `txrd_out` hold
 - the top's own FF timing model gives a minimum clock tree path above its maximum (269.4 against 179.2 ps), not traced (Integration notes, section Hand-off views)
