@@ -178,7 +178,7 @@ The last column names the test or run that covers each case. Results are kept in
      - The common insertion delay no longer holds. The lane measures 295.7 ps extracted, the merge 319.0 ps at its tree and 335.4 ps at global route, while the top balances both to pin arrival plus 310 ps. The west region's registers can then land 35 ps after the lanes' or 34 ps before the merge's.
      - serious
      - The top's tree now brings each partition's registers to the latest partition's at SS by the insertion in its own view, with delay buffers ahead of the earlier partitions' pin buffers (``flow/ulrx_top/cts.tcl``, section Partition alignment). Balanced to the planned 310 ps, the merge's registers stood 62 to 73 ps after the lanes' at SS and 66 ps after the west region's at FF, and hold repair at the east ports broke the top's global route (run top-route-5); aligned, the partitions spread 16 ps at SS (trial top-cts-align). At FF they then lie 31 ps after the west region, because the delay buffers speed up more from SS to FF than the partitions' trees. The balance counts each partition at the middle of its pin's early and late arrivals since run top-route-7, as sign-off counts registers, where the late arrival had put the other groups 15 ps after the partitions at SS. A trial of the merge's next clock tree reaches 308.3 ps at SS (run merge-cts-next).
-     - ``check_targets.tcl`` comparison (open: lane 295.7 ps, merge 320.6 ps extracted, run merge-route-4); the top's clock groups in ``4_cts.groups.rpt`` (open: not yet routed)
+     - ``check_targets.tcl`` comparison (passes: lane 309.1 ps, merge 316.6 ps extracted, run targets-12); the top's balance (open: it counts the merge at the midpoint of its view's clock tree paths, 273.6 ps at SS, 43 ps before the merge's register mean, run top-route-17)
    * - R4-4
      - The lane's 100 ps ``rst_n`` budget counts the last reset stage's 68 ps but not the offset between its clock group and the lane's registers. With a reset group 20 ps late, as the balance allows, the top's side reaches about 114 ps at SS, and 116 ps with OCV on its branch.
      - serious if the lane's worst ``rst_n`` path has less than 16 ps of slack
@@ -193,4 +193,4 @@ The last column names the test or run that covers each case. Results are kept in
      - The top's flow counts its port budgets from its own registers' mean, and flat timing from all registers, which lie an estimated 12 to 23 ps later at FF. The south station's early clock leaves ``txrd_out`` hold at +21 ps in the flow, so flat timing may see +9 to -2 ps.
      - minor
      - The top's build now chooses its port reference against an estimate of the flat mean, with each partition counted at its registers' number, pin arrival and view insertion (Design specification, section Clock trees; run top-route-6). The register chosen stands 14.1 ps from that estimate at the worse corner, about as far as the top's own mean (9.4 ps at SS, 14.4 ps at FF), because no top register scales from SS to FF as the partitions do. Flat timing decides, and ``txrd_out`` gets hold margin if it fails. Since run top-route-7 only the west fence's registers are candidates: a mid-channel reset flop chosen 3.2 ps from the estimate sat 43 ps late at FF with another clock wire model, and hold repair then put 1,041 buffers on ``txrd_out``.
-     - flat timing (open: no ``txrd_out`` port path misses hold in run flat-timing-6, 8d5b587, and the path from the north station into the south station's bit 481 misses by 5.9 ps at FF)
+     - flat timing (open: every ``txrd_out`` port misses hold at FF by up to 7.1 ps in run flat-timing-7, c4cab35, where none did in flat-timing-6)
