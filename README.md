@@ -14,7 +14,7 @@ The design is **not signed off**. The RTL is frozen at commit 96af347. Every lev
 | hold at FF | >= 0 | lane +6.6 ps; merge +7.5 ps after its ECO; top -5.6 ps at FF on `buf_wr_ready` into the merge; flat -7.1 ps at FF on the 544 `txrd_out` ports | lane-signoff-10 8acb840, merge-signoff-13 3a0f923, top-signoff-6 c4cab35, flat-timing-7 c4cab35 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
-| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge meets hold in both modes after its ECO; the top misses hold by 5.6 ps at FF in both modes on `buf_wr_ready`; all 13 chains of the top and the partitions' chains shift clean through the three final databases | lane-signoff-10 8acb840, merge-signoff-13 3a0f923, top-signoff-6 c4cab35, scan-shift-7 8d5b587 |
+| modes | func and 100 MHz shift, full scan, clock gating | lane passes setup and hold in both modes at SS, TT and FF; the merge meets hold in both modes after its ECO; the top misses hold by 5.6 ps at FF in both modes on `buf_wr_ready`; all 13 chains of the top and the partitions' chains shift clean through the three final databases | lane-signoff-10 8acb840, merge-signoff-13 3a0f923, top-signoff-6 c4cab35, scan-shift-8 fccca3f |
 | port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane meets its budgets routed (lane-signoff-10 passes its port-register skew); the merge's port registers lie within 35.2 ps of its mean at SS (merge-signoff-12, b014c07); the top's port registers lie within 32.7 ps of its mean at SS, and its SDC checks pass | lane-signoff-2 fe4ec94, merge-signoff-12 b014c07, top-signoff-6 c4cab35 |
 | utilization | lanes 54%, merge 52% | lane 54.4%; merge 51.1% | targets-10b 4948e6b, targets-12 b014c07 |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with one M4 router marker at lane 0's west edge; the bus plan's layer rule fails on every lane bus | lane-route-3 fe4ec94, merge-route-12 b014c07, top-route-17 c4cab35 |
@@ -38,7 +38,7 @@ Closed at this commit:
 - reference model, directed cases and their generator (`model/`, `tests/cases/`)
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
 - RTL of all three levels, frozen at 96af347; the sign-off bench, coverage and mutants pass at the top on it, and the partitions' mutant draws pass
-- latency bench, four-state Icarus run, scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-7, 8d5b587), and gate-level runs of the synthesized partitions from random starts
+- latency bench, four-state Icarus run, scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-8, fccca3f), and gate-level runs of the synthesized partitions from random starts
 - the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-2, fe4ec94, lane-signoff-5, 0761943, and lane-signoff-10, 8acb840, from an empty build folder)
 - GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4, 7aa4d52, and top-route-4, ff4ee0f)
 - the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3, 7aa4d52, and top-route-4, ff4ee0f)
