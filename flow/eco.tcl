@@ -69,10 +69,7 @@ if {[file exists flow/$design/eco.tcl]} {
 # it under (run merge-signoff-10), so slew is repaired with that margin.
 repair_design {*}$repair_design_args -slew_margin 5
 repair_timing -setup -repair_tns 100 -skip_last_gasp
-if {![info exists eco_hold_margin]} {
-  set eco_hold_margin $hold_margin
-}
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # DRIVERS OF SLOW NETS
 # repair_design has no parasitics for the nets that it builds (EST-0027), and
@@ -174,8 +171,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set stronger [stronger_master $master]
     if {$stronger eq ""} {
       set name [get_full_name $cell]
-      if {![dict exists $split_drivers $name] && [split_far_loads $cell $split_buffer]} {
+      if {[dict exists $split_drivers $name]} {
+        continue
+      }
+      if {[split_far_loads $cell $split_buffer]} {
         dict set split_drivers $name 1
+      } else {
+        puts "ECO: no stronger cell than $master for $name, and one load only"
       }
       continue
     }

@@ -215,7 +215,7 @@ dict for {clock chains} $chains_by_clock {
   # chain instead, a synchronizer stage never.
   if {[llength $station_flops] && [llength $ordered]} {
     lassign [[lindex $station_flops end] getLocation] last_x last_y
-    set closing 0
+    set closing -1
     set shortest inf
     for {set i 0} {$i < [llength $ordered]} {incr i} {
       if {[string match *_stage* [[lindex $ordered $i] getName]]} {
@@ -227,6 +227,9 @@ dict for {clock chains} $chains_by_clock {
         set shortest $distance
         set closing $i
       }
+    }
+    if {$closing < 0} {
+      error "no regular flop is left to close the station chain"
     }
     set closing_flop [lindex $ordered $closing]
     set ordered [lreplace $ordered $closing $closing]
