@@ -76,3 +76,8 @@ ECO with the load split
 The ECO was run again on the same routed database at 3a0f923 (run merge-eco-12). A slew violator whose driver is already the strongest of its family now keeps its nearer loads, and the farther half goes to a BUFx12 at their centre. It split the 36 loads of ``load_slew784``, and the finished block reads no slew, capacitance or fanout violation, with setup -2.9 ps and hold +9.1 ps as before. The LEF is unchanged. The first try of the split crashed in ``insert_buffer``'s name uniquifier (signal 11 in ``odb::_dbBlock::makeNewName``), and the buffer and its net are now named by the script.
 
 merge-signoff-13 on this database gives SIGNOFF FAIL with 25 checks passed. Electrical passes and failed only on its pending row, which has been removed. Setup stays open at -2.6 ps on 4 endpoints, all from ``page_valid``.
+
+.. image:: ../doc/images/ulrx_merge_eco12.png
+   :width: 200
+
+The second picture is the block after merge-eco-12.
