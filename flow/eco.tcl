@@ -299,6 +299,21 @@ if {[file exists $marker_file]} {
   close $file
   puts "ECO: [dict size $marked] nets with a router marker"
 }
+# A block may have every signal net routed again from its guides. In the top,
+# 164 hold and repair cells among the dense west region's wires left about
+# 1,450 shorts and end-of-line markers that five passes did not reduce (run
+# top-route-17). Nets held with dont_touch keep their wires.
+if {[info exists eco_reroute_every_net] && $eco_reroute_every_net} {
+  set held_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch]} {
+      dict set reroute [$net getName] 1
+    } elseif {[$net isDoNotTouch]} {
+      incr held_nets
+    }
+  }
+  puts "ECO: every signal net routed again, $held_nets held nets keep their wires"
+}
 foreach name [dict keys $reroute] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {

@@ -23,3 +23,6 @@ proc eco_before_placement {} {
   puts "repair cells moved off the partitions: [clear_partitions]"
   puts "repair cells joined to fences: [join_fences $changed] of [llength $changed]"
 }
+
+# REROUTE
+set eco_reroute_every_net 1
