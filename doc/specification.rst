@@ -618,6 +618,9 @@ Changes after the freeze:
    * - ``merge_registers``
      - ``session_request`` comes from a flop of its own, loaded with the value that ``busy & is_session`` takes in the next cycle, so the port's behaviour is unchanged in every cycle
      - the merge's setup miss of -45.6 ps at SS runs from ``u_registers.address[9]`` through the session decode and the 64-way table read select into ``u_blockack.last`` (21 cells, sign-off report of run merge-signoff-6)
+   * - ``merge_page``
+     - the page queue's entries are written under a registered one-hot write select, loaded with ``page_ready`` and the decoded write pointer of the next cycle, so ``page_valid`` reaches each entry through one gate and the port's behaviour is unchanged in every cycle
+     - ``page_valid`` to ``u_page.queue[9]`` missed by 2.6 ps at SS in the merge alone through six cells and a buffer to 24 loads (run merge-signoff-13), and the page inputs missed in flat timing (run flat-timing-7)
 
 .. list-table::
    :header-rows: 1

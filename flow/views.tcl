@@ -49,6 +49,18 @@ if {$early} {
 
 # VIEWS
 set name ${design}_[string tolower $view_corner]
+
+# The mean clock arrival at the registers, from the clk pin, for the top's tree
+# and port reference. The view itself gives only the shortest and the longest
+# clock path, and their midpoint stood 43 ps before the merge's mean at SS
+# (run top-route-17).
+lassign [::clock_arrival::measure clk] - - means
+if {[dict size $means] != 1} {
+  error "no single mean clock arrival in the $view_corner session"
+}
+set file [open $folder/$name.insertion w]
+puts $file [format %.1f [sta::time_sta_ui [lindex [dict values $means] 0]]]
+close $file
 write_timing_model -library_name $name -cell_name $design $folder/$name.lib
 if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef

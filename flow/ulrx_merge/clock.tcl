@@ -7,6 +7,31 @@
 # than clock_gate_split from the largest gets a copy of the gate at its centre.
 # The group nearest the gate keeps it. The copies share the gate's enable and
 # test enable, and the tree builder then balances them like any other gate.
+proc copy_gate {gate sinks x y} {
+  global block dbu gate_copies gated_nets
+  set gated_net [[$gate findITerm GCLK] getNet]
+  incr gate_copies
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$gate_copies]
+  foreach pin {CLK ENA SE} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$copy findITerm $pin] connect $net
+    }
+  }
+  set copy_net [odb::dbNet_create $block [$gated_net getName]_copy$gate_copies]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  lappend gated_nets [$copy_net getName]
+  puts [format "clock gate copy %s: %d registers at %.1f %.1f um" [$copy getName] [llength $sinks] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 set link [expr {round($clock_gate_link * $dbu)}]
 set split [expr {round($clock_gate_split * $dbu)}]
 set gate_copies 0
@@ -90,29 +115,84 @@ foreach gate [$block getInsts] {
   set placed_sets [lsort -integer -index 0 $placed_sets]
   foreach entry [lrange $placed_sets 1 end] {
     lassign $entry - x y set_sinks
-    incr gate_copies
-    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$gate_copies]
-    foreach pin {CLK ENA SE} {
-      set net [[$gate findITerm $pin] getNet]
-      if {$net ne "NULL"} {
-        [$copy findITerm $pin] connect $net
-      }
-    }
-    set copy_net [odb::dbNet_create $block [$gated_net getName]_copy$gate_copies]
-    $copy_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $copy_net
-    foreach iterm $set_sinks {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    lappend gated_nets [$copy_net getName]
-    puts [format "clock gate copy %s: %d registers at %.1f %.1f um" [$copy getName] [llength $set_sinks] \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    copy_gate $gate $set_sinks $x $y
   }
 }
 puts "clock gate copies: $gate_copies"
+
+# PORT-ENABLED GATES
+# The output buffers' gates take their enables from buf_wr_ready and
+# desc_ready in the same cycle. One gate over the write port's 130 registers
+# stood 171 ps above them at SS, so its enable had that much less time
+# (buf_wr_ready +11.2 ps in the merge alone, -29.0 ps at the top, runs
+# merge-signoff-13 and top-route-15). Such a gate gets a copy for every
+# clock_gate_port_registers of its registers, cut in halves by place along
+# the longer side, so that each copy stands one buffer above its registers.
+proc halves_by_place {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halves_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [halves_by_place [lrange $sorted $half end] $size]]
+}
+
+set port_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set starts [all_fanin -to [get_pins [$gate getName]/ENA] -startpoints_only -flat]
+  set from_port 0
+  foreach start $starts {
+    if {[$start is_top_level_port] && [get_full_name $start] in $clock_gate_port_enables} {
+      set from_port 1
+    }
+  }
+  if {!$from_port} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set parts [halves_by_place $sinks $clock_gate_port_registers]
+  incr port_gates
+  puts "port-enabled clock gate [$gate getName]: [llength $sinks] registers in [llength $parts] parts"
+  if {[llength $parts] < 2} {
+    continue
+  }
+
+  # The gate itself moves to the centre of the first part.
+  set centres {}
+  foreach part $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend centres [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+  }
+  $gate setLocation {*}[lindex $centres 0]
+  foreach part [lrange $parts 1 end] centre [lrange $centres 1 end] {
+    copy_gate $gate $part {*}$centre
+  }
+}
+puts "port-enabled clock gates: $port_gates, clock gate copies in all: $gate_copies"
 if {$gate_copies} {
   global_connect
   detailed_placement

@@ -48,6 +48,8 @@ set clock_extraction_offset 1.6   ;# ps, extracted minus estimated insertion (ru
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_gate_link 20.0               ;# um between registers of one group under a gate
 set clock_gate_split 80.0              ;# um from a gate's largest group to a group that gets a copy
+set clock_gate_port_enables {buf_wr_ready desc_ready}   ;# inputs whose gates are copied by count
+set clock_gate_port_registers 24       ;# registers under each copy of such a gate
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 10                     ;# flat timing reads block hold a few ps worse
 set clock_leaf_reach 40.0              ;# um from a leaf buffer to its furthest register

@@ -17,20 +17,20 @@
 # of the block, because a later session reads the SDC before its parasitics
 # and would choose from arrivals without wires.
 
-# The views' own insertion at a corner in ps, midway between their min and max
-# clock tree paths
+# A partition's mean clock arrival at its registers at a corner in ps, from
+# its clk pin, as its view's session measured it (flow/views.tcl)
 proc view_insertion {partition corner} {
-  set file [open [partition_view $partition $corner]]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(.(\[0-9.\]+)" $text -> value]} {
-      error "no $type in the $corner view of $partition"
-    }
-    lappend values $value
+  set path [file rootname [partition_view $partition $corner]].insertion
+  if {![file exists $path]} {
+    error "no measured insertion of $partition at $corner ($path)"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  set file [open $path]
+  set text [string trim [read $file]]
+  close $file
+  if {![string is double -strict $text]} {
+    error "unreadable insertion of $partition at $corner: $text"
+  }
+  return $text
 }
 
 # Registers of each partition, counted in its synthesized netlist; scan

@@ -60,6 +60,7 @@ module merge_page
   logic        queue_pop;
   logic        page_available;
   logic [11:0] queue_head;
+  logic [QUEUE_DEPTH-1:0] queue_write_select;     // entry of the next push, none while page_ready is low
 
   // HEAD VIEWS
   logic [LANES-1:0]        view_have_page;
@@ -265,9 +266,22 @@ module merge_page
   assign queue_count_next = queue_pop ? queue_count_pushed - 3'd1 : queue_count_pushed;
   assign queue_full_unless_pop = queue_count_pushed == 3'(QUEUE_DEPTH);
 
+  // The write select is registered, so that page_valid reaches each entry
+  // through one gate. It equals page_ready and the decoded write pointer in
+  // every cycle.
+  logic [QUEUE_DEPTH-1:0] select_if_push;
+  logic [QUEUE_DEPTH-1:0] select_if_idle;
+  logic [1:0]             pointer_after_push;
+
+  assign pointer_after_push = queue_write_pointer + 2'd1;
+  assign select_if_push = (queue_count + 3'd1 != 3'(QUEUE_DEPTH)) | queue_pop ? QUEUE_DEPTH'(1) << pointer_after_push : '0;
+  assign select_if_idle = (queue_count != 3'(QUEUE_DEPTH)) | queue_pop ? QUEUE_DEPTH'(1) << queue_write_pointer : '0;
+
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write_pointer] <= page_id;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (page_valid & queue_write_select[entry]) begin
+        queue[entry] <= page_id;
+      end
     end
   end
 
@@ -277,11 +291,13 @@ module merge_page
       queue_read_pointer  <= 2'd0;
       queue_count         <= 3'd0;
       page_ready          <= 1'b0;
+      queue_write_select  <= '0;
     end else begin
       queue_write_pointer <= queue_write_pointer + {1'b0, queue_push};
       queue_read_pointer  <= queue_read_pointer + {1'b0, queue_pop};
       queue_count         <= queue_count_next;
       page_ready          <= ~queue_full_unless_pop | queue_pop;
+      queue_write_select  <= queue_push ? select_if_push : select_if_idle;
     end
   end
 
