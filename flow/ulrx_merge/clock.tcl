@@ -152,7 +152,7 @@ foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  set starts [all_fanin -to [get_pins [$gate getName]/ENA] -startpoints_only -flat]
+  set starts [get_fanin -to [get_pins [$gate getName]/ENA] -startpoints_only -flat]
   set from_port 0
   foreach start $starts {
     if {[$start is_top_level_port] && [get_full_name $start] in $clock_gate_port_enables} {
