@@ -65,6 +65,53 @@ foreach iterm [$port_net getITerms] {
   lappend west_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# PARTITION TRUNK
+# The partitions' clk pins face the mid channel. A chain of buffers runs east
+# along it from the clock port to a point between lane 0 and the merge, and
+# each pin has its own buffer beside it, fed from that point.
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc add_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+set mid_y [expr {([[[$block findInst u_lane1] getBBox] yMax] + [[[$block findInst u_lane0] getBBox] yMin]) / 2}]
+set trunk_end [expr {([[[$block findInst u_lane0] getBBox] xMin] + [[[$block findInst u_merge] getBBox] xMin]) / 2}]
+set net $port_net
+lassign [centre_of [[$block findBTerm clk] getBBox]] port_x port_y
+set x $port_x
+set step [expr {round($trunk_step * $dbu)}]
+set index 0
+while {1} {
+  set x [expr {min($x + $step, $trunk_end)}]
+  set net [add_buffer partition_trunk_$index $clock_root_buffer $x $mid_y $net]
+  incr index
+  if {$x >= $trunk_end} {
+    break
+  }
+}
+set partition_buffers {}
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] - x y
+  set pin_net [add_buffer partition_clock_$name $clock_root_buffer $x $y $net]
+  $iterm connect $pin_net
+  dict set partition_buffers $name [list $x $y $pin_net]
+}
+
+# TXRD STATION BRANCHES
+# Each station has a feed from the clock port up the west region and along its
+# strip to the strip's centre, a root there, four segment buffers along the
+# strip and a leaf buffer for every group of flops in x order. Every buffer
+# stands in the strip or the west region, where there are rows.
 proc point_along {path distance} {
   set x [lindex $path 0 0]
   set y [lindex $path 0 1]
@@ -89,7 +136,7 @@ proc path_length {path} {
   return $length
 }
 
-# Repeaters every step along the path, short of its end
+# Repeaters every trunk step along the path, short of its end
 proc feed {name net path step} {
   global clock_root_buffer
   set length [path_length $path]
@@ -102,63 +149,6 @@ proc feed {name net path step} {
   return $net
 }
 
-# PARTITION TRUNK
-# The partitions' clk pins face the mid channel. A chain of buffers runs east
-# along it from the clock port to a point between lane 0 and the merge, and
-# each pin has its own buffer beside it, fed from that point along the channel
-# through repeaters of its own. The repeaters stand partition_clock_step
-# apart, closer than the other feeds, so that wire is a small share of the
-# partitions' clock path. Wire delay is the same at FF as at SS while cell
-# delay falls to about 55%, and with 50 um steps and one unrepeated net of
-# 140 um to the merge the merge's registers came some 70 ps later at FF than
-# the top's reference register, against 25 ps at SS, and hold repair put up
-# to 150 ps of SS delay on the east inputs (flat-timing-7).
-proc centre_of {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc add_buffer {name master x y input_net} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input_net
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  return $output
-}
-set mid_y [expr {([[[$block findInst u_lane1] getBBox] yMax] + [[[$block findInst u_lane0] getBBox] yMin]) / 2}]
-set trunk_end [expr {([[[$block findInst u_lane0] getBBox] xMin] + [[[$block findInst u_merge] getBBox] xMin]) / 2}]
-set net $port_net
-lassign [centre_of [[$block findBTerm clk] getBBox]] port_x port_y
-set x $port_x
-set step [expr {round($partition_clock_step * $dbu)}]
-set index 0
-while {1} {
-  set x [expr {min($x + $step, $trunk_end)}]
-  set net [add_buffer partition_trunk_$index $clock_root_buffer $x $mid_y $net]
-  incr index
-  if {$x >= $trunk_end} {
-    break
-  }
-}
-set trunk_net $net
-set partition_buffers {}
-foreach iterm $partition_pins {
-  set name [[$iterm getInst] getName]
-  lassign [$iterm getAvgXY] - x y
-  set path [list [list $trunk_end $mid_y] [list $x $mid_y] [list $x $y]]
-  set branch_net [feed partition_branch_$name $trunk_net $path $step]
-  set pin_net [add_buffer partition_clock_$name $clock_root_buffer $x $y $branch_net]
-  $iterm connect $pin_net
-  dict set partition_buffers $name [list $x $y $pin_net]
-}
-
-# TXRD STATION BRANCHES
-# Each station has a feed from the clock port up the west region and along its
-# strip to the strip's centre, a root there, four segment buffers along the
-# strip and a leaf buffer for every group of flops in x order. Every buffer
-# stands in the strip or the west region, where there are rows.
 proc centroid {insts} {
   set sum_x 0
   set sum_y 0

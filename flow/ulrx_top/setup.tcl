@@ -69,8 +69,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_leaf_reach 40.0           ;# um from a leaf buffer to its furthest register
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
-set trunk_step 50.0                ;# um between feed buffers
-set partition_clock_step 25.0      ;# um between the partitions' trunk and branch buffers
+set trunk_step 50.0                ;# um between trunk and feed buffers
 set leaf_size 20                   ;# station flops a leaf buffer
 set station_segments 4
 set station_segment_buffer BUFx8_ASAP7_75t_L
