@@ -69,7 +69,15 @@ if {[file exists flow/$design/eco.tcl]} {
 # it under (run merge-signoff-10), so slew is repaired with that margin.
 repair_design {*}$repair_design_args -slew_margin 5
 repair_timing -setup -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+# A block may keep hold buffers off paths with little setup slack. The
+# merge's hold repair put a buffer between desc_ready and its first hold
+# buffer, the reroute placed it some way off the port, and the path to the
+# descriptor buffer's gate went from +27.8 to -33.9 ps (run merge-route-13).
+set hold_args {}
+if {[info exists eco_hold_setup_margin]} {
+  lappend hold_args -setup_margin $eco_hold_setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 
 # DRIVERS OF SLOW NETS
 # repair_design has no parasitics for the nets that it builds (EST-0027), and
