@@ -41,16 +41,16 @@ ulrx_top,bench_input_rate_pct,100
 ulrx_top,bench_short_mpdu_rate_pct,100
 ulrx_top,bench_window_end_ns,9393
 ulrx_top,bench_window_start_ns,5393
-ulrx_top,cell_area_um2,5426.4
+ulrx_top,cell_area_um2,5442.06
 ulrx_top,core_area_um2,86801.9
 ulrx_top,die_area_um2,87486.6
 ulrx_top,excepted_endpoints,1312
 ulrx_top,exceptions,28
-ulrx_top,hold_slack_ns,-0.005616
+ulrx_top,hold_slack_ns,-0.001605
 ulrx_top,max_delays_ns,1
 ulrx_top,period_ns,1
-ulrx_top,power_mw,85.4792
-ulrx_top,setup_slack_ns,-0.027244
+ulrx_top,power_mw,85.4701
+ulrx_top,setup_slack_ns,0.004657
 ulrx_top,synth_cells,26118
 ulrx_top,timed_endpoints,32787
-ulrx_top,wire_length_um,515513
+ulrx_top,wire_length_um,514493
