@@ -23,37 +23,47 @@ source /opt/signoff/sdc.tcl
 # The top's build, where the partitions are timing views, defines
 # ulrx_port_reference to find the register nearest the flat mean
 # (flow/ulrx_top/port_reference.tcl); every other session uses the helper.
-if {[info commands ulrx_port_reference] ne ""} {
-  set core [ulrx_port_reference clk]
+# The build may count from several references, and each core port delay is
+# then set against every one, so that its repair meets the worst.
+if {[info commands ulrx_port_references] ne ""} {
+  set core_references [ulrx_port_references clk]
 } else {
-  set core [at_mean_arrival clk]
+  set core_references [list [at_mean_arrival clk]]
 }
 set ring [at_mean_arrival ring_clk]
 
+proc core_delay {command args} {
+  global core_references
+  $command {*}[lindex $core_references 0] {*}$args
+  foreach reference [lrange $core_references 1 end] {
+    $command {*}$reference -add_delay {*}$args
+  }
+}
+
 # PHY STREAMS
 set phy_inputs [get_ports {phy*_valid phy*_data* phy*_user* phy*_first phy*_last}]
-set_input_delay {*}$core -max 400 $phy_inputs
-set_input_delay {*}$core -min 0 $phy_inputs
-set_output_delay {*}$core -max 400 [get_ports phy*_ready]
-set_output_delay {*}$core -min 0 [get_ports phy*_ready]
+core_delay set_input_delay -max 400 $phy_inputs
+core_delay set_input_delay -min 0 $phy_inputs
+core_delay set_output_delay -max 400 [get_ports phy*_ready]
+core_delay set_output_delay -min 0 [get_ports phy*_ready]
 
 # SHARED-BUFFER WRITE, PAGE ALLOCATION, DESCRIPTORS
-set_input_delay {*}$core -max 550 [get_ports {buf_wr_ready page_valid page_id* desc_ready}]
-set_input_delay {*}$core -min 0 [get_ports {buf_wr_ready page_valid page_id* desc_ready}]
-set_output_delay {*}$core -max 550 [get_ports {buf_wr_valid buf_wr_addr* buf_wr_data* page_ready desc_valid desc_data*}]
-set_output_delay {*}$core -min 0 [get_ports {buf_wr_valid buf_wr_addr* buf_wr_data* page_ready desc_valid desc_data*}]
+core_delay set_input_delay -max 550 [get_ports {buf_wr_ready page_valid page_id* desc_ready}]
+core_delay set_input_delay -min 0 [get_ports {buf_wr_ready page_valid page_id* desc_ready}]
+core_delay set_output_delay -max 550 [get_ports {buf_wr_valid buf_wr_addr* buf_wr_data* page_ready desc_valid desc_data*}]
+core_delay set_output_delay -min 0 [get_ports {buf_wr_valid buf_wr_addr* buf_wr_data* page_ready desc_valid desc_data*}]
 
 # BLOCK-ACK READ
-set_input_delay {*}$core -max 450 [get_ports {ba_req_valid ba_req_session* ba_req_line*}]
-set_input_delay {*}$core -min 0 [get_ports {ba_req_valid ba_req_session* ba_req_line*}]
-set_output_delay {*}$core -max 450 [get_ports {ba_req_ready ba_resp_*}]
-set_output_delay {*}$core -min 0 [get_ports {ba_req_ready ba_resp_*}]
+core_delay set_input_delay -max 450 [get_ports {ba_req_valid ba_req_session* ba_req_line*}]
+core_delay set_input_delay -min 0 [get_ports {ba_req_valid ba_req_session* ba_req_line*}]
+core_delay set_output_delay -max 450 [get_ports {ba_req_ready ba_resp_*}]
+core_delay set_output_delay -min 0 [get_ports {ba_req_ready ba_resp_*}]
 
 # PASS-THROUGH BUS
-set_input_delay {*}$core -max 450 [get_ports txrd_in*]
-set_input_delay {*}$core -min 0 [get_ports txrd_in*]
-set_output_delay {*}$core -max 450 [get_ports txrd_out*]
-set_output_delay {*}$core -min 0 [get_ports txrd_out*]
+core_delay set_input_delay -max 450 [get_ports txrd_in*]
+core_delay set_input_delay -min 0 [get_ports txrd_in*]
+core_delay set_output_delay -max 450 [get_ports txrd_out*]
+core_delay set_output_delay -min 0 [get_ports txrd_out*]
 
 # REGISTER RING
 set_input_delay {*}$ring -max 2000 [get_ports {ring_in_valid ring_in_data*}]
@@ -68,10 +78,10 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_input_delay {*}$core -max 400 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 400 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+core_delay set_input_delay -max 400 $core_scan_in
+core_delay set_input_delay -min 0 $core_scan_in
+core_delay set_output_delay -max 400 $core_scan_out
+core_delay set_output_delay -min 0 $core_scan_out
 set_input_delay {*}$ring -max 2000 [get_ports {scan_in[12]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[12]}]
 set_output_delay {*}$ring -max 2000 [get_ports {scan_out[12]}]

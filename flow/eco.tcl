@@ -8,20 +8,36 @@ set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
 set eco_markers [expr {[info exists ::env(ECO_MARKERS)] ? $::env(ECO_MARKERS) : "$build/reports/5_route.drc.rpt"}]
 read_db $build/$eco_input.odb
+
+# ROUTED PARASITICS
+# From flow/extract.tcl, run in a session of its own. They are read ahead of
+# the SDC, so that port references chosen there see the routed clock.
+foreach repair_corner $repair_corners {
+  read_spef -corner $repair_corner $build/$eco_input.spef
+}
 set ::clock_tree_built 1
+set ::port_references_per_corner 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# ROUTED PARASITICS
-# From flow/extract.tcl, run in a session of its own
-foreach repair_corner $repair_corners {
-  read_spef -corner $repair_corner $build/$eco_input.spef
-}
 set stage ${eco_stage}_before
 source flow/report.tcl
 report_corners ${eco_stage}_before
+
+# A round with nothing to repair writes its input unchanged.
+set clean [expr {[sta::max_slew_violation_count] == 0}]
+foreach repair_corner $repair_corners {
+  set scene [sta::find_scene $repair_corner]
+  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+    set clean 0
+  }
+}
+if {$clean && $eco_stage ne "5_3_eco"} {
+  puts "ECO: nothing to repair, $eco_input written unchanged"
+  write_db $build/$eco_output.odb
+  exit
+}
 
 # NET SNAPSHOT
 # A net keeps its wires only if its pins and their cells stay where they were.
@@ -76,7 +92,12 @@ if {[file exists flow/$design/eco.tcl]} {
 # net of the merge 5% over the slew limit at FF where the routed estimate had
 # it under (run merge-signoff-10), so slew is repaired with that margin.
 repair_design {*}$repair_design_args -slew_margin 5
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+# A block may repair setup with a margin for the moves of a full reroute.
+set setup_args {}
+if {[info exists eco_setup_margin]} {
+  lappend setup_args -setup_margin $eco_setup_margin
+}
+repair_timing -setup -repair_tns 100 -skip_last_gasp {*}$setup_args
 # A block may keep hold buffers off paths with little setup slack. The
 # merge's hold repair put a buffer between desc_ready and its first hold
 # buffer, the reroute placed it some way off the port, and the path to the

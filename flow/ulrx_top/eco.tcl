@@ -31,3 +31,8 @@ proc eco_before_placement {} {
 # hold by 3.3 ps, where its repair had left +0.3 and +3.1 ps (run
 # top-route-18).
 set eco_reroute_every_net [expr {$eco_stage eq "5_3_eco"}]
+
+# REPAIR MARGIN
+# The first round's full reroute moved setup by up to 7.3 ps (run
+# top-route-18), so that round repairs setup with this margin.
+set eco_setup_margin [expr {$eco_stage eq "5_3_eco" ? 10 : 0}]

@@ -115,3 +115,32 @@ proc ulrx_port_reference {clock} {
     [join [lmap {corner time} $flat {format "%s %.1f" $corner [sta::time_sta_ui $time]}] ", "]]
   return [list -clock $name -reference_pin $pin]
 }
+
+# Sign-off times one corner a session and takes the register nearest the mean
+# of the top's own registers at that corner, which at FF stood 18 ps before
+# the reference chosen above (hold -17.1 ps on buf_wr_ready in sign-off where
+# the build saw +3.1 ps, run top-signoff-8). Once the routed parasitics are
+# read, the build therefore also counts from the register nearest the top's
+# own mean at each corner, and its repair meets the worst of them.
+proc ulrx_port_references {clock} {
+  set references [list [ulrx_port_reference $clock]]
+  if {![info exists ::port_references_per_corner] || !$::port_references_per_corner} {
+    return $references
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {corner mean} $means {
+    set nearest ""
+    set distance inf
+    dict for {pin corners} $pins {
+      set off [expr {abs([dict get $corners $corner] - $mean)}]
+      if {$off < $distance} {
+        set distance $off
+        set nearest $pin
+      }
+    }
+    puts [format "port reference of %s at %s: %s, %.1f ps from the mean of the top's registers" $name $corner \
+      [get_full_name $nearest] [sta::time_sta_ui $distance]]
+    lappend references [list -clock $name -reference_pin $nearest]
+  }
+  return $references
+}
