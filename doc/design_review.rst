@@ -193,4 +193,4 @@ The last column names the test or run that covers each case. Results are kept in
      - The top's flow counts its port budgets from its own registers' mean, and flat timing from all registers, which lie an estimated 12 to 23 ps later at FF. The south station's early clock leaves ``txrd_out`` hold at +21 ps in the flow, so flat timing may see +9 to -2 ps.
      - minor
      - The top's build now chooses its port reference against an estimate of the flat mean, with each partition counted at its registers' number, pin arrival and view insertion (Design specification, section Clock trees; run top-route-6). The register chosen stands 14.1 ps from that estimate at the worse corner, about as far as the top's own mean (9.4 ps at SS, 14.4 ps at FF), because no top register scales from SS to FF as the partitions do. Flat timing decides, and ``txrd_out`` gets hold margin if it fails. Since run top-route-7 only the west fence's registers are candidates: a mid-channel reset flop chosen 3.2 ps from the estimate sat 43 ps late at FF with another clock wire model, and hold repair then put 1,041 buffers on ``txrd_out``.
-     - flat timing (open: every ``txrd_out`` port misses hold at FF by up to 7.1 ps in run flat-timing-7, c4cab35, where none did in flat-timing-6)
+     - flat timing (open: every ``txrd_out`` port misses hold at FF by up to 7.1 ps in run flat-timing-7, c4cab35, where none did in flat-timing-6); the top's sign-off, whose reference at FF lay 18 ps before the build's (run top-signoff-8), after which the top's ECO counts from both (bf57420)
