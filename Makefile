@@ -219,18 +219,8 @@ top-eco: top-route
 	  $(top_build)/5_3_extract.stamp $(corners) flow/eco.tcl flow/$(top)/eco.tcl flow/$(top)/scan_outputs.tcl flow/$(top)/fences.tcl flow/report.tcl $(top_eco_setup) flow/$(top)/port_reference.tcl \
 	  constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/eco.tcl
-	$(top_late_env) $(STAGE) $(top_build) 5_4_extract 5_eco.spef \
-	  $(top_build)/5_3_eco.stamp $(load) flow/extract.tcl '$(top_setup)@TIMING' \
-	  -- env EXTRACT_DB=5_eco $(early) $(OPENROAD) flow/extract.tcl
-	DESIGN=$(top) BUILD_DIR=$(top_build) THREADS=$(TOP_ECO_THREADS) $(STAGE) $(top_build) 5_5_eco 5_eco_2.odb \
-	  $(top_build)/5_4_extract.stamp $(corners) flow/eco.tcl flow/$(top)/eco.tcl flow/$(top)/scan_outputs.tcl flow/$(top)/fences.tcl flow/report.tcl $(top_eco_setup) flow/$(top)/port_reference.tcl \
-	  constraints/$(top).func.sdc \
-	  -- env ECO_INPUT=5_eco ECO_OUTPUT=5_eco_2 ECO_STAGE=5_5_eco ECO_MARKERS=$(top_build)/reports/5_3_eco.drc.rpt \
-	  $(early) $(OPENROAD) flow/eco.tcl
 
-# The top's ECO has two rounds: the first routes every net again, and the
-# second repairs what that reroute moved (run top-route-18).
-top_routed = $(if $(filter $(top),$(ECO_BLOCKS)),5_5_eco 5_eco_2.odb,5_2_route 5_route.odb)
+top_routed = $(call routed,$(top))
 top-final: $(if $(filter $(top),$(ECO_BLOCKS)),top-eco,top-route) handoff
 	$(top_late_env) $(STAGE) $(top_build) 6_1_finish 6_final.odb \
 	  $(top_build)/$(word 1,$(top_routed)).stamp $(top_views) $(corners) $(top_route_setup) flow/$(top)/port_reference.tcl flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \

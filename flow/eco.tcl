@@ -1,19 +1,12 @@
 source flow/corners.tcl
 
-# ROUNDS
-# A second round starts from the first one's database and parasitics, with
-# names of its own.
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
-set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
-set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
-set eco_markers [expr {[info exists ::env(ECO_MARKERS)] ? $::env(ECO_MARKERS) : "$build/reports/5_route.drc.rpt"}]
-read_db $build/$eco_input.odb
+read_db $build/5_route.odb
 
 # ROUTED PARASITICS
 # From flow/extract.tcl, run in a session of its own. They are read ahead of
 # the SDC, so that port references chosen there see the routed clock.
 foreach repair_corner $repair_corners {
-  read_spef -corner $repair_corner $build/$eco_input.spef
+  read_spef -corner $repair_corner $build/5_route.spef
 }
 set ::clock_tree_built 1
 set ::port_references_per_corner 1
@@ -21,23 +14,9 @@ source flow/timing.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set stage ${eco_stage}_before
+set stage 5_3_eco_before
 source flow/report.tcl
-report_corners ${eco_stage}_before
-
-# A round with nothing to repair writes its input unchanged.
-set clean [expr {[sta::max_slew_violation_count] == 0}]
-foreach repair_corner $repair_corners {
-  set scene [sta::find_scene $repair_corner]
-  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
-    set clean 0
-  }
-}
-if {$clean && $eco_stage ne "5_3_eco"} {
-  puts "ECO: nothing to repair, $eco_input written unchanged"
-  write_db $build/$eco_output.odb
-  exit
-}
+report_corners 5_3_eco_before
 
 # NET SNAPSHOT
 # A net keeps its wires only if its pins and their cells stay where they were.
@@ -319,7 +298,7 @@ foreach cell $new_cells {
 }
 # A net that the router left with a marker is routed again too (reg_wdata[153]
 # against u_lane0 on M4 after 64 passes, top-route-7).
-set marker_file $eco_markers
+set marker_file $build/reports/5_route.drc.rpt
 if {[file exists $marker_file]} {
   set file [open $marker_file]
   set marked {}
@@ -358,15 +337,15 @@ foreach name [dict keys $reroute] {
   }
 }
 puts "ECO: [llength $new_cells] new or resized cells, [dict size $reroute] nets to route"
-global_route -end_incremental -congestion_report_file $build/reports/$eco_stage.congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.congestion.rpt
 
 # The decaps are not placed again ahead of the router, whose wires now cross
 # their old places. The finishing stage fills every gap with fillers.
 # Should the router still stop on a pin without an access point, that pin's
 # net loses its wires and the route is run again.
 for {set attempt 1} {1} {incr attempt} {
-  set log $build/reports/$eco_stage.route_$attempt.log
-  set status [catch {tee -file $log "detailed_route -output_drc $build/reports/$eco_stage.drc.rpt -drc_report_iter_step 1 -verbose 1"} message]
+  set log $build/reports/5_3_eco.route_$attempt.log
+  set status [catch {tee -file $log "detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -drc_report_iter_step 1 -verbose 1"} message]
   if {!$status} {
     break
   }
@@ -384,5 +363,5 @@ for {set attempt 1} {1} {incr attempt} {
     odb::dbWire_destroy $wire
   }
 }
-check_antennas -report_file $build/reports/$eco_stage.antenna.rpt
-write_db $build/$eco_output.odb
+check_antennas -report_file $build/reports/5_3_eco.antenna.rpt
+write_db $build/5_eco.odb

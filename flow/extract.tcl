@@ -4,12 +4,11 @@ if {[info exists partitions]} {
     read_lef [partition_view $partition lef]
   }
 }
-set routed [expr {[info exists ::env(EXTRACT_DB)] ? $::env(EXTRACT_DB) : "5_route"}]
-read_db $build/$routed.odb
+read_db $build/5_route.odb
 
 # ROUTED PARASITICS
 # Extraction drops the router's patches from the database in memory, so it
 # runs in a session of its own, and the repair reads its SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/$routed.spef
+write_spef $build/5_route.spef

@@ -25,14 +25,9 @@ proc eco_before_placement {} {
 }
 
 # REROUTE
-# The first round routes every signal net again. The second has few changes
-# and routes only their nets, so that the wires that its repair was timed on
-# stay. After the first round's reroute the top missed setup by 7.0 ps and
-# hold by 3.3 ps, where its repair had left +0.3 and +3.1 ps (run
-# top-route-18).
-set eco_reroute_every_net [expr {$eco_stage eq "5_3_eco"}]
+set eco_reroute_every_net 1
 
 # REPAIR MARGIN
-# The first round's full reroute moved setup by up to 7.3 ps (run
-# top-route-18), so that round repairs setup with this margin.
-set eco_setup_margin [expr {$eco_stage eq "5_3_eco" ? 10 : 0}]
+# The full reroute moved setup by up to 7.3 ps after a repair to +0.3 ps (run
+# top-route-18), so setup is repaired with this margin.
+set eco_setup_margin 10
