@@ -5,9 +5,9 @@ ulrx_lane,bench_input_rate_pct,100
 ulrx_lane,bench_short_mpdu_rate_pct,100
 ulrx_lane,bench_window_end_ns,9393
 ulrx_lane,bench_window_start_ns,5393
-ulrx_lane,cell_area_um2,3750.6
-ulrx_lane,core_area_um2,12131
-ulrx_lane,die_area_um2,12377
+ulrx_lane,cell_area_um2,3750.65
+ulrx_lane,core_area_um2,12130.6
+ulrx_lane,die_area_um2,12376.7
 ulrx_lane,excepted_endpoints,0
 ulrx_lane,exceptions,4
 ulrx_lane,hold_slack_ns,0.006604
@@ -16,7 +16,7 @@ ulrx_lane,power_mw,12.504
 ulrx_lane,setup_slack_ns,0.016746
 ulrx_lane,synth_cells,20276
 ulrx_lane,timed_endpoints,21136
-ulrx_lane,wire_length_um,153670
+ulrx_lane,wire_length_um,153667
 ulrx_merge,bench_burst_rate_pct,100
 ulrx_merge,bench_cycles,20128
 ulrx_merge,bench_input_rate_pct,100
@@ -41,16 +41,16 @@ ulrx_top,bench_input_rate_pct,100
 ulrx_top,bench_short_mpdu_rate_pct,100
 ulrx_top,bench_window_end_ns,9393
 ulrx_top,bench_window_start_ns,5393
-ulrx_top,cell_area_um2,5442.06
+ulrx_top,cell_area_um2,5445.69
 ulrx_top,core_area_um2,86801.9
 ulrx_top,die_area_um2,87486.6
 ulrx_top,excepted_endpoints,1312
 ulrx_top,exceptions,28
-ulrx_top,hold_slack_ns,-0.001605
+ulrx_top,hold_slack_ns,-0.007113
 ulrx_top,max_delays_ns,1
 ulrx_top,period_ns,1
-ulrx_top,power_mw,85.4701
-ulrx_top,setup_slack_ns,0.004657
+ulrx_top,power_mw,85.63
+ulrx_top,setup_slack_ns,0.006366
 ulrx_top,synth_cells,26118
 ulrx_top,timed_endpoints,32787
-ulrx_top,wire_length_um,514493
+ulrx_top,wire_length_um,515982
