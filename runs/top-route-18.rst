@@ -69,3 +69,41 @@ Open
 
 * The east ready inputs carry hold buffers for FF that cost setup at SS. The partitions' registers lie some 20 ps after the top's at FF when the tree is balanced at SS, because the trunk's wire and the partitions' trees slow less from SS to FF than the top's delay buffers. Repeaters every 25 um on the trunk did not change that at the clock tree stage (trial top-cts-18).
 * The lane west-edge M4 marker has now come back in four builds at x 38.15 um.
+
+Sign-off of the second ECO
+--------------------------
+
+top-signoff-9 meets setup at every corner in both modes, so the flat reference that the build counts from at SS was the harder one. The misses::
+
+   FAIL  electrical   fail slew/func/SS: 2 pins over; worst _26664_/Y 0.3251 ns (at most 0.32), txrd_arrival_4/A 0.3204 ns (at most 0.32)
+   OPEN  slack        fail hold/func/FF: -0.007113 ns (at least 0), buf_wr_ready to u_merge/buf_wr_ready; 4 of 15194 endpoints miss
+                      fail hold/func/TT: -0.001806 ns (at least 0), txrd_middle[481]_reg/QN to txrd_out[481]_reg/D; 2 of 15194 endpoints miss
+   FAIL  routing      fail rules/Metal_Spacing/M4: 1 ... inst:u_lane1 and reg_rdata[52] at 38.177 88.092 um
+
+The levels check failed only on its pending row, since both partitions' runs pass at this RTL (lane-signoff-12, merge-signoff-15). Clocks (port-register skew 28.8 ps at SS), LVS, DRC, IR drop (1.16% and 0.93%), gatesim, coverage and mutants pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - top-signoff-7 (top-eco-18, merge-route-12 views)
+     - top-signoff-8 (first ECO)
+     - top-signoff-9 (second ECO)
+   * - setup
+     - +4.7 ps
+     - -7.0 ps
+     - met at every corner
+   * - hold
+     - -1.6 ps at FF
+     - -17.1 ps at FF
+     - -7.1 ps at FF
+   * - slew pins over
+     - 0
+     - 1
+     - 2
+   * - router markers
+     - 0
+     - 0
+     - 1
+
+Flat timing on this database (flat-timing-8) misses setup by 38.1 ps on ``buf_wr_ready`` and ``desc_ready`` into the merge's output-buffer gates and hold by 3.1 ps at FF. The ready inputs are squeezed from both sides: hold at FF against the top's own mean needs buffers, and setup at SS against the flat mean, some 30 ps later, has no room for them. In the merge alone these two inputs keep only 2.6 and 23.1 ps of setup (merge-signoff-15), because they reach clock gates that stand 70 to 170 ps above their registers. Loading the output buffers through enables in place of gates would give them a register at the leaves of the tree, which is the next change for the merge.
