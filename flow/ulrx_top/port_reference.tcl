@@ -1,17 +1,16 @@
 # PORT REFERENCE OF THE TOP'S BUILD
 # The port budgets count from the register nearest the mean clock arrival
-# (at_mean_arrival in the SDC). Sign-off reads the flat layout, where about
-# four registers in five stand inside the partitions. The top's build sees the
-# partitions as timing views, whose registers no session lists, so there the
-# mean was that of the top's own 7,159 registers: at FF some 25 ps earlier
-# than the flat mean (run top-route-5, 4_cts.groups.rpt of the alignment
-# trial), which showed the east ports' hold into the merge worse than sign-off
-# does and hid as much at the outputs. The top's SDC calls this procedure when
-# it exists, and the top's build defines it: it names the top register whose
-# arrival is nearest the flat mean at every corner, as at_mean_arrival does,
-# with each partition counted as its registers at its clk pin's arrival plus
-# its view's insertion. Other sessions, sign-off and the flat timing among
-# them, use at_mean_arrival itself.
+# (at_mean_arrival in the SDC). Flat timing reads the flat layout, where about
+# four registers in five stand inside the partitions. The top's build and its
+# sign-off run see the partitions as timing views, whose registers no session
+# lists, so there the mean is that of the top's own 7,159 registers: at FF some
+# 25 ps earlier than the flat mean (run top-route-5, 4_cts.groups.rpt of the
+# alignment trial). The top's SDC calls ulrx_port_references when it exists,
+# and the top's build defines it. ulrx_port_reference names the top register
+# whose arrival is nearest the flat mean at every corner, with each partition
+# counted as its registers at its clk pin's arrival plus its insertion. Other
+# sessions, sign-off and the flat timing among them, use at_mean_arrival
+# itself.
 #
 # The register is chosen once, in the clock tree stage, and kept as a property
 # of the block, because a later session reads the SDC before its parasitics
