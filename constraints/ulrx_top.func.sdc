@@ -21,10 +21,11 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 # The top's build, where the partitions are timing views, defines
-# ulrx_port_references (flow/ulrx_top/port_reference.tcl), which adds the
-# register nearest the flat mean to the helper's choice. Each core port delay
-# is then set against every reference, so that repair meets the worst. Every
-# other session uses the helper alone.
+# ulrx_port_references (flow/ulrx_top/port_reference.tcl). It names the
+# register nearest the flat mean and, once routed parasitics are read, the
+# registers nearest the top's own mean at each corner. Each core port delay is
+# set against every reference, so that repair meets the worst. Every other
+# session uses the helper alone.
 if {[info commands ulrx_port_references] ne ""} {
   set core_references [ulrx_port_references clk]
 } else {
