@@ -56,7 +56,7 @@ Open, each with its figure in `signoff/pending`:
 - the bus plan's layer rule (run bus-plan-6, 5f33198): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the top's clock skew of 183.2 ps over its own registers at SS, with the stations early by design (run targets-14); the common insertion delay holds at both partitions (lane 309.1 ps, merge 307.5 ps against 310 ps +- 10)
 - the faults of design review rows R4-2, R4-4 and R4-6, and the top's FF timing model, whose minimum clock tree path lies above its maximum (Integration notes, section Hand-off views)
-- mutant survivors with no test: merge 28, whose one-cycle-late `page_ready` after a pop from a full queue the interface specification does not rule out, and the gate-clock inversions (lane 4, merge 6) and lane 25 and 91, which no port shows (run mutants-4 and the sign-off runs of this pass)
+- mutant survivors with no test: top 11, 20 and 94, merge 28 and 6, lane 4, 25 and 91, each of which either reaches no port, changes only what the Interface specification leaves free, or needs a ring access slower than the 200 MHz clock allows (run mutants-5)
 
 ## Layout of the repository
 
