@@ -106,4 +106,4 @@ The levels check failed only on its pending row, since both partitions' runs pas
      - 0
      - 1
 
-Flat timing on this database (flat-timing-8) misses setup by 38.1 ps on ``buf_wr_ready`` and ``desc_ready`` into the merge's output-buffer gates and hold by 3.1 ps at FF. The ready inputs are squeezed from both sides: hold at FF against the top's own mean needs buffers, and setup at SS against the flat mean, some 30 ps later, has no room for them. In the merge alone these two inputs keep only 2.6 and 23.1 ps of setup (merge-signoff-15), because they reach clock gates that stand 70 to 170 ps above their registers. Loading the output buffers through enables in place of gates would give them a register at the leaves of the tree, which is the next change for the merge.
+Flat timing on this database (flat-timing-8) misses setup by 38.1 ps on ``buf_wr_ready`` and ``desc_ready`` into the merge's output-buffer gates and hold by 3.1 ps at FF. The ready inputs are squeezed from both sides: hold at FF against the top's own mean needs buffers, and setup at SS against the flat mean, some 30 ps later, has no room for them. In the merge alone these two inputs keep only 2.6 and 23.1 ps of setup (merge-signoff-15), because they reach clock gates that stand 70 to 170 ps above their registers. A trial that loads the output buffers through enables in place of gates (merge-grt-enables) read -10.8 ps on ``buf_wr_ready`` at global route, against -3.2 ps with the gate copies, because the ready then reaches 310 registers spread along the merge's east edge through two buffers of fanout 24 and 36 ps of wire. Placing each output buffer's registers together beside its ready pin is the next step.

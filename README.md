@@ -51,7 +51,7 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top (runs top-route-18 and top-signoff-9, 5f33198): hold -7.1 ps at FF on `buf_wr_ready` into the merge and -1.8 ps at TT on one `txrd_out` bit; two pins over the slew limit by 5.1 and 0.4 ps; one M4 router marker at lane 1's west edge. The ready inputs need hold buffers at FF that their setup at SS leaves no room for, because the partitions' registers lie some 20 ps after the top's at FF when the tree is balanced at SS. The next step is in the merge's RTL: the output buffers' registers loaded through enables rather than clock gates, so that the ready inputs meet a register at the leaves of the tree and not a gate 70 to 170 ps above them (runs merge-route-13 and flat-timing-8)
+- the top (runs top-route-18 and top-signoff-9, 5f33198): hold -7.1 ps at FF on `buf_wr_ready` into the merge and -1.8 ps at TT on one `txrd_out` bit; two pins over the slew limit by 5.1 and 0.4 ps; one M4 router marker at lane 1's west edge. The ready inputs need hold buffers at FF that their setup at SS leaves no room for, because the partitions' registers lie some 20 ps after the top's at FF when the tree is balanced at SS. Loading the output buffers' registers through enables in place of their clock gates gave no gain: the ready input then fans out to 310 registers spread along the merge's east edge, and global route read -10.8 ps on it against -3.2 ps with the gate copies (trial merge-grt-enables). The registers of each output buffer placed together beside the ready pin, with only the data wires running along the edge, is the next step (runs merge-route-13, flat-timing-8)
 - flat timing (run flat-timing-8, 5f33198): setup -38.1 ps at SS on `buf_wr_ready` and `desc_ready` into the merge's output-buffer gates, hold -3.1 ps at FF
 - the bus plan's layer rule (run bus-plan-6, 5f33198): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the top's clock skew of 183.2 ps over its own registers at SS, with the stations early by design (run targets-14); the common insertion delay holds at both partitions (lane 309.1 ps, merge 307.5 ps against 310 ps +- 10)
