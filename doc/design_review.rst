@@ -178,7 +178,7 @@ The last column names the test or run that covers each case. Results are kept in
      - The common insertion delay no longer holds. The lane measures 295.7 ps extracted, the merge 319.0 ps at its tree and 335.4 ps at global route, while the top balances both to pin arrival plus 310 ps. The west region's registers can then land 35 ps after the lanes' or 34 ps before the merge's.
      - serious
      - The top's tree now brings each partition's registers to the latest partition's at SS by the insertion in its own view, with delay buffers ahead of the earlier partitions' pin buffers (``flow/ulrx_top/cts.tcl``, section Partition alignment). Balanced to the planned 310 ps, the merge's registers stood 62 to 73 ps after the lanes' at SS and 66 ps after the west region's at FF, and hold repair at the east ports broke the top's global route (run top-route-5); aligned, the partitions spread 16 ps at SS (trial top-cts-align). At FF they then lie 31 ps after the west region, because the delay buffers speed up more from SS to FF than the partitions' trees. The balance counts each partition at the middle of its pin's early and late arrivals since run top-route-7, as sign-off counts registers, where the late arrival had put the other groups 15 ps after the partitions at SS. A trial of the merge's next clock tree reaches 308.3 ps at SS (run merge-cts-next).
-     - ``check_targets.tcl`` comparison (passes: lane 309.1 ps, merge 316.6 ps extracted, run targets-12); the top's balance, which since ddfd53d counts each partition at the mean register arrival that its own view session measures (merge 308.9 ps and lane 298.9 ps at SS on merge-route-12 and lane-route-10), in place of the midpoint of its view's clock tree paths, which put the merge 43 ps early (run top-route-17; trial top-cts-18b, partitions within 22 ps of one another at SS)
+     - ``check_targets.tcl`` comparison (passes: lane 309.1 ps, merge 316.6 ps extracted, run targets-12); the top's balance, which since ddfd53d counts each partition at the mean register arrival that its own view session measures (merge 308.9 ps and lane 298.9 ps at SS on merge-route-12 and lane-route-10), in place of the midpoint of its view's clock tree paths, which put the merge 35 ps early (run top-route-17; trial top-cts-18b, partitions within 22 ps of one another at SS)
    * - R4-4
      - The lane's 100 ps ``rst_n`` budget counts the last reset stage's 68 ps but not the offset between its clock group and the lane's registers. With a reset group 20 ps late, as the balance allows, the top's side reaches about 114 ps at SS, and 116 ps with OCV on its branch.
      - serious if the lane's worst ``rst_n`` path has less than 16 ps of slack

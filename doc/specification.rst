@@ -112,7 +112,7 @@ The top's tree is built by script in groups, because the tree builder's own tree
 * The reset pipeline flops in the mid channel hang on leaf buffers fed from the nearest partition pin buffer.
 * Only the west region's registers and clock gates get the tree builder's tree, with no non-default rule, because global route gave up the rule on 41 of its nets in the crowded west region (run top-route-1).
 
-The partitions' trees do not meet the common 310 ps exactly, and they differ: by their views the merge's registers see the clock 62 to 73 ps after a lane's at SS, when their pins are fed alike (run top-route-5). Delay buffers ahead of the earlier partitions' pin buffers therefore first bring every partition's registers, its pin arrival plus its own insertion, to the latest one's within half a delay buffer. A partition's insertion is the mean clock arrival at its registers from its ``clk`` pin, which the session that writes each corner's view measures on the routed block (``flow/views.tcl``). The midpoint of the view's shortest and longest clock tree paths served before, and it put the merge's registers 43 ps early, since its SRAMs are clocked well ahead of its registers (run top-route-17). Delay buffers ahead of each group then bring every group to the partitions' registers within half of that group's own delay step plus 5 ps at SS, measured after each pass's legalization. A partition's registers count at the middle of its pin's early and late arrivals plus its insertion, as sign-off counts every register (run top-route-7). At FF the partitions then lie about 31 ps after the west region, because the delay buffers gain more from SS to FF than the partitions' trees (trial top-cts-align), and that offset is what the east ports' hold at the merge has to absorb. The port budgets count from the register nearest the mean clock arrival. Flat timing sees every register of the flat layout, four in five of them inside the partitions, while the top's build and the top's sign-off run see the partitions only as views. The build therefore chooses its reference register in the clock tree stage against an estimate of the flat mean, in which each partition counts with its number of registers at its pin's arrival plus its insertion, and keeps that choice for the later stages (``flow/ulrx_top/port_reference.tcl``). Only the west fence's registers are candidates. A reset pipeline flop in the mid channel, whose clock comes along the partition trunk, was once chosen 3.2 ps from the estimate and read 43 ps later at FF with another wire model, which moved every output's hold window (run top-route-7). The register chosen lies 10.5 ps from the estimate at the worse corner (run top-route-7), about as far as the top's own mean does, because the top's registers and the partitions' do not scale alike from SS to FF. Kept from the clock tree stage, the choice no longer depends on the moment a later stage reads the SDC, which in run top-route-5 was before any parasitics. Sign-off of the top, however, takes the register nearest the mean of the top's own registers, since it leaves the partitions' views out of the mean, one corner a session, and at FF that register stood 18 ps before the build's reference, so sign-off read hold on ``buf_wr_ready`` 20 ps worse than the build (run top-signoff-8). The ECO therefore reads the routed parasitics first and sets every core port delay against three references, the stored one and the register nearest the top's own mean at SS and at FF, so that its repair meets the worst of them. The two stations are the exception. They are clocked 125 ps (north) and 50 ps (south) ahead of the others, because ``txrd_in`` has a minimum input delay of 0 from the mean arrival, and balanced stations missed hold on all 544 inputs by 61 ps at FF (run top-route-2). The early clock costs the ``txrd_in`` paths setup time that their short paths do not need, and the long station-to-station wires and the ``txrd_out`` budget gain it back. Every tree, delay and repair buffer joins the fence that it stands in, so that detailed placement keeps it in its region. A leaf whose registers stand further than 40 um from its buffer gets a second buffer at their centre, since the tree builder can hang a gated clock's few registers far apart on one leaf (88 um and 70.3 ps of clock slew at TT in run top-route-6).
+The partitions' trees do not meet the common 310 ps exactly, and they differ: by their views the merge's registers see the clock 62 to 73 ps after a lane's at SS, when their pins are fed alike (run top-route-5). Delay buffers ahead of the earlier partitions' pin buffers therefore first bring every partition's registers, its pin arrival plus its own insertion, to the latest one's within half a delay buffer. A partition's insertion is the mean clock arrival at its registers from its ``clk`` pin, which the session that writes each corner's view measures on the routed block (``flow/views.tcl``). The midpoint of the view's shortest and longest clock tree paths served before, and it put the merge's registers 35 ps early (273.6 against 308.9 ps on merge-route-12), since its SRAMs are clocked well ahead of its registers (run top-route-17). The view session drives ``clk`` ideally, because the top's pin buffer drives it in the build, so its mean reads some 20 ps below the figure of the targets check, which keeps the SDC's driving cell (merge-route-13: 284.5 against 307.5 ps). Delay buffers ahead of each group then bring every group to the partitions' registers within half of that group's own delay step plus 5 ps at SS, measured after each pass's legalization. A partition's registers count at the middle of its pin's early and late arrivals plus its insertion, as sign-off counts every register (run top-route-7). At FF the partitions then lie about 31 ps after the west region, because the delay buffers gain more from SS to FF than the partitions' trees (trial top-cts-align), and that offset is what the east ports' hold at the merge has to absorb. The port budgets count from the register nearest the mean clock arrival. Flat timing sees every register of the flat layout, four in five of them inside the partitions, while the top's build and the top's sign-off run see the partitions only as views. The build therefore chooses its reference register in the clock tree stage against an estimate of the flat mean, in which each partition counts with its number of registers at its pin's arrival plus its insertion, and keeps that choice for the later stages (``flow/ulrx_top/port_reference.tcl``). Only the west fence's registers are candidates. A reset pipeline flop in the mid channel, whose clock comes along the partition trunk, was once chosen 3.2 ps from the estimate and read 43 ps later at FF with another wire model, which moved every output's hold window (run top-route-7). The register chosen lies 10.5 ps from the estimate at the worse corner (run top-route-7), about as far as the top's own mean does, because the top's registers and the partitions' do not scale alike from SS to FF. Kept from the clock tree stage, the choice no longer depends on the moment a later stage reads the SDC, which in run top-route-5 was before any parasitics. Sign-off of the top, however, takes the register nearest the mean of the top's own registers, since it leaves the partitions' views out of the mean, one corner a session, and at FF that register stood 18 ps before the build's reference, so sign-off read hold on ``buf_wr_ready`` 20 ps worse than the build (run top-signoff-8). The ECO therefore reads the routed parasitics first and sets every core port delay against three references, the stored one and the register nearest the top's own mean at SS and at FF, so that its repair meets the worst of them. The two stations are the exception. They are clocked 125 ps (north) and 50 ps (south) ahead of the others, because ``txrd_in`` has a minimum input delay of 0 from the mean arrival, and balanced stations missed hold on all 544 inputs by 61 ps at FF (run top-route-2). The early clock costs the ``txrd_in`` paths setup time that their short paths do not need, and the long station-to-station wires and the ``txrd_out`` budget gain it back. Every tree, delay and repair buffer joins the fence that it stands in, so that detailed placement keeps it in its region. A leaf whose registers stand further than 40 um from its buffer gets a second buffer at their centre, since the tree builder can hang a gated clock's few registers far apart on one leaf (88 um and 70.3 ps of clock slew at TT in run top-route-6).
 
 Clock gates are ``ulrx_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_L``, with their test enable on ``scan_en``. We use them for wide registers that share one enable, such as the lane's context records. The wrapper opens the gate while its local reset is asserted, because a synchronous reset must see a clock edge to reach the flops behind the gate.
 

@@ -52,8 +52,10 @@ set name ${design}_[string tolower $view_corner]
 
 # The mean clock arrival at the registers, from the clk pin, for the top's tree
 # and port reference. The view itself gives only the shortest and the longest
-# clock path, and their midpoint stood 43 ps before the merge's mean at SS
-# (run top-route-17).
+# clock path, and their midpoint stood 35 ps before the merge's mean at SS
+# (273.6 against 308.9 ps, merge-route-12). The session has no driving cell on
+# clk, since the top's own buffer drives the pin, so the mean reads some 20 ps
+# below that of check_targets.tcl, which keeps the SDC's driving cell.
 lassign [::clock_arrival::measure clk] - - means
 if {[dict size $means] != 1} {
   error "no single mean clock arrival in the $view_corner session"

@@ -1,7 +1,7 @@
 top-route-18: the top on merge-route-13, with measured partition insertion
 =========================================================================
 
-Commits ddfd53d to 5f33198, built from the floorplan in a folder of its own on the views of lane-route-10 and merge-route-13. The tree counts each partition at the mean register arrival that its view session measured (merge 308.9 ps and lane 298.9 ps at SS, against the views' midpoints of 273.6 ps and less). The ECO ran twice on the routed database: once at 80d1685 and again at bf57420, whose first round is the one ECO of 5f33198. Sign-off of the first is top-signoff-8, of the second top-signoff-9.
+Commits ddfd53d to 5f33198, built from the floorplan in a folder of its own on the views of lane-route-10 and merge-route-13. The tree counts each partition at the mean register arrival that its view session measured (merge-route-13 284.5 ps and lane-route-10 298.9 ps at SS, with the pin driven ideally), in place of the midpoints of the views' clock tree paths. The ECO ran twice on the routed database: once at 80d1685 and again at bf57420, whose first round is the one ECO of 5f33198. Sign-off of the first is top-signoff-8, of the second top-signoff-9.
 
 Build
 -----
