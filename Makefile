@@ -262,6 +262,7 @@ bench_runs := $(shell python3 -c "import json; print(' '.join(r.split('=')[1].sp
 .PHONY: bench bench-fault latency fourstate model-test cases-check model ci ci-bench ci-lane ci-early ci-model
 
 $(bench_build)/obj/ulrx_tb: $(rtl_top) tb/ulrx_tb.sv tb/ulrx_tb_pkg.sv tb/ulrx_tb_tests.svh tb/models/ICGx1_ASAP7_75t_L.sv
+	mkdir -p $(bench_build)
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module ulrx_tb -Itb --Mdir $(bench_build)/obj -o ulrx_tb \
 	  rtl/models/*.sv tb/models/ICGx1_ASAP7_75t_L.sv $(rtl_top) tb/ulrx_tb_pkg.sv tb/ulrx_tb.sv > $(bench_build).log 2>&1

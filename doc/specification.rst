@@ -621,6 +621,9 @@ Changes after the freeze:
    * - ``merge_page``
      - the page queue's entries are written under a registered one-hot write select, loaded with ``page_ready`` and the decoded write pointer of the next cycle, so ``page_valid`` reaches each entry through one gate and the port's behaviour is unchanged in every cycle
      - ``page_valid`` to ``u_page.queue[9]`` missed by 2.6 ps at SS in the merge alone through six cells and a buffer to 24 loads (run merge-signoff-13), and the page inputs missed in flat timing (run flat-timing-7)
+   * - ``merge_output_buffer``
+     - the head entry also loads while the buffer is empty and ready is high, and the tail loads on every push behind a valid head, so that ``buf_wr_ready`` and ``desc_ready`` reach only the head's clock gates, through one gate. The ports show the same lines and descriptors in every cycle in which valid is high, and only the data held under a low valid changes
+     - ``buf_wr_ready`` reached the tail's clock gate through five cells and kept 2.6 ps at SS in the merge alone (run merge-signoff-15), and both ready inputs missed setup by 38.1 ps in flat timing (run flat-timing-8)
 
 .. list-table::
    :header-rows: 1

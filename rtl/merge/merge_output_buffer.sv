@@ -26,8 +26,14 @@ module merge_output_buffer #(
   // The ready pin advances the entries in its own cycle, so a line is
   // never lost or repeated when ready drops.
   assign pop = valid & ready;
-  assign head_load = pop | (~valid & push);
-  assign tail_load = push & valid & (tail_valid ~^ pop);
+
+  // Ready reaches only the head's gate, through one gate. The head also loads
+  // while it is empty and ready is high, which shows only while valid is low.
+  // The tail loads on every push behind a valid head, and is kept only when
+  // the head stays. A push never meets a full tail, since push waits for
+  // not_full.
+  assign head_load = ready | (~valid & push);
+  assign tail_load = push & valid;
 
   assign occupancy = {valid & tail_valid, valid ^ tail_valid};
   assign occupancy_next = occupancy + {1'b0, push} - {1'b0, pop};
