@@ -3,6 +3,11 @@ set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 source flow/$design/setup.tcl
 file mkdir $build/reports
+
+# A block's ECO may time more corners than its tree and routing stages.
+if {[info exists eco_stage] && [info exists eco_corners]} {
+  set repair_corners $eco_corners
+}
 set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 

@@ -1,3 +1,4 @@
+set eco_stage 1
 source flow/corners.tcl
 
 read_db $build/5_route.odb
@@ -69,8 +70,10 @@ if {[file exists flow/$design/eco.tcl]} {
 }
 # The reroute changes the new nets' wires, and sign-off read one scan enable
 # net of the merge 5% over the slew limit at FF where the routed estimate had
-# it under (run merge-signoff-10), so slew is repaired with that margin.
-repair_design {*}$repair_design_args -slew_margin 5
+# it under (run merge-signoff-10), so slew is repaired with that margin. A
+# block whose every net is routed again may need more.
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 5}]
+repair_design {*}$repair_design_args -slew_margin $slew_margin
 # A block may repair setup with a margin for the moves of a full reroute.
 set setup_args {}
 if {[info exists eco_setup_margin]} {

@@ -31,3 +31,7 @@ set eco_reroute_every_net 1
 # The full reroute moved setup by up to 7.3 ps after a repair to +0.3 ps (run
 # top-route-18), so setup is repaired with this margin.
 set eco_setup_margin 10
+
+# An INVx1 on reg_wdata[29] passed the 5% margin on its old wires and reached
+# 325.1 ps on the new ones, over the limit of 320 (run top-signoff-9).
+set eco_slew_margin 15

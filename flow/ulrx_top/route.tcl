@@ -27,6 +27,28 @@ foreach net [$block getNets] {
 }
 puts "txrd pins taken off: [expr {[llength $txrd_pins] / 2}]"
 
+# PARTITION EDGES
+# An M5 wire on the last track beside a partition's west or east edge puts its
+# via's M4 pad 0.06 um from the partition's M4 obstruction, under the spacing
+# rule. The router left such a marker at x 38.15 um, the lanes' west edge, in
+# four builds (top-route-7, top-route-15, top-route-17 and top-route-18), and
+# rerouting the net put it back. That track is blocked on M5, where these
+# edges have no pins.
+set m5 [[ord::get_db_tech] findLayer M5]
+set edge_strip [expr {round(0.06 * $dbu)}]
+set edge_blocks 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach x [list [expr {[$box xMin] - $edge_strip}] [$box xMax]] {
+    odb::dbObstruction_create $block $m5 $x [$box yMin] [expr {$x + $edge_strip}] [$box yMax]
+    incr edge_blocks
+  }
+}
+puts "M5 blocks beside partition edges: $edge_blocks"
+
 # GLOBAL ROUTE
 # No M7 tracks are set aside for the txrd bus: a region adjustment on M7
 # wraps the capacity of every g-cell that a strap or a partition already

@@ -88,5 +88,10 @@ set clock_layers M4-M7
 set layer_adjustments {M2-M7 0.20}  ;# 0.25 left the mid channel's east end overflowing
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 
+# The ECO also repairs hold at TT, where sign-off read -1.8 ps from
+# txrd_middle[481] to txrd_out[481] with both stations clocked early by design
+# and the tree's corners passing (top-signoff-9).
+set eco_corners {SS TT FF}
+
 # FINISH
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
