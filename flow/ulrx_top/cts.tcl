@@ -428,13 +428,36 @@ puts [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]
 # pass because their pins move by some picoseconds as the clock port's load
 # changes. Taken as the latest group's mean instead, it rose with every
 # overshoot, and the groups chased it from 608 to 712 ps.
+# A group that passes the target by more than half a step loses its last
+# delay buffers again. The buffers' own delay grows with the chain, and
+# channel_0 stood 17.4 ps past the target after three buffers of 24.5 ps that
+# the pass before had measured at 22.4 ps (run top-route-19).
+proc remove_delay {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
 set steps [dict map {group mean} $means {expr {30.0}}]
+set delay_chains {}
 for {set pass 0} {$pass < 6} {incr pass} {
   set target [dict get $means partitions]
   set short {}
   dict for {group mean} $means {
-    set count [expr {int(($target - $mean) / [dict get $steps $group] + 0.5)}]
-    if {$count > 0} {
+    set buffers [expr {($target - $mean) / [dict get $steps $group]}]
+    set count [expr {$buffers >= 0 ? int($buffers + 0.5) : -int(-$buffers + 0.5)}]
+    if {$count < 0 && [dict exists $delay_chains $group]} {
+      set count [expr {max($count, -[llength [dict get $delay_chains $group]])}]
+    }
+    if {$count > 0 || ($count < 0 && [dict exists $delay_chains $group])} {
       dict set short $group $count
     }
   }
@@ -444,7 +467,15 @@ for {set pass 0} {$pass < 6} {incr pass} {
   dict for {group count} $short {
     for {set index 0} {$index < $count} {incr index} {
       incr delay_count
+      dict lappend delay_chains $group [list clock_delay_$delay_count [dict get $heads $group]]
       dict set heads $group [add_delay clock_delay_$delay_count [dict get $heads $group]]
+    }
+    for {set index 0} {$index > $count} {incr index -1} {
+      lassign [lindex [dict get $delay_chains $group] end] name head
+      dict set delay_chains $group [lrange [dict get $delay_chains $group] 0 end-1]
+      remove_delay $name
+      dict set heads $group $head
+      puts "delay buffer $name taken off $group"
     }
   }
 
@@ -459,7 +490,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   puts [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]
   dict for {group count} $short {
     set added [expr {[dict get $means $group] - [dict get $previous $group]}]
-    if {$added > 0} {
+    if {$added * $count > 0} {
       dict set steps $group [expr {$added / $count}]
     }
   }
