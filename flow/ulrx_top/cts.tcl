@@ -467,8 +467,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
   dict for {group count} $short {
     for {set index 0} {$index < $count} {incr index} {
       incr delay_count
-      dict lappend delay_chains $group [list clock_delay_$delay_count [dict get $heads $group]]
-      dict set heads $group [add_delay clock_delay_$delay_count [dict get $heads $group]]
+      set head [add_delay clock_delay_$delay_count [dict get $heads $group]]
+      dict lappend delay_chains $group [list [file dirname [lindex $head 0]] [dict get $heads $group]]
+      dict set heads $group $head
     }
     for {set index 0} {$index > $count} {incr index -1} {
       lassign [lindex [dict get $delay_chains $group] end] name head
