@@ -31,7 +31,10 @@ set_output_delay {*}$outside -max 550 [get_ports lane*_credit]
 set_output_delay {*}$outside -min 0 [get_ports lane*_credit]
 
 # SHARED-BUFFER WRITE, PAGE ALLOCATION, DESCRIPTORS
-set_input_delay {*}$outside -max 600 [get_ports {buf_wr_ready page_valid page_id* desc_ready}]
+# The top takes 35 ps of the inputs' cycle, not 50. Its port buffer and the
+# hold buffers for its own FF check took 86 ps, and flat timing missed setup
+# on page_valid and buf_wr_ready by 29.7 and 22.6 ps (run flat-timing-9).
+set_input_delay {*}$outside -max 615 [get_ports {buf_wr_ready page_valid page_id* desc_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {buf_wr_ready page_valid page_id* desc_ready}]
 set_output_delay {*}$outside -max 600 [get_ports {buf_wr_valid buf_wr_addr* buf_wr_data* page_ready desc_valid desc_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {buf_wr_valid buf_wr_addr* buf_wr_data* page_ready desc_valid desc_data*}]

@@ -90,6 +90,49 @@ if {[info exists eco_hold_setup_margin]} {
 }
 repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 
+# HOLD ENDPOINTS LEFT
+# The hold repair can stop with endpoints under its margin (RSZ-0064). In the
+# top it left txrd_out[173]_reg/D, whose path had 778 ps of setup slack, and
+# sign-off read -3.4 ps there (top-signoff-10). Such an endpoint, when its
+# setup slack is ample, gets delay buffers in front of its pin.
+set hold_buffer BUFx2_ASAP7_75t_L
+set hold_setup_floor 100
+set hold_fixes 0
+# Path objects live only until the next search, so each corner's endpoints
+# are kept by name with their worst slack.
+set hold_endpoints {}
+foreach repair_corner $repair_corners {
+  foreach path [find_timing_paths -corner $repair_corner -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set slack [sta::time_sta_ui [$path slack]]
+    if {![dict exists $hold_endpoints $name] || $slack < [dict get $hold_endpoints $name]} {
+      dict set hold_endpoints $name $slack
+    }
+  }
+}
+dict for {endpoint hold_slack} $hold_endpoints {
+  set pin [get_pins $endpoint]
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $hold_setup_floor} {
+    puts [format "ECO: %s keeps hold slack %.1f ps, setup slack %.1f ps" $endpoint $hold_slack $setup_slack]
+    continue
+  }
+  set buffers [expr {int(($hold_margin - $hold_slack) / 10.0) + 1}]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  for {set index 0} {$index < $buffers} {incr index} {
+    set name hold_endpoint_[incr hold_fixes]
+    insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name $name \
+      -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  puts [format "ECO: %s, hold slack %.1f ps, %d delay buffers" $endpoint $hold_slack $buffers]
+}
+puts "ECO: $hold_fixes delay buffers at hold endpoints left by the repair"
+
 # DRIVERS OF SLOW NETS
 # repair_design has no parasitics for the nets that it builds (EST-0027), and
 # it left 22 pins over the slew limit on the merge's extracted wires (run

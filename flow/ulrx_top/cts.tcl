@@ -424,8 +424,8 @@ puts [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]
 
 # A delay buffer adds about 25 ps at SS. The first guess is longer, so that no
 # group passes the target, and each group then counts with its own measured
-# step. The target is the partitions' mean, the latest group, taken again each
-# pass because their pins move by some picoseconds as the clock port's load
+# step. The target is the partitions' mean, the latest group, with
+# partition_clock_allowance added, taken again each pass because their pins move by some picoseconds as the clock port's load
 # changes. Taken as the latest group's mean instead, it rose with every
 # overshoot, and the groups chased it from 608 to 712 ps.
 # A group that passes the target by more than half a step loses its last
@@ -449,9 +449,12 @@ proc remove_delay {name} {
 set steps [dict map {group mean} $means {expr {30.0}}]
 set delay_chains {}
 for {set pass 0} {$pass < 6} {incr pass} {
-  set target [dict get $means partitions]
+  set target [expr {[dict get $means partitions] + $partition_clock_allowance}]
   set short {}
   dict for {group mean} $means {
+    if {$group eq "partitions"} {
+      continue
+    }
     set buffers [expr {($target - $mean) / [dict get $steps $group]}]
     set count [expr {$buffers >= 0 ? int($buffers + 0.5) : -int(-$buffers + 0.5)}]
     if {$count < 0 && [dict exists $delay_chains $group]} {
@@ -496,16 +499,16 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
   }
 }
-set target [dict get $means partitions]
+set target [expr {[dict get $means partitions] + $partition_clock_allowance}]
 
 # Half a group's own delay step, which reached 36 ps on the south feed, and
 # 5 ps for the partitions' pins, which move as the clock port's load changes
 dict for {group mean} $means {
-  if {abs($target - $mean) > [dict get $steps $group] / 2 + 5} {
+  if {$group ne "partitions" && abs($target - $mean) > [dict get $steps $group] / 2 + 5} {
     error [format "clock balance stopped with %s at %.1f ps against %.1f ps" $group $mean $target]
   }
 }
-puts [format "groups balanced to %.1f ps at SS with %d delay buffers" $target $delay_count]
+puts [format "groups balanced to %.1f ps at SS, the partitions at %.1f ps" $target [dict get $means partitions]]
 
 # SCAN CHAINS
 source flow/$design/scan.tcl

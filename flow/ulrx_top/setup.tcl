@@ -79,6 +79,11 @@ set station_leaf_buffer BUFx4_ASAP7_75t_L
 # at SS than the late arrival that 140 and 65 ps were set against, and with the
 # old skews hold repair put 874 buffers on txrd_out (top-route-7).
 set station_skew {north 125 south 50} ;# ps at SS ahead of the other groups
+# The top's own groups are balanced this much after the partitions' registers
+# at SS. In flat timing of top-route-19 the top's registers came 16.9 ps
+# earlier than the tree stage had them and the partitions' 16.1 ps later, so
+# the two stood 33 ps further apart than balanced (run flat-timing-9).
+set partition_clock_allowance 33.0 ;# ps at SS
 set hold_margin 10                 ;# ps, as in the partitions
 source flow/ulrx_top/port_reference.tcl
 
