@@ -23,18 +23,18 @@ ulrx_merge,bench_input_rate_pct,100
 ulrx_merge,bench_short_mpdu_rate_pct,100
 ulrx_merge,bench_window_end_ns,9393
 ulrx_merge,bench_window_start_ns,5393
-ulrx_merge,cell_area_um2,4351.43
+ulrx_merge,cell_area_um2,4383.46
 ulrx_merge,core_area_um2,14932.3
 ulrx_merge,die_area_um2,15221.5
 ulrx_merge,excepted_endpoints,0
 ulrx_merge,exceptions,4
-ulrx_merge,hold_slack_ns,0.008888
+ulrx_merge,hold_slack_ns,0.008417
 ulrx_merge,period_ns,1
-ulrx_merge,power_mw,20.8815
-ulrx_merge,setup_slack_ns,0.003156
+ulrx_merge,power_mw,20.9738
+ulrx_merge,setup_slack_ns,0.016208
 ulrx_merge,synth_cells,21617
 ulrx_merge,timed_endpoints,27219
-ulrx_merge,wire_length_um,294044
+ulrx_merge,wire_length_um,296000
 ulrx_top,bench_burst_rate_pct,100
 ulrx_top,bench_cycles,20128
 ulrx_top,bench_input_rate_pct,100
