@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-20, b2d2a1a)](doc/images/ulrx_top_route20.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). The lane and the merge are signed off at this RTL: lane-signoff-13 (lane-route-10, rebuilt with an identical netlist) and merge-signoff-17 on merge-route-15 (f4adf18, setup +16.2 ps, hold +8.4 ps). The top built on merge-route-14 (top-route-19) passed every sign-off check but one hold path on `txrd_out[173]` (-3.4 ps at SS, with 778.6 ps of setup slack), and its flat timing missed setup by 29.7 ps on `page_valid` and 22.6 ps on `buf_wr_ready` into the merge, because the top's own registers stood 48 ps before the partitions' (runs top-signoff-10, flat-timing-9). The top was rebuilt with its groups balanced 33 ps later, the merge's ready and page inputs budgeted at 615 ps and an ECO step that buffers hold endpoints left under the margin (run top-route-20, b2d2a1a: flow setup -3.9 ps against the flat reference, hold +1.3 ps, 0 router markers); its sign-off and flat timing were started at this commit and are not yet recorded. Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). The lane and the merge are signed off at this RTL: lane-signoff-13 (lane-route-10, rebuilt with an identical netlist) and merge-signoff-17 on merge-route-15 (f4adf18, setup +16.2 ps, hold +8.4 ps). The top built on merge-route-14 (top-route-19) passed every sign-off check but one hold path on `txrd_out[173]` (-3.4 ps at SS, with 778.6 ps of setup slack), and its flat timing missed setup by 29.7 ps on `page_valid` and 22.6 ps on `buf_wr_ready` into the merge, because the top's own registers stood 48 ps before the partitions' (runs top-signoff-10, flat-timing-9). The top was rebuilt with its groups balanced 33 ps later, the merge's ready and page inputs budgeted at 615 ps and an ECO step that buffers hold endpoints left under the margin (run top-route-20, b2d2a1a: flow setup -3.9 ps against the flat reference, hold +1.3 ps, 0 router markers); its sign-off (top-signoff-11) meets hold at every corner, misses setup by 3.9 ps on one path inside the top and the slew limit by 1.7 ps on one txrd wire, and flat timing (flat-timing-10) meets hold everywhere and misses setup by 6.5 ps on the merge's ready and page inputs. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
