@@ -10,22 +10,22 @@ The design is **not signed off**. The RTL is frozen at commit 96af347, with the 
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge +1.7 ps; top met at SS, TT and FF in sign-off (the build's own report, which also counts from the flat reference, reads -6.9 ps on `desc_ready` into the merge); flat -38.1 ps on `buf_wr_ready` and `desc_ready` into the merge's output-buffer gates (14 endpoints) | lane-signoff-12 bf57420, merge-signoff-15 c4043c4, top-signoff-9 5f33198, flat-timing-8 5f33198 |
-| hold at FF | >= 0 | lane +6.6 ps; merge +9.7 ps; top -7.1 ps at FF on `buf_wr_ready` into the merge (4 endpoints) and -1.8 ps at TT on `txrd_out[481]`; flat -3.1 ps at FF (`u_dispatch_table.open_count[121]` and two `txrd_out` bits) | lane-signoff-12 bf57420, merge-signoff-15 c4043c4, top-signoff-9 5f33198, flat-timing-8 5f33198 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge +16.2 ps; top -3.9 ps at SS on one path inside the top (2 endpoints), +136.0 ps at TT and +207.5 ps at FF; flat -6.5 ps at SS on `buf_wr_ready`, `desc_ready` and `page_valid` into the merge and one top path (6 endpoints) | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-11 b8fe8cb, flat-timing-10 b8fe8cb |
+| hold at FF | >= 0 | lane +6.6 ps; merge +8.4 ps; top +1.3 ps at FF, +7.3 ps at SS, +6.6 ps at TT; flat +1.3 ps at FF in both modes | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-11 b8fe8cb, flat-timing-10 b8fe8cb |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
-| modes | func and 100 MHz shift, full scan, clock gating | lane and merge pass setup and hold in both modes at SS, TT and FF; the top meets setup in both modes and misses hold by 7.1 ps at FF in both on `buf_wr_ready`; the scan chains of the three final databases shift clean | lane-signoff-12 bf57420, merge-signoff-15 c4043c4, top-signoff-9 5f33198, scan-shift-9 5f33198 |
-| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane and merge pass their port-register skew and budgets; the top's port registers lie within 28.8 ps of its mean at SS and its SDC checks pass; the east ready inputs miss as under hold | lane-signoff-12 bf57420, merge-signoff-15 c4043c4, top-signoff-9 5f33198 |
-| utilization | lanes 54%, merge 52% | lane 54.4%; merge 51.4% | targets-10b 4948e6b, targets-14 5f33198 |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6; top routed on M2-M7 with one M4 router marker at lane 1's west edge; the bus plan's layer rule fails on every lane bus and on 60 txrd wires | lane-route-3 fe4ec94, merge-route-13 f3d3f48, top-route-18 5f33198, bus-plan-6 5f33198 |
+| modes | func and 100 MHz shift, full scan, clock gating | lane and merge pass setup and hold in both modes at SS, TT and FF; the top meets hold in both modes and misses setup in func at SS by 3.9 ps; flat timing passes shift at SS and FF; the scan chains shifted clean on the previous databases (scan-shift-9, 5f33198) and were not simulated again on these | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-11 b8fe8cb, flat-timing-10 b8fe8cb |
+| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane and merge pass their port-register skew and budgets, the merge with 615 ps of its inputs' cycle on the ready and page inputs; the top's port registers lie within 29.9 ps of its mean at SS and its port budgets pass; flat timing misses on the merge's ready and page inputs as under setup | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-11 b8fe8cb, flat-timing-10 b8fe8cb |
+| utilization | lanes 54%, merge 52% | lane 54.4%; merge 51.1% (sign-off figures; the project's target script was not run on merge-route-15) | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18 |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6 with no router marker; top routed on M2-M7 with no router marker; the bus plan's layer rule failed on every lane bus and on 60 txrd wires of top-route-18 and was not run on top-route-20 | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-11 b8fe8cb, bus-plan-6 5f33198 |
 | SLVT share | at most 28% of cells | 0% (LVT only) at every level | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-4 ff4ee0f |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.45% (VDD) and 0.86% (VSS); merge 0.57% and 0.45%; top 1.16% and 0.93% within its 2.0% share; top plus the worse partition 1.73% (VDD) and 1.79% (VSS) against 3% | lane-signoff-12 bf57420, merge-signoff-15 c4043c4, top-signoff-9 5f33198, targets-14 5f33198 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.45% (VDD) and 0.86% (VSS); merge 0.57% and 0.45%; top 1.17% and 0.93% within its 2.0% share; top plus the worse partition 1.74% (VDD) and 1.79% (VSS) against 3%, summed from these sign-off figures | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-11 b8fe8cb |
 | input rate (workload) | at least 95% | 100% | rtl-freeze-1 96af347 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 96af347 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-4 6216852 |
 | credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-4 6216852 |
-| coverage | 90% of lines and branches | top bench 99.8% and 99.8%; lane 100% and 100%; merge 99.6% and 99.4%, the two lines and the branch left in the block-ack engine | top-signoff-9 5f33198, lane-signoff-12 bf57420, merge-signoff-15 c4043c4 |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | top-signoff-9 5f33198, lane-signoff-12 bf57420, merge-signoff-15 c4043c4 |
+| coverage | 90% of lines and branches | top bench 99.8% and 99.8%; lane 100% and 100%; merge 99.6% and 99.4%, the two lines and the branch left in the block-ack engine | top-signoff-11 b8fe8cb, lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18 |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | top-signoff-11 b8fe8cb, lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18 |
 | cells | about 120,000 as placed | lane 22,660 routed (x 4), merge 26,303 routed, top 37,874 at global route with 6,529 taps: about 154,000 | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-6 f08379e |
 
 The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 433.2 x 202.0 um, derived in the specification from the synthesized areas of the frozen RTL and the merge's 20% allowance (section Outline as built; merge floorplan of run merge-route-10, 4948e6b). The top was last built at 429.3 um wide (run top-route-6), before the merge's outline grew.
@@ -39,8 +39,8 @@ Closed at this commit:
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
 - RTL of all three levels, frozen at 96af347, with three later changes in the merge for setup misses in its reports (specification, section RTL freeze); the sign-off bench, coverage and mutants pass at every level on it (runs lane-signoff-12, merge-signoff-15, top-signoff-9)
 - latency bench, four-state Icarus run, scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-9, 5f33198), and gate-level runs of the synthesized partitions from random starts
-- the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-10, 8acb840, from an empty build folder, and lane-signoff-12, bf57420, at this RTL)
-- the merge: a whole sign-off run that passes (`SIGNOFF PASS`, run merge-signoff-15 on merge-route-13, c4043c4)
+- the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-10, 8acb840, from an empty build folder, and lane-signoff-13, c0b1c6e, at this RTL)
+- the merge: a whole sign-off run that passes (`SIGNOFF PASS`, run merge-signoff-17 on merge-route-15, f4adf18)
 - the top's ECO with every net routed again from its guides, which converges where the partial reroute stalled (runs top-eco-18 and top-route-18)
 - GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4, 7aa4d52, and top-route-4, ff4ee0f)
 - the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3, 7aa4d52, and top-route-4, ff4ee0f)
@@ -51,10 +51,10 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top (runs top-route-18 and top-signoff-9, 5f33198): hold -7.1 ps at FF on `buf_wr_ready` into the merge and -1.8 ps at TT on one `txrd_out` bit; two pins over the slew limit by 5.1 and 0.4 ps; one M4 router marker at lane 1's west edge. The ready inputs need hold buffers at FF that their setup at SS leaves no room for, because the partitions' registers lie some 20 ps after the top's at FF when the tree is balanced at SS. Loading the output buffers' registers through enables in place of their clock gates gave no gain: the ready input then fans out to 310 registers spread along the merge's east edge, and global route read -10.8 ps on it against -3.2 ps with the gate copies (trial merge-grt-enables). The registers of each output buffer placed together beside the ready pin, with only the data wires running along the edge, is the next step (runs merge-route-13, flat-timing-8)
-- flat timing (run flat-timing-8, 5f33198): setup -38.1 ps at SS on `buf_wr_ready` and `desc_ready` into the merge's output-buffer gates, hold -3.1 ps at FF
+- the top (runs top-route-20 and top-signoff-11, b8fe8cb): setup -3.9 ps at SS on one path from the stream-3 PHY ingress register into the dispatch queue (2 endpoints), and one txrd wire over the slew limit by 1.7 ps (`txrd_arrival_2/A`, 321.7 ps), where the router put the wire beside two others. Hold, routing, LVS, DRC, IR drop and levels pass. Wires on their own M7 tracks need the station cells placed in bit order; obstructions on the free tracks alone left 52,493 router markers (trial txrd-tracks)
+- flat timing (run flat-timing-10, b8fe8cb): setup -6.5 ps at SS in the functional mode on the merge's ready and page inputs and one top path; hold passes in both modes at SS and FF
 - the bus plan's layer rule (run bus-plan-6, 5f33198): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
-- the top's clock skew of 183.2 ps over its own registers at SS, with the stations early by design (run targets-14); the common insertion delay holds at both partitions (lane 309.1 ps, merge 307.5 ps against 310 ps +- 10)
+- the top's clock skew of 171.8 ps over its own registers at SS in the flow's final report, with the stations early by design (run top-route-20); the project's targets script, the bus-plan check, the scan shift simulation and the latency bench were not run on the databases of this session
 - the faults of design review rows R4-2, R4-4 and R4-6, and the top's FF timing model, whose minimum clock tree path lies above its maximum (Integration notes, section Hand-off views)
 - mutant survivors with no test: top 11, 20 and 94, merge 28 and 6, lane 4, 25 and 91, each of which either reaches no port, changes only what the Interface specification leaves free, or needs a ring access slower than the 200 MHz clock allows (run mutants-5)
 
