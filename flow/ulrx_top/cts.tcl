@@ -424,10 +424,11 @@ puts [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]
 
 # A delay buffer adds about 25 ps at SS. The first guess is longer, so that no
 # group passes the target, and each group then counts with its own measured
-# step. The target is the partitions' mean, the latest group, with
-# partition_clock_allowance added, taken again each pass because their pins move by some picoseconds as the clock port's load
-# changes. Taken as the latest group's mean instead, it rose with every
-# overshoot, and the groups chased it from 608 to 712 ps.
+# step. The target is the partitions' mean, the latest group, plus
+# partition_clock_allowance, taken again each pass because their pins move by
+# some picoseconds as the clock port's load changes. Taken as the latest
+# group's mean instead, it rose with every overshoot, and the groups chased it
+# from 608 to 712 ps.
 # A group that passes the target by more than half a step loses its last
 # delay buffers again. The buffers' own delay grows with the chain, and
 # channel_0 stood 17.4 ps past the target after three buffers of 24.5 ps that
@@ -448,8 +449,11 @@ proc remove_delay {name} {
 }
 set steps [dict map {group mean} $means {expr {30.0}}]
 set delay_chains {}
+proc group_target {means} {
+  return [expr {[dict get $means partitions] + $::partition_clock_allowance}]
+}
 for {set pass 0} {$pass < 6} {incr pass} {
-  set target [expr {[dict get $means partitions] + $partition_clock_allowance}]
+  set target [group_target $means]
   set short {}
   dict for {group mean} $means {
     if {$group eq "partitions"} {
@@ -499,7 +503,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
   }
 }
-set target [expr {[dict get $means partitions] + $partition_clock_allowance}]
+set target [group_target $means]
 
 # Half a group's own delay step, which reached 36 ps on the south feed, and
 # 5 ps for the partitions' pins, which move as the clock port's load changes

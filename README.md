@@ -55,6 +55,7 @@ Open, each with its figure in `signoff/pending`:
 - flat timing (run flat-timing-10, b8fe8cb): setup -6.5 ps at SS in the functional mode on the merge's ready and page inputs and one top path; hold passes in both modes at SS and FF
 - the bus plan's layer rule (run bus-plan-6, 5f33198): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the top's clock skew of 171.8 ps over its own registers at SS in the flow's final report, with the stations early by design (run top-route-20); the project's targets script, the bus-plan check, the scan shift simulation and the latency bench were not run on the databases of this session
+- the top's tree is balanced 33 ps after the partitions' registers by a figure measured on one build (`partition_clock_allowance`, flat-timing-9), not from the routed clock: the partitions' insertion is measured with the pin driven ideally and the top's clock wires are estimated on M5, and both moved after routing
 - the faults of design review rows R4-2, R4-4 and R4-6, and the top's FF timing model, whose minimum clock tree path lies above its maximum (Integration notes, section Hand-off views)
 - mutant survivors with no test: top 11, 20 and 94, merge 28 and 6, lane 4, 25 and 91, each of which either reaches no port, changes only what the Interface specification leaves free, or needs a ring access slower than the 200 MHz clock allows (run mutants-5)
 
