@@ -35,3 +35,66 @@ set eco_setup_margin 10
 # An INVx1 on reg_wdata[29] passed the 5% margin on its old wires and reached
 # 325.1 ps on the new ones, over the limit of 320 (run top-signoff-9).
 set eco_slew_margin 15
+
+# READY AND PAGE INPUTS
+# Hold buffers from the earlier stages come off the ready and page inputs of
+# the merge, and the hold repair below puts back what the routed clock needs.
+# Two were left on buf_wr_ready with 26.5 ps of hold slack at FF, and flat
+# timing, which counts the merge's own clock tree with the top's derate,
+# missed setup there by 6.5 ps (runs top-signoff-11, flat-timing-10).
+set trimmed_inputs {buf_wr_ready desc_ready page_valid}
+set trimmed {}
+foreach port $trimmed_inputs {
+  set net [$block findNet $port]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set next NULL
+    if {[llength $loads] == 1} {
+      set inst [[lindex $loads 0] getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[string match hold* [$inst getName]]} {
+          lappend trimmed [$inst getName]
+        }
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+}
+# remove_buffers with no names removes every buffer, the clock tree too.
+if {[llength $trimmed]} {
+  remove_buffers {*}$trimmed
+}
+puts "ECO: [llength $trimmed] hold buffers taken off [join $trimmed_inputs {, }]: [join $trimmed {, }]"
+
+# HELD TXRD WIRES
+# The txrd wires keep their routes through the ECO, and no row under them can
+# take a repeater. A wire whose far end comes within the slew margin of the
+# limit at SS gets the SLVT twin of its INVx13 driver, with the same footprint
+# and pins. At the end of txrd_arrival_2/A that gave 317.2 ps in place of
+# 321.7 ps in the sign-off session of run top-signoff-11. Every driver is kept
+# from the repair, which may otherwise move it off its wire, and the swapped
+# ones stay locked.
+set slew_limit 320.0                ;# ps, as set in the placement stage
+set fast_driver INVx13_ASAP7_75t_SL
+set swapped {}
+foreach net [$block getNets] {
+  if {![regexp {^txrd_middle\\?\[(\d+)\\?\]$} [$net getName] -> bit]} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set slew [get_property [get_pins txrd_arrival_$bit/A] slew_max]
+  if {$slew >= $slew_limit - $eco_slew_margin} {
+    $driver swapMaster [[ord::get_db] findMaster $fast_driver]
+    dict set masters [$driver getName] $fast_driver
+    lappend swapped [$net getName]
+  }
+  $driver setDoNotTouch 1
+}
+set before [dict merge $before [dict filter [net_pins $block] script {name -} {expr {$name in $swapped}}]]
+puts "ECO: [llength $swapped] txrd drivers swapped to $fast_driver"

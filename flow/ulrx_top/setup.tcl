@@ -26,7 +26,13 @@ set dont_use [lsearch -all -inline -not -exact $dont_use DFFASRHQN*]
 
 # TIMING
 set corner SS
-set flavours {L}
+set flavours {L SL}
+# SLVT cells are kept for the ECO, which swaps them in on the last failing
+# paths and on held wires that it cannot buffer. The LVT-only repair after
+# routing stopped at -4.6 ps inside the dispatch path (run top-route-20).
+if {![info exists eco_stage]} {
+  lappend dont_use *_ASAP7_75t_SL
+}
 
 # FLOORPLAN
 set strip 7.02                     ;# north, south and east strips, 26 rows
