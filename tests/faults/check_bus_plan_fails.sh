@@ -2,7 +2,7 @@
 # The bus-plan check must fail on a top database with known faults, on the
 # route guides of the real top, and on a top without wires.
 set -u
-odb=${1:-build/ulrx_top/4_global_route.odb}
+odb=${1:-build/ulrx_top/5_1_grt.odb}
 bad=build/faults/bus_plan_bad.odb
 run="openroad -no_init -no_splash -exit"
 mkdir -p build/faults

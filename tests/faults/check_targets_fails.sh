@@ -38,15 +38,21 @@ figures() {
   mkdir -p $1/$2/reports
   printf 'parasitics %s\nclk SS 250.0 %s 320.0 70.0 250.0 %s 310.0 5000\n' $3 $4 $4 > $1/$2/reports/targets_ss.rpt
 }
-figures $work/good ulrx_lane spef 278.0
-figures $work/good ulrx_merge spef 271.5
+# The figures follow the common target of the partitions' setup.
+target=$(sed -n 's/^set clock_insertion \([0-9.]*\).*/\1/p' flow/ulrx_lane/setup.tcl)
+[[ -n $target ]] || { echo "no clock_insertion in flow/ulrx_lane/setup.tcl"; exit 1; }
+near() {
+  awk -v target=$target -v offset=$1 'BEGIN { printf "%.1f", target + offset }'
+}
+figures $work/good ulrx_lane spef $(near 3.0)
+figures $work/good ulrx_merge spef $(near -3.5)
 MODE=compare BUILD_ROOT=$work/good $run scripts/check_targets.tcl > $work/good.log 2>&1
 status=$?
 [[ $status -eq 0 ]] && grep -q "check_targets insertion: pass" $work/good.log || { echo "compare failed good figures"; exit 1; }
-figures $work/off ulrx_lane spef 278.0
-figures $work/off ulrx_merge spef 300.0
+figures $work/off ulrx_lane spef $(near 3.0)
+figures $work/off ulrx_merge spef $(near 25.0)
 MODE=compare BUILD_ROOT=$work/off $run scripts/check_targets.tcl > $work/off.log 2>&1
-expect $work/off.log $? 1 "ulrx_merge: mean insertion 300.0 ps at SS, common target 275"
+expect $work/off.log $? 1 "ulrx_merge: mean insertion $(near 25.0) ps at SS, common target $target"
 MODE=compare BUILD_ROOT=$work/none $run scripts/check_targets.tcl > $work/none.log 2>&1
 expect $work/none.log $? 1 "ulrx_lane: no clock report"
 
