@@ -77,9 +77,10 @@ puts "ECO: [llength $trimmed] hold buffers taken off [join $trimmed_inputs {, }]
 # take a repeater. A wire whose far end comes within the slew margin of the
 # limit at SS gets the SLVT twin of its INVx13 driver, with the same footprint
 # and pins. At the end of txrd_arrival_2/A that gave 317.2 ps in place of
-# 321.7 ps in the sign-off session of run top-signoff-11. Every driver is kept
-# from the repair, which may otherwise move it off its wire, and the swapped
-# ones stay locked.
+# 321.7 ps in the sign-off session of run top-signoff-11. The swapped drivers
+# stay locked. They are not kept from the repair with dont_touch, because the
+# hold repair then fails to buffer the station flop ahead of one (RSZ-3009 on
+# txrd_middle[498]_reg/QN, run top-route-21).
 set slew_limit 320.0                ;# ps, as set in the placement stage
 set fast_driver INVx13_ASAP7_75t_SL
 set swapped {}
@@ -94,7 +95,6 @@ foreach net [$block getNets] {
     dict set masters [$driver getName] $fast_driver
     lappend swapped [$net getName]
   }
-  $driver setDoNotTouch 1
 }
 set before [dict merge $before [dict filter [net_pins $block] script {name -} {expr {$name in $swapped}}]]
 puts "ECO: [llength $swapped] txrd drivers swapped to $fast_driver"
