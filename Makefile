@@ -155,6 +155,7 @@ top_place_setup = '$(top_setup)@SYNTHESIS,TIMING,FLOORPLAN,PLACEMENT'
 top_cts_setup = '$(top_setup)@SYNTHESIS,TIMING,FLOORPLAN,SCAN,CLOCK TREE'
 top_route_setup = '$(top_setup)@SYNTHESIS,TIMING,CLOCK TREE,ROUTING,FINISH'
 top_eco_setup = '$(top_setup)@SYNTHESIS,TIMING,SCAN,CLOCK TREE,ROUTING,FINISH'
+top_finish_setup = '$(top_setup)@SYNTHESIS,TIMING,CLOCK TREE,ROUTING,FINISH,FILL AFTER THE ECO'
 top_partitions = ulrx_lane ulrx_merge
 top_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/7_views_$(corner).stamp))
 top_early_views = $(foreach partition,$(top_partitions),$(foreach corner,$(view_corners),$(BUILD)/$(partition)/5_4_early_views_$(corner).stamp))
@@ -223,8 +224,8 @@ top-eco: top-route
 top_routed = $(call routed,$(top))
 top-final: $(if $(filter $(top),$(ECO_BLOCKS)),top-eco,top-route) handoff
 	$(top_late_env) $(STAGE) $(top_build) 6_1_finish 6_final.odb \
-	  $(top_build)/$(word 1,$(top_routed)).stamp $(top_views) $(corners) $(top_route_setup) flow/$(top)/port_reference.tcl flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
-	  -- env ROUTED_DB=$(word 2,$(top_routed)) $(OPENROAD) flow/finish.tcl
+	  $(top_build)/$(word 1,$(top_routed)).stamp $(top_views) $(corners) $(top_finish_setup) flow/$(top)/port_reference.tcl flow/$(top)/finish.tcl flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
+	  -- env ROUTED_DB=$(word 2,$(top_routed)) $(OPENROAD) flow/$(top)/finish.tcl
 	$(top_late_env) $(STAGE) $(top_build) 6_2_gds 6_final.gds \
 	  $(top_build)/6_1_finish.stamp flow/gds.py $(foreach partition,$(top_partitions),$(BUILD)/$(partition)/6_2_gds.stamp) \
 	  -- $(PYTHON_EXE) flow/gds.py $(top) $(top_build)/6_final.def $(top_build)/6_final.gds $(top_gds)

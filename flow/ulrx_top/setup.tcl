@@ -106,3 +106,11 @@ set eco_corners {SS TT FF}
 
 # FINISH
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# FILL AFTER THE ECO
+# The ECO's SLVT cells need fillers of their own implant beside them
+# (DPL-0050 in run top-route-21). Only the finishing stage adds them, so the
+# earlier stages read this section without effect.
+if {[info exists finish_stage]} {
+  lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

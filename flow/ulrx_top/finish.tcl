@@ -1,0 +1,2 @@
+set finish_stage 1
+source flow/finish.tcl
