@@ -106,7 +106,6 @@ set eco_corners {SS TT FF}
 
 # FINISH
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-
 # FILL AFTER THE ECO
 # The ECO's SLVT cells need fillers of their own implant beside them
 # (DPL-0050 in run top-route-21). Only the finishing stage adds them, so the
