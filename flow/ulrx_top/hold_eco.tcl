@@ -1,0 +1,150 @@
+set eco_stage 1
+source flow/corners.tcl
+
+read_db $build/5_eco.odb
+foreach repair_corner $repair_corners {
+  read_spef -corner $repair_corner $build/5_eco.spef
+}
+set ::clock_tree_built 1
+set ::port_references_per_corner 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage 5_4_hold_before
+source flow/report.tcl
+report_corners 5_4_hold_before
+
+# HOLD ENDPOINTS
+# The ECO repairs hold to its margin, and its reroute of every net then moves
+# clock and data wires alike. In run top-route-21 sign-off read -0.7 ps at FF
+# on a scan input and -0.3 ps at SS on a txrd_out flop after the ECO had left
+# both at 10 ps. An endpoint under this stage's margin at any corner, with
+# ample setup slack, gets delay buffers at its pin, and only the nets around
+# them are routed again.
+set touch_margin 5.0                ;# ps
+set hold_buffer BUFx2_ASAP7_75t_L
+set hold_setup_floor 100            ;# ps
+set hold_endpoints {}
+foreach repair_corner $repair_corners {
+  foreach path [find_timing_paths -corner $repair_corner -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $touch_margin] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set slack [sta::time_sta_ui [$path slack]]
+    if {![dict exists $hold_endpoints $name] || $slack < [dict get $hold_endpoints $name]} {
+      dict set hold_endpoints $name $slack
+    }
+  }
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
+set hold_fixes 0
+set reroute {}
+dict for {endpoint hold_slack} $hold_endpoints {
+  set pin [get_pins $endpoint]
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $hold_setup_floor} {
+    puts [format "hold ECO: %s keeps hold slack %.1f ps, setup slack %.1f ps" $endpoint $hold_slack $setup_slack]
+    continue
+  }
+  dict set reroute [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+  set buffers [expr {int(($touch_margin - $hold_slack) / 10.0) + 1}]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  for {set index 0} {$index < $buffers} {incr index} {
+    set name hold_touch_[incr hold_fixes]
+    insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name $name \
+      -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict set reroute ${name}_net 1
+  }
+  puts [format "hold ECO: %s, hold slack %.1f ps, setup slack %.1f ps, %d delay buffers" $endpoint $hold_slack \
+    $setup_slack $buffers]
+}
+puts "hold ECO: $hold_fixes delay buffers"
+
+# PLACEMENT
+# The new buffers join their fences, the decaps and fillers under and beside
+# them are taken out, and every other cell stays where it is.
+source flow/ulrx_top/fences.tcl
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+join_fences $new_cells
+set window [expr {round(4.0 * $dbu)}]
+set rows [expr {round(0.6 * $dbu)}]
+set cleared 0
+foreach spacer [$block getInsts] {
+  if {[[$spacer getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$spacer getBBox]
+  foreach cell $new_cells {
+    lassign [$cell getLocation] x y
+    if {[$box xMax] >= $x - $window && [$box xMin] <= $x + $window && [$box yMax] >= $y - $rows && [$box yMin] <= $y + $rows} {
+      odb::dbInst_destroy $spacer
+      incr cleared
+      break
+    }
+  }
+}
+puts "hold ECO: $cleared decaps and fillers taken out"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# REROUTE
+# The nets of the new buffers, and every net of a cell that abuts one, whose
+# pin access the new cell can block.
+set reach [expr {round(0.5 * $dbu)}]
+foreach cell $new_cells {
+  set box [$cell getBBox]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock] || [[$other getMaster] isFiller]} {
+      continue
+    }
+    set neighbour [$other getBBox]
+    if {[$neighbour yMin] != [$box yMin] || [$neighbour xMax] + $reach < [$box xMin] || [$neighbour xMin] - $reach > [$box xMax]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+        dict set reroute [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $reroute] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "hold ECO: [dict size $reroute] nets to route"
+global_route -end_incremental -congestion_report_file $build/reports/5_4_hold.congestion.rpt
+detailed_route -output_drc $build/reports/5_4_hold.drc.rpt -verbose 1
+check_antennas -report_file $build/reports/5_4_hold.antenna.rpt
+write_db $build/5_hold.odb
