@@ -52,7 +52,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
 set hold_fixes 0
-set reroute {}
 dict for {endpoint hold_slack} $hold_endpoints {
   set pin [get_pins $endpoint]
   set setup_slack [get_property $pin slack_max]
@@ -60,14 +59,12 @@ dict for {endpoint hold_slack} $hold_endpoints {
     puts [format "hold ECO: %s keeps hold slack %.1f ps, setup slack %.1f ps" $endpoint $hold_slack $setup_slack]
     continue
   }
-  dict set reroute [[[sta::sta_to_db_pin $pin] getNet] getName] 1
   set buffers [expr {int(($touch_margin - $hold_slack) / 10.0) + 1}]
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
   for {set index 0} {$index < $buffers} {incr index} {
     set name hold_touch_[incr hold_fixes]
     insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name $name \
       -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    dict set reroute ${name}_net 1
   }
   puts [format "hold ECO: %s, hold slack %.1f ps, setup slack %.1f ps, %d delay buffers" $endpoint $hold_slack \
     $setup_slack $buffers]
@@ -119,8 +116,14 @@ check_placement
 # REROUTE
 # The nets of the new buffers, and every net of a cell that abuts one, whose
 # pin access the new cell can block.
+set reroute {}
 set reach [expr {round(0.5 * $dbu)}]
 foreach cell $new_cells {
+  foreach iterm [$cell getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      dict set reroute [[$iterm getNet] getName] 1
+    }
+  }
   set box [$cell getBBox]
   foreach other [$block getInsts] {
     if {[[$other getMaster] isBlock] || [[$other getMaster] isFiller]} {
