@@ -148,6 +148,29 @@ foreach name [dict keys $reroute] {
 }
 puts "hold ECO: [dict size $reroute] nets to route"
 global_route -end_incremental -congestion_report_file $build/reports/5_4_hold.congestion.rpt
-detailed_route -output_drc $build/reports/5_4_hold.drc.rpt -verbose 1
+
+# A pin without an access point stops the router, on nets that were not
+# touched too (DRT-1231 on a scan enable pin in run top-route-21). That pin's
+# net loses its wires and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  set log $build/reports/5_4_hold.route_$attempt.log
+  set status [catch {tee -file $log "detailed_route -output_drc $build/reports/5_4_hold.drc.rpt -verbose 1"} message]
+  if {!$status} {
+    break
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error "detailed route, attempt $attempt: $message"
+  }
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "hold ECO: $pin has no access point, [$net getName] routed again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 check_antennas -report_file $build/reports/5_4_hold.antenna.rpt
 write_db $build/5_hold.odb
