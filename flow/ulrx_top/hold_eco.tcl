@@ -172,5 +172,37 @@ for {set attempt 1} {1} {incr attempt} {
     odb::dbWire_destroy $wire
   }
 }
+
+# MARKERS LEFT
+# The nets named in a router marker lose their wires and are routed again
+# from fresh guides. Five shorts among the west region's wires stayed through
+# every pass of the first route (run top-route-21).
+for {set round 1} {$round <= 3} {incr round} {
+  set file [open $build/reports/5_4_hold.drc.rpt]
+  set marked {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the router's marker names $name, which is not a net"
+    }
+    if {![$net isSpecial] && ![$net isDoNotTouch]} {
+      dict set marked $name 1
+    }
+  }
+  close $file
+  if {![dict size $marked]} {
+    break
+  }
+  puts "hold ECO: round $round, [dict size $marked] nets with a router marker routed again"
+  global_route -start_incremental
+  foreach name [dict keys $marked] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/5_4_hold.congestion.rpt
+  detailed_route -output_drc $build/reports/5_4_hold.drc.rpt -verbose 1
+}
 check_antennas -report_file $build/reports/5_4_hold.antenna.rpt
 write_db $build/5_hold.odb
