@@ -151,10 +151,11 @@ global_route -end_incremental -congestion_report_file $build/reports/5_4_hold.co
 
 # A pin without an access point stops the router, on nets that were not
 # touched too (DRT-1231 on a scan enable pin in run top-route-21). That pin's
-# net loses its wires and the route is run again.
+# net loses its wires and the route is run again. The first route stops after
+# 20 passes, since the markers it leaves are routed again below.
 for {set attempt 1} {1} {incr attempt} {
   set log $build/reports/5_4_hold.route_$attempt.log
-  set status [catch {tee -file $log "detailed_route -output_drc $build/reports/5_4_hold.drc.rpt -verbose 1"} message]
+  set status [catch {tee -file $log "detailed_route -output_drc $build/reports/5_4_hold.drc.rpt -droute_end_iter 20 -verbose 1"} message]
   if {!$status} {
     break
   }
@@ -174,26 +175,43 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # MARKERS LEFT
-# The nets named in a router marker lose their wires and are routed again
-# from fresh guides. Five shorts among the west region's wires stayed through
-# every pass of the first route (run top-route-21).
+# The wires around a router marker are routed again from fresh guides, over a
+# window that grows with each round. Five shorts beside the new scan-input
+# buffer in the dense west region stayed through every pass of the first route
+# and through a round with only the marked nets (run top-route-21).
 for {set round 1} {$round <= 3} {incr round} {
   set file [open $build/reports/5_4_hold.drc.rpt]
-  set marked {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "the router's marker names $name, which is not a net"
-    }
-    if {![$net isSpecial] && ![$net isDoNotTouch]} {
-      dict set marked $name 1
-    }
-  }
+  set text [read $file]
   close $file
-  if {![dict size $marked]} {
+  set reach [expr {round(3.0 * $round * $dbu)}]
+  set windows {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend windows [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+  }
+  if {[regexp -all {violation type} $text] != [llength $windows]} {
+    error "the router's marker file $build/reports/5_4_hold.drc.rpt has a marker without a box"
+  }
+  if {![llength $windows]} {
     break
   }
-  puts "hold ECO: round $round, [dict size $marked] nets with a router marker routed again"
+  set marked {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1 || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+          dict set marked [$net getName] 1
+        }
+      }
+    }
+  }
+  puts "hold ECO: round $round, [llength $windows] markers, [dict size $marked] nets within [expr {3 * $round}] um routed again"
   global_route -start_incremental
   foreach name [dict keys $marked] {
     set wire [[$block findNet $name] getWire]
