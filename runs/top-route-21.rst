@@ -68,3 +68,16 @@ The repair reached +10.2 ps of setup before the reroute (37 cells swapped to SLV
    flat timing func SS: setup WNS 2.7 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -0.3 ps, TNS -0.3 ps, 1 failing endpoints: FAIL
 
 Every other check of top-signoff-12 passed, electrical included. Both hold endpoints had 10 ps of slack before the ECO's reroute of every net, which moves clock and data wires alike.
+
+Hold stage trial (top-hold-21)
+------------------------------
+
+A stage after the ECO (commits af9fb86 to bac7ee2 in the history) read the ECO database with its own extraction, put a BUFx2 at every hold endpoint under 5 ps with 100 ps of setup slack, and routed only the nets around the new cells. It found four endpoints (``txrd_out[538]``, ``[540]``, ``[541]`` and ``open_count[121]_reg/SI``). The route of the 16 nets stopped once on a pin without an access point (``DRT-1231`` on a scan enable pin) and then ended with five shorts beside the scan-input buffer in the dense west region:
+
+::
+
+   violation type: Short
+           srcs: net:_07042_ net:_07046_
+           bbox = (9.3600, 95.7480) - (9.3840, 95.8440) on Layer M5
+
+``_07042_`` is the net from ``main_word[37]_reg/QN`` to the buffered scan input. The same five markers stayed through 20 passes, through a round with only the marked nets, and through rounds with every net within 3 um (1,157 nets) and 6 um (2,721 nets) of a marker routed again. The stage was taken out again, and the top finishes from the ECO database. The hold misses stay open in ``signoff/pending``. A fix must either keep the ECO's hold margin through its reroute, or buffer the scan input away from the west region's M5 tracks.
