@@ -81,3 +81,8 @@ A stage after the ECO (commits af9fb86 to bac7ee2 in the history) read the ECO d
            bbox = (9.3600, 95.7480) - (9.3840, 95.8440) on Layer M5
 
 ``_07042_`` is the net from ``main_word[37]_reg/QN`` to the buffered scan input. The same five markers stayed through 20 passes, through a round with only the marked nets, and through rounds with every net within 3 um (1,157 nets) and 6 um (2,721 nets) of a marker routed again. The stage was taken out again, and the top finishes from the ECO database. The hold misses stay open in ``signoff/pending``. A fix must either keep the ECO's hold margin through its reroute, or buffer the scan input away from the west region's M5 tracks.
+
+Final database
+--------------
+
+With the hold stage out, ``make top-views`` finished the top again from the ECO database at 067677e. Sign-off of it (top-signoff-13) gives ``SIGNOFF OPEN``: 28 checks pass and slack stays open on the two hold endpoints above, with the figures of top-signoff-12. Flat timing (flat-timing-12) repeats flat-timing-11. The targets script (targets-16), the IR share (1.75% on VDD and 1.81% on VSS with the worse partition, against 3%), the scan shift simulation (scan-shift-10) and the bus-plan check (bus-plan-8, layer rule failing as in bus-plan-6) ran on this database.
