@@ -53,7 +53,7 @@ The repair reached +10.2 ps of setup before the reroute (37 cells swapped to SLV
      - +2.7 ps
    * - flat hold
      - +1.3 ps at FF
-     - -0.7 ps at FF, -0.3 ps at SS, one endpoint (``open_count[121]_reg/SI``)
+     - -0.7 ps at FF (``open_count[121]_reg/SI``), -0.3 ps at SS (``txrd_out[540]_reg/D``)
    * - SLVT share of the top
      - 0%
      - 0.5% (172 of 32,041 cells)

@@ -4,14 +4,14 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-21, 10cbff4)](doc/images/ulrx_top_route21.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). The lane and the merge are signed off at this RTL: lane-signoff-13 (lane-route-10, rebuilt with an identical netlist) and merge-signoff-17 on merge-route-15 (f4adf18, setup +16.2 ps, hold +8.4 ps). The top was last built with SLVT cells allowed in its ECO only, the earlier stages' hold buffers taken off the merge's ready and page inputs ahead of the ECO's hold repair, and the drivers of held txrd wires near the slew limit swapped to SLVT (run top-route-21, 10cbff4). Its sign-off (top-signoff-13, 067677e) meets setup at every corner (+5.8 ps at SS) and every other check, and misses hold on two endpoints by 0.7 ps at FF (`u_dispatch_table.open_count[121]_reg/SI`) and 0.3 ps at SS (`txrd_out[540]_reg/D`). Flat timing (flat-timing-12) meets setup in both modes (+2.7 ps at SS) and misses hold on the first of those endpoints. A hold stage after the ECO found both, but its route left five shorts in the west region and was taken out again (trial top-hold-21). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). The lane and the merge are signed off at this RTL: lane-signoff-13 (lane-route-10, rebuilt with an identical netlist) and merge-signoff-17 on merge-route-15 (f4adf18, setup +16.2 ps, hold +8.4 ps). The top was last built with SLVT cells allowed in its ECO only, the earlier stages' hold buffers taken off the merge's ready and page inputs ahead of the ECO's hold repair, and the drivers of held txrd wires near the slew limit swapped to SLVT (run top-route-21, 10cbff4). Its sign-off (top-signoff-13, 067677e) meets setup at every corner (+5.8 ps at SS) and every other check, and misses hold on two endpoints by 0.7 ps at FF (`u_dispatch_table.open_count[121]_reg/SI`) and 0.3 ps at SS (`txrd_out[540]_reg/D`). Flat timing (flat-timing-12) meets setup in both modes (+2.7 ps at SS) and misses hold on the same two endpoints. A hold stage after the ECO found both, but its route left five shorts in the west region and was taken out again (trial top-hold-21). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge +16.2 ps; top +5.8 ps at SS, +152.8 ps at TT and +224.1 ps at FF; flat +2.7 ps at SS | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-13 067677e, flat-timing-12 067677e |
-| hold at FF | >= 0 | lane +6.6 ps; merge +8.4 ps; top -0.7 ps at FF on one scan input and -0.3 ps at SS on one `txrd_out` flop, +0.1 ps at TT; flat -0.7 ps at FF and -0.3 ps at SS on the scan input, in both modes | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-13 067677e, flat-timing-12 067677e |
+| hold at FF | >= 0 | lane +6.6 ps; merge +8.4 ps; top -0.7 ps at FF on one scan input and -0.3 ps at SS on one `txrd_out` flop, +0.1 ps at TT; flat -0.7 ps at FF on the scan input and -0.3 ps at SS on the same `txrd_out` flop, in both modes | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-13 067677e, flat-timing-12 067677e |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane and merge pass setup and hold in both modes at SS, TT and FF; the top meets setup in both modes and misses hold in both on the two endpoints above; every chain of the three levels shifts clean, 33,650 scan flops, none off a chain | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-13 067677e, scan-shift-10 067677e |
@@ -52,7 +52,7 @@ Closed at this commit:
 Open, each with its figure in `signoff/pending`:
 
 - the top (runs top-route-21 and top-signoff-13, 067677e): hold -0.7 ps at FF on `u_dispatch_table.open_count[121]_reg/SI` (a scan input, with 836 ps of setup slack) and -0.3 ps at SS on `txrd_out[540]_reg/D`. The ECO had left both at 10 ps, and its reroute of every net took it back. Setup, electrical, routing, LVS, DRC, IR drop and levels pass. A hold stage after the ECO buffered both, but its route left five shorts beside the scan-input buffer in the west region (trial top-hold-21)
-- flat timing (run flat-timing-12, 067677e): hold -0.7 ps at FF and -0.3 ps at SS on the same scan input in both modes; setup passes in both modes at SS and FF
+- flat timing (run flat-timing-12, 067677e): hold -0.7 ps at FF on the same scan input and -0.3 ps at SS on the same `txrd_out` flop, in both modes; setup passes in both modes at SS and FF
 - the bus plan's layer rule (run bus-plan-8, 067677e, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the top's clock skew of 171.9 ps over its own registers at SS (targets-16), with the stations early by design, and 40 ps between the PHY ingress and dispatch branches of the west group, against which the ECO's SLVT cells closed setup
 - the top's tree is balanced 33 ps after the partitions' registers by a figure measured on one build (`partition_clock_allowance`, flat-timing-9), not from the routed clock: the partitions' insertion is measured with the pin driven ideally and the top's clock wires are estimated on M5, and both moved after routing
