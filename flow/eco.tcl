@@ -88,6 +88,11 @@ set hold_args {}
 if {[info exists eco_hold_setup_margin]} {
   lappend hold_args -setup_margin $eco_hold_setup_margin
 }
+# A block may repair hold with a wider margin than its earlier stages, for the
+# moves of a full reroute.
+if {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 
 # HOLD ENDPOINTS LEFT
