@@ -88,11 +88,6 @@ set hold_args {}
 if {[info exists eco_hold_setup_margin]} {
   lappend hold_args -setup_margin $eco_hold_setup_margin
 }
-# A block may repair hold with a wider margin than its earlier stages, for the
-# moves of a full reroute.
-if {[info exists eco_hold_margin]} {
-  set hold_margin $eco_hold_margin
-}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 
 # HOLD ENDPOINTS LEFT
@@ -137,6 +132,47 @@ dict for {endpoint hold_slack} $hold_endpoints {
   puts [format "ECO: %s, hold slack %.1f ps, %d delay buffers" $endpoint $hold_slack $buffers]
 }
 puts "ECO: $hold_fixes delay buffers at hold endpoints left by the repair"
+
+# REGISTER INPUTS ON NETS THAT LOST LOADS
+# A net whose loads the repair moved behind a new buffer keeps the parasitics
+# read from the routed database, so its driver is still timed with the old
+# load. The top's repair moved 11 of 13 loads off
+# g_stream[2].u_phy_ingress.main_word[37]_reg/QN, the hold repair read 23.7 ps
+# at the scan input left on it, and the extracted net gave -0.7 ps at FF (run
+# top-signoff-13). A block may have every flop input left on a net that lost
+# at least half of its loads delayed by one buffer, where setup slack is ample.
+if {[info exists eco_buffer_stale_loads] && $eco_buffer_stale_loads} {
+  set stale_fixes 0
+  dict for {name entries} [net_pins $block] {
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set loads_before [expr {[llength [dict get $before $name]] - 1}]
+    set loads_now [expr {[llength $entries] - 1}]
+    if {$loads_before < 4 || 2 * $loads_now > $loads_before} {
+      continue
+    }
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      set pin_name [[$iterm getMTerm] getName]
+      if {![[$inst getMaster] isSequential] || $pin_name ni {D SI}} {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/$pin_name]
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack < $hold_setup_floor} {
+        puts [format "ECO: %s/%s on %s keeps its place, setup slack %.1f ps" [$inst getName] $pin_name $name $setup_slack]
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set buffer_name stale_load_[incr stale_fixes]
+      insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name $buffer_name \
+        -net_name ${buffer_name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      puts [format "ECO: %s/%s on %s (%d of %d loads left), one delay buffer" [$inst getName] $pin_name $name $loads_now $loads_before]
+    }
+  }
+  puts "ECO: $stale_fixes delay buffers at flop inputs on nets that lost loads"
+}
 
 # DRIVERS OF SLOW NETS
 # repair_design has no parasitics for the nets that it builds (EST-0027), and
@@ -316,7 +352,12 @@ check_placement
 # REROUTE
 # A net is routed again when its pins or cells changed, and so is every net of
 # a cell that abuts a new or resized one, whose pin access the new cell can
-# block (DRT-1231 in run merge-eco-2).
+# block (DRT-1231 in run merge-eco-2). A net held with dont_touch is not,
+# since its wires are the plan's. In the top a new cell beside
+# txrd_arrival_540 had txrd_middle[540] routed again, its extracted load fell
+# from 51.6 to 21.4 fF, and txrd_out[540] lost 49 ps of hold (run
+# top-signoff-13). Should such a pin lose its access, the router's retry below
+# routes the net again.
 set after [net_pins $block]
 set reroute {}
 dict for {name entries} $after {
@@ -341,7 +382,7 @@ foreach cell $new_cells {
       continue
     }
     foreach iterm [$neighbour getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
         dict set reroute [[$iterm getNet] getName] 1
       }
     }

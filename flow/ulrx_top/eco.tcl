@@ -36,12 +36,8 @@ set eco_setup_margin 10
 # 325.1 ps on the new ones, over the limit of 320 (run top-signoff-9).
 set eco_slew_margin 15
 
-# The reroute took 10.7 ps of hold from a scan input at FF and 10.3 ps from
-# txrd_out[540] at SS, both repaired to the 10 ps margin (run top-signoff-13).
-# Hold is repaired to twice that, and no hold buffer may bring a path under
-# the setup margin.
-set eco_hold_margin 20
-set eco_hold_setup_margin $eco_setup_margin
+# STALE LOADS
+set eco_buffer_stale_loads 1
 
 # READY AND PAGE INPUTS
 # Hold buffers from the earlier stages come off the ready and page inputs of
