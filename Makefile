@@ -221,20 +221,8 @@ top-eco: top-route
 	  constraints/$(top).func.sdc \
 	  -- $(early) $(OPENROAD) flow/eco.tcl
 
-# After the ECO's reroute of every net, hold endpoints left under a small
-# margin get delay buffers, and only the nets around them are routed again.
-.PHONY: top-hold
-top-hold: top-eco
-	$(top_late_env) $(STAGE) $(top_build) 5_4_extract 5_eco.spef \
-	  $(top_build)/5_3_eco.stamp $(load) flow/$(top)/extract_eco.tcl '$(top_setup)@TIMING' \
-	  -- $(early) $(OPENROAD) flow/$(top)/extract_eco.tcl
-	DESIGN=$(top) BUILD_DIR=$(top_build) THREADS=$(TOP_ECO_THREADS) $(STAGE) $(top_build) 5_4_hold 5_hold.odb \
-	  $(top_build)/5_4_extract.stamp $(corners) flow/$(top)/hold_eco.tcl flow/$(top)/fences.tcl flow/report.tcl $(top_eco_setup) flow/$(top)/port_reference.tcl \
-	  constraints/$(top).func.sdc \
-	  -- $(early) $(OPENROAD) flow/$(top)/hold_eco.tcl
-
-top_routed = $(if $(filter $(top),$(ECO_BLOCKS)),5_4_hold 5_hold.odb,5_2_route 5_route.odb)
-top-final: $(if $(filter $(top),$(ECO_BLOCKS)),top-hold,top-route) handoff
+top_routed = $(call routed,$(top))
+top-final: $(if $(filter $(top),$(ECO_BLOCKS)),top-eco,top-route) handoff
 	$(top_late_env) $(STAGE) $(top_build) 6_1_finish 6_final.odb \
 	  $(top_build)/$(word 1,$(top_routed)).stamp $(top_views) $(corners) $(top_finish_setup) flow/$(top)/port_reference.tcl flow/$(top)/finish.tcl flow/finish.tcl flow/report.tcl constraints/$(top).func.sdc \
 	  -- env ROUTED_DB=$(word 2,$(top_routed)) $(OPENROAD) flow/$(top)/finish.tcl
