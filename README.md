@@ -2,30 +2,30 @@
 
 SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It takes the PSDU words of a trigger-based PPDU from the four decoder clusters of the PHY, steers each user to one of four de-aggregation lanes, splits every A-MPDU into MPDUs, checks delimiters and FCS, parses the MAC header and writes each MPDU into the shared buffer with its descriptors. It keeps the block-ack scoreboards of 64 sessions and the last buffer-status report of each station, and it carries the transmit path's 544-bit read-data bus from its north edge to its south edge. It is written in SystemVerilog and built in ASAP7 for 1.0 GHz at SS, as a top (`ulrx_top`) holding four hardened lanes (`ulrx_lane`) and one hardened merge partition (`ulrx_merge`).
 
-![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-21, 10cbff4)](doc/images/ulrx_top_route21.png)
+![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-22, 7381c55)](doc/images/ulrx_top_route22.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). The lane and the merge are signed off at this RTL: lane-signoff-13 (lane-route-10, rebuilt with an identical netlist) and merge-signoff-17 on merge-route-15 (f4adf18, setup +16.2 ps, hold +8.4 ps). The top was last built with SLVT cells allowed in its ECO only, the earlier stages' hold buffers taken off the merge's ready and page inputs ahead of the ECO's hold repair, and the drivers of held txrd wires near the slew limit swapped to SLVT (run top-route-21, 10cbff4). Its sign-off (top-signoff-13, 067677e) meets setup at every corner (+5.8 ps at SS) and every other check, and misses hold on two endpoints by 0.7 ps at FF (`u_dispatch_table.open_count[121]_reg/SI`) and 0.3 ps at SS (`txrd_out[540]_reg/D`). Flat timing (flat-timing-12) meets setup in both modes (+2.7 ps at SS) and misses hold on the same two endpoints. A hold stage after the ECO found both, but its route left five shorts in the west region and was taken out again (trial top-hold-21). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). Every level was last built from an empty build folder on a new machine, and the partitions repeat their earlier figures: the lane and the merge are signed off at this RTL (lane-signoff-14 on lane-route-10c and merge-signoff-18 on merge-route-15a, a280936, `SIGNOFF PASS`). The top's ECO now delays flop inputs left on nets whose loads its repair moved, which closed the scan input that missed hold in top-route-21 (run top-route-22, 7381c55). Its sign-off (top-signoff-14, 49e4a08) meets setup at every corner (+11.7 ps at SS) and every other check, and misses hold at SS and TT on two `txrd_out` flops at the east end of the bus, by 4.6 ps on `txrd_out[538]_reg/D` and 0.9 ps on `txrd_out[540]_reg/D` at SS. The ECO's reroute changes the extracted load of those held txrd wires by up to 30 fF, so its hold repair cannot see what its own route gives. The best hold figure of the top is still -0.7 ps (top-route-21, top-signoff-13). Flat timing (flat-timing-13) meets setup in both modes (+1.0 ps at SS) and misses hold on the same two endpoints. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge +16.2 ps; top +5.8 ps at SS, +152.8 ps at TT and +224.1 ps at FF; flat +2.7 ps at SS | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-13 067677e, flat-timing-12 067677e |
-| hold at FF | >= 0 | lane +6.6 ps; merge +8.4 ps; top -0.7 ps at FF on one scan input and -0.3 ps at SS on one `txrd_out` flop, +0.1 ps at TT; flat -0.7 ps at FF on the scan input and -0.3 ps at SS on the same `txrd_out` flop, in both modes | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-13 067677e, flat-timing-12 067677e |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge +16.2 ps; top +11.7 ps at SS, +152.1 ps at TT and +223.1 ps at FF; flat +1.0 ps at SS | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
+| hold at FF | >= 0 | lane +6.6 ps; merge +8.4 ps; top +0.9 ps at FF, -2.0 ps at TT and -4.6 ps at SS on `txrd_out[538]` (best figure -0.7 ps in top-signoff-13); flat +0.9 ps at FF and -4.6 ps at SS on the same flop, in both modes | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
-| modes | func and 100 MHz shift, full scan, clock gating | lane and merge pass setup and hold in both modes at SS, TT and FF; the top meets setup in both modes and misses hold in both on the two endpoints above; every chain of the three levels shifts clean, 33,650 scan flops, none off a chain | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-13 067677e, scan-shift-10 067677e |
-| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane and merge pass their port-register skew and budgets, the merge with 615 ps of its inputs' cycle on the ready and page inputs; the top's port registers lie within 29.7 ps of its mean at SS and its port budgets pass; flat timing meets setup on every port | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-13 067677e, flat-timing-12 067677e |
-| utilization | lanes 54%, merge 52% | lane 54.4%; merge 51.1% | targets-15 367b2f6 |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6 with no router marker; top routed on M2-M7 with no router marker; the bus plan's layer rule fails on every lane bus and on 68 of 548 txrd nets | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-13 067677e, bus-plan-8 067677e |
-| SLVT share | at most 28% of cells | lane 0%, merge 0%, top 0.5% (172 of 32,041 cells, from its ECO) | targets-15 367b2f6, targets-16 067677e |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.45% (VDD) and 0.86% (VSS); merge 0.57% and 0.45%; top 1.18% (worst rail) within its 2.0% share; top plus the worse partition 1.75% (VDD) and 1.81% (VSS) against 3% | lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18, top-signoff-13 067677e, targets-16 067677e |
+| modes | func and 100 MHz shift, full scan, clock gating | lane and merge pass setup and hold in both modes at SS, TT and FF; the top meets setup in both modes and misses hold in both on the two endpoints above; every chain of the three levels shifts clean, 33,650 scan flops, none off a chain | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, scan-shift-11 49e4a08 |
+| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane and merge pass their port-register skew and budgets, the merge with 615 ps of its inputs' cycle on the ready and page inputs; the top's port registers lie within 29.7 ps of its mean at SS and its port budgets pass; flat timing meets setup on every port | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
+| utilization | lanes 54%, merge 52% | lane 54.4%; merge 51.1% | targets-17 49e4a08 |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6 with no router marker; top routed on M2-M7 with no router marker; the bus plan's layer rule fails on every lane bus and on 63 of 548 txrd nets | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, bus-plan-9 49e4a08 |
+| SLVT share | at most 28% of cells | lane 0%, merge 0%, top 0.5% (172 of 32,047 cells, from its ECO) | targets-17 49e4a08 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.45% (VDD) and 0.86% (VSS); merge 0.57% and 0.45%; top 1.18% (worst rail) within its 2.0% share; top plus the worse partition 1.75% (VDD) and 1.80% (VSS) against 3% | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, targets-17 49e4a08 |
 | input rate (workload) | at least 95% | 100% | rtl-freeze-1 96af347 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 96af347 |
-| staging read to write port | at most 8 cycles | 3 cycles | latency-5 367b2f6 |
-| credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-5 367b2f6 |
-| coverage | 90% of lines and branches | top bench 99.8% and 99.8%; lane 100% and 100%; merge 99.6% and 99.4%, the two lines and the branch left in the block-ack engine | top-signoff-13 067677e, lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18 |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | top-signoff-13 067677e, lane-signoff-13 c0b1c6e, merge-signoff-17 f4adf18 |
+| staging read to write port | at most 8 cycles | 3 cycles | latency-6 b20c189 |
+| credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-6 b20c189 |
+| coverage | 90% of lines and branches | top bench 99.8% and 99.8%; lane 100% and 100%; merge 99.6% and 99.4%, the two lines and the branch left in the block-ack engine | top-signoff-14 49e4a08, lane-signoff-14 a280936, merge-signoff-18 a280936 |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | top-signoff-14 49e4a08, lane-signoff-14 a280936, merge-signoff-18 a280936 |
 | cells | about 120,000 as placed | lane 22,660 routed (x 4), merge 26,303 routed, top 37,874 at global route with 6,529 taps: about 154,000 | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-6 f08379e |
 
 The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 433.2 x 202.0 um, derived in the specification from the synthesized areas of the frozen RTL and the merge's 20% allowance (section Outline as built; merge floorplan of run merge-route-10, 4948e6b). The top was last built at 429.3 um wide (run top-route-6), before the merge's outline grew.
@@ -38,7 +38,7 @@ Closed at this commit:
 - reference model, directed cases and their generator (`model/`, `tests/cases/`)
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
 - RTL of all three levels, frozen at 96af347, with three later changes in the merge for setup misses in its reports (specification, section RTL freeze); the sign-off bench, coverage and mutants pass at every level on it (runs lane-signoff-12, merge-signoff-15, top-signoff-9)
-- latency bench, four-state Icarus run and Murphi models on the frozen RTL (run latency-5, 367b2f6), scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-10, 067677e), and gate-level runs of the synthesized partitions from random starts; each own check fails on its faulty inputs (run check-faults-1, cf0f381)
+- latency bench, four-state Icarus run and Murphi models on the frozen RTL (run latency-6, b20c189), scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-11, 49e4a08), and gate-level runs of the synthesized partitions from random starts; each own check fails on its faulty inputs (run check-faults-1, cf0f381)
 - the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-10, 8acb840, from an empty build folder, and lane-signoff-13, c0b1c6e, at this RTL)
 - the merge: a whole sign-off run that passes (`SIGNOFF PASS`, run merge-signoff-17 on merge-route-15, f4adf18)
 - the top's ECO with every net routed again from its guides, which converges where the partial reroute stalled (runs top-eco-18 and top-route-18)
@@ -51,10 +51,10 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top (runs top-route-21 and top-signoff-13, 067677e): hold -0.7 ps at FF on `u_dispatch_table.open_count[121]_reg/SI` (a scan input, with 836 ps of setup slack) and -0.3 ps at SS on `txrd_out[540]_reg/D`. The ECO had left both at 10 ps, and its reroute of every net took it back. Setup, electrical, routing, LVS, DRC, IR drop and levels pass. A hold stage after the ECO buffered both, but its route left five shorts beside the scan-input buffer in the west region (trial top-hold-21)
-- flat timing (run flat-timing-12, 067677e): hold -0.7 ps at FF on the same scan input and -0.3 ps at SS on the same `txrd_out` flop, in both modes; setup passes in both modes at SS and FF
-- the bus plan's layer rule (run bus-plan-8, 067677e, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
-- the top's clock skew of 171.9 ps over its own registers at SS (targets-16), with the stations early by design, and 40 ps between the PHY ingress and dispatch branches of the west group, against which the ECO's SLVT cells closed setup
+- the top (runs top-route-22 and top-signoff-14, 49e4a08): hold -4.6 ps at SS and -2.0 ps at TT on `txrd_out[538]_reg/D`, and -0.9 ps at SS on `txrd_out[540]_reg/D`, in both modes. The ECO times hold on the routed loads of the held txrd wires, and its reroute changed the loads of the bits at the east end of the bus by up to 30 fF. The best figure is -0.7 ps (top-route-21). Setup, electrical, routing, LVS, DRC, IR drop and levels pass. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). The next attempt is to keep the M7 tracks beside each txrd wire free of other nets from global route on
+- flat timing (run flat-timing-13, 49e4a08): hold -4.6 ps at SS on the same `txrd_out` flop and -0.9 ps on `txrd_out[540]`, in both modes; hold at FF and setup pass in both modes
+- the bus plan's layer rule (run bus-plan-9, 49e4a08, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
+- the top's clock skew of 172.3 ps over its own registers at SS (targets-17), with the stations early by design, and 40 ps between the PHY ingress and dispatch branches of the west group, against which the ECO's SLVT cells closed setup
 - the top's tree is balanced 33 ps after the partitions' registers by a figure measured on one build (`partition_clock_allowance`, flat-timing-9), not from the routed clock: the partitions' insertion is measured with the pin driven ideally and the top's clock wires are estimated on M5, and both moved after routing
 - the faults of design review rows R4-2, R4-4 and R4-6, and the top's FF timing model, whose minimum clock tree path lies above its maximum (Integration notes, section Hand-off views)
 - mutant survivors with no test: top 11, 20 and 94, merge 28 and 6, lane 4, 25 and 91, each of which either reaches no port, changes only what the Interface specification leaves free, or needs a ring access slower than the 200 MHz clock allows (run mutants-5)
