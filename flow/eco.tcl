@@ -134,13 +134,13 @@ dict for {endpoint hold_slack} $hold_endpoints {
 puts "ECO: $hold_fixes delay buffers at hold endpoints left by the repair"
 
 # REGISTER INPUTS ON NETS THAT LOST LOADS
-# A net whose loads the repair moved behind a new buffer keeps the parasitics
-# read from the routed database, so its driver is still timed with the old
-# load. The top's repair moved 11 of 13 loads off
-# g_stream[2].u_phy_ingress.main_word[37]_reg/QN, the hold repair read 23.7 ps
-# at the scan input left on it, and the extracted net gave -0.7 ps at FF (run
-# top-signoff-13). A block may have every flop input left on a net that lost
-# at least half of its loads delayed by one buffer, where setup slack is ample.
+# A flop input left on a net whose loads the repair moved behind a new buffer
+# can be timed too slow here. The top's repair moved 11 of 13 loads off
+# g_stream[2].u_phy_ingress.main_word[37]_reg/QN, the hold repair left the scan
+# input on it above its margin, and the extracted net gave -0.7 ps at FF (run
+# top-signoff-13), most likely because the net kept the routed database's
+# parasitics. A block may have every flop input left on a net that lost at
+# least half of its loads delayed by one buffer, where setup slack is ample.
 if {[info exists eco_buffer_stale_loads] && $eco_buffer_stale_loads} {
   set stale_fixes 0
   dict for {name entries} [net_pins $block] {

@@ -19,7 +19,7 @@ The incremental global route of 37,605 nets had not ended after 30 minutes on on
 Causes
 ------
 
-The ECO of top-route-21 was then run again in a copy of the build folder (top-route-21c, 4bb52dd), and both endpoints were timed on the routed database and on the finished one. Neither had been near the margin in the ECO's view.
+The ECO of top-route-21 was then run again in a copy of the build folder (top-route-21c, 4bb52dd), and both endpoints were timed on the routed database and on the finished one. Neither was under the margin in the ECO's view (``0 delay buffers at hold endpoints left by the repair``).
 
 .. list-table::
    :header-rows: 1
@@ -43,14 +43,14 @@ The ECO of top-route-21 was then run again in a copy of the build folder (top-ro
      - +48.8 ps
      - -0.3 ps
 
-* The ECO's setup repair moved 11 of the 13 loads of ``main_word[37]_reg/QN`` behind a new buffer and left the scan input on the flop's output. The net kept the parasitics of the routed database, so the hold repair timed the flop with its old load and saw 23.7 ps. The clock arrivals moved by less than 1 ps.
-* The txrd wires run on M7 with spare tracks between them. Their extracted load is about 21 fF alone and about 51 fF where another net takes the track beside them. The ECO's router moved 24 of the 544 held wires or their neighbours by more than 2 fF, and the four bits at the east end of the bus (``txrd_middle[538]`` to ``[541]``) lost about 30 fF each.
+* The ECO's setup repair moved 11 of the 13 loads of ``main_word[37]_reg/QN`` behind a new buffer and left the scan input on the flop's output. The hold repair left that endpoint above its 10 ps margin, although the extracted net gives -0.7 ps, so it timed the flop with a load that the net no longer has. We take the cause to be the routed database's parasitics kept on the net, which was not read from the tool. The clock arrivals moved by less than 1 ps.
+* The txrd wires run on M7 with spare tracks between them. Their extracted loads fall into two groups, about 21 to 25 fF and about 51 fF, which we take to be wires without and with another net on a track beside them. That reading was not checked wire by wire. The ECO's reroute changed the load of 24 of the 544 held wires by more than 2 fF, and the bits at the east end of the bus (``txrd_middle[538]`` to ``[541]``) lost 26 to 30 fF each. The router moved the held wires themselves too (``txrd_middle[540]`` ran 192.3 um on M7 before and 189.9 um after), although the ECO does not take their wires off.
 
 Changes
 -------
 
 * The ECO delays every flop input (D or SI) that is left on a net that lost at least half of its loads by one BUFx2, where setup slack is 100 ps or more (``eco_buffer_stale_loads``, set by the top). In this run it buffered six scan inputs in the west region, ``open_count[121]_reg/SI`` among them.
-* The ECO no longer routes a held (dont_touch) net again because a new cell lands beside one of its cells. This kept 74 nets from the script's reroute, but the detailed router still moved the txrd wires at the east end of the bus (``txrd_middle[540]`` ran 192.3 um on M7 before and 189.9 um after).
+* The ECO no longer routes a held (dont_touch) net again because a new cell lands beside one of its cells. This kept 74 nets from the script's reroute, but the detailed router still moved the txrd wires at the east end of the bus, and the loads changed as before.
 
 Results
 -------
@@ -131,6 +131,6 @@ What stays open
 ---------------
 
 * Hold on ``txrd_out[538]`` and ``[540]`` (-4.6 and -0.9 ps at SS). The best hold figure of the top is still that of top-route-21 (-0.7 ps), which was reached by the ECO without the two new rules.
-* The bits at the east end of the txrd bus border spare M7 tracks that other nets take, so their loads depend on the router's choices in every reroute. A fix must hold those loads steady, for example by keeping the M7 tracks beside each txrd wire free of other nets from global route on, so that the ECO's hold repair sees the loads that its reroute gives.
+* The loads of the held txrd wires depend on the router's choices in every reroute. A fix must hold them steady, for example by keeping the M7 tracks beside each txrd wire free of other nets from global route on, so that the ECO's hold repair sees the loads that its reroute gives. This was reasoned from the figures above and has not been tried.
 * The hold stage after the ECO failed twice on pin access far from its new cells, once in the west region (top-hold-21) and once on the scan-enable nets (top-hold-22).
 * The merge's ECO was not run again at 7381c55 (see above).

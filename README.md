@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-22, 7381c55)](doc/images/ulrx_top_route22.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). Every level was last built from an empty build folder on a new machine, and the partitions repeat their earlier figures: the lane and the merge are signed off at this RTL (lane-signoff-14 on lane-route-10c and merge-signoff-18 on merge-route-15a, a280936, `SIGNOFF PASS`). The top's ECO now delays flop inputs left on nets whose loads its repair moved, which closed the scan input that missed hold in top-route-21 (run top-route-22, 7381c55). Its sign-off (top-signoff-14, 49e4a08) meets setup at every corner (+11.7 ps at SS) and every other check, and misses hold at SS and TT on two `txrd_out` flops at the east end of the bus, by 4.6 ps on `txrd_out[538]_reg/D` and 0.9 ps on `txrd_out[540]_reg/D` at SS. The ECO's reroute changes the extracted load of those held txrd wires by up to 30 fF, so its hold repair cannot see what its own route gives. The best hold figure of the top is still -0.7 ps (top-route-21, top-signoff-13). Flat timing (flat-timing-13) meets setup in both modes (+1.0 ps at SS) and misses hold on the same two endpoints. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). Every level was last built from an empty build folder on a new machine, and the partitions repeat their earlier figures: the lane and the merge are signed off at this RTL (lane-signoff-14 on lane-route-10c and merge-signoff-18 on merge-route-15a, a280936, `SIGNOFF PASS`). The top's ECO now delays flop inputs left on nets whose loads its repair moved, which closed the scan input that missed hold in top-route-21 (run top-route-22, 7381c55). Its sign-off (top-signoff-14, 49e4a08) meets setup at every corner (+11.7 ps at SS) and every other check, and misses hold at SS and TT on two `txrd_out` flops at the east end of the bus, by 4.6 ps on `txrd_out[538]_reg/D` and 0.9 ps on `txrd_out[540]_reg/D` at SS. The ECO's reroute changed the extracted load of those held txrd wires by up to 30 fF, and its hold repair times the loads of the routed database. The best hold figure of the top is still -0.7 ps (top-route-21, top-signoff-13). Flat timing (flat-timing-13) meets setup in both modes (+1.0 ps at SS) and misses hold on the same two endpoints. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Closed at this commit:
 - reference model, directed cases and their generator (`model/`, `tests/cases/`)
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
 - RTL of all three levels, frozen at 96af347, with three later changes in the merge for setup misses in its reports (specification, section RTL freeze); the sign-off bench, coverage and mutants pass at every level on it (runs lane-signoff-12, merge-signoff-15, top-signoff-9)
-- latency bench, four-state Icarus run and Murphi models on the frozen RTL (run latency-6, b20c189), scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-11, 49e4a08), and gate-level runs of the synthesized partitions from random starts; each own check fails on its faulty inputs (run check-faults-1, cf0f381)
+- latency bench, four-state Icarus run and Murphi models on the frozen RTL (run latency-6, b20c189), scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-11, 49e4a08), and gate-level runs of the synthesized partitions from random starts; each own check fails on its faulty inputs (run check-faults-2, b752289)
 - the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-10, 8acb840, from an empty build folder, and lane-signoff-13, c0b1c6e, at this RTL)
 - the merge: a whole sign-off run that passes (`SIGNOFF PASS`, run merge-signoff-17 on merge-route-15, f4adf18)
 - the top's ECO with every net routed again from its guides, which converges where the partial reroute stalled (runs top-eco-18 and top-route-18)
