@@ -131,6 +131,6 @@ What stays open
 ---------------
 
 * Hold on ``txrd_out[538]`` and ``[540]`` (-4.6 and -0.9 ps at SS). The best hold figure of the top is still that of top-route-21 (-0.7 ps), which was reached by the ECO without the two new rules.
-* The loads of the held txrd wires depend on the router's choices in every reroute. A fix must hold them steady, for example by keeping the M7 tracks beside each txrd wire free of other nets from global route on, so that the ECO's hold repair sees the loads that its reroute gives. This was reasoned from the figures above and has not been tried.
+* The loads of the held txrd wires depend on the router's choices in every reroute. Each bit has a narrow supply strap on one side and a spare M7 track on the other (Design specification, section Power grid and IR drop), so the next step is to find which shapes beside the east-end bits change between the routed and the ECO database, and to hold them, so that the ECO's hold repair sees the loads that its reroute gives. This was reasoned from the figures above and has not been tried.
 * The hold stage after the ECO failed twice on pin access far from its new cells, once in the west region (top-hold-21) and once on the scan-enable nets (top-hold-22).
 * The merge's ECO was not run again at 7381c55 (see above).
