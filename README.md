@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-22, 7381c55)](doc/images/ulrx_top_route22.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). Every level was last built from an empty build folder on a new machine, and the partitions repeat their earlier figures: the lane and the merge are signed off at this RTL (lane-signoff-14 on lane-route-10c and merge-signoff-18 on merge-route-15a, a280936, `SIGNOFF PASS`). The top's ECO now delays flop inputs left on nets whose loads its repair moved, which closed the scan input that missed hold in top-route-21 (run top-route-22, 7381c55). Its sign-off (top-signoff-14, 49e4a08) meets setup at every corner (+11.7 ps at SS) and every other check, and misses hold at SS and TT on two `txrd_out` flops at the east end of the bus, by 4.6 ps on `txrd_out[538]_reg/D` and 0.9 ps on `txrd_out[540]_reg/D` at SS. The ECO's reroute changed the extracted load of those held txrd wires by up to 30 fF, and its hold repair times the loads of the routed database. The best hold figure of the top is still -0.7 ps (top-route-21, top-signoff-13). Flat timing (flat-timing-13) meets setup in both modes (+1.0 ps at SS) and misses hold on the same two endpoints. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). Every level was last built from an empty build folder on a new machine, and the partitions repeat their earlier figures: the lane and the merge are signed off at this RTL (lane-signoff-14 on lane-route-10c and merge-signoff-18 on merge-route-15a, a280936, `SIGNOFF PASS`). The top's ECO now delays flop inputs left on nets whose loads its repair moved, which closed the scan input that missed hold in top-route-21 (run top-route-22, 7381c55). Its sign-off (top-signoff-14, 49e4a08) meets setup at every corner (+11.7 ps at SS) and every other check, and misses hold at SS and TT on two `txrd_out` flops at the east end of the bus, by 4.6 ps on `txrd_out[538]_reg/D` and 0.9 ps on `txrd_out[540]_reg/D` at SS. The ECO's router moved those held txrd wires, which lie packed on adjacent M7 tracks at the east end of the bus, and their extracted loads fell by up to 30 fF after its hold repair had timed them. The best hold figure of the top is still -0.7 ps (top-route-21, top-signoff-13). Flat timing (flat-timing-13) meets setup in both modes (+1.0 ps at SS) and misses hold on the same two endpoints. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top (runs top-route-22 and top-signoff-14, 49e4a08): hold -4.6 ps at SS and -2.0 ps at TT on `txrd_out[538]_reg/D`, and -0.9 ps at SS on `txrd_out[540]_reg/D`, in both modes. The ECO times hold on the routed loads of the held txrd wires, and its reroute changed the loads of the bits at the east end of the bus by up to 30 fF. The best figure is -0.7 ps (top-route-21). Setup, electrical, routing, LVS, DRC, IR drop and levels pass. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). The next step is to find which shapes beside those wires change in the reroute (every bit has a narrow supply strap on one side and a spare M7 track on the other) and to hold them, so that the ECO's hold repair sees the loads that its reroute gives
+- the top (runs top-route-22 and top-signoff-14, 49e4a08): hold -4.6 ps at SS and -2.0 ps at TT on `txrd_out[538]_reg/D`, and -0.9 ps at SS on `txrd_out[540]_reg/D`, in both modes. The ECO times hold on the routed loads of the held txrd wires, and its reroute changed the loads of the bits at the east end of the bus by up to 30 fF. The best figure is -0.7 ps (top-route-21). Setup, electrical, routing, LVS, DRC, IR drop and levels pass. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). In the routed database bits 538 to 543 run on adjacent M7 tracks east of their pins, not on every third track, and the ECO's router moved them, so the next step is to give those bits their own spaced tracks in the routing stage
 - flat timing (run flat-timing-13, 49e4a08): hold -4.6 ps at SS on the same `txrd_out` flop and -0.9 ps on `txrd_out[540]`, in both modes; hold at FF and setup pass in both modes
 - the bus plan's layer rule (run bus-plan-9, 49e4a08, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the top's clock skew of 172.3 ps over its own registers at SS (targets-17), with the stations early by design, and 40 ps between the PHY ingress and dispatch branches of the west group, against which the ECO's SLVT cells closed setup
