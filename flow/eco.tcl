@@ -353,11 +353,8 @@ check_placement
 # A net is routed again when its pins or cells changed, and so is every net of
 # a cell that abuts a new or resized one, whose pin access the new cell can
 # block (DRT-1231 in run merge-eco-2). A net held with dont_touch is not,
-# since its wires are the plan's. In the top a new cell beside
-# txrd_arrival_540 had txrd_middle[540] routed again, its extracted load fell
-# from 51.6 to 21.4 fF, and txrd_out[540] lost 49 ps of hold (run
-# top-signoff-13). Should such a pin lose its access, the router's retry below
-# routes the net again.
+# since its wires are the plan's. Should such a pin lose its access, the
+# router's retry below routes the net again.
 set after [net_pins $block]
 set reroute {}
 dict for {name entries} $after {
