@@ -1,7 +1,7 @@
 top-route-22: causes of the top's two hold misses, and a fix in the ECO
 =======================================================================
 
-Built on a new machine from an empty build folder: ``make -j2 handoff top-synth`` (lane-route-10c, merge-route-15a), then ``make top-views``. The floorplan, placement, clock tree, global route and detailed route repeat top-route-21 exactly (global route -24.2 ps, detailed route 46 minutes on 6 threads, 0 markers). From the ECO on, the stages were started by their own ``scripts/stage.sh`` lines as ``make -n top-views`` prints them. A change in ``flow/eco.tcl`` makes ``make`` run the merge's ECO again, and with it every stage of the top from the floorplan, because the merge's views are inputs of the top's floorplan. The merge's ECO was not run again. It has no net with dont_touch (0 held nets in its ECO log) and does not set the new variable, so the two new rules do not act on it.
+Built on a new machine from an empty build folder: ``make -j2 handoff top-synth`` (lane-route-10c, merge-route-15a), then ``make top-views``. The floorplan, placement, clock tree, global route and detailed route repeat top-route-21 exactly (global route -24.2 ps, detailed route 46 minutes on 6 threads, 0 markers). From the ECO on, the stages were started by their own ``scripts/stage.sh`` lines as ``make -n top-views`` prints them. A change in ``flow/eco.tcl`` makes ``make`` run the merge's ECO again, and with it every stage of the top from the floorplan, because the merge's views are inputs of the top's floorplan. The merge's ECO was not run again. It has no net with dont_touch (0 held nets in its ECO log) and does not set the new variable, so the two new rules do not act on it. Commits f0e13a3 and 3a15451 change only comments in ``flow/eco.tcl``, which changes the ECO stage's fingerprint for ``make`` but none of its commands.
 
 First attempt: a wider hold margin
 ----------------------------------
