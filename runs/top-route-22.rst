@@ -44,7 +44,7 @@ The ECO of top-route-21 was then run again in a copy of the build folder (top-ro
      - -0.3 ps
 
 * The ECO's setup repair moved 11 of the 13 loads of ``main_word[37]_reg/QN`` behind a new buffer and left the scan input on the flop's output. The hold repair left that endpoint above its 10 ps margin, although the extracted net gives -0.7 ps, so it timed the flop with a load that the net no longer has. We take the cause to be the routed database's parasitics kept on the net, which was not read from the tool. The clock arrivals moved by less than 1 ps.
-* The ECO's reroute changed the extracted load of 24 of the 544 held txrd wires by more than 2 fF, and the bits at the east end of the bus (``txrd_middle[538]`` to ``[541]``) lost 26 to 30 fF each. The router moved those held wires too, although the ECO does not take their wires off. The M7 shapes of the routed database and of the finished one (read from their DEF) show why. In the routed database the long M7 legs of bits 538 to 543 lie east of their pins on adjacent 64 nm tracks (``txrd_middle[538]`` at x 134.416 um, with ``[541]`` 64 nm west, ``[542]`` 64 nm east and ``[543]`` 128 nm east over the full 190 um), not one bit on every third track as over the rest of the bus. After the ECO ``[538]`` and ``[540]`` run at x 134.928 and 135.056 um, with only each other 128 nm away.
+* The ECO's reroute changed the extracted load of 24 of the 544 held txrd wires by more than 2 fF, and the bits at the east end of the bus (``txrd_middle[538]`` to ``[541]``) lost 26 to 30 fF each. The router moved those held wires too, although the ECO does not take their wires off. The M7 shapes of the routed database and of the finished one (read from their DEF) show why. In the routed database the long M7 legs of bits 538 to 543 lie east of their pins on adjacent 64 nm tracks (``txrd_middle[538]`` at x 134.416 um, with ``[541]`` 64 nm west, ``[542]`` 64 nm east and ``[543]`` 128 nm east over the full 190 um), not one bit on every third track as over the rest of the bus. After the ECO ``[538]`` and ``[540]`` run at x 134.928 and 135.056 um, with only each other 128 nm away. Over the rest of the bus the narrow VDD and VSS straps take two M7 tracks in every six (pairs 0.384 um apart), so no two txrd wires lie side by side. The last pair stands at x 134.160 and 134.224 um, and the six wires east of it (bits 538 to 543, on x 134.288 to 134.544 um in the routed database) have no strap between them.
 
 Changes
 -------
@@ -131,6 +131,6 @@ What stays open
 ---------------
 
 * Hold on ``txrd_out[538]`` and ``[540]`` (-4.6 and -0.9 ps at SS). The best hold figure of the top is still that of top-route-21 (-0.7 ps), which was reached by the ECO without the two new rules.
-* The east-end txrd bits leave the plan's spacing of one bit on every third M7 track and are packed on adjacent tracks, so their loads change whenever the router moves them. The next step is to give bits 538 to 543 their own spaced tracks in the routing stage and to find why the ECO's router moves held wires at all. Neither has been tried.
+* The east-end txrd bits leave the plan's spacing of one bit on every third M7 track and are packed on adjacent tracks, so their loads change whenever the router moves them. The next step is to carry the strap pattern over the last bits (the Design specification puts the straps over x 29 to 136 um) or to give those bits spaced tracks in the routing stage, and to find why the ECO's router moves held wires at all. Neither has been tried.
 * The hold stage after the ECO failed twice on pin access far from its new cells, once in the west region (top-hold-21) and once on the scan-enable nets (top-hold-22).
 * The merge's ECO was not run again at 7381c55 (see above).

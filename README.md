@@ -51,7 +51,7 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top (runs top-route-22 and top-signoff-14, 49e4a08): hold -4.6 ps at SS and -2.0 ps at TT on `txrd_out[538]_reg/D`, and -0.9 ps at SS on `txrd_out[540]_reg/D`, in both modes. The ECO times hold on the routed loads of the held txrd wires, and its reroute changed the loads of the bits at the east end of the bus by up to 30 fF. The best figure is -0.7 ps (top-route-21). Setup, electrical, routing, LVS, DRC, IR drop and levels pass. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). In the routed database bits 538 to 543 run on adjacent M7 tracks east of their pins, not on every third track, and the ECO's router moved them, so the next step is to give those bits their own spaced tracks in the routing stage
+- the top (runs top-route-22 and top-signoff-14, 49e4a08): hold -4.6 ps at SS and -2.0 ps at TT on `txrd_out[538]_reg/D`, and -0.9 ps at SS on `txrd_out[540]_reg/D`, in both modes. The ECO times hold on the routed loads of the held txrd wires, and its reroute changed the loads of the bits at the east end of the bus by up to 30 fF. The best figure is -0.7 ps (top-route-21). Setup, electrical, routing, LVS, DRC, IR drop and levels pass. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). In the routed database bits 538 to 543 run on adjacent M7 tracks east of the last narrow supply strap pair (x 134.2 um), with no strap between them, and the ECO's router moved them, so the next step is to carry the straps over those bits or to give them spaced tracks in the routing stage
 - flat timing (run flat-timing-13, 49e4a08): hold -4.6 ps at SS on the same `txrd_out` flop and -0.9 ps on `txrd_out[540]`, in both modes; hold at FF and setup pass in both modes
 - the bus plan's layer rule (run bus-plan-9, 49e4a08, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the top's clock skew of 172.3 ps over its own registers at SS (targets-17), with the stations early by design, and 40 ps between the PHY ingress and dispatch branches of the west group, against which the ECO's SLVT cells closed setup
