@@ -133,4 +133,6 @@ What stays open
 * Hold on ``txrd_out[538]`` and ``[540]`` (-4.6 and -0.9 ps at SS). The best hold figure of the top is still that of top-route-21 (-0.7 ps), which was reached by the ECO without the two new rules.
 * The east-end txrd bits leave the plan's spacing of one bit on every third M7 track and are packed on adjacent tracks, so their loads change whenever the router moves them. The next step is to carry the strap pattern over the last bits (the Design specification puts the straps over x 29 to 136 um) or to give those bits spaced tracks in the routing stage, and to find why the ECO's router moves held wires at all. Neither has been tried.
 * The hold stage after the ECO failed twice on pin access far from its new cells, once in the west region (top-hold-21) and once on the scan-enable nets (top-hold-22).
+* The rule for flop inputs on nets that lost loads works around the old parasitics instead of estimating the changed nets again. A trial session that called ``est::estimate_parasitic_net`` on the routed database ended with signal 11, and the rule's buffer insertion repeats the lines of the section before it instead of sharing a procedure.
+* Keeping held nets out of the neighbour reroute did not keep the txrd wires in place, since the detailed router moved them itself. It stays in the flow because the database above was built with it.
 * The merge's ECO was not run again at 7381c55 (see above).
