@@ -27,6 +27,7 @@
     "rtl/merge/merge_page.sv",
     "rtl/merge/merge_registers.sv",
     "rtl/merge/ulrx_merge.sv",
+    "rtl/top/ulrx_dispatch_order.sv",
     "rtl/top/ulrx_dispatch_queue.sv",
     "rtl/top/ulrx_dispatch_table.sv",
     "rtl/top/ulrx_dispatch_xbar.sv",
@@ -87,7 +88,10 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=burst",
-      "+test=cases"
+      "+test=cases",
+      "+test=short_fields",
+      "+test=stream_change",
+      "+test=stream_error"
     ]
   },
   "spec": "doc/interface.rst",

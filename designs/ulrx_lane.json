@@ -44,6 +44,7 @@
       "rtl/merge/merge_page.sv",
       "rtl/merge/merge_registers.sv",
       "rtl/merge/ulrx_merge.sv",
+      "rtl/top/ulrx_dispatch_order.sv",
       "rtl/top/ulrx_dispatch_queue.sv",
       "rtl/top/ulrx_dispatch_table.sv",
       "rtl/top/ulrx_dispatch_xbar.sv",

@@ -44,6 +44,7 @@
       "rtl/lane/lane_registers.sv",
       "rtl/lane/lane_staging.sv",
       "rtl/lane/ulrx_lane.sv",
+      "rtl/top/ulrx_dispatch_order.sv",
       "rtl/top/ulrx_dispatch_queue.sv",
       "rtl/top/ulrx_dispatch_table.sv",
       "rtl/top/ulrx_dispatch_xbar.sv",

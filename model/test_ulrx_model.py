@@ -107,6 +107,40 @@ class HeaderTest(unittest.TestCase):
         self.assertTrue(status.qos and status.htc)
 
 
+    def test_management_htc_after_address4(self):
+        data = self.frame([(0, b"\xd0\x83"), (24, b"\x0f\x00\x00\x00"), (30, b"\xcf\x00\x00\x80")], 40)
+        status = model.parse_mpdu(data)
+        self.assertTrue(status.addr4 and status.htc and status.bsr)
+        self.assertEqual(status.ht_control, 0x800000CF)
+
+    def test_fields_cut_by_the_end(self):
+        # Each frame ends one byte into a field, whose byte there is non-zero.
+        status = model.parse_mpdu(self.frame([(0, b"\x88\x00"), (22, b"\x70")], 23))
+        self.assertEqual(status.sequence_control, 0)
+        self.assertEqual(status.frame_control, 0x0088)
+
+        status = model.parse_mpdu(self.frame([(0, b"\x88\x00"), (22, b"\x50\x12"), (24, b"\x09")], 25))
+        self.assertEqual(status.sequence_number, 0x125)
+        self.assertTrue(status.qos)
+        self.assertEqual((status.qos_control, status.tid), (0, 0))
+
+        status = model.parse_mpdu(self.frame([(0, b"\x88\x03"), (30, b"\x09")], 31))
+        self.assertTrue(status.qos and status.addr4)
+        self.assertEqual(status.tid, 0)
+        status = model.parse_mpdu(self.frame([(0, b"\x88\x03"), (30, b"\x09")], 32))
+        self.assertEqual(status.tid, 9)
+
+        status = model.parse_mpdu(self.frame([(0, b"\xd0\x80"), (24, b"\x0f\xff\xff")], 27))
+        self.assertTrue(status.htc)
+        self.assertEqual(status.ht_control, 0)
+        self.assertFalse(status.bsr)
+        status.fcs_ok = True
+        self.assertEqual(status.bsr_entry, 0)
+        status = model.parse_mpdu(self.frame([(0, b"\xd0\x80"), (24, b"\x0f\xff\xff")], 28))
+        self.assertTrue(status.bsr)
+        self.assertEqual(status.ht_control, 0x00FFFF0F)
+
+
 class ScoreboardTest(unittest.TestCase):
     def test_window_move(self):
         session = model.BlockAckSession(start=0)

@@ -155,12 +155,8 @@ def parse_mpdu(data, truncated=False):
     htc = bool(frame_control >> 15 & 1) and (qos or frame_type == 0)
 
     qos_offset = 30 if addr4 else 24
-    if qos:
-        qos_control = field_value(data, qos_offset, 2)
-        htc_offset = qos_offset + 2
-    else:
-        qos_control = 0
-        htc_offset = 24
+    qos_control = field_value(data, qos_offset, 2) if qos else 0
+    htc_offset = 24 + 6 * addr4 + 2 * qos
     ht_control = field_value(data, htc_offset, 4) if htc else 0
     bsr = htc and ht_control & 0x3 == 3 and (ht_control >> 2) & 0xF == 3
 

@@ -173,6 +173,17 @@ module ulrx_tb;
   UserParser   parsers [USERS];
   Mpdu         expected [USERS][$];
   Mpdu         model_records [USERS][$];
+  Traffic      user_traffic [USERS];    // the user's own PSDU shape, null for the run's
+  int          user_port [USERS];       // user index put on the port
+  bit          user_unjudged [USERS];   // words taken and counted, their MPDUs not judged
+  bit          user_rotate [USERS];     // each PSDU on the next stream
+  int          user_follow [USERS];     // user held until this one has sent its last word
+  bit          user_hold_finals [USERS];
+  HeldFinal    held_finals [USERS][$];
+  longint      user_first_word [USERS]; // cycle of the user's last PSDU start taken
+  int          eager_users [$];         // PSDU starts offered in the first cycle allowed
+  longint      eager_starts;
+  longint      unjudged_mpdus;
 
   // STREAMS
   int          offer_user [STREAMS];
@@ -184,6 +195,7 @@ module ulrx_tb;
   // COUNTER MODEL
   longint expect_dropped_words [STREAMS];
   longint expect_lane [LANES][5];
+  bit     delimiter_floor [LANES];  // unjudged words may add delimiter errors
   longint seen_descriptors;
   longint seen_dropped;
 
@@ -276,8 +288,10 @@ module ulrx_tb;
   Traffic traffic;
 
   function automatic void queue_psdu(int user);
+    Traffic source;
     bit cut;
-    if (!traffic.psdu(user, user_words[user], cut)) begin
+    source = user_traffic[user] != null ? user_traffic[user] : traffic;
+    if (!source.psdu(user, user_words[user], cut)) begin
       fail($sformatf("no PSDU for user %0d without an empty truncated MPDU", user));
     end
     user_cut[user] = cut;
@@ -290,7 +304,30 @@ module ulrx_tb;
     traffic.hunting[user] = 0;
   endfunction
 
+  // A held user starts in the cycle in which the last of the users it follows
+  // has sent its last word.
+  function automatic void release_follower(int user);
+    int target;
+    target = user_follow[user];
+    /*verilator unroll_disable*/
+    for (int u = 0; u < USERS; u++) begin
+      if (user_follow[u] == target && user_words[u].size() > 0) begin
+        return;
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int u = 0; u < USERS; u++) begin
+      if (user_follow[u] == target) begin
+        user_follow[u] = -1;
+      end
+    end
+    user_hold[target] = cycle;
+  endfunction
+
   function automatic void refill(int user);
+    if (user_follow[user] >= 0) begin
+      release_follower(user);
+    end
     if (user_cut[user]) begin
       if (traffic_on && user_psdus[user] != 0) begin
         queue_psdu(user);
@@ -306,8 +343,11 @@ module ulrx_tb;
       return;
     end
     // A user that moves to another stream waits first, because the order between
-    // the words of different streams is free.
-    if (chance(pct_move)) begin
+    // the words of different streams is free. A rotating user does not wait,
+    // since the PHY may start its next PSDU once the last word was taken.
+    if (user_rotate[user]) begin
+      user_stream[user] = (user_stream[user] + 1) % STREAMS;
+    end else if (chance(pct_move)) begin
       user_stream[user] = int'($urandom % STREAMS);
       user_hold[user] = cycle + 200;
     end else if (pct_move > 0) begin
@@ -354,6 +394,23 @@ module ulrx_tb;
     bit last;
     first = word[33];
     last = word[32];
+    if (first) begin
+      user_first_word[user] = cycle;
+    end
+    if (user_unjudged[user]) begin
+      entry = binding[user_port[user]];
+      words_accepted++;
+      stream_count[stream]++;
+      if (last) begin
+        user_last_word[user] = cycle;
+      end
+      if (!entry[6]) begin
+        expect_dropped_words[stream]++;
+      end else if (int'(entry[3:0]) >= LANE_CONTEXTS) begin
+        expect_lane[int'(entry[5:4])][CONTEXT_COUNTER]++;
+      end
+      return;
+    end
     if (first) begin
       psdu_binding[user] = binding[user];
     end
@@ -474,6 +531,7 @@ module ulrx_tb;
     int first_line;
     bit page_end;
     logic [18:0] address;
+    HeldFinal held;
     user = int'(descriptor[DESC_USER_LSB +: 6]);
     lines = int'(descriptor[DESC_LINES_LSB +: 8]);
     address = descriptor[DESC_ADDR_LSB +: 19];
@@ -526,11 +584,52 @@ module ulrx_tb;
         fail($sformatf("segment descriptor %h does not end at its page end", descriptor));
       end
       segment_next_at_zero[user] = 1;
+    end else if (user_hold_finals[user]) begin
+      held = new();
+      held.descriptor = descriptor;
+      held.lines = segment_lines[user];
+      held_finals[user].push_back(held);
+      segment_lines[user].delete();
+      segment_next_at_zero[user] = 0;
     end else begin
       final_descriptor(user, descriptor);
       segment_lines[user].delete();
       segment_next_at_zero[user] = 0;
     end
+  endfunction
+
+  // A context's lines keep their order, so the held finals of a user end with
+  // those of its judged MPDUs. The ones before them are counted and not judged.
+  function automatic void resolve_held(int user, int lane);
+    HeldFinal held;
+    int unjudged;
+    unjudged = held_finals[user].size() - expected[user].size();
+    if (unjudged < 0) begin
+      fail($sformatf("user %0d: %0d final descriptors held for %0d MPDUs to judge", user, held_finals[user].size(), expected[user].size()));
+      unjudged = held_finals[user].size();
+    end
+    while (held_finals[user].size() > 0) begin
+      held = held_finals[user].pop_front();
+      if (unjudged > 0) begin
+        unjudged--;
+        unjudged_mpdus++;
+        expect_lane[lane][MPDUS_COUNTER]++;
+        if (held.descriptor[DESC_TRUNCATED_BIT]) begin
+          expect_lane[lane][TRUNCATED_COUNTER]++;
+        end else if (!held.descriptor[DESC_FCS_OK_BIT]) begin
+          expect_lane[lane][FCS_COUNTER]++;
+        end
+        if (held.descriptor[DESC_DROPPED_BIT]) begin
+          seen_dropped++;
+          fail($sformatf("user %0d: unjudged MPDU dropped although free pages were offered", user));
+        end
+      end else begin
+        segment_lines[user] = held.lines;
+        final_descriptor(user, held.descriptor);
+        segment_lines[user].delete();
+      end
+    end
+    user_hold_finals[user] = 0;
   endfunction
 
   // BLOCK-ACK AND BSR CHECKS
@@ -635,6 +734,7 @@ module ulrx_tb;
       psdu_binding[u] = '0;
       bsr_value[u] = '0;
       bsr_pending[u].delete();
+      held_finals[u].delete();
     end
     /*verilator unroll_disable*/
     for (int s = 0; s < STREAMS; s++) begin
@@ -773,6 +873,7 @@ module ulrx_tb;
     bit accepted [STREAMS];
     bit pick;
     int chosen;
+    int eager;
     int user;
     ba_request_t request;
     logic [543:0] txrd_next;
@@ -864,12 +965,25 @@ module ulrx_tb;
         end
         continue;
       end
-      pick = !phy_valid[s] || accepted[s] || offer_user[s] < 0 || (stream_switch && chance(25));
+      eager = -1;
+      foreach (eager_users[i]) begin
+        user = eager_users[i];
+        if (user_stream[user] == s && offer_user[s] != user && user_words[user].size() > 0
+            && user_words[user][0][33] && user_hold[user] <= cycle) begin
+          eager = user;
+        end
+      end
+      pick = eager >= 0 || !phy_valid[s] || accepted[s] || offer_user[s] < 0 || (stream_switch && chance(25));
       if (!pick) begin
         continue;
       end
       chosen = -1;
-      if (!chance(pct_idle)) begin
+      if (eager >= 0) begin
+        chosen = eager;
+        if (user_last_word[eager] == cycle || user_hold[eager] == cycle) begin
+          eager_starts++;
+        end
+      end else if (!chance(pct_idle)) begin
         /*verilator unroll_disable*/
         for (int i = 0; i < USERS; i++) begin
           user = (stream_next[s] + i) % USERS;
@@ -895,7 +1009,7 @@ module ulrx_tb;
       if (chosen >= 0) begin
         stream_next[s] = (chosen + 1) % USERS;
         phy_valid[s] <= 1'b1;
-        phy_user[s] <= 6'(chosen);
+        phy_user[s] <= 6'(user_port[chosen]);
         phy_first[s] <= user_words[chosen][0][33];
         phy_last[s] <= user_words[chosen][0][32];
         phy_data[s] <= user_words[chosen][0][31:0];
@@ -1203,11 +1317,19 @@ module ulrx_tb;
   endtask
 
   task automatic check_counters();
+    logic [31:0] value;
     /*verilator unroll_disable*/
     for (int k = 0; k < LANES; k++) begin
       /*verilator unroll_disable*/
       for (int i = 0; i < 5; i++) begin
-        reg_expect(16'h1000 * 16'(k + 1) + 16'(i), '1, 32'(expect_lane[k][i]), $sformatf("lane %0d counter %0d", k, i));
+        if (i == DELIMITER_COUNTER && delimiter_floor[k]) begin
+          reg_read(16'h1000 * 16'(k + 1) + 16'(i), value);
+          if (longint'(value) < expect_lane[k][i]) begin
+            fail($sformatf("lane %0d counts %0d delimiter errors, fewer than the %0d of its judged words", k, value, expect_lane[k][i]));
+          end
+        end else begin
+          reg_expect(16'h1000 * 16'(k + 1) + 16'(i), '1, 32'(expect_lane[k][i]), $sformatf("lane %0d counter %0d", k, i));
+        end
       end
     end
     /*verilator unroll_disable*/
@@ -1286,6 +1408,8 @@ module ulrx_tb;
     mpdus_checked = 0;
     segments_seen = 0;
     words_accepted = 0;
+    eager_starts = 0;
+    unjudged_mpdus = 0;
     core_reset_seen = 0;
     reset_fall_cycle = 0;
     reset_rise_cycle = 1 << 40;
@@ -1335,6 +1459,17 @@ module ulrx_tb;
       user_last_word[u] = 0;
       user_group[u] = 0;
       user_dropped[u] = 0;
+      user_traffic[u] = null;
+      user_port[u] = u;
+      user_unjudged[u] = 0;
+      user_rotate[u] = 0;
+      user_follow[u] = -1;
+      user_hold_finals[u] = 0;
+      user_first_word[u] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < LANES; k++) begin
+      delimiter_floor[k] = 0;
     end
     /*verilator unroll_disable*/
     for (int j = 0; j < SESSIONS; j++) begin
@@ -1417,19 +1552,22 @@ module ulrx_tb;
 
     power_up();
     case (test_name)
-      "workload":     test_workload();
-      "interleave":   test_interleave();
-      "truncated":    test_truncated();
-      "blockack":     test_blockack();
-      "bsr":          test_bsr();
-      "backpressure": test_backpressure();
-      "pages":        test_pages();
-      "ring":         test_ring();
-      "core_reset":   test_core_reset();
-      "ring_reset":   test_ring_reset();
-      "burst":        test_burst();
-      "cases":        test_cases();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "interleave":    test_interleave();
+      "truncated":     test_truncated();
+      "blockack":      test_blockack();
+      "bsr":           test_bsr();
+      "backpressure":  test_backpressure();
+      "pages":         test_pages();
+      "ring":          test_ring();
+      "core_reset":    test_core_reset();
+      "ring_reset":    test_ring_reset();
+      "burst":         test_burst();
+      "cases":         test_cases();
+      "short_fields":  test_short_fields();
+      "stream_change": test_stream_change();
+      "stream_error":  test_stream_error();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_checks();
     if (test_name == "pages") begin

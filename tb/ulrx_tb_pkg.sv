@@ -74,7 +74,11 @@ package ulrx_tb_pkg;
       return index < bytes ? data[index] : 8'h00;
     endfunction
 
-    // Fields that lie past the received bytes read as zero, byte by byte.
+    // A field that ends past the last byte received reads as zero.
+    function bit whole(int offset, int size);
+      return offset + size <= bytes;
+    endfunction
+
     function void parse();
       logic [15:0] frame_control;
       logic [15:0] sequence_control;
@@ -84,15 +88,16 @@ package ulrx_tb_pkg;
       bit htc;
       int qos_position;
       int htc_position;
-      frame_control = {at(1), at(0)};
-      sequence_control = {at(23), at(22)};
+      frame_control = whole(0, 2) ? {at(1), at(0)} : 16'h0;
+      sequence_control = whole(22, 2) ? {at(23), at(22)} : 16'h0;
       addr4 = frame_control[8] & frame_control[9];
       qos = frame_control[3:2] == 2'd2 && frame_control[7];
       qos_position = addr4 ? 30 : 24;
-      qos_control = qos ? {at(qos_position + 1), at(qos_position)} : 16'h0;
+      qos_control = (qos && whole(qos_position, 2)) ? {at(qos_position + 1), at(qos_position)} : 16'h0;
       htc = frame_control[15] && (qos || frame_control[3:2] == 2'd0);
-      htc_position = qos ? qos_position + 2 : 24;
-      ht_control = htc ? {at(htc_position + 3), at(htc_position + 2), at(htc_position + 1), at(htc_position)} : 32'h0;
+      htc_position = 24 + (addr4 ? 6 : 0) + (qos ? 2 : 0);
+      ht_control = (htc && whole(htc_position, 4))
+                   ? {at(htc_position + 3), at(htc_position + 2), at(htc_position + 1), at(htc_position)} : 32'h0;
       bsr = htc && ht_control[1:0] == 2'd3 && ht_control[5:2] == 4'd3;
       tid = qos_control[3:0];
       sequence_number = sequence_control[15:4];
@@ -103,6 +108,12 @@ package ulrx_tb_pkg;
     function int lines();
       return (bytes + 15) / 16;
     endfunction
+  endclass
+
+  // A final descriptor kept back until its place in the user's MPDUs is known
+  class HeldFinal;
+    logic [63:0]  descriptor;
+    logic [127:0] lines [$];
   endclass
 
   // REFERENCE PARSER
@@ -228,6 +239,44 @@ package ulrx_tb_pkg;
       end
     endcase
     return word;
+  endfunction
+
+  // A frame of the given length whose header is cut short when the length
+  // leaves no room for it. Every byte but the control fields is random.
+  function automatic void header_frame(ref byte unsigned body[$], input logic [15:0] frame_control,
+                                       input logic [11:0] number, input logic [15:0] qos_control, input int length);
+    logic [31:0] crc;
+    body.delete();
+    body.push_back(frame_control[7:0]);
+    body.push_back(frame_control[15:8]);
+    for (int i = 0; i < 20; i++) begin
+      body.push_back(8'($urandom));
+    end
+    body.push_back({number[3:0], 4'd0});
+    body.push_back(number[11:4]);
+    if (frame_control[8] && frame_control[9]) begin
+      for (int i = 0; i < 6; i++) begin
+        body.push_back(8'($urandom));
+      end
+    end
+    if (frame_control[3:2] == 2'd2 && frame_control[7]) begin
+      body.push_back(qos_control[7:0]);
+      body.push_back(qos_control[15:8]);
+    end
+    while (body.size() > length - 4) begin
+      void'(body.pop_back());
+    end
+    while (body.size() < length - 4) begin
+      body.push_back(8'($urandom));
+    end
+    crc = 32'hFFFFFFFF;
+    foreach (body[i]) begin
+      crc = crc32_byte(crc, body[i]);
+    end
+    crc = ~crc;
+    for (int i = 0; i < 4; i++) begin
+      body.push_back(crc[8 * i +: 8]);
+    end
   endfunction
 
   // PSDU words of one user, shaped by the run's settings.

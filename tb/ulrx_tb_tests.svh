@@ -1330,6 +1330,263 @@
     $display("FIGURE short_mpdu_rate_pct %0d", rate);
   endtask
 
+  // FIELDS PAST THE RECEIVED BYTES
+  // A short frame is drawn again until its FCS puts the given bits into the
+  // byte named, so that a field read in part would carry them.
+  function automatic void short_subframe(ref logic [31:0] words[$], input logic [15:0] frame_control,
+                                         input logic [11:0] number, input logic [15:0] qos_control, input int length,
+                                         input int position, input logic [7:0] mask, input logic [7:0] value);
+    byte unsigned body [$];
+    int attempts;
+    attempts = 0;
+    do begin
+      header_frame(body, frame_control, number, qos_control, length);
+      attempts++;
+    end while (position >= 0 && (body[position] & mask) != value && attempts < 10000);
+    if (position >= 0 && (body[position] & mask) != value) begin
+      fail($sformatf("bench fault: no %0d-byte frame found with byte %0d at %h under mask %h", length, position, value, mask));
+    end
+    words.push_back(make_delimiter(length, 1'b0));
+    traffic.push_body(words, body);
+  endfunction
+
+  task automatic wait_described(int user, int timeout);
+    longint limit;
+    limit = cycle + timeout;
+    while ((user_words[user].size() > 0 || expected[user].size() > 0) && cycle < limit) begin
+      @(negedge clk);
+    end
+    if (user_words[user].size() > 0 || expected[user].size() > 0) begin
+      fail($sformatf("user %0d: %0d words not taken and %0d MPDUs not described in time", user, user_words[user].size(), expected[user].size()));
+    end
+  endtask
+
+  // User 11 on lane 1 context 0, with sessions for TIDs 0 and 9. The frames
+  // cut inside Sequence Control, QoS Control or HT Control carry non-zero bits
+  // where the cut field would lie, and the TID 9 bits of the cut QoS Control
+  // would send their updates to session 1.
+  task automatic test_short_fields();
+    logic [31:0] words [$];
+    int user;
+    user = 11;
+    user_stream[user] = 1;
+    set_binding(user, {1'b1, 2'd1, 4'd0});
+    set_session(0, 1'b1, user, 0, 12'd0);
+    set_session(1, 1'b1, user, 9, 12'd0);
+    settle_bindings();
+
+    // whole headers, one update for each session
+    short_subframe(words, 16'h0088, 12'd5, 16'h0009, 60, -1, 8'h00, 8'h00);
+    short_subframe(words, 16'h0088, 12'd6, 16'h0000, 60, -1, 8'h00, 8'h00);
+
+    // Sequence Control cut after its first byte, then whole in the FCS
+    short_subframe(words, 16'h0088, 12'd0, 16'h0000, 23, 22, 8'hF0, 8'h70);
+    short_subframe(words, 16'h0088, 12'd0, 16'h0000, 24, -1, 8'h00, 8'h00);
+
+    // QoS Control cut after its first byte, then whole in the FCS
+    short_subframe(words, 16'h0088, 12'd0, 16'h0000, 25, 24, 8'h0F, 8'h09);
+    short_subframe(words, 16'h0088, 12'd0, 16'h0000, 26, -1, 8'h00, 8'h00);
+    short_subframe(words, 16'h0388, 12'd7, 16'h0000, 31, 30, 8'h0F, 8'h09);
+    short_subframe(words, 16'h0388, 12'd8, 16'h0000, 32, -1, 8'h00, 8'h00);
+
+    // management frame with Order, HT Control cut after three bytes of a BSR control
+    short_subframe(words, 16'h80D0, 12'd9, 16'h0000, 27, 24, 8'h3F, 8'h0F);
+
+    foreach (words[i]) begin
+      user_words[user].push_back({i == 0, i == words.size() - 1, words[i]});
+    end
+    wait_described(user, 20000);
+    repeat (UPDATE_MARGIN) @(negedge clk);
+    reg_expect(16'h5040 + 16'(user), '1, 32'h0, "BSR of user 11 after a management frame cut inside its HT Control");
+  endtask
+
+  // LANE 0 CROWDED
+  // Users 1 to 3 send PSDUs of 800 to 1500 bytes on streams 1 to 3 in every
+  // cycle, all into lane 0, whose queues then stay full. User 0 has context 0.
+  localparam int STREAM_CHANGES = 300;
+  localparam int ERROR_ROUNDS = 24;
+
+  task automatic crowd_lane_zero();
+    Traffic long_psdus;
+    long_psdus = new();
+    long_psdus.mpdus_min = 1;
+    long_psdus.mpdus_max = 1;
+    long_psdus.length_min = 796;
+    long_psdus.length_max = 1496;
+    /*verilator unroll_disable*/
+    for (int u = 1; u < 4; u++) begin
+      user_stream[u] = u;
+      user_traffic[u] = long_psdus;
+      set_binding(u, {1'b1, 2'd0, 4'(u)});
+    end
+    set_binding(0, {1'b1, 2'd0, 4'd0});
+  endtask
+
+  function automatic bit crowded();
+    return (phy_valid[1] && !phy_ready[1]) || (phy_valid[2] && !phy_ready[2]) || (phy_valid[3] && !phy_ready[3]);
+  endfunction
+
+  // USER CHANGING STREAMS
+  // Each PSDU of user 0 holds one subframe and goes on the stream after that
+  // of the one before, starting in the cycle after its last word was taken.
+  task automatic test_stream_change();
+    Traffic short_psdus;
+    longint start;
+    longint held_off;
+    longint limit;
+    short_psdus = new();
+    short_psdus.mpdus_min = 1;
+    short_psdus.mpdus_max = 1;
+    short_psdus.length_min = MPDU_MIN_BYTES;
+    short_psdus.length_max = 200;
+    crowd_lane_zero();
+    user_traffic[0] = short_psdus;
+    user_stream[0] = STREAMS - 1;
+    user_rotate[0] = 1;
+    eager_users.push_back(0);
+    settle_bindings();
+
+    traffic_on = 1;
+    start_users(1, 3, -1);
+    repeat (200) @(negedge clk);
+    start = cycle;
+    held_off = 0;
+    limit = cycle + 100000;
+    start_users(0, 1, STREAM_CHANGES);
+    while ((user_psdus[0] > 0 || user_words[0].size() > 0) && cycle < limit) begin
+      @(negedge clk);
+      held_off += longint'(crowded());
+    end
+    if (user_words[0].size() > 0) begin
+      fail("user 0 did not send all of its PSDUs in time");
+    end
+    traffic_on = 0;
+    wait_users_done(20000);
+
+    $display("stream change: %0d PSDUs of user 0, %0d started in the cycle after the last word before them, streams 1 to 3 held off in %0d of %0d cycles",
+             STREAM_CHANGES, eager_starts, held_off, cycle - start);
+    if (eager_starts != STREAM_CHANGES - 1) begin
+      fail($sformatf("bench fault: %0d of %0d PSDUs started in the cycle after the last word before them", eager_starts, STREAM_CHANGES - 1));
+    end
+    if (2 * held_off < cycle - start) begin
+      fail("bench fault: lane 0 was not crowded for half of the run");
+    end
+  endtask
+
+  // A PHY ERROR AND THE PSDU AFTER IT
+  // User 0 opens a PSDU on stream A and, before its last word, another one on
+  // stream B. They are sent as users 60 and 61, which put user 0 on the port
+  // and whose MPDUs are counted but not judged. User 0's next PSDU starts on a
+  // third stream in the cycle after the later of the two last words, and every
+  // MPDU of it is judged.
+  function automatic bit lines_match(Mpdu record, HeldFinal held);
+    if (held.lines.size() != record.lines()) begin
+      return 0;
+    end
+    foreach (held.lines[n]) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 16; j++) begin
+        if (held.lines[n][8 * j +: 8] != record.at(16 * n + j)) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic test_stream_error();
+    Traffic error_psdus;
+    Traffic next_psdus;
+    int streams [$];
+    int half;
+    int errors_made;
+    longint limit;
+    bit arrived;
+    error_psdus = new();
+    error_psdus.mpdus_min = 2;
+    error_psdus.mpdus_max = 3;
+    error_psdus.length_min = MPDU_MIN_BYTES;
+    error_psdus.length_max = 200;
+    next_psdus = new();
+    next_psdus.mpdus_min = 1;
+    next_psdus.mpdus_max = 3;
+    next_psdus.length_min = MPDU_MIN_BYTES;
+    next_psdus.length_max = 200;
+    crowd_lane_zero();
+    user_traffic[0] = next_psdus;
+    /*verilator unroll_disable*/
+    for (int u = 60; u < 62; u++) begin
+      user_traffic[u] = error_psdus;
+      user_port[u] = 0;
+      user_unjudged[u] = 1;
+    end
+    eager_users.push_back(0);
+    delimiter_floor[0] = 1;
+    settle_bindings();
+
+    traffic_on = 1;
+    start_users(1, 3, -1);
+    repeat (200) @(negedge clk);
+    errors_made = 0;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < ERROR_ROUNDS; round++) begin
+      streams = '{0, 1, 2, 3};
+      streams.shuffle();
+      user_stream[60] = streams[0];
+      user_stream[61] = streams[1];
+      user_stream[0] = streams[2];
+      user_hold_finals[0] = 1;
+      limit = cycle + 20000;
+
+      // second PSDU opened halfway through the first
+      queue_psdu(60);
+      half = user_words[60].size() / 2;
+      while (user_words[60].size() > half && cycle < limit) begin
+        @(negedge clk);
+      end
+      queue_psdu(61);
+      user_hold[0] = limit;
+      queue_psdu(0);
+      user_follow[60] = 0;
+      user_follow[61] = 0;
+
+      // next PSDU, held until both last words are taken
+      while ((user_hold[0] > cycle || user_words[0].size() > 0) && cycle < limit) begin
+        @(negedge clk);
+      end
+      if (user_words[0].size() > 0 || user_words[60].size() > 0 || user_words[61].size() > 0) begin
+        fail($sformatf("round %0d: the streams did not take the PSDUs of user 0 in time", round));
+      end
+      if (user_first_word[61] < user_last_word[60]) begin
+        errors_made++;
+      end
+
+      // the last final descriptor held must carry the last MPDU of the next PSDU
+      limit = cycle + 4000;
+      do begin
+        @(negedge clk);
+        arrived = held_finals[0].size() >= expected[0].size() && segment_lines[0].size() == 0
+                  && (expected[0].size() == 0 || (held_finals[0].size() > 0 && lines_match(expected[0][$], held_finals[0][$])));
+      end while (!arrived && cycle < limit);
+      if (!arrived) begin
+        fail($sformatf("round %0d: no final descriptor carrying the last MPDU of the next PSDU within 4000 cycles", round));
+      end
+      repeat (UPDATE_MARGIN) @(negedge clk);
+      resolve_held(0, 0);
+    end
+    traffic_on = 0;
+    wait_users_done(20000);
+
+    $display("stream error: %0d rounds, %0d with user 0 open on two streams at once, %0d MPDUs not judged, %0d next PSDUs started in the cycle after the last word before them",
+             ERROR_ROUNDS, errors_made, unjudged_mpdus, eager_starts);
+    if (2 * errors_made < ERROR_ROUNDS) begin
+      fail($sformatf("bench fault: only %0d of %0d rounds opened user 0 on two streams at once", errors_made, ERROR_ROUNDS));
+    end
+    if (eager_starts != ERROR_ROUNDS) begin
+      fail($sformatf("bench fault: %0d of %0d next PSDUs started in the cycle after the last word before them", eager_starts, ERROR_ROUNDS));
+    end
+  endtask
+
   // DIRECTED CASES
   logic [63:0] case_words [65536];
   logic [31:0] case_mpdus [65536];
@@ -1482,7 +1739,8 @@
     string list;
     int start;
     names = '{"good_lengths", "qos_addr4", "htc_bsr", "padding", "bad_signature", "bad_crc8", "bad_length",
-              "bad_fcs", "truncated_last", "truncated_first", "disabled_user", "context_error", "interleaved"};
+              "bad_fcs", "truncated_last", "truncated_first", "disabled_user", "context_error", "interleaved",
+              "short_fields"};
     if ($value$plusargs("cases=%s", list)) begin
       names.delete();
       start = 0;

@@ -37,20 +37,45 @@ module lane_pack
   assign data_valid = (append & (partial_words == 2'd3)) | (flush & (append | (partial_words != 2'd0)));
   assign partial_words_next = flush ? 2'd0 : partial_words + 2'(append);
 
+  // FIELDS RECEIVED WHOLE
+  // A field is taken by bytes as they arrive, so one that ends past the last
+  // byte received can hold part of the FCS. It is cleared here at the close.
+  logic       fc_whole;
+  logic       sequence_whole;
+  logic       qos_whole;
+  logic       htc_whole;
+  logic [5:0] qos_end;
+  logic [5:0] htc_end;
+
+  assign qos_end = addr4_present ? 6'd32 : 6'd26;
+  assign htc_end = 6'd28 + (addr4_present ? 6'd6 : 6'd0) + (qos_present ? 6'd2 : 6'd0);
+  assign fc_whole = length >= 14'd2;
+  assign sequence_whole = length >= 14'd24;
+  assign qos_whole = length >= 14'(qos_end);
+  assign htc_whole = length >= 14'(htc_end);
+
   // STATUS LINE
   always_comb begin
     status_line = '0;
     status_line[STATUS_LENGTH_LSB +: 14] = length;
     status_line[STATUS_FCS_OK_BIT] = fcs_ok;
     status_line[STATUS_TRUNCATED_BIT] = truncated;
-    status_line[STATUS_FC_LSB +: 16] = frame_control;
-    status_line[STATUS_SEQ_CTRL_LSB +: 16] = sequence_control;
-    status_line[STATUS_QOS_LSB +: 16] = qos_control;
-    status_line[STATUS_HTC_LSB +: 32] = ht_control;
-    status_line[STATUS_QOS_BIT] = qos_present;
-    status_line[STATUS_HTC_BIT] = htc_present;
-    status_line[STATUS_ADDR4_BIT] = addr4_present;
-    status_line[STATUS_BSR_BIT] = bsr_present;
+    if (fc_whole) begin
+      status_line[STATUS_FC_LSB +: 16] = frame_control;
+      status_line[STATUS_QOS_BIT] = qos_present;
+      status_line[STATUS_HTC_BIT] = htc_present;
+      status_line[STATUS_ADDR4_BIT] = addr4_present;
+    end
+    if (sequence_whole) begin
+      status_line[STATUS_SEQ_CTRL_LSB +: 16] = sequence_control;
+    end
+    if (qos_whole) begin
+      status_line[STATUS_QOS_LSB +: 16] = qos_control;
+    end
+    if (htc_whole) begin
+      status_line[STATUS_HTC_LSB +: 32] = ht_control;
+      status_line[STATUS_BSR_BIT] = bsr_present;
+    end
   end
 
 endmodule

@@ -12,7 +12,9 @@ module ulrx_dispatch_queue #(
   input  logic             pop,
   output logic             has_word,
   output logic             full,
-  output logic [WIDTH-1:0] head
+  output logic [WIDTH-1:0] head,
+  output logic [DEPTH-1:0] occupied,
+  output logic [DEPTH-1:0][WIDTH-1:0] contents
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -67,5 +69,14 @@ module ulrx_dispatch_queue #(
   end
 
   assign head = entry[read_pointer];
+  assign contents = entry;
+
+  // An entry holds a word when it lies fewer than count places after the head
+  for (genvar i = 0; i < DEPTH; i++) begin : g_occupied
+    logic [POINTER_BITS:0] distance;
+
+    assign distance = (POINTER_BITS'(i) >= read_pointer) ? (POINTER_BITS + 1)'(i) - read_pointer : (POINTER_BITS + 1)'(i + DEPTH) - read_pointer;
+    assign occupied[i] = distance < count;
+  end
 
 endmodule

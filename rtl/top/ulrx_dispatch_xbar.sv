@@ -13,6 +13,10 @@ module ulrx_dispatch_xbar
   input  logic [STREAMS-1:0][5:0]    word_user,
   input  logic [STREAMS-1:0]         word_first,
   input  logic [STREAMS-1:0]         word_last,
+  input  logic [STREAMS-1:0]         held_valid,
+  input  logic [STREAMS-1:0][5:0]    held_user,
+  input  logic [STREAMS-1:0]         held_first,
+  input  logic [STREAMS-1:0]         taken,
 
   // DISPATCH TABLE
   input  logic [STREAMS-1:0][6:0]    binding,          // entry of word_user
@@ -47,6 +51,55 @@ module ulrx_dispatch_xbar
   logic [STREAMS-1:0][LANES-1:0]                 queue_has_word;
   logic [STREAMS-1:0][LANES-1:0]                 queue_full;
   logic [STREAMS-1:0][LANES-1:0][ENTRY_BITS-1:0] queue_head;
+  logic [STREAMS-1:0][LANES-1:0][QUEUE_DEPTH-1:0] queue_occupied;
+  logic [STREAMS-1:0][LANES-1:0][QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_contents;
+  logic [STREAMS-1:0]                            stage_holds;
+  logic [STREAMS-1:0][5:0]                       stage_user;
+  logic [STREAMS-1:0]                            ingress_wait;
+  logic [STREAMS-1:0]                            flight_wait;
+
+  // ORDER OF A USER'S WORDS
+  // A user's next PSDU can start on another stream while the end of its last
+  // one is still on its way. Its first word is held at lookup until the older
+  // words of that user have left the other streams' ingress buffers, and then
+  // until none of that user's words remain in their stages and queues. No word
+  // of a later PSDU can enter those while the first word waits, so the second
+  // test needs no age.
+  ulrx_dispatch_order u_order (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .word_valid   (word_valid),
+    .word_user    (word_user),
+    .word_first   (word_first),
+    .held_valid   (held_valid),
+    .held_user    (held_user),
+    .held_first   (held_first),
+    .taken        (taken),
+    .word_take    (word_take),
+    .ingress_wait (ingress_wait)
+  );
+
+  for (genvar n = 0; n < STREAMS; n++) begin : g_flight
+    logic [STREAMS-1:0] other_holds;
+
+    for (genvar a = 0; a < STREAMS; a++) begin : g_other
+      if (a == n) begin : g_self
+        assign other_holds[a] = 1'b0;
+      end else begin : g_match
+        logic [LANES-1:0][QUEUE_DEPTH-1:0] match;
+
+        for (genvar l = 0; l < LANES; l++) begin : g_lane
+          for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+            assign match[l][i] = queue_occupied[a][l][i] & (queue_contents[a][l][i][37:32] == word_user[n]);
+          end
+        end
+
+        assign other_holds[a] = (|match) | (stage_holds[a] & (stage_user[a] == word_user[n]));
+      end
+    end
+
+    assign flight_wait[n] = |other_holds;
+  end
 
   // LOOKUP STAGE
   for (genvar n = 0; n < STREAMS; n++) begin : g_stream
@@ -68,7 +121,7 @@ module ulrx_dispatch_xbar
     assign release_word = word_last[n] & (user_open[n] | word_first[n]) & tracked;
 
     assign push = stage_valid & ~queue_full[n][stage_lane];
-    assign word_take[n] = word_valid[n] & (~stage_valid | push);
+    assign word_take[n] = word_valid[n] & ~(word_first[n] & (ingress_wait[n] | flight_wait[n])) & (~stage_valid | push);
     assign load = word_take[n] & enable;
 
     always_ff @(posedge clk) begin
@@ -103,6 +156,8 @@ module ulrx_dispatch_xbar
       stage_entry <= {release_word, binding[n][3:0], word_last[n], word_first[n], word_user[n], word_data[n]};
     end
 
+    assign stage_holds[n] = stage_valid;
+    assign stage_user[n] = stage_entry[37:32];
     assign opened_lane[n] = stage_lane;
     assign opened_context[n] = stage_entry[CONTEXT_LSB +: 4];
 
@@ -122,7 +177,9 @@ module ulrx_dispatch_xbar
         .pop        (queue_pop[n][l]),
         .has_word   (queue_has_word[n][l]),
         .full       (queue_full[n][l]),
-        .head       (queue_head[n][l])
+        .head       (queue_head[n][l]),
+        .occupied   (queue_occupied[n][l]),
+        .contents   (queue_contents[n][l])
       );
     end
   end

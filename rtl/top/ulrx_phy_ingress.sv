@@ -18,7 +18,13 @@ module ulrx_phy_ingress (
   output logic [31:0] word_data,
   output logic [5:0]  word_user,
   output logic        word_first,
-  output logic        word_last
+  output logic        word_last,
+
+  // FOR THE ORDER OF A USER'S WORDS
+  output logic        held_valid,
+  output logic [5:0]  held_user,
+  output logic        held_first,
+  output logic        taken
 );
 
   localparam int WORD_BITS = 40;
@@ -49,12 +55,14 @@ module ulrx_phy_ingress (
       word_valid <= 1'b0;
       skid_valid <= 1'b0;
       phy_ready <= 1'b0;
+      taken <= 1'b0;
     end else begin
       if (main_free) begin
         word_valid <= skid_valid | accept;
       end
       skid_valid <= skid_valid_next;
       phy_ready <= ~skid_valid_next;
+      taken <= accept;
     end
   end
 
@@ -84,5 +92,8 @@ module ulrx_phy_ingress (
   end
 
   assign {word_last, word_first, word_user, word_data} = main_word;
+  assign held_valid = skid_valid;
+  assign held_user = skid_word[37:32];
+  assign held_first = skid_word[38];
 
 endmodule

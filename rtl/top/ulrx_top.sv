@@ -97,6 +97,10 @@ module ulrx_top
   logic [STREAMS-1:0][5:0]    word_user;
   logic [STREAMS-1:0]         word_first;
   logic [STREAMS-1:0]         word_last;
+  logic [STREAMS-1:0]         held_valid;
+  logic [STREAMS-1:0][5:0]    held_user;
+  logic [STREAMS-1:0]         held_first;
+  logic [STREAMS-1:0]         taken;
 
   logic [STREAMS-1:0][6:0]    binding;
   logic [STREAMS-1:0]         user_open;
@@ -221,7 +225,11 @@ module ulrx_top
       .word_data  (word_data[n]),
       .word_user  (word_user[n]),
       .word_first (word_first[n]),
-      .word_last  (word_last[n])
+      .word_last  (word_last[n]),
+      .held_valid (held_valid[n]),
+      .held_user  (held_user[n]),
+      .held_first (held_first[n]),
+      .taken      (taken[n])
     );
   end
 
@@ -257,6 +265,10 @@ module ulrx_top
     .word_user        (word_user),
     .word_first       (word_first),
     .word_last        (word_last),
+    .held_valid       (held_valid),
+    .held_user        (held_user),
+    .held_first       (held_first),
+    .taken            (taken),
     .binding          (binding),
     .user_open        (user_open),
     .opened           (opened),

@@ -60,6 +60,18 @@ class Case:
                                self.next_sequence(user), qos_control, ht_control,
                                duration=self.random.randrange(1 << 15), addresses=addresses)
 
+    def short(self, length, frame_control, sequence_control=0, position=None, mask=0, value=0):
+        # The header is cut to the length, and the frame is drawn again until
+        # its FCS puts the value under the mask into the byte at the position.
+        while True:
+            addresses = tuple(self.address() for _ in range(4))
+            header = model.mac_frame(frame_control, b"", sequence_control,
+                                     duration=self.random.randrange(1 << 15), addresses=addresses)[:-4]
+            body = header[:length - 4] + self.payload(max(0, length - 4 - len(header)))
+            data = model.with_fcs(body)
+            if position is None or data[position] & mask == value:
+                return data
+
     def control(self, length, frame_control=ACK):
         return model.with_fcs(frame_control.to_bytes(2, "little") + self.payload(length - 6))
 
@@ -272,9 +284,24 @@ def interleaved():
     return case, dict(mpdus=24, fcs_errors=0, delimiter_errors=0, truncated=0)
 
 
+def short_fields():
+    case = Case("short_fields", "frames that end inside Sequence Control, QoS Control or HT Control")
+    user = 11
+    frames = [case.frame(user, 60, QOS_DATA, qos_control=9),
+              case.short(23, QOS_DATA, position=22, mask=0xF0, value=0x70),
+              case.short(24, QOS_DATA),
+              case.short(25, QOS_DATA, position=24, mask=0x0F, value=0x09),
+              case.short(26, QOS_DATA),
+              case.short(31, QOS_DATA | TO_DS | FROM_DS, case.next_sequence(user), position=30, mask=0x0F, value=0x09),
+              case.short(32, QOS_DATA | TO_DS | FROM_DS, case.next_sequence(user)),
+              case.short(27, ACTION | ORDER, position=24, mask=0x3F, value=0x0F)]
+    case.add(case.psdu(1, user, [model.Subframe(frame) for frame in frames]))
+    return case, dict(mpdus=8, fcs_errors=0, delimiter_errors=0, truncated=0)
+
+
 CASES = [good_lengths, qos_addr4, htc_bsr, padding, lambda: bad_delimiter("signature"),
          lambda: bad_delimiter("crc8"), bad_length, bad_fcs, truncated_last, truncated_first,
-         disabled_user, context_error, interleaved]
+         disabled_user, context_error, interleaved, short_fields]
 
 
 def main():
