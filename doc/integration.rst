@@ -115,7 +115,7 @@ Register ring node
 
 The block is node 5'd9 on the register ring. Every ring word passes from ``ring_in_`` to ``ring_out_`` exactly eight cycles of ``ring_clk`` later, whether it is a request for this node, a frame for another node or a response, so the block adds a fixed eight cycles to the ring's round trip. A request for node 9 leaves as the response in the same slot.
 
-The node serves one access in about 60 ns, because each access is a handshake across the clock crossing. A request that arrives before the previous one has finished, or while the core is in reset, comes back with the error flag and touches no register, so software must retry an access that returns the error flag. The frame format and the register map are given in the Interface specification, section Register ring.
+The node serves one access in 12 ``ring_clk`` cycles (60 ns), because each access is a handshake across the clock crossing. A request that arrives before the previous one has finished, or while the core is in reset, comes back with the error flag and touches no register, so software must retry an access that returns the error flag. The frame format and the register map are given in the Interface specification, section Register ring.
 
 Scan
 ----

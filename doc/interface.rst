@@ -54,7 +54,7 @@ Clocks and resets
 Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
 
 * Every core register, context, counter, queue, page and session is cleared. Memory contents are not cleared, but nothing reads them as valid after reset (staging lines are tracked by pointers, block-ack lines by valid bits, BSR entries and descriptors by their own valid state).
-* ``phyN_ready``, ``page_ready`` and ``ba_req_ready`` are low, and ``buf_wr_valid``, ``desc_valid`` and ``ba_resp_valid`` are low, from the first ``clk`` edge at which the synchronized reset is seen until the first edge after it ends. Data in flight is lost. Pages taken from ``page_`` before the reset are not returned.
+* ``phyN_ready``, ``page_ready`` and ``ba_req_ready`` are low, and ``buf_wr_valid``, ``desc_valid`` and ``ba_resp_valid`` are low from the fourth rising edge of ``clk`` after ``rst_n`` falls until the core leaves reset. Data in flight is lost. Pages taken from ``page_`` before the reset are not returned.
 * The ring keeps running. A ring request to this node is answered with the error flag, and raises no core access (see `Register ring`_). An access that was in progress when the reset came is answered with the error flag.
 * ``txrd_out`` keeps following ``txrd_in`` two cycles later.
 
@@ -66,7 +66,7 @@ Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
 After either reset ends, the first transfer that the ports allow is accepted in full:
 
 * A PHY word presented in the first cycle after the core leaves reset is taken in the first cycle in which ``phyN_ready`` is high.
-* The ring node leaves reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A word sampled at the first edge is lost, and a frame whose header is lost is lost whole. A request whose header is sampled at the third edge or later is served.
+* The ring node leaves reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Words sampled from the second edge on pass, and a frame whose header is lost is lost whole. A request whose header is sampled at the second edge or later is served.
 * The ring node sees the core's reset through a synchronizer, after a hold of 16 ``clk`` cycles that lets it see even a short reset. It therefore takes the core as in reset until at most 17 ``clk`` cycles plus four ``ring_clk`` cycles after the core leaves reset, and a request whose header arrives in that window gets the error flag. The first request after it is served.
 
 PHY streams
@@ -99,7 +99,7 @@ Four streams, ``N`` = 0 to 3, on the west edge.
      - in
      - last word of that user's PSDU
 
-A transfer happens in a cycle with ``valid`` and ``ready`` both high. ``valid`` and the payload may change at any time while ``ready`` is low. Words of one user keep their order, and the words of different users may be interleaved word by word. Every word of a user's PSDU arrives on one stream. A user whose PSDU is open on two streams at once is a PHY error, and its MPDUs fail their FCS or delimiter checks. A PSDU of one word has both ``first`` and ``last`` set. The PSDU length is a multiple of four bytes, so every word is whole.
+A transfer happens in a cycle with ``valid`` and ``ready`` both high. ``valid`` and the payload may change at any time while ``ready`` is low. Words of one user keep their order, and the words of different users may be interleaved word by word. Every word of a user's PSDU arrives on one stream. A user whose PSDU is open on two streams at once is a PHY error, and its MPDUs whose words are mixed are truncated or fail their FCS or delimiter checks. A PSDU of one word has both ``first`` and ``last`` set. The PSDU length is a multiple of four bytes, so every word is whole.
 
 A user that starts a new PSDU (``first``) while its previous PSDU is open closes the open one as if its last word had come. The PHY must end every PSDU with ``last`` or with the user's next ``first``: a PSDU left open holds its user's pending dispatch write, and any write that claims its context, until one of them comes or the core is reset.
 
@@ -110,7 +110,7 @@ Each word is looked up in the dispatch table by its user. An entry holds ``enabl
 
 A user's binding is held from its first word to its last. Table writes are deferred (see `Dispatch table`_), so the words of one PSDU always go to one lane and context.
 
-Words of one stream for different lanes are queued apart, so that a word waiting for a busy lane never blocks a word for another lane. Each lane takes at most one word per cycle, chosen round robin among the streams that have a word for it. Two streams whose users map to one lane in the same cycle are served in turn, one word per cycle, and neither word is lost. The order between the words of different streams is free.
+Each stream has a queue of four words per lane, and a stream stops when the queue of its next word's lane is full. Each lane takes at most one word per cycle, chosen round robin among the streams that have a word for it. Two streams whose users map to one lane in the same cycle are served in turn, one word per cycle, and neither word is lost. The order between the words of different users is free. A user's next PSDU may come on any stream, and its words follow those of its previous PSDU.
 
 A-MPDU format
 ~~~~~~~~~~~~~
@@ -147,20 +147,20 @@ MPDU parsing
 Each MPDU is parsed from its first byte. Frame Control (FC) is bytes 0 and 1, Sequence Control bytes 22 and 23. With ``type = FC[3:2]``, ``subtype = FC[7:4]``:
 
 * ``addr4`` is ``FC[8] & FC[9]``, and Address 4 is bytes 24 to 29.
-* ``qos`` is ``type == 2 && subtype[3]``. QoS Control is bytes 24 and 25, or 30 and 31 when ``addr4`` is set.
-* ``htc`` is ``FC[15] && (qos || type == 0)``. HT Control is the four bytes from byte ``24 + 6 * addr4 + 2 * qos``.
+* ``qos`` is ``type == 2 && subtype[3]``. QoS Control is bytes 24 and 25, or 30 and 31 when ``addr4`` is set, and is zero when ``qos`` is clear (TID 0).
+* ``htc`` is ``FC[15] && (qos || type == 0)``. HT Control is the four bytes from byte ``24 + 6 * addr4 + 2 * qos``, and is zero when ``htc`` is clear.
 * ``bsr`` is ``htc && HTC[1:0] == 3 && HTC[5:2] == 3``: an HE A-Control whose first control subfield is a buffer-status report, whose 26 bits of control information are ``HTC[31:6]``.
 
-A field that lies wholly or partly past the end of the bytes received is absent, and reads as zero in the status line. Fields are taken at these offsets whatever the frame, so in a short frame a field may overlap the FCS.
+A field that lies wholly or partly past the end of the bytes received is absent, and reads as zero in the status line, with ``qos``, ``htc`` and ``addr4`` for Frame Control and ``bsr`` for HT Control. Fields are taken at these offsets whatever the frame's length, so in a short frame a field may overlap the FCS.
 
 The FCS is the last four bytes. The lane runs the reflected CRC-32 (polynomial 0xEDB88320, register preset to 0xFFFFFFFF, bytes taken bit 0 first) over all ``L`` bytes, FCS included. The FCS is good when the register then holds 0xDEBB20E3.
 
 Truncation
 ~~~~~~~~~~
 
-When a PSDU's last word arrives inside an MPDU, or a new ``first`` closes an open PSDU inside an MPDU, the MPDU is closed as truncated. An MPDU opens with its first byte. A good delimiter that is the last word of its PSDU, or is followed at once by a new ``first``, therefore opens no MPDU, and nothing is written or counted for it.
+When a PSDU's last word arrives inside an MPDU, or a new ``first`` closes an open PSDU inside an MPDU, the MPDU is closed as truncated, with ``fcs_ok`` clear. An MPDU opens with its first byte. A good delimiter that is the last word of its PSDU, or is followed at once by a new ``first``, therefore opens no MPDU, and nothing is written or counted for it.
 
-Every PSDU starts by expecting a delimiter, so a bad first delimiter is counted even if the previous PSDU ended while hunting. A word of a context that has no open PSDU (no ``first`` since its last ``last``) is processed in the context's present state. Its received bytes are written as usual, followed by a status line with ``truncated`` set and ``fcs_ok`` clear.
+Every PSDU starts by expecting a delimiter, so a bad first delimiter is counted even if the previous PSDU ended while hunting. Words of a context that has no open PSDU (no ``first`` since its last ``last``) are processed as if the PSDU were still open: after a ``last`` the context expects a delimiter, an MPDU that such words complete is closed as usual, and one that they leave open is closed as truncated by the next ``first`` or ``last``.
 
 Staging and the lane bus
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,7 +319,7 @@ Bits 28 to 0 of a segment descriptor are zero. A final descriptor with no lines 
 
 A descriptor is offered on ``desc_`` only after every data line that was taken for the shared buffer before the descriptor was written has been accepted on ``buf_wr_``. A reader that sees a descriptor therefore finds all of its lines in the buffer, even while ``buf_wr_ready`` is held low and ``desc_ready`` is high.
 
-The descriptor queue holds 128 descriptors. When it is full, status lines wait, and so do data lines that would write a segment descriptor. Other data lines go on.
+The descriptor queue holds 128 descriptors, and the port's output buffer two more. Status lines wait while 127 are queued, keeping one entry for a segment descriptor, and data lines that would write a segment descriptor wait while 128 are. Other data lines go on.
 
 Block-ack read port
 -------------------
@@ -416,7 +416,7 @@ Every word passes from ``ring_in_`` to ``ring_out_`` exactly eight ``ring_clk`` 
 The error flag is set, and no register is read or written, when:
 
 * the ring node takes the core as in reset when the header arrives (see `Clocks and resets`_),
-* an earlier access has not yet completed its handshake with the core (one access in about 60 ns is served).
+* an earlier access has not yet completed its handshake with the core: a request whose header comes fewer than 7 ``ring_clk`` cycles after that of the last request served gets the flag, and one that comes 12 or more cycles after it is served.
 
 The error flag is also set if the access does not complete within the eight cycles. The core access then still completes. With the core out of reset, an access always completes in time.
 
@@ -437,7 +437,7 @@ Address bits 15 to 12 select the unit. Unmapped addresses read as zero, and writ
    * - 0x0000 + u (u < 64)
      - dispatch entry of user ``u``
      - RW
-     - write: ``[6]`` enable, ``[5:4]`` lane, ``[3:0]`` context. Read: ``[31]`` pending, ``[14:8]`` pending value, ``[6:0]`` binding in use
+     - write: ``[6]`` enable, ``[5:4]`` lane, ``[3:0]`` context, ``[31:7]`` ignored. Read: ``[31]`` pending, ``[14:8]`` the last value written, pending or not, ``[6:0]`` binding in use
    * - 0x0040 + N (N < 4)
      - ``dropped_words`` of stream ``N``
      - RO
@@ -465,7 +465,7 @@ Address bits 15 to 12 select the unit. Unmapped addresses read as zero, and writ
    * - 0x5000 + j (j < 64)
      - block-ack session ``j``
      - RW
-     - ``[31]`` enable, ``[21:16]`` user, ``[15:12]`` TID, ``[11:0]`` window start. A write clears the session's scoreboard. A read returns the current start
+     - ``[31]`` enable, ``[21:16]`` user, ``[15:12]`` TID, ``[11:0]`` window start. A write clears the session's scoreboard. A read gives the current start in ``[11:0]`` and zero in ``[31:12]``
    * - 0x5040 + u (u < 64)
      - BSR of user ``u``
      - RO

@@ -126,7 +126,8 @@ Top
 
 * ``phy_ingress`` is a two-entry registered skid buffer at the west edge, one per stream. ``phyN_ready`` comes from a flop, and each input reaches a flop through a short path.
 * ``dispatch_table`` holds 64 entries of ``{enable, lane, context}`` in flops. Each entry also has a pending value and a pending bit, and each user has an open-PSDU flag that holds the binding from its first word to its last. A ring write goes only to the pending value. A scanner visits one entry per cycle, so a pending entry is checked once every 64 cycles and applied when the rule of the Interface specification (section Dispatch table) allows it. For the test that a lane context is free, the table keeps a count, for each of the 48 lane contexts, of the PSDUs that were bound to it and whose last word the lane has not yet taken.
-* ``dispatch_xbar`` makes one registered lookup per stream and then writes the word into a small queue per stream and lane (16 queues). A round-robin arbiter per lane picks among the four streams' queue heads. Request, grant, pointer update and ready close in one cycle, and each lane input bus leaves from a register. A stream stops only when the queue of its head word's lane is full. The queue depth therefore sets how long a burst for one busy lane can run before it holds up the same stream's words for other lanes, and the burst run measures the rate that results.
+* ``dispatch_xbar`` makes one registered lookup per stream and then writes the word into a small queue per stream and lane (16 queues). A round-robin arbiter per lane picks among the four streams' queue heads. Request, grant, pointer update and ready close in one cycle, and each lane input bus leaves from a register. The queue depth (Interface specification, section Dispatch) sets how long a burst for one busy lane can run before it holds up the same stream's words for other lanes, and the burst run measures the rate that results.
+* A user's next PSDU can start on another stream while the end of its previous one is still in the first stream's ingress buffer, stage or queues. ``dispatch_order`` therefore holds a first word at lookup until the older words of its user have left the other streams' ingress buffers. It keeps, for each ingress entry and each other stream, the lookups that stream must still make, counted from its buffer when the word comes in. A word that came in during the same cycle is not older, so the two first words of a user open on two streams (a PHY error) never wait for each other. ``dispatch_xbar`` then holds the first word until no word of its user is in another stream's stage or queues. No word of a later PSDU of that user can reach those while the first word waits, so this test needs no age. The dispatch table sees each user's words in the order of the ports, and its open-PSDU flags and context counts follow that order. A first word that waits stops its stream, which costs nothing while users keep to their streams (workload and burst runs).
 * ``reg_block`` (``clk``) contains the register decode, the dispatch and ``dropped_words`` registers, and the ``reg_`` bus to the five partitions, with at most one access outstanding.
 * ``ring_node`` (``ring_clk``) contains a delay line of eight stages of 33 bits, the node decode and the response. A frame for another node and a response pass through the delay line unchanged, so every word takes eight cycles.
 * The reset pipeline has three stages on every branch, as described under Resets.
@@ -222,9 +223,7 @@ The block-ack read pipeline has a fixed latency of three cycles:
    * - 1
      - the bank samples the line address, and the line's valid bit and the session's start are sampled at the same edge. An update's access to that bank waits
    * - 2
-     - bank data masked by the valid bit, in a hold register with the start
-   * - 3
-     - output register drives ``ba_resp_valid``, ``ba_resp_data`` and ``ba_resp_start``
+     - output register takes the bank data masked by the valid bit, with the start, and drives ``ba_resp_valid``, ``ba_resp_data`` and ``ba_resp_start``
 
 Latency and rate
 ----------------
@@ -598,7 +597,7 @@ The Interface specification and a reference model in Python (``model/``) come be
 Two Murphi models in ``formal/`` are run by ``make model``, outside CI, before the RTL of their units is written. Each runs at the smallest size at which requests collide, and each states in its header what it leaves out.
 
 * The credit-link model holds one lane, its credits and its landing buffer, with a grant from the arbiter that may come or not in any cycle. It checks that no line is lost, repeated or reordered, that no buffer overflows, that the link cannot deadlock, and that the loop closes within 7 cycles.
-* The block-ack model follows the lookup and the engine cycle by cycle, with the session record, the valid bits, the start, the banks, the read priority, session reads and writes, and the forwarding of the commit values into the fetch. It checks that a bit is never shown set for a sequence number that did not arrive inside the window, that the start and every line equal an ideal scoreboard whenever the engine is idle, that a session access waits two cycles at most, and that the work left in the pipeline falls in every cycle without a read, an access or a new update. It holds one session, 3 lines of 2 bits and sequence numbers modulo 18. It leaves out the update queue, updates that match no session, other sessions beyond the cycles that their accesses hold, the read port's two stages after the bank read, the contents of lines whose valid bit is clear, and reset in mid-traffic. With the forwarding removed it fails, and ``make model`` runs that case too.
+* The block-ack model follows the lookup and the engine cycle by cycle, with the session record, the valid bits, the start, the banks, the read priority, session reads and writes, and the forwarding of the commit values into the fetch. It checks that a bit is never shown set for a sequence number that did not arrive inside the window, that the start and every line equal an ideal scoreboard whenever the engine is idle, that a session access waits two cycles at most, and that the work left in the pipeline falls in every cycle without a read, an access or a new update. It holds one session, 3 lines of 2 bits and sequence numbers modulo 18. It leaves out the update queue, updates that match no session, other sessions beyond the cycles that their accesses hold, the read port's stage after the bank read, the contents of lines whose valid bit is clear, and reset in mid-traffic. With the forwarding removed it fails, and ``make model`` runs that case too.
 
 Each counterexample becomes a test of the bench.
 

@@ -27,9 +27,9 @@
 --   covers every timing the queue can give
 --   updates that match no session, which leave at the fetch without
 --   reaching the engine
---   the read port's two stages after the bank read: the response is
+--   the read port's output register after the bank read: the response is
 --   checked at the edge where the bank is read and the valid bit and
---   start are sampled, since later stages only carry it
+--   start are sampled, since that register only carries it
 --   reset in mid-traffic
 --   the contents of a line whose valid bit is clear, which are held
 --   undefined, so that any use without the valid mask is an error
