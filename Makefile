@@ -353,15 +353,24 @@ ci-early:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off tool at each
-# level and the project's own checks. A failed check does not stop the others;
-# the last line sums them up.
+# level and the project's own checks. A failed check does not stop the others.
+# The target fails unless every level ends SIGNOFF PASS and every own check
+# passes, so a level that fails, errors or stays open fails it.
+signoff_verdict = tail -n 1 $(BUILD)/signoff/$(1).log | grep -q '^SIGNOFF PASS ' || { echo "signoff $(1): $$(tail -n 1 $(BUILD)/signoff/$(1).log): FAIL"; status=1; }
+
 .PHONY: signoff
 signoff: handoff
-	-signoff run signoff/ulrx_lane.toml -j 8 --out $(BUILD)/signoff/ulrx_lane
-	-signoff run signoff/ulrx_merge.toml -j 8 --out $(BUILD)/signoff/ulrx_merge
-	$(MAKE) top-final top-views
-	-signoff run signoff/ulrx_top.toml -j 8 --out $(BUILD)/signoff/ulrx_top
-	@status=0; for check in flat-timing targets bus-plan scan-shift latency fourstate model check-faults; do \
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	for level in ulrx_lane ulrx_merge; do \
+	  signoff run signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1; \
+	  tail -n 3 $(BUILD)/signoff/$$level.log; \
+	  $(call signoff_verdict,$$level); \
+	done; \
+	$(MAKE) --no-print-directory top-final top-views || { echo "top layout: FAIL"; status=1; }; \
+	signoff run signoff/ulrx_top.toml -j 8 --out $(BUILD)/signoff/ulrx_top > $(BUILD)/signoff/ulrx_top.log 2>&1; \
+	tail -n 3 $(BUILD)/signoff/ulrx_top.log; \
+	$(call signoff_verdict,ulrx_top); \
+	for check in flat-timing targets bus-plan scan-shift latency fourstate model check-faults; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
 

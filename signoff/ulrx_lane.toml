@@ -21,6 +21,13 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# MACRO POWER FOR IR
+# A 256x128 macro draws about 2.82 mW from its Liberty figures at 1 GHz, so
+# 0.2 mW is added to each to take the IR drop at 3 mW or more. The other
+# macros are above 1.5 mW from Liberty alone.
+[power]
+macro_mw.fakeram_256x128 = 0.2
+
 # MODES
 [[mode]]
 name = "func"
