@@ -604,7 +604,7 @@ Each counterexample becomes a test of the bench.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 96af347, which brought in the pipelined block-ack engine. At that commit the sign-off bench passes all twelve runs with an input rate of 100% on the workload and on 78-byte QoS MPDUs, line and branch coverage are 99.8% at the top, and the mutant draw catches 28 of 30 and 19 of 20 in control logic (run rtl-freeze-1). A later change to the RTL needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 96af347, which brought in the pipelined block-ack engine. At that commit the sign-off bench passed its twelve runs of the time with an input rate of 100% on the workload and on 78-byte QoS MPDUs, line and branch coverage are 99.8% at the top, and the mutant draw catches 28 of 30 and 19 of 20 in control logic (run rtl-freeze-1). A later change to the RTL needs a reason from a report, a review or a failing test.
 
 Changes after the freeze:
 
@@ -623,6 +623,12 @@ Changes after the freeze:
    * - ``merge_output_buffer``
      - the head entry also loads while the buffer is empty and ready is high, and the tail loads on every push behind a valid head, so that ``buf_wr_ready`` and ``desc_ready`` reach only the head's clock gates, through one gate. The ports show the same lines and descriptors in every cycle in which valid is high, and only the data held under a low valid changes
      - ``buf_wr_ready`` reached the tail's clock gate through five cells and kept 2.6 ps at SS in the merge alone (run merge-signoff-15), and both ready inputs missed setup by 38.1 ps in flat timing (run flat-timing-8)
+   * - ``dispatch_order`` (new), ``dispatch_xbar``, ``phy_ingress``, ``dispatch_queue``
+     - a first word waits at lookup for the older words of its user in the other streams' ingress buffers, stages and queues (section Pipeline, Top)
+     - a user's next PSDU on another stream overtook the end of its previous one and was parsed as part of it (bench runs stream_change and stream_error, which fail at 16c65bc)
+   * - ``lane_pack``
+     - Frame Control with its flags, Sequence Control, QoS Control and HT Control with ``bsr`` read as zero when the field ends past the bytes received
+     - a field cut by the end of a short MPDU was reported from its received bytes (bench run short_fields, which fails at 16c65bc)
 
 .. list-table::
    :header-rows: 1
@@ -653,5 +659,11 @@ Changes after the freeze:
      - two streams with 64-word bursts for lanes 0 and 1 in phase, then 78-byte QoS MPDUs on all four streams. Prints ``FIGURE short_mpdu_rate_pct``, goal at least 95
    * - cases
      - directed cases from ``tests/cases/`` (bad delimiters and the hunt, length limits, header variants, fields past the end, out-of-range context codes, disabled users)
+   * - short_fields
+     - QoS, four-address and management frames cut inside Sequence Control, QoS Control or HT Control, with sessions on TID 0 and 9. Checks the descriptors, both scoreboards and that no BSR entry is written
+   * - stream_change
+     - user 0 sends 300 single-subframe PSDUs, each on the next stream and offered in the cycle after the previous last word was taken, while users 1 to 3 fill lane 0 from streams 1 to 3. Every MPDU must arrive whole
+   * - stream_error
+     - user 0 open on two streams at once, 24 times, with the mixed MPDUs counted but not judged, then its next PSDU on a third stream, which must be parsed whole
 
 A separate latency testbench measures both 8-cycle bounds with probes on the staging read and the credit signals. The bench also runs on the netlists of all three levels, gate-level simulation starts from random flop states, and a short four-state simulation in Icarus checks that no control output is unknown after reset. A scan shift simulation passes a pattern through each chain in the shift mode. Sign-off runs the bench, coverage and mutants. Results go to the run records, and the figures in this document remain plan estimates until those records replace them.

@@ -57,6 +57,7 @@ module ulrx_dispatch_xbar
   logic [STREAMS-1:0][5:0]                       stage_user;
   logic [STREAMS-1:0]                            ingress_wait;
   logic [STREAMS-1:0]                            flight_wait;
+  logic [STREAMS-1:0]                            first_wait;
 
   // ORDER OF A USER'S WORDS
   // A user's next PSDU can start on another stream while the end of its last
@@ -65,6 +66,11 @@ module ulrx_dispatch_xbar
   // until none of that user's words remain in their stages and queues. No word
   // of a later PSDU can enter those while the first word waits, so the second
   // test needs no age.
+  //
+  // The decision is registered to keep the compares out of the lookup. A word
+  // new at the lookup therefore waits one cycle if it is a first word, and the
+  // decision is taken on the values before this cycle's lookups, which can
+  // only hold a word longer.
   ulrx_dispatch_order u_order (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -99,6 +105,14 @@ module ulrx_dispatch_xbar
     end
 
     assign flight_wait[n] = |other_holds;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first_wait[n] <= 1'b1;
+      end else begin
+        first_wait[n] <= (word_valid[n] & ~word_take[n]) ? ingress_wait[n] | flight_wait[n] : 1'b1;
+      end
+    end
   end
 
   // LOOKUP STAGE
@@ -121,7 +135,7 @@ module ulrx_dispatch_xbar
     assign release_word = word_last[n] & (user_open[n] | word_first[n]) & tracked;
 
     assign push = stage_valid & ~queue_full[n][stage_lane];
-    assign word_take[n] = word_valid[n] & ~(word_first[n] & (ingress_wait[n] | flight_wait[n])) & (~stage_valid | push);
+    assign word_take[n] = word_valid[n] & ~(word_first[n] & first_wait[n]) & (~stage_valid | push);
     assign load = word_take[n] & enable;
 
     always_ff @(posedge clk) begin
