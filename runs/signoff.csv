@@ -5,18 +5,18 @@ ulrx_lane,bench_input_rate_pct,100
 ulrx_lane,bench_short_mpdu_rate_pct,100
 ulrx_lane,bench_window_end_ns,9393
 ulrx_lane,bench_window_start_ns,5393
-ulrx_lane,cell_area_um2,3750.65
+ulrx_lane,cell_area_um2,3761.77
 ulrx_lane,core_area_um2,12130.6
 ulrx_lane,die_area_um2,12376.7
 ulrx_lane,excepted_endpoints,0
 ulrx_lane,exceptions,4
-ulrx_lane,hold_slack_ns,0.006604
+ulrx_lane,hold_slack_ns,0.005886
 ulrx_lane,period_ns,1
-ulrx_lane,power_mw,12.504
-ulrx_lane,setup_slack_ns,0.016746
-ulrx_lane,synth_cells,20276
+ulrx_lane,power_mw,12.8995
+ulrx_lane,setup_slack_ns,0.007251
+ulrx_lane,synth_cells,20335
 ulrx_lane,timed_endpoints,21136
-ulrx_lane,wire_length_um,153667
+ulrx_lane,wire_length_um,156632
 ulrx_merge,bench_burst_rate_pct,100
 ulrx_merge,bench_cycles,20128
 ulrx_merge,bench_input_rate_pct,100
@@ -30,7 +30,7 @@ ulrx_merge,excepted_endpoints,0
 ulrx_merge,exceptions,4
 ulrx_merge,hold_slack_ns,0.008417
 ulrx_merge,period_ns,1
-ulrx_merge,power_mw,20.9738
+ulrx_merge,power_mw,21.3738
 ulrx_merge,setup_slack_ns,0.016208
 ulrx_merge,synth_cells,21617
 ulrx_merge,timed_endpoints,27219
