@@ -127,7 +127,7 @@ Top
 * ``phy_ingress`` is a two-entry registered skid buffer at the west edge, one per stream. ``phyN_ready`` comes from a flop, and each input reaches a flop through a short path.
 * ``dispatch_table`` holds 64 entries of ``{enable, lane, context}`` in flops. Each entry also has a pending value and a pending bit, and each user has an open-PSDU flag that holds the binding from its first word to its last. A ring write goes only to the pending value. A scanner visits one entry per cycle, so a pending entry is checked once every 64 cycles and applied when the rule of the Interface specification (section Dispatch table) allows it. For the test that a lane context is free, the table keeps a count, for each of the 48 lane contexts, of the PSDUs that were bound to it and whose last word the lane has not yet taken.
 * ``dispatch_xbar`` makes one registered lookup per stream and then writes the word into a small queue per stream and lane (16 queues). A round-robin arbiter per lane picks among the four streams' queue heads. Request, grant, pointer update and ready close in one cycle, and each lane input bus leaves from a register. The queue depth (Interface specification, section Dispatch) sets how long a burst for one busy lane can run before it holds up the same stream's words for other lanes, and the burst run measures the rate that results.
-* A user's next PSDU can start on another stream while the end of its previous one is still in the first stream's ingress buffer, stage or queues. ``dispatch_order`` therefore holds a first word at lookup until the older words of its user have left the other streams' ingress buffers. It keeps, for each ingress entry and each other stream, the lookups that stream must still make, counted from its buffer when the word comes in. A word that came in during the same cycle is not older, so the two first words of a user open on two streams (a PHY error) never wait for each other. ``dispatch_xbar`` then holds the first word until no word of its user is in another stream's stage or queues. No word of a later PSDU of that user can reach those while the first word waits, so this test needs no age. The dispatch table sees each user's words in the order of the ports, and its open-PSDU flags and context counts follow that order. A first word that waits stops its stream, which costs nothing while users keep to their streams (workload and burst runs).
+* A user's next PSDU can start on another stream while the end of its previous one is still in the first stream's ingress buffer, stage or queues. ``dispatch_order`` therefore holds a first word at lookup until the older words of its user have left the other streams' ingress buffers. It keeps, for each ingress entry and each other stream, the lookups that stream must still make, counted from its buffer when the word comes in. A word that came in during the same cycle is not older, so the two first words of a user open on two streams (a PHY error) never wait for each other. ``dispatch_xbar`` then holds the first word until no word of its user is in another stream's stage or queues. No word of a later PSDU of that user can reach those while the first word waits, so this test needs no age. The dispatch table sees each user's words in the order of the ports, and its open-PSDU flags and context counts follow that order. The decision comes from a flop, taken a cycle ahead on the values before that cycle's lookups, so a first word new at the lookup waits one cycle. A waiting first word stops its stream. The 78-byte QoS run loses 2% to this (98%, run bench-mend-1), and the workload and burst runs lose nothing.
 * ``reg_block`` (``clk``) contains the register decode, the dispatch and ``dropped_words`` registers, and the ``reg_`` bus to the five partitions, with at most one access outstanding.
 * ``ring_node`` (``ring_clk``) contains a delay line of eight stages of 33 bits, the node decode and the response. A frame for another node and a response pass through the delay line unchanged, so every word takes eight cycles.
 * The reset pipeline has three stages on every branch, as described under Resets.
@@ -279,31 +279,33 @@ Memories
      - level
      - clock
      - size (um)
-     - power for IR
+     - power in the IR runs
    * - staging banks 0 and 1
      - ``fakeram_256x128``
      - each lane (8 in all)
      - ``clk``
      - 16.72 x 84.0
-     - 3 mW each
+     - 3.03 mW each, 2.83 mW from Liberty and 0.2 mW added (run lane-signoff-15)
    * - block-ack banks 0 and 1
      - ``fakeram_256x128``
      - merge
      - ``clk``
      - 16.72 x 84.0
-     - 3 mW each
+     - 3.02 mW each, 2.82 mW from Liberty and 0.2 mW added (run merge-signoff-19)
    * - BSR table
      - ``fakeram7_64x28``
      - merge
      - ``clk``
      - 14.63 x 6.0
-     - 1.5 mW
+     - 2.82 mW from Liberty (run merge-signoff-19)
    * - descriptor queue
      - ``fakeregfile_128x64``
      - merge
      - ``clk`` on both ports
      - 8.36 x 33.6
-     - 1.5 mW
+     - 5.51 mW from Liberty, both ports (run merge-signoff-19)
+
+The IR drop is to be taken at 3 mW or more for each 256x128 and 1.5 mW or more for each other macro. The Liberty figures come from the clock pins' internal power at 1 GHz, so the sign-off configurations of the lane and the merge add 0.2 mW to each 256x128 (``macro_mw`` in their power tables), and the top takes each partition at the power of its own run.
 
 Each macro has its own simulation model behind its wrapper, because ``fakeram7_64x28`` ships without one and the register file's model has other ports. Their Liberty files are typical only, so sign-off derates them by 10%, and figures that rest on them are estimates. Their pins are on the left edge on M4. We place them in R0 or MX (pins west) or in MY or R180 (pins east), never rotated by 90 degrees, with the pins facing the logic that uses them.
 
@@ -523,15 +525,15 @@ The drops of the two levels add, so the 3% allowed on each rail is shared out.
      - macro power
    * - each lane
      - 1.0%
-     - 6 mW (two 256x128)
+     - 6.05 mW (two 256x128)
    * - merge
      - 1.0%
-     - 9 mW (two 256x128, two other macros)
+     - 14.37 mW (two 256x128, two other macros)
    * - top
      - 2.0%
-     - none of its own, 33 mW of macros below it
+     - none of its own, each lane at 12.9 mW and the merge at 21.4 mW, macros included
 
-The logic's power for the IR runs comes from the activity of the workload run.
+The logic's power for the IR runs comes from the activity of the workload run, and the figures above are those of runs lane-signoff-15 and merge-signoff-19.
 
 Long buses
 ----------
