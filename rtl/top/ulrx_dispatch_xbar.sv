@@ -17,6 +17,7 @@ module ulrx_dispatch_xbar
   input  logic [STREAMS-1:0][5:0]    held_user,
   input  logic [STREAMS-1:0]         held_first,
   input  logic [STREAMS-1:0]         taken,
+  input  logic [STREAMS-1:0][5:0]    first_user,
 
   // DISPATCH TABLE
   input  logic [STREAMS-1:0][6:0]    binding,          // entry of word_user
@@ -96,11 +97,11 @@ module ulrx_dispatch_xbar
 
         for (genvar l = 0; l < LANES; l++) begin : g_lane
           for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-            assign match[l][i] = queue_occupied[a][l][i] & (queue_contents[a][l][i][37:32] == word_user[n]);
+            assign match[l][i] = queue_occupied[a][l][i] & (queue_contents[a][l][i][37:32] == first_user[n]);
           end
         end
 
-        assign other_holds[a] = (|match) | (stage_holds[a] & (stage_user[a] == word_user[n]));
+        assign other_holds[a] = (|match) | (stage_holds[a] & (stage_user[a] == first_user[n]));
       end
     end
 

@@ -24,7 +24,8 @@ module ulrx_phy_ingress (
   output logic        held_valid,
   output logic [5:0]  held_user,
   output logic        held_first,
-  output logic        taken
+  output logic        taken,
+  output logic [5:0]  first_user      // user of a first word at the lookup, else zero
 );
 
   localparam int WORD_BITS = 40;
@@ -85,6 +86,16 @@ module ulrx_phy_ingress (
 
   always_ff @(posedge main_clk) begin
     main_word <= skid_valid ? skid_word : phy_word;
+  end
+
+  // A copy of the user for the order compares, which keeps their load off the
+  // table lookup. Holding zero for other words keeps it a flop of its own.
+  always_ff @(posedge main_clk) begin
+    if (skid_valid) begin
+      first_user <= skid_word[38] ? skid_word[37:32] : 6'd0;
+    end else begin
+      first_user <= phy_first ? phy_user : 6'd0;
+    end
   end
 
   always_ff @(posedge skid_clk) begin

@@ -101,6 +101,7 @@ module ulrx_top
   logic [STREAMS-1:0][5:0]    held_user;
   logic [STREAMS-1:0]         held_first;
   logic [STREAMS-1:0]         taken;
+  logic [STREAMS-1:0][5:0]    first_user;
 
   logic [STREAMS-1:0][6:0]    binding;
   logic [STREAMS-1:0]         user_open;
@@ -229,7 +230,8 @@ module ulrx_top
       .held_valid (held_valid[n]),
       .held_user  (held_user[n]),
       .held_first (held_first[n]),
-      .taken      (taken[n])
+      .taken      (taken[n]),
+      .first_user (first_user[n])
     );
   end
 
@@ -269,6 +271,7 @@ module ulrx_top
     .held_user        (held_user),
     .held_first       (held_first),
     .taken            (taken),
+    .first_user       (first_user),
     .binding          (binding),
     .user_open        (user_open),
     .opened           (opened),
