@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-22, 7381c55)](doc/images/ulrx_top_route22.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last of them in the merge's output buffers so that the ready inputs reach only the head's clock gates (fe43ece). Every level was last built from an empty build folder on a new machine, and the partitions repeat their earlier figures: the lane and the merge are signed off at this RTL (lane-signoff-14 on lane-route-10c and merge-signoff-18 on merge-route-15a, a280936, `SIGNOFF PASS`). The top's ECO now delays flop inputs left on nets whose loads its repair moved, which closed the scan input that missed hold in top-route-21 (run top-route-22, 7381c55). Its sign-off (top-signoff-14, 49e4a08) meets setup at every corner (+11.7 ps at SS) and every other check, and misses hold at SS and TT on two `txrd_out` flops at the east end of the bus, by 4.6 ps on `txrd_out[538]_reg/D` and 0.9 ps on `txrd_out[540]_reg/D` at SS. The ECO's router moved those held txrd wires, which lie packed on adjacent M7 tracks at the east end of the bus, and their extracted loads fell by up to 30 fF after its hold repair had timed them. The best hold figure of the top is still -0.7 ps (top-route-21, top-signoff-13). Flat timing (flat-timing-13) meets setup in both modes (+1.0 ps at SS) and misses hold on the same two endpoints. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off (lane-signoff-15 and merge-signoff-19, `SIGNOFF PASS`), with the IR drop taken at 3.03 mW for each 256x128 macro. The top is being laid out again on those views (run top-route-23: global route -21.7 ps at SS before its ECO), and the top's figures below are still those of top-route-22 and top-signoff-14 at 49e4a08, before the mends, until that run and its sign-off are recorded. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
