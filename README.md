@@ -10,18 +10,18 @@ The design is **not signed off**. The RTL is frozen at commit 96af347, with the 
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +16.7 ps; merge +16.2 ps; top +11.7 ps at SS, +152.1 ps at TT and +223.1 ps at FF; flat +1.0 ps at SS | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
-| hold at FF | >= 0 | lane +6.6 ps; merge +8.4 ps; top +0.9 ps at FF, -2.0 ps at TT and -4.6 ps at SS on `txrd_out[538]` (best figure -0.7 ps in top-signoff-13); flat +0.9 ps at FF and -4.6 ps at SS on the same flop, in both modes | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +7.3 ps; merge +16.2 ps; top +11.7 ps at SS, +152.1 ps at TT and +223.1 ps at FF; flat +1.0 ps at SS | lane-signoff-15 9637f12, merge-signoff-19 9637f12, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
+| hold at FF | >= 0 | lane +5.9 ps; merge +8.4 ps; top +0.9 ps at FF, -2.0 ps at TT and -4.6 ps at SS on `txrd_out[538]` (best figure -0.7 ps in top-signoff-13); flat +0.9 ps at FF and -4.6 ps at SS on the same flop, in both modes | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane and merge pass setup and hold in both modes at SS, TT and FF; the top meets setup in both modes and misses hold in both on the two endpoints above; every chain of the three levels shifts clean, 33,650 scan flops, none off a chain | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, scan-shift-11 49e4a08 |
 | port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane and merge pass their port-register skew and budgets, the merge with 615 ps of its inputs' cycle on the ready and page inputs; the top's port registers lie within 29.7 ps of its mean at SS and its port budgets pass; flat timing meets setup on every port | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
-| utilization | lanes 54%, merge 52% | lane 54.4%; merge 51.1% | targets-17 49e4a08 |
+| utilization | lanes 54%, merge 52% | lane 54.5%; merge 51.1% | lane-signoff-15 9637f12, merge-signoff-19 9637f12 |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6 with no router marker; top routed on M2-M7 with no router marker; the bus plan's layer rule fails on every lane bus and on 63 of 548 txrd nets | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, bus-plan-9 49e4a08 |
 | SLVT share | at most 28% of cells | lane 0%, merge 0%, top 0.5% (172 of 32,047 cells, from its ECO) | targets-17 49e4a08 |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.45% (VDD) and 0.86% (VSS); merge 0.57% and 0.45%; top 1.18% (worst rail) within its 2.0% share; top plus the worse partition 1.75% (VDD) and 1.80% (VSS) against 3% | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, targets-17 49e4a08 |
-| input rate (workload) | at least 95% | 100% | rtl-freeze-1 96af347 |
-| input rate, 78-byte QoS MPDUs | at least 95% | 100%, with the block-ack engine at one update in 3 cycles (was 71%) | rtl-freeze-1 96af347 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.48% (VDD) and 0.81% (VSS) with 3.03 mW for each 256x128; merge 0.57% and 0.45% with 3.02 mW for each 256x128 and the Liberty figures of the other macros (2.82 and 5.51 mW); top taken at 2.82 mW a 256x128 in top-signoff-14: top 1.18% (worst rail) within its 2.0% share; top plus the worse partition 1.75% (VDD) and 1.80% (VSS) against 3% | lane-signoff-15 9637f12, merge-signoff-19 9637f12, top-signoff-14 49e4a08, targets-17 49e4a08 |
+| input rate (workload) | at least 95% | 100% | bench-mend-1 7b86549 |
+| input rate, 78-byte QoS MPDUs | at least 95% | 98%, a first word waiting one cycle at lookup for the order hold (100% before it) | bench-mend-1 7b86549 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-6 b20c189 |
 | credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-6 b20c189 |
 | coverage | 90% of lines and branches | top bench 99.8% and 99.8%; lane 100% and 100%; merge 99.6% and 99.4%, the two lines and the branch left in the block-ack engine | top-signoff-14 49e4a08, lane-signoff-14 a280936, merge-signoff-18 a280936 |
