@@ -982,7 +982,6 @@
     int slot;
     real out_time;
     real ring_window_end;
-    real target;
     traffic.mpdus_min = 1;
     traffic.mpdus_max = 4;
     traffic.length_min = MPDU_MIN_BYTES;
@@ -1060,6 +1059,13 @@
     queue_padding_psdu(3);
     user_stream[3] = 0;
 
+    // Other nodes' frames are held off from here, so that none is still
+    // running on the ring when the aimed request is picked up.
+    while (ring_queue.size() != 0) begin
+      @(negedge clk);
+    end
+    ring_hold = 1;
+
     // The ring node takes the core as in reset for 17 clk and four ring_clk
     // cycles more than the core itself, so the request goes to the first ring
     // cycle after that window.
@@ -1068,12 +1074,21 @@
     reset_rise_time = $realtime;
     out_time = $realtime + period_ns / 2.0 + 6.0 * period_ns;
     ring_window_end = out_time + 17.0 * period_ns + 4.0 * RING_PERIOD_NS;
-    target = RING_PHASE_NS + RING_PERIOD_NS * $ceil((ring_window_end - RING_PHASE_NS) / RING_PERIOD_NS);
-    if (target <= ring_window_end) begin
-      target = target + RING_PERIOD_NS;
+
+    // Aim from the ring_clk edges rather than from their nominal times. The
+    // request is queued at the falling edge ahead of the edge that pops it,
+    // and its header is sampled at the edge after that.
+    @(posedge ring_clk);
+    while ($realtime + 2.0 * RING_PERIOD_NS <= ring_window_end) begin
+      @(posedge ring_clk);
     end
-    #(target - 7.5 - $realtime);
-    ring_access(1'b0, 16'h003E, 32'h0, 1'b1, slot);
+    @(negedge ring_clk);
+    if (ring_queue.size() != 0 || ring_frame_pending) begin
+      fail("bench fault: ring driver busy ahead of the request after the core reset");
+    end
+    slot = ring_request(1'b0, 16'h003E, 32'h0, 1'b1);
+    ring_hold = 0;
+    ring_wait(slot);
     if (ring_header_time[slot] <= ring_window_end || ring_header_time[slot] > ring_window_end + RING_PERIOD_NS) begin
       fail($sformatf("bench fault: request header at %0t, ring window ends at %0t", ring_header_time[slot], ring_window_end));
     end
