@@ -36,21 +36,9 @@ ulrx_merge,synth_cells,21617
 ulrx_merge,timed_endpoints,27219
 ulrx_merge,wire_length_um,296000
 ulrx_top,bench_burst_rate_pct,100
-ulrx_top,bench_cycles,20128
+ulrx_top,bench_cycles,20153
 ulrx_top,bench_input_rate_pct,100
-ulrx_top,bench_short_mpdu_rate_pct,100
+ulrx_top,bench_short_mpdu_rate_pct,98
 ulrx_top,bench_window_end_ns,9393
 ulrx_top,bench_window_start_ns,5393
-ulrx_top,cell_area_um2,5505.74
-ulrx_top,core_area_um2,86801.9
-ulrx_top,die_area_um2,87486.6
-ulrx_top,excepted_endpoints,1312
-ulrx_top,exceptions,28
-ulrx_top,hold_slack_ns,-0.004575
-ulrx_top,max_delays_ns,1
-ulrx_top,period_ns,1
-ulrx_top,power_mw,86.4483
-ulrx_top,setup_slack_ns,0.011735
-ulrx_top,synth_cells,26118
-ulrx_top,timed_endpoints,32787
-ulrx_top,wire_length_um,514544
+ulrx_top,synth_cells,27722
