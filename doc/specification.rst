@@ -285,25 +285,25 @@ Memories
      - each lane (8 in all)
      - ``clk``
      - 16.72 x 84.0
-     - 3.03 mW each, 2.83 mW from Liberty and 0.2 mW added (run lane-signoff-15)
+     - 3.03 mW each, 2.83 mW from Liberty and 0.2 mW added (run lane-signoff-17)
    * - block-ack banks 0 and 1
      - ``fakeram_256x128``
      - merge
      - ``clk``
      - 16.72 x 84.0
-     - 3.02 mW each, 2.82 mW from Liberty and 0.2 mW added (run merge-signoff-19)
+     - 3.02 mW each, 2.82 mW from Liberty and 0.2 mW added (run merge-signoff-21)
    * - BSR table
      - ``fakeram7_64x28``
      - merge
      - ``clk``
      - 14.63 x 6.0
-     - 2.82 mW from Liberty (run merge-signoff-19)
+     - 2.82 mW from Liberty (run merge-signoff-21)
    * - descriptor queue
      - ``fakeregfile_128x64``
      - merge
      - ``clk`` on both ports
      - 8.36 x 33.6
-     - 5.51 mW from Liberty, both ports (run merge-signoff-19)
+     - 5.51 mW from Liberty, both ports (run merge-signoff-21)
 
 The IR drop is to be taken at 3 mW or more for each 256x128 and 1.5 mW or more for each other macro. The Liberty figures come from the clock pins' internal power at 1 GHz, so the sign-off configurations of the lane and the merge add 0.2 mW to each 256x128 (``macro_mw`` in their power tables), and the top takes each partition at the power of its own run.
 
@@ -533,7 +533,7 @@ The drops of the two levels add, so the 3% allowed on each rail is shared out.
      - 2.0%
      - none of its own, each lane at 12.9 mW and the merge at 21.4 mW, macros included
 
-The logic's power for the IR runs comes from the activity of the workload run, and the figures above are those of runs lane-signoff-15 and merge-signoff-19.
+The logic's power for the IR runs comes from the activity of the workload run, and the figures above are those of runs lane-signoff-17 and merge-signoff-21.
 
 Long buses
 ----------

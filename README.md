@@ -2,24 +2,26 @@
 
 SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It takes the PSDU words of a trigger-based PPDU from the four decoder clusters of the PHY, steers each user to one of four de-aggregation lanes, splits every A-MPDU into MPDUs, checks delimiters and FCS, parses the MAC header and writes each MPDU into the shared buffer with its descriptors. It keeps the block-ack scoreboards of 64 sessions and the last buffer-status report of each station, and it carries the transmit path's 544-bit read-data bus from its north edge to its south edge. It is written in SystemVerilog and built in ASAP7 for 1.0 GHz at SS, as a top (`ulrx_top`) holding four hardened lanes (`ulrx_lane`) and one hardened merge partition (`ulrx_merge`).
 
-![The routed top: the txrd bus on M7 over column A, partitions in black (run top-route-22, 7381c55)](doc/images/ulrx_top_route22.png)
+![The routed top without its ECO: the txrd bus on M7 over column A, partitions in black (run top-route-23, 6a05345)](doc/images/ulrx_top_route23.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off (lane-signoff-15 and merge-signoff-19, `SIGNOFF PASS`), with the IR drop taken at 3.03 mW for each 256x128 macro. The top is being laid out again on those views (run top-route-23: global route -21.7 ps at SS before its ECO), and the top's figures below are still those of top-route-22 and top-signoff-14 at 49e4a08, before the mends, until that run and its sign-off are recorded. Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off at this RTL (lane-signoff-17 and merge-signoff-21, 5a63611, `SIGNOFF PASS`), with the IR drop taken at 3.03 mW for each 256x128 macro.
+
+The top was routed again on those views with 0 router markers (run top-route-23), but its ECO stopped at its start with `GRT-0703` while taking the hold buffers off the merge's ready and page inputs, so the top was finished from its routed database without the ECO. It misses setup by 33.2 ps at SS on 424 endpoints (the dispatch table's pending-write rule and the new order hold), hold by 8.9 ps on 18 endpoints and slew on 94 pins, which is what the ECO repairs. The sign-off run of that database is recorded in runs/top-route-23.rst. The top's last ECO result and sign-off are those of top-route-22 and top-signoff-14 (49e4a08, before the mends): setup +11.7 ps at SS, and hold -4.6 ps at SS on `txrd_out[538]_reg/D`. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +7.3 ps; merge +16.2 ps; top +11.7 ps at SS, +152.1 ps at TT and +223.1 ps at FF; flat +1.0 ps at SS | lane-signoff-15 9637f12, merge-signoff-19 9637f12, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +7.3 ps; merge +16.2 ps; top +11.7 ps at SS, +152.1 ps at TT and +223.1 ps at FF; flat +1.0 ps at SS | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
 | hold at FF | >= 0 | lane +5.9 ps; merge +8.4 ps; top +0.9 ps at FF, -2.0 ps at TT and -4.6 ps at SS on `txrd_out[538]` (best figure -0.7 ps in top-signoff-13); flat +0.9 ps at FF and -4.6 ps at SS on the same flop, in both modes | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | lane and merge pass setup and hold in both modes at SS, TT and FF; the top meets setup in both modes and misses hold in both on the two endpoints above; every chain of the three levels shifts clean, 33,650 scan flops, none off a chain | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, scan-shift-11 49e4a08 |
 | port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane and merge pass their port-register skew and budgets, the merge with 615 ps of its inputs' cycle on the ready and page inputs; the top's port registers lie within 29.7 ps of its mean at SS and its port budgets pass; flat timing meets setup on every port | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
-| utilization | lanes 54%, merge 52% | lane 54.5%; merge 51.1% | lane-signoff-15 9637f12, merge-signoff-19 9637f12 |
+| utilization | lanes 54%, merge 52% | lane 54.5%; merge 51.1% | lane-signoff-17 5a63611, merge-signoff-21 5a63611 |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6 with no router marker; top routed on M2-M7 with no router marker; the bus plan's layer rule fails on every lane bus and on 63 of 548 txrd nets | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, bus-plan-9 49e4a08 |
 | SLVT share | at most 28% of cells | lane 0%, merge 0%, top 0.5% (172 of 32,047 cells, from its ECO) | targets-17 49e4a08 |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.48% (VDD) and 0.81% (VSS) with 3.03 mW for each 256x128; merge 0.57% and 0.45% with 3.02 mW for each 256x128 and the Liberty figures of the other macros (2.82 and 5.51 mW); top taken at 2.82 mW a 256x128 in top-signoff-14: top 1.18% (worst rail) within its 2.0% share; top plus the worse partition 1.75% (VDD) and 1.80% (VSS) against 3% | lane-signoff-15 9637f12, merge-signoff-19 9637f12, top-signoff-14 49e4a08, targets-17 49e4a08 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.48% (VDD) and 0.81% (VSS) with 3.03 mW for each 256x128; merge 0.57% and 0.45% with 3.02 mW for each 256x128 and the Liberty figures of the other macros (2.82 and 5.51 mW); top taken at 2.82 mW a 256x128 in top-signoff-14: top 1.18% (worst rail) within its 2.0% share; top plus the worse partition 1.75% (VDD) and 1.80% (VSS) against 3% | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-14 49e4a08, targets-17 49e4a08 |
 | input rate (workload) | at least 95% | 100% | bench-mend-1 7b86549 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 98%, a first word waiting one cycle at lookup for the order hold (100% before it) | bench-mend-1 7b86549 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-6 b20c189 |
