@@ -53,4 +53,55 @@ The decision was then registered (7b86549), so a first word new at the lookup wa
    * - top-route-23 (6a05345)
      - -1.8 ps
      - +7.5 ps
-     - GRT_WNS
+     - -21.7 ps, 161 endpoints
+
+Layout of the final RTL
+-----------------------
+
+``make top-views`` on lane-route-11 and merge-route-16, 6 threads for the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - setup TNS
+     - hold WNS
+     - other
+   * - clock tree
+     - +7.5 ps
+     - 0
+     - +8.2 ps (FF)
+     -
+   * - global route
+     - -21.7 ps
+     - -1,160.8 ps
+     - -50.3 ps
+     - no overflow
+   * - detailed route (finished without ECO)
+     - -33.2 ps, 424 endpoints
+     - -5,417.9 ps
+     - -8.9 ps, 18 endpoints
+     - 0 router markers, 94 slew violations
+
+The worst path at global route and after routing runs from ``opened_lane[4]_reg`` to ``u_dispatch_table.pending[62]_reg/D`` (19 cells), the pending-write rule that top-route-22's ECO closed from -24.2 ps.
+
+The ECO stopped at its start:
+
+::
+
+   ECO: non-default rules taken off 0 nets
+   scan output branches: 0 buffers removed
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 70 GRT-0703
+
+The error falls between the log lines of two steps of the top's ECO settings, and we take it to come from the one that takes the hold buffers of the earlier stages off ``buf_wr_ready``, ``desc_ready`` and ``page_valid`` with one ``remove_buffers`` call. A diagnosis run on the same routed database removed the first hold buffer on each of the three inputs (``hold6766``, ``hold6761``, ``hold6769``) one at a time without the error, and did not follow the chains further, so which buffer or which pair of buffers in one call the incremental global route cannot follow was not found. With the session's time left the ECO was not run again. The top was finished from its routed database instead (``make top-views ECO_BLOCKS=merge``), so its GDS, views and sign-off run below are of a database whose last repair is the global-route stage's.
+
+What stays open
+---------------
+
+* The top's ECO on the routed database of the final RTL, with the fault above, and then the top's setup, hold and slew.
+* The two hold misses of top-route-22 at the east end of the txrd bus (bits 538 to 543 packed east of the last narrow strap pair) are not mended, and that database was not rebuilt.
+* The order hold has no model check, and is covered by the three bench runs only.
+* The bench's reference parser does not follow words of a context with no open PSDU (Interface specification, section Truncation), and no run sends such words to a judged user.
+* Lane mutant 109 (the reset of ``request_valid`` in ``lane_registers``) survives. The lane and the register block leave reset on the same edge through equal reset pipelines, and a sweep of a core reset over a lane register access showed identical port traces with and without it, so no port shows it at the top.
