@@ -12,11 +12,11 @@ The top was routed again on those views with 0 router markers (run top-route-23)
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +7.3 ps; merge +16.2 ps; top +11.7 ps at SS, +152.1 ps at TT and +223.1 ps at FF; flat +1.0 ps at SS | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
-| hold at FF | >= 0 | lane +5.9 ps; merge +8.4 ps; top +0.9 ps at FF, -2.0 ps at TT and -4.6 ps at SS on `txrd_out[538]` (best figure -0.7 ps in top-signoff-13); flat +0.9 ps at FF and -4.6 ps at SS on the same flop, in both modes | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +7.3 ps; merge +16.2 ps; top -33.2 ps at SS on 424 endpoints, finished without its ECO (+11.7 ps with it before the mends, top-signoff-14 49e4a08); flat -33.2 ps at SS | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-15 5a63611, flat-timing-14 5a63611 |
+| hold at FF | >= 0 | lane +5.9 ps; merge +8.4 ps; top -8.6 ps at FF and -8.9 ps at SS on 18 txrd_out endpoints without its ECO (best figure -0.7 ps, top-signoff-13, before the mends); flat -8.6 ps at FF and -8.9 ps at SS on the same endpoints, in both modes | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-15 5a63611, flat-timing-14 5a63611 |
 | placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
-| modes | func and 100 MHz shift, full scan, clock gating | lane and merge pass setup and hold in both modes at SS, TT and FF; the top meets setup in both modes and misses hold in both on the two endpoints above; every chain of the three levels shifts clean, 33,650 scan flops, none off a chain | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, scan-shift-11 49e4a08 |
+| modes | func and 100 MHz shift, full scan, clock gating | lane and merge pass setup and hold in both modes at SS, TT and FF; the top meets setup in the shift mode and misses hold in both on the endpoints above; every chain of the three levels shifts clean | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-15 5a63611, scan-shift-12 5a63611 |
 | port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane and merge pass their port-register skew and budgets, the merge with 615 ps of its inputs' cycle on the ready and page inputs; the top's port registers lie within 29.7 ps of its mean at SS and its port budgets pass; flat timing meets setup on every port | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
 | utilization | lanes 54%, merge 52% | lane 54.5%; merge 51.1% | lane-signoff-17 5a63611, merge-signoff-21 5a63611 |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6 with no router marker; top routed on M2-M7 with no router marker; the bus plan's layer rule fails on every lane bus and on 63 of 548 txrd nets | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, bus-plan-9 49e4a08 |
@@ -53,12 +53,15 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top (runs top-route-22 and top-signoff-14, 49e4a08): hold -4.6 ps at SS and -2.0 ps at TT on `txrd_out[538]_reg/D`, and -0.9 ps at SS on `txrd_out[540]_reg/D`, in both modes. The ECO times hold on the routed loads of the held txrd wires, and its reroute changed the loads of the bits at the east end of the bus by up to 30 fF. The best figure is -0.7 ps (top-route-21). Setup, electrical, routing, LVS, DRC, IR drop and levels pass. A hold stage after the ECO was tried twice and left router markers both times (trials top-hold-21 and top-hold-22). In the routed database bits 538 to 543 run on adjacent M7 tracks east of the last narrow supply strap pair (x 134.2 um), with no strap between them, and the ECO's router moved them, so the next step is to carry the straps over those bits or to give them spaced tracks in the routing stage
-- flat timing (run flat-timing-13, 49e4a08): hold -4.6 ps at SS on the same `txrd_out` flop and -0.9 ps on `txrd_out[540]`, in both modes; hold at FF and setup pass in both modes
-- the bus plan's layer rule (run bus-plan-9, 49e4a08, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
+- the top (runs top-route-23 and top-signoff-15, 5a63611): its ECO stopped at its start with `GRT-0703` in the step that takes hold buffers off the merge's ready and page inputs, so the top of the final RTL was finished without it and misses setup by 33.2 ps at SS on 424 endpoints, hold by 8.9 ps on 18 txrd_out endpoints and slew on 94 pins. With its ECO, on the RTL before the mends, it met setup (+11.7 ps) and missed hold on two txrd_out flops at the packed east end of the bus (top-route-22), which is not mended either
+- the sign-off bench has 15 runs where the sign-off tool allows twelve, and the partitions' bench lists hold the twelve earlier runs, so their sign-off runs did not run short_fields, stream_change and stream_error (the RTL bench ran them, bench-mend-1)
+- flat timing (run flat-timing-14, 5a63611): the top's setup and hold misses above, in both modes
+- the bus plan's layer rule (run bus-plan-10, 5a63611, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the top's clock skew of 172.3 ps over its own registers at SS (targets-17), with the stations early by design, and 40 ps between the PHY ingress and dispatch branches of the west group, against which the ECO's SLVT cells closed setup
 - the top's tree is balanced 33 ps after the partitions' registers by a figure measured on one build (`partition_clock_allowance`, flat-timing-9), not from the routed clock: the partitions' insertion is measured with the pin driven ideally and the top's clock wires are estimated on M5, and both moved after routing
 - the faults of design review rows R4-2, R4-4 and R4-6, and the top's FF timing model, whose minimum clock tree path lies above its maximum (Integration notes, section Hand-off views)
+- the order hold has no model check, and the bench's reference parser does not follow words of a context with no open PSDU, which no run sends to a judged user
+- lane mutant 109 (the reset of `request_valid` in `lane_registers`) survives: the lane and the register block leave reset on the same edge, and a sweep of a core reset over a lane register access gave identical port traces with and without it
 - mutant survivors with no test: top 11, 20 and 94, merge 28 and 6, lane 4, 25 and 91, each of which either reaches no port, changes only what the Interface specification leaves free, or needs a ring access slower than the 200 MHz clock allows (run mutants-5)
 
 ## Layout of the repository
