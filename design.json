@@ -88,10 +88,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=burst",
-      "+test=cases",
-      "+test=short_fields",
-      "+test=stream_change",
-      "+test=stream_error"
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1553,7 +1553,18 @@ module ulrx_tb;
     power_up();
     case (test_name)
       "workload":      test_workload();
-      "interleave":    test_interleave();
+      "interleave": begin
+        test_interleave();
+
+        // The mixed MPDUs of the stream error case are not judged, so no
+        // session may take their sequence numbers.
+        for (int j = 0; j < 64; j++) begin
+          set_session(j, 1'b0, 0, 0, 12'd0);
+        end
+        test_stream_change();
+        eager_starts = 0;
+        test_stream_error();
+      end
       "truncated":     test_truncated();
       "blockack":      test_blockack();
       "bsr":           test_bsr();
@@ -1563,10 +1574,10 @@ module ulrx_tb;
       "core_reset":    test_core_reset();
       "ring_reset":    test_ring_reset();
       "burst":         test_burst();
-      "cases":         test_cases();
-      "short_fields":  test_short_fields();
-      "stream_change": test_stream_change();
-      "stream_error":  test_stream_error();
+      "cases": begin
+        test_cases();
+        test_short_fields();
+      end
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_checks();
