@@ -54,7 +54,7 @@ Closed at this commit:
 Open, each with its figure in `signoff/pending`:
 
 - the top (runs top-route-23 and top-signoff-15, 5a63611): its ECO stopped at its start with `GRT-0703` in the step that takes hold buffers off the merge's ready and page inputs, so the top of the final RTL was finished without it and misses setup by 33.2 ps at SS on 424 endpoints, hold by 8.9 ps on 18 txrd_out endpoints and slew on 94 pins. With its ECO, on the RTL before the mends, it met setup (+11.7 ps) and missed hold on two txrd_out flops at the packed east end of the bus (top-route-22), which is not mended either
-- the sign-off bench has 15 runs where the sign-off tool allows twelve, and the partitions' bench lists hold the twelve earlier runs, so their sign-off runs did not run short_fields, stream_change and stream_error (the RTL bench ran them, bench-mend-1)
+- the three new checks (short_fields, stream_change, stream_error) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows, and were shown to fail on the old RTL only as runs of their own
 - flat timing (run flat-timing-14, 5a63611): the top's setup and hold misses above, in both modes
 - the bus plan's layer rule (run bus-plan-10, 5a63611, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the top's clock skew of 172.3 ps over its own registers at SS (targets-17), with the stations early by design, and 40 ps between the PHY ingress and dispatch branches of the west group, against which the ECO's SLVT cells closed setup
