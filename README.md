@@ -6,7 +6,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off at this RTL (lane-signoff-17 and merge-signoff-21, 5a63611, `SIGNOFF PASS`), with the IR drop taken at 3.03 mW for each 256x128 macro.
 
-The top was routed again on those views with 0 router markers (run top-route-23), but its ECO stopped at its start with `GRT-0703` while taking the hold buffers off the merge's ready and page inputs, so the top was finished from its routed database without the ECO. It misses setup by 33.2 ps at SS on 424 endpoints (the dispatch table's pending-write rule and the new order hold), hold by 8.9 ps on 18 endpoints and slew on 94 pins, which is what the ECO repairs. The sign-off run of that database is recorded in runs/top-route-23.rst. The top's last ECO result and sign-off are those of top-route-22 and top-signoff-14 (49e4a08, before the mends): setup +11.7 ps at SS, and hold -4.6 ps at SS on `txrd_out[538]_reg/D`. Every miss is listed with its figure in `signoff/pending`.
+The top was routed again on those views with 0 router markers (run top-route-23), but its ECO stopped at its start with `GRT-0703` while taking the hold buffers off the merge's ready and page inputs, so the top was finished from its routed database without the ECO. It misses setup by 33.2 ps at SS on 424 endpoints (the dispatch table's pending-write rule and the new order hold), hold by 8.9 ps on 18 endpoints and slew on 94 pins, which is what the ECO repairs. Its sign-off run (top-signoff-15, 93eed9f) passes LVS, routing, equivalence, IR drop, power, the bench, gate-level simulation and coverage, and leaves slack and electrical open on those figures (runs/top-route-23.rst). The top's last ECO result and sign-off are those of top-route-22 and top-signoff-14 (49e4a08, before the mends): setup +11.7 ps at SS, and hold -4.6 ps at SS on `txrd_out[538]_reg/D`. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
