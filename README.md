@@ -4,7 +4,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top without its ECO: the txrd bus on M7 over column A, partitions in black (run top-route-23, 6a05345)](doc/images/ulrx_top_route23.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off at this RTL (lane-signoff-17 and merge-signoff-21, 5a63611, `SIGNOFF PASS`), with the IR drop taken at 3.03 mW for each 256x128 macro.
+The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off at this RTL with the final bench (lane-signoff-18 and merge-signoff-22, 93eed9f, `SIGNOFF PASS`; lane-signoff-17 and merge-signoff-21 for the figures), with the IR drop taken at 3.03 mW for each 256x128 macro.
 
 The top was routed again on those views with 0 router markers (run top-route-23), but its ECO stopped at its start with `GRT-0703` while taking the hold buffers off the merge's ready and page inputs, so the top was finished from its routed database without the ECO. It misses setup by 33.2 ps at SS on 424 endpoints (the dispatch table's pending-write rule and the new order hold), hold by 8.9 ps on 18 endpoints and slew on 94 pins, which is what the ECO repairs. Its sign-off run (top-signoff-15, 93eed9f) passes LVS, routing, equivalence, IR drop, power, the bench, gate-level simulation and coverage, and leaves slack and electrical open on those figures (runs/top-route-23.rst). The top's last ECO result and sign-off are those of top-route-22 and top-signoff-14 (49e4a08, before the mends): setup +11.7 ps at SS, and hold -4.6 ps at SS on `txrd_out[538]_reg/D`. Every miss is listed with its figure in `signoff/pending`.
 
@@ -54,7 +54,7 @@ Closed at this commit:
 Open, each with its figure in `signoff/pending`:
 
 - the top (runs top-route-23 and top-signoff-15, 5a63611): its ECO stopped at its start with `GRT-0703` in the step that takes hold buffers off the merge's ready and page inputs, so the top of the final RTL was finished without it and misses setup by 33.2 ps at SS on 424 endpoints, hold by 8.9 ps on 18 txrd_out endpoints and slew on 94 pins. With its ECO, on the RTL before the mends, it met setup (+11.7 ps) and missed hold on two txrd_out flops at the packed east end of the bus (top-route-22), which is not mended either
-- the three new checks (short_fields, stream_change, stream_error) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows, and were shown to fail on the old RTL only as runs of their own
+- the three new checks (short_fields, stream_change, stream_error) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows, and were shown to fail on the old RTL only as runs of their own; the partitions' sign-off runs include them (lane-signoff-18, merge-signoff-22)
 - flat timing (run flat-timing-14, 5a63611): the top's setup and hold misses above, in both modes
 - the bus plan's layer rule (run bus-plan-10, 5a63611, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the top's clock skew of 172.3 ps over its own registers at SS (targets-17), with the stations early by design, and 40 ps between the PHY ingress and dispatch branches of the west group, against which the ECO's SLVT cells closed setup
