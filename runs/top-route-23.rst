@@ -100,7 +100,7 @@ The error falls between the log lines of two steps of the top's ECO settings, an
 Sign-off bench
 --------------
 
-The first sign-off run of this top (top-signoff-15, stopped) failed its design check on the bench's run count (``fail bench/runs: 15 runs (at most 12)``). The three new checks had been added as runs of their own, and the partitions' bench lists still held the twelve earlier runs, so lane-signoff-17 and merge-signoff-21 passed without them. The checks now follow ``test_interleave`` in the interleave run, after every block-ack session is disabled, and ``test_cases`` in the cases run (93eed9f), and all twelve runs pass on the RTL in 24.6 s together. They were shown to fail on the old RTL as runs of their own and were not run on it again in this form. The top's sign-off was started again with this bench, and the partitions' bench, gate-level and mutant checks were run again into folders of their own, so that the top's IR run keeps reading the partitions' power from lane-signoff-15 and merge-signoff-19 (12.90 and 21.37 mW, the same layout and workload).
+The first sign-off run of this top (top-signoff-15a, stopped) failed its design check on the bench's run count (``fail bench/runs: 15 runs (at most 12)``). The three new checks had been added as runs of their own, and the partitions' bench lists still held the twelve earlier runs, so lane-signoff-17 and merge-signoff-21 passed without them. The checks now follow ``test_interleave`` in the interleave run, after every block-ack session is disabled, and ``test_cases`` in the cases run (93eed9f), and all twelve runs pass on the RTL in 24.6 s together. They were shown to fail on the old RTL as runs of their own and were not run on it again in this form. The top's sign-off was started again with this bench, and the partitions' bench, gate-level and mutant checks were run again into folders of their own, so that the top's IR run keeps reading the partitions' power from lane-signoff-15 and merge-signoff-19 (12.90 and 21.37 mW, the same layout and workload).
 
 What stays open
 ---------------
