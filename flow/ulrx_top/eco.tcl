@@ -69,9 +69,24 @@ foreach port $trimmed_inputs {
     set net $next
   }
 }
+
+# The buffers come off between two incremental sessions of the global router.
+# Inside one, it joins the global routes of a removed buffer's two nets, and
+# that stopped with GRT-0703 at the third buffer of the chain on desc_ready
+# (run top-route-23). The port nets, which keep the loads, are then marked for
+# global routing by connecting their loads again.
 # remove_buffers with no names removes every buffer, the clock tree too.
 if {[llength $trimmed]} {
+  global_route -end_incremental
   remove_buffers {*}$trimmed
+  global_route -start_incremental
+  foreach port $trimmed_inputs {
+    set net [$block findNet $port]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
 }
 puts "ECO: [llength $trimmed] hold buffers taken off [join $trimmed_inputs {, }]: [join $trimmed {, }]"
 
