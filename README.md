@@ -2,33 +2,33 @@
 
 SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It takes the PSDU words of a trigger-based PPDU from the four decoder clusters of the PHY, steers each user to one of four de-aggregation lanes, splits every A-MPDU into MPDUs, checks delimiters and FCS, parses the MAC header and writes each MPDU into the shared buffer with its descriptors. It keeps the block-ack scoreboards of 64 sessions and the last buffer-status report of each station, and it carries the transmit path's 544-bit read-data bus from its north edge to its south edge. It is written in SystemVerilog and built in ASAP7 for 1.0 GHz at SS, as a top (`ulrx_top`) holding four hardened lanes (`ulrx_lane`) and one hardened merge partition (`ulrx_merge`).
 
-![The routed top without its ECO: the txrd bus on M7 over column A, partitions in black (run top-route-23, 6a05345)](doc/images/ulrx_top_route23.png)
+![The routed top after its ECO: the txrd bus on M7 over column A, partitions in black (run top-eco-24, f81efda)](doc/images/ulrx_top_eco24.png)
 
-The design is **not signed off**. The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off at this RTL with the final bench (lane-signoff-18 and merge-signoff-22, 93eed9f, `SIGNOFF PASS`; lane-signoff-17 and merge-signoff-21 for the figures), with the IR drop taken at 3.03 mW for each 256x128 macro.
+The design is **not signed off** as a whole: every level gives `SIGNOFF PASS`, and the project's own bus-plan check fails its layer rule (`signoff/pending`). The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off at this RTL with the final bench (lane-signoff-18 and merge-signoff-22, 93eed9f; lane-signoff-17 and merge-signoff-21 for the figures), with the IR drop taken at 3.03 mW for each 256x128 macro.
 
-The top was routed again on those views with 0 router markers (run top-route-23), but its ECO stopped at its start with `GRT-0703` while taking the hold buffers off the merge's ready and page inputs, so the top was finished from its routed database without the ECO. It misses setup by 33.2 ps at SS on 424 endpoints (the dispatch table's pending-write rule and the new order hold), hold by 8.9 ps on 18 endpoints and slew on 94 pins, which is what the ECO repairs. Its sign-off run (top-signoff-15, 93eed9f) passes LVS, routing, equivalence, IR drop, power, the bench, gate-level simulation and coverage, and leaves slack and electrical open on those figures (runs/top-route-23.rst). The top's last ECO result and sign-off are those of top-route-22 and top-signoff-14 (49e4a08, before the mends): setup +11.7 ps at SS, and hold -4.6 ps at SS on `txrd_out[538]_reg/D`. Every miss is listed with its figure in `signoff/pending`.
+The top was routed on those views with 0 router markers (top-route-23), and its ECO on the routed database (top-eco-24, f81efda) closed setup, hold and slew. It is signed off (top-signoff-16, 7d8a5e9, `SIGNOFF PASS`, 29 checks), and flat timing of the three levels passes in both modes (flat-timing-15). The bus plan's layer rule still fails on the lane buses and on 59 of the 550 held txrd nets (bus-plan-11).
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +7.3 ps; merge +16.2 ps; top -33.2 ps at SS on 424 endpoints, finished without its ECO (+11.7 ps with it before the mends, top-signoff-14 49e4a08); flat -33.2 ps at SS | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-15 5a63611, flat-timing-14 5a63611 |
-| hold at FF | >= 0 | lane +5.9 ps; merge +8.4 ps; top -8.6 ps at FF and -8.9 ps at SS on 18 txrd_out endpoints without its ECO (best figure -0.7 ps, top-signoff-13, before the mends); flat -8.6 ps at FF and -8.9 ps at SS on the same endpoints, in both modes | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-15 5a63611, flat-timing-14 5a63611 |
-| placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +5.4 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-2 5000a1a |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +7.3 ps; merge +16.2 ps; top +6.0 ps; flat +2.5 ps | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-16 7d8a5e9, flat-timing-15 47cab5a |
+| hold at FF | >= 0 | lane +5.9 ps; merge +8.4 ps; top +8.6 ps (+10.7 ps at SS); flat +6.2 ps at FF and +10.7 ps at SS, in both modes | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-16 7d8a5e9, flat-timing-15 47cab5a |
+| placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top -1.8 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-23 6a05345 |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
-| modes | func and 100 MHz shift, full scan, clock gating | lane and merge pass setup and hold in both modes at SS, TT and FF; the top meets setup in the shift mode and misses hold in both on the endpoints above; every chain of the three levels shifts clean | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-15 5a63611, scan-shift-12 5a63611 |
-| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane and merge pass their port-register skew and budgets, the merge with 615 ps of its inputs' cycle on the ready and page inputs; the top's port registers lie within 29.7 ps of its mean at SS and its port budgets pass; flat timing meets setup on every port | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, flat-timing-13 49e4a08 |
+| modes | func and 100 MHz shift, full scan, clock gating | every level passes setup and hold in both modes at SS, TT and FF; every chain of the three levels shifts clean | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-16 7d8a5e9, scan-shift-13 47cab5a |
+| port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane and merge pass their port-register skew and budgets, the merge with 615 ps of its inputs' cycle on the ready and page inputs; the top's port registers lie within 32.8 ps of its mean and its port budgets pass; flat timing meets setup on every port | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-16 7d8a5e9, flat-timing-15 47cab5a |
 | utilization | lanes 54%, merge 52% | lane 54.5%; merge 51.1% | lane-signoff-17 5a63611, merge-signoff-21 5a63611 |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6 with no router marker; top routed on M2-M7 with no router marker; the bus plan's layer rule fails on every lane bus and on 63 of 548 txrd nets | lane-signoff-14 a280936, merge-signoff-18 a280936, top-signoff-14 49e4a08, bus-plan-9 49e4a08 |
-| SLVT share | at most 28% of cells | lane 0%, merge 0%, top 0.5% (172 of 32,047 cells, from its ECO) | targets-17 49e4a08 |
-| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.48% (VDD) and 0.81% (VSS) with 3.03 mW for each 256x128; merge 0.57% and 0.45% with 3.02 mW for each 256x128 and the Liberty figures of the other macros (2.82 and 5.51 mW); top taken at 2.82 mW a 256x128 in top-signoff-14: top 1.18% (worst rail) within its 2.0% share; top plus the worse partition 1.75% (VDD) and 1.80% (VSS) against 3% | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-14 49e4a08, targets-17 49e4a08 |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | lane and merge routed on M2-M6 with no router marker; top routed on M2-M7 with no router marker; the bus plan's layer rule fails on every lane bus and on 59 of 550 txrd nets | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-16 7d8a5e9, bus-plan-11 47cab5a |
+| SLVT share | at most 28% of cells | lane 0%, merge 0%, top 0.4% (125 of 33,826 cells, from its ECO) | targets-18 7d8a5e9 |
+| static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.48% (VDD) and 0.81% (VSS) with 3.03 mW for each 256x128; merge 0.57% and 0.45% with 3.02 mW for each 256x128 and the Liberty figures of the other macros (2.82 and 5.51 mW); top 1.15% (VDD) and 0.98% (VSS) within its 2.0% share, with the partitions' power of their own runs; top plus the worse partition 1.72% (VDD) and 1.79% (VSS) against 3% | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-16 7d8a5e9, targets-18 7d8a5e9 |
 | input rate (workload) | at least 95% | 100% | bench-mend-1 7b86549 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 98%, a first word waiting one cycle at lookup for the order hold (100% before it) | bench-mend-1 7b86549 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency-6 b20c189 |
 | credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-6 b20c189 |
-| coverage | 90% of lines and branches | top bench 99.8% and 99.8%; lane 100% and 100%; merge 99.6% and 99.4%, the two lines and the branch left in the block-ack engine | top-signoff-14 49e4a08, lane-signoff-14 a280936, merge-signoff-18 a280936 |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18, merge 28 and 20 | top-signoff-14 49e4a08, lane-signoff-14 a280936, merge-signoff-18 a280936 |
-| cells | about 120,000 as placed | lane 22,660 routed (x 4), merge 26,303 routed, top 37,874 at global route with 6,529 taps: about 154,000 | lane-route-3 fe4ec94, merge-route-4 7aa4d52, top-route-6 f08379e |
+| coverage | 90% of lines and branches | top bench 99.8% and 99.8%; lane 100% and 100%; merge 99.6% and 99.4%, the two lines and the branch left in the block-ack engine | top-signoff-16 7d8a5e9, lane-signoff-17 5a63611, merge-signoff-21 5a63611 |
+| mutants | 26 of 30, 14 of 20 in control logic | top 27 and 20; lane 28 and 18; merge 28 and 20 | top-signoff-16 7d8a5e9, lane-signoff-17 5a63611, merge-signoff-21 5a63611 |
+| cells | about 120,000 as placed | lane 22,947 (x 4), merge 25,432, top 33,826 with its 6,529 taps, as routed: about 151,000 | targets-18 7d8a5e9 |
 
 The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 433.2 x 202.0 um, derived in the specification from the synthesized areas of the frozen RTL and the merge's 20% allowance (section Outline as built; merge floorplan of run merge-route-10, 4948e6b). The top was last built at 429.3 um wide (run top-route-6), before the merge's outline grew.
 
@@ -44,6 +44,7 @@ Closed at this commit:
 - the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-10, 8acb840, from an empty build folder, and lane-signoff-13, c0b1c6e, at this RTL)
 - the merge: a whole sign-off run that passes (`SIGNOFF PASS`, run merge-signoff-17 on merge-route-15, f4adf18)
 - the top's ECO with every net routed again from its guides, which converges where the partial reroute stalled (runs top-eco-18 and top-route-18)
+- the top of the final RTL: its ECO on the routed database closes setup, hold and slew, and its whole sign-off run passes (`SIGNOFF PASS`, runs top-eco-24 and top-signoff-16, 7d8a5e9); flat timing of the three levels passes in both modes (flat-timing-15)
 - GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4, 7aa4d52, and top-route-4, ff4ee0f)
 - the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3, 7aa4d52, and top-route-4, ff4ee0f)
 - flat timing of the three levels on their final netlists and parasitics in the functional mode (run flat-timing-1, ff4ee0f), and in the shift mode (run flat-timing-3, 2710747)
@@ -51,18 +52,19 @@ Closed at this commit:
 - the ECO stage on the routed merge, which reroutes its repair with no router violation in 33.5 minutes and closes its hold (runs merge-eco-6 and merge-signoff-6, 1db0573)
 - own scripts for the targets that the sign-off tool does not measure, flat timing and the bus-plan check, each seen to fail on a bad input (`scripts/`, `tests/faults/`)
 
-Open, each with its figure in `signoff/pending`:
+Open, the first with its figure in `signoff/pending`, the rest listed as weaknesses:
 
-- the top (runs top-route-23 and top-signoff-15, 5a63611): its ECO stopped at its start with `GRT-0703` in the step that takes hold buffers off the merge's ready and page inputs, so the top of the final RTL was finished without it and misses setup by 33.2 ps at SS on 424 endpoints, hold by 8.9 ps on 18 txrd_out endpoints and slew on 94 pins. With its ECO, on the RTL before the mends, it met setup (+11.7 ps) and missed hold on two txrd_out flops at the packed east end of the bus (top-route-22), which is not mended either
-- the three new checks (short_fields, stream_change, stream_error) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows, and were shown to fail on the old RTL only as runs of their own; the partitions' sign-off runs include them (lane-signoff-18, merge-signoff-22)
-- flat timing (run flat-timing-14, 5a63611): the top's setup and hold misses above, in both modes
-- the bus plan's layer rule (run bus-plan-10, 5a63611, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
-- the top's clock skew of 172.3 ps over its own registers at SS (targets-17), with the stations early by design, and 40 ps between the PHY ingress and dispatch branches of the west group, against which the ECO's SLVT cells closed setup
+- the bus plan's layer rule (run bus-plan-11, 47cab5a, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
+- the passes of the three levels and the own checks come from separate runs on one set of databases (runs top-signoff-16, lane-signoff-18, merge-signoff-22, flat-timing-15, targets-18, scan-shift-13), not from one `make signoff` run from a clean checkout
+- the txrd bits 538 to 543 lie on adjacent M7 tracks east of the last narrow strap pair, so their loads change whenever the router moves them. The ECO closed their hold (top-eco-24), and the strap pattern was not carried over them
+- the three new checks (short_fields, stream_change, stream_error) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows, and were shown to fail on the old RTL only as runs of their own
+- the top's clock skew of 156.0 ps over its own registers at SS (targets-18), with the stations early by design, and the branches of the west group apart, against which the ECO's SLVT cells closed setup
 - the top's tree is balanced 33 ps after the partitions' registers by a figure measured on one build (`partition_clock_allowance`, flat-timing-9), not from the routed clock: the partitions' insertion is measured with the pin driven ideally and the top's clock wires are estimated on M5, and both moved after routing
 - the faults of design review rows R4-2, R4-4 and R4-6, and the top's FF timing model, whose minimum clock tree path lies above its maximum (Integration notes, section Hand-off views)
 - the order hold has no model check, and the bench's reference parser does not follow words of a context with no open PSDU, which no run sends to a judged user
+- top mutant 19 (bit 0 of the count that a first word in the second skid-buffer entry keeps in `ulrx_dispatch_order`) survives: it lets such a word leave before an older word of its user has left another stream's ingress buffer, and no bench run reaches that case while the dispatch crossbar's own check, which covers stages and queues, cannot hold the word (top-signoff-16)
 - lane mutant 109 (the reset of `request_valid` in `lane_registers`) survives: the lane and the register block leave reset on the same edge, and a sweep of a core reset over a lane register access gave identical port traces with and without it
-- mutant survivors with no test: top 11, 20 and 94, merge 28 and 6, lane 4, 25 and 91, each of which either reaches no port, changes only what the Interface specification leaves free, or needs a ring access slower than the 200 MHz clock allows (run mutants-5)
+- mutant survivors with no test: top 11 and 21 of the last draw (11 and 20 of run mutants-5), merge 28 and 6, lane 4, 25 and 91, each of which either reaches no port, changes only what the Interface specification leaves free, or needs a ring access slower than the 200 MHz clock allows (run mutants-5)
 
 ## Layout of the repository
 
