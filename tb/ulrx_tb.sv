@@ -1577,6 +1577,7 @@ module ulrx_tb;
       "cases": begin
         test_cases();
         test_short_fields();
+        test_ingress_order();
       end
       default:         fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1602,6 +1602,95 @@
     end
   endtask
 
+  // FIRST WORD BEHIND ANOTHER STREAM'S INGRESS
+  // User 0 alternates between a one-word PSDU on one of the crowded streams 1
+  // to 3 and a PSDU of one subframe on stream 0, each offered from the cycle
+  // after the last word before it was taken. A disabled user keeps stream 0
+  // busy with one-word PSDUs. Each of them waits a cycle at lookup, so the next
+  // word taken on stream 0 goes into its skid entry. The word of user 0 on the
+  // crowded stream then often waits in that stream's ingress buffer, behind a
+  // word for lane 0 whose queue is full, while the first word on stream 0 has
+  // a free path to lane 0.
+  localparam int INGRESS_ROUNDS = 64;
+  localparam int FILLER_USER = 50;
+
+  task automatic test_ingress_order();
+    Traffic short_psdus;
+    int stream;
+    int reached;
+    bit skid;
+    longint last_taken;
+    longint words_before;
+    longint limit;
+    short_psdus = new();
+    short_psdus.mpdus_min = 1;
+    short_psdus.mpdus_max = 1;
+    short_psdus.length_min = MPDU_MIN_BYTES;
+    short_psdus.length_max = 200;
+    crowd_lane_zero();
+    user_traffic[0] = short_psdus;
+    user_psdus[0] = 0;
+    eager_users.push_back(0);
+    user_stream[FILLER_USER] = 0;
+    set_binding(FILLER_USER, 7'd0);
+    settle_bindings();
+
+    traffic_on = 1;
+    start_users(1, 3, -1);
+    repeat (200) @(negedge clk);
+    reached = 0;
+    limit = cycle + 40000;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < INGRESS_ROUNDS && cycle < limit; round++) begin
+      while (user_words[FILLER_USER].size() < 64) begin
+        user_words[FILLER_USER].push_back({1'b1, 1'b1, $urandom});
+      end
+
+      // one-word PSDU on a crowded stream
+      stream = 1 + int'($urandom % 3);
+      user_stream[0] = stream;
+      queue_padding_psdu(0);
+      user_hold[0] = cycle;
+      while (user_words[0].size() > 0 && cycle < limit) begin
+        @(negedge clk);
+      end
+
+      // next PSDU on stream 0
+      last_taken = user_last_word[0];
+      words_before = stream_count[stream];
+      user_stream[0] = 0;
+      queue_psdu(0);
+      user_hold[0] = cycle;
+      while (user_first_word[0] <= last_taken && cycle < limit) begin
+        @(negedge clk);
+      end
+
+      // A low ready in the cycle after the take shows the skid entry in use.
+      // On the crowded stream, a full buffer with one word taken after the
+      // one-word PSDU shows that PSDU in the main entry, still to be looked up.
+      skid = phy_ready[0] === 1'b0;
+      @(negedge clk);
+      if (skid && phy_ready[stream] === 1'b0 && stream_count[stream] == words_before + 1) begin
+        reached++;
+      end
+      while (user_words[0].size() > 0 && cycle < limit) begin
+        @(negedge clk);
+      end
+    end
+    if (user_words[0].size() > 0) begin
+      fail("user 0 did not send all of its PSDUs in time");
+    end
+    traffic_on = 0;
+    wait_users_done(20000);
+    eager_users.pop_back();
+
+    $display("ingress order: %0d rounds, %0d with the first word on stream 0 in its skid entry while the word before it waited in the main entry of a crowded stream",
+             INGRESS_ROUNDS, reached);
+    if (4 * reached < INGRESS_ROUNDS) begin
+      fail($sformatf("bench fault: only %0d of %0d rounds held the word before the first word in a crowded stream's main entry", reached, INGRESS_ROUNDS));
+    end
+  endtask
+
   // DIRECTED CASES
   logic [63:0] case_words [65536];
   logic [31:0] case_mpdus [65536];

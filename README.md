@@ -30,7 +30,7 @@ The top was routed on those views with 0 router markers (top-route-23), and its 
 | mutants | 26 of 30, 14 of 20 in control logic | top 27 and 20; lane 28 and 18; merge 28 and 20 | top-signoff-16 7d8a5e9, lane-signoff-17 5a63611, merge-signoff-21 5a63611 |
 | cells | about 120,000 as placed | lane 22,947 (x 4), merge 25,432, top 33,826 with its 6,529 taps, as routed: about 151,000 | targets-18 7d8a5e9 |
 
-The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The die is 433.2 x 202.0 um, derived in the specification from the synthesized areas of the frozen RTL and the merge's 20% allowance (section Outline as built; merge floorplan of run merge-route-10, 4948e6b). The top was last built at 429.3 um wide (run top-route-6), before the merge's outline grew.
+The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The specification derives a die of 433.2 x 202.0 um from the synthesized areas of the frozen RTL and the merge's 20% allowance (section Outline as built; merge floorplan of run merge-route-10, 4948e6b). The top's floorplan script sizes the west region from the synthesized area of the top's own logic, which grew with the order hold, so the final top is 435.9 x 202.0 um, with a west region of 41.0 um in place of 38.2 (top-signoff-16).
 
 ## What is closed and what is open
 
