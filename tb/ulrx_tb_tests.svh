@@ -1603,20 +1603,19 @@
   endtask
 
   // FIRST WORD BEHIND ANOTHER STREAM'S INGRESS
-  // User 0 alternates between a one-word PSDU on one of the crowded streams 1
-  // to 3 and a PSDU of one subframe on stream 0, each offered from the cycle
-  // after the last word before it was taken. A disabled user keeps stream 0
-  // busy with one-word PSDUs. Each of them waits a cycle at lookup, so the next
-  // word taken on stream 0 goes into its skid entry. The word of user 0 on the
-  // crowded stream then often waits in that stream's ingress buffer, behind a
-  // word for lane 0 whose queue is full, while the first word on stream 0 has
-  // a free path to lane 0.
+  // User 0 alternates between a PSDU of one subframe on the crowded stream 1
+  // and a one-word PSDU on stream 0, each started right after the last word
+  // before it was taken. The one-word PSDU waits in the ingress buffer of
+  // stream 0 until the PSDU before it has left stream 1 for lane 0. The next
+  // PSDU on stream 1 is usually taken into the skid entry while stream 1 is
+  // stopped, and its first word must stay behind the one-word PSDU. The PHY
+  // pauses that PSDU after its first word, so that a one-word PSDU let through
+  // late would land inside it.
   localparam int INGRESS_ROUNDS = 64;
-  localparam int FILLER_USER = 50;
+  localparam int INGRESS_PAUSE = 80;
 
   task automatic test_ingress_order();
     Traffic short_psdus;
-    int stream;
     int reached;
     bit skid;
     longint last_taken;
@@ -1629,65 +1628,66 @@
     short_psdus.length_max = 200;
     crowd_lane_zero();
     user_traffic[0] = short_psdus;
-    user_psdus[0] = 0;
     eager_users.push_back(0);
-    user_stream[FILLER_USER] = 0;
-    set_binding(FILLER_USER, 7'd0);
     settle_bindings();
 
     traffic_on = 1;
     start_users(1, 3, -1);
     repeat (200) @(negedge clk);
     reached = 0;
-    limit = cycle + 40000;
+    limit = cycle + 60000;
+    user_stream[0] = 1;
+    user_psdus[0] = 0;
+    queue_psdu(0);
+    user_hold[0] = cycle;
+    while (user_words[0].size() > 0 && cycle < limit) begin
+      @(negedge clk);
+    end
+
+    // The stream advances from 0 to 1 when the one-word PSDU is taken, so
+    // that the next PSDU is offered in the following cycle.
+    user_rotate[0] = 1;
     /*verilator unroll_disable*/
     for (int round = 0; round < INGRESS_ROUNDS && cycle < limit; round++) begin
-      while (user_words[FILLER_USER].size() < 64) begin
-        user_words[FILLER_USER].push_back({1'b1, 1'b1, $urandom});
-      end
-
-      // one-word PSDU on a crowded stream
-      stream = 1 + int'($urandom % 3);
-      user_stream[0] = stream;
+      words_before = stream_count[1];
+      user_stream[0] = 0;
+      user_psdus[0] = 1;
       queue_padding_psdu(0);
       user_hold[0] = cycle;
-      while (user_words[0].size() > 0 && cycle < limit) begin
+      while (user_stream[0] == 0 && cycle < limit) begin
         @(negedge clk);
       end
-
-      // next PSDU on stream 0
       last_taken = user_last_word[0];
-      words_before = stream_count[stream];
-      user_stream[0] = 0;
-      queue_psdu(0);
-      user_hold[0] = cycle;
       while (user_first_word[0] <= last_taken && cycle < limit) begin
         @(negedge clk);
       end
+      user_hold[0] = cycle + INGRESS_PAUSE;
 
-      // A low ready in the cycle after the take shows the skid entry in use.
-      // On the crowded stream, a full buffer with one word taken after the
-      // one-word PSDU shows that PSDU in the main entry, still to be looked up.
-      skid = phy_ready[0] === 1'b0;
+      // Stream 1 full in the cycle after the take and in the next one, with
+      // nothing taken between the two PSDUs, puts the last word of the earlier
+      // PSDU in the main entry and the first word in the skid entry. The
+      // one-word PSDU cannot have been looked up by then.
+      skid = phy_ready[1] === 1'b0 && stream_count[1] == words_before + 1;
       @(negedge clk);
-      if (skid && phy_ready[stream] === 1'b0 && stream_count[stream] == words_before + 1) begin
+      if (skid && phy_ready[1] === 1'b0) begin
         reached++;
       end
       while (user_words[0].size() > 0 && cycle < limit) begin
         @(negedge clk);
       end
     end
-    if (user_words[0].size() > 0) begin
+    user_rotate[0] = 0;
+    if (user_words[0].size() > 0 || cycle >= limit) begin
       fail("user 0 did not send all of its PSDUs in time");
     end
     traffic_on = 0;
     wait_users_done(20000);
     eager_users.pop_back();
 
-    $display("ingress order: %0d rounds, %0d with the first word on stream 0 in its skid entry while the word before it waited in the main entry of a crowded stream",
+    $display("ingress order: %0d rounds, %0d with the first word on stream 1 held in its skid entry behind the last word of the PSDU before",
              INGRESS_ROUNDS, reached);
-    if (4 * reached < INGRESS_ROUNDS) begin
-      fail($sformatf("bench fault: only %0d of %0d rounds held the word before the first word in a crowded stream's main entry", reached, INGRESS_ROUNDS));
+    if (2 * reached < INGRESS_ROUNDS) begin
+      fail($sformatf("bench fault: only %0d of %0d rounds held the first word in the skid entry of stream 1", reached, INGRESS_ROUNDS));
     end
   endtask
 
