@@ -667,5 +667,9 @@ Changes after the freeze:
      - user 0 sends 300 single-subframe PSDUs, each on the next stream and offered in the cycle after the previous last word was taken, while users 1 to 3 fill lane 0 from streams 1 to 3. Every MPDU must arrive whole
    * - stream_error
      - user 0 open on two streams at once, 24 times, with the mixed MPDUs counted but not judged, then its next PSDU on a third stream, which must be parsed whole
+   * - ingress_order
+     - user 0 alternates 64 times between a one-subframe PSDU on the crowded stream 1 and a one-word PSDU on stream 0, each offered in the cycle after the last word before it was taken, and each PSDU on stream 1 pauses 80 cycles after its first word. That first word must stay behind the one-word PSDU while it waits in the ingress buffer of stream 0
+
+The bench keeps the twelve runs that sign-off allows, so short_fields and ingress_order follow the directed cases in the cases run, and stream_change and stream_error follow the interleave run.
 
 A separate latency testbench measures both 8-cycle bounds with probes on the staging read and the credit signals. The bench also runs on the netlists of all three levels, gate-level simulation starts from random flop states, and a short four-state simulation in Icarus checks that no control output is unknown after reset. A scan shift simulation passes a pattern through each chain in the shift mode. Sign-off runs the bench, coverage and mutants. Results go to the run records, and the figures in this document remain plan estimates until those records replace them.

@@ -124,10 +124,28 @@ It was stopped, the rows were removed with the flat-timing row (7d8a5e9), and th
 
 The targets script (targets-18) passes: SLVT is 0.4% of the top's cells, the top's clock skew over its registers is 156.0 ps at SS, and the IR share of the top and the worse partition is 1.72% on VDD and 1.79% on VSS. The scan shift simulation (scan-shift-13) passes at every level.
 
-Mutant 19 of the top's draw survives. It clears bit 0 of the count that a first word in a stream's second skid-buffer entry keeps for each other stream, so the word can leave before an older word of its user has left another stream's ingress buffer. We take the reason that the stream tests did not show it to be the dispatch crossbar's own check, which holds such a first word while the older word is in a stage or queue, so the mutant shows only while the older word waits in its ingress buffer. Survivors 11 and 21 make the changes of survivors 11 and 20 of an earlier draw (run mutants-5).
+Mutant 19 of the top's draw survived that run. It clears bit 0 of the count that a first word in stream 1's skid entry keeps toward stream 0, so the word can leave before an older word of its user has left stream 0's ingress buffer. The stream tests did not show it, because the dispatch crossbar's own check holds such a first word while the older word is in a stage or queue, so the mutant shows only while the older word waits in its ingress buffer. The bench now has a test of that case in the cases run (``test_ingress_order``, 28ccec4). User 0 alternates between a one-subframe PSDU on the crowded stream 1 and a one-word PSDU on stream 0, each started in the cycle after the last word before it was taken, and the PHY pauses each PSDU on stream 1 for 80 cycles after its first word. In 64 of 64 rounds the first word on stream 1 was taken into the skid entry while the one-word PSDU waited in stream 0's ingress buffer. On the mutated design the run fails on five seeds:
+
+::
+
+   ERROR at 84242.000 ns, cycle 84242: user 0: 64 MPDUs never described, the first closed at cycle 38075
+   user 0 MPDU of 89 bytes closed at cycle 38008: fcs_ok 0, expected 1
+
+The twelve runs pass on the RTL in 25.3 s together. Survivors 11 and 21 make the changes of survivors 11 and 20 of an earlier draw (run mutants-5). The sign-off runs of the three levels were started again with this bench (SIGNOFF_AGAIN).
+
+Four-state run
+--------------
+
+The project's four-state Icarus run (latency-7) does not compile the final RTL:
+
+::
+
+   /work/main/rtl/top/ulrx_dispatch_order.sv:55 error: Variable 'fresh' cannot be driven by a continuous assignment/module or continuous assignment with non-default strength.
+
+``fresh[a]`` is assigned continuously for the stream's own entry and in ``always_comb`` for the other streams. SystemVerilog allows that for separate elements, and Yosys and Verilator read it, but Icarus 13 does not. The same logic with continuous assignments alone compiles and passes the four-state run, but it synthesizes to 27,756 cells against 27,722, so the top would have to be laid out again. That build (top-route-25) reached placement at +5.6 ps and was stopped in its clock tree stage, since the layout, the ECO and the sign-off runs could not be finished in the time available. The edit was taken out again, and the four-state run stays in the pending list.
 
 What stays open
 ---------------
 
 * The txrd bits 538 to 543 at the east end of the bus still lie on adjacent M7 tracks east of the last narrow strap pair. Their hold closed in this ECO, but their loads change whenever the router moves them, and the strap pattern was not carried over them.
-* The bus plan's layer rule, as in the pending list.
+* The bus plan's layer rule and the four-state run, as in the pending list.

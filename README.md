@@ -4,9 +4,9 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top after its ECO: the txrd bus on M7 over column A, partitions in black (run top-eco-24, f81efda)](doc/images/ulrx_top_eco24.png)
 
-The design is **not signed off** as a whole: every level gives `SIGNOFF PASS`, and the project's own bus-plan check fails its layer rule (`signoff/pending`). The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off at this RTL with the final bench (lane-signoff-18 and merge-signoff-22, 93eed9f; lane-signoff-17 and merge-signoff-21 for the figures), with the IR drop taken at 3.03 mW for each 256x128 macro.
+The design is **not signed off** as a whole: every level gives `SIGNOFF PASS`, but two of the project's own checks fail, the bus plan's layer rule and the four-state Icarus run, which does not compile one file of the final RTL (`signoff/pending`). The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off at this RTL with the final bench (lane-signoff-19 and merge-signoff-23, 28ccec4; lane-signoff-17 and merge-signoff-21 for the IR figures), with the IR drop taken at 3.03 mW for each 256x128 macro.
 
-The top was routed on those views with 0 router markers (top-route-23), and its ECO on the routed database (top-eco-24, f81efda) closed setup, hold and slew. It is signed off (top-signoff-16, 7d8a5e9, `SIGNOFF PASS`, 29 checks), and flat timing of the three levels passes in both modes (flat-timing-15). The bus plan's layer rule still fails on the lane buses and on 59 of the 550 held txrd nets (bus-plan-11).
+The top was routed on those views with 0 router markers (top-route-23), and its ECO on the routed database (top-eco-24, f81efda) closed setup, hold and slew. It is signed off with the final bench (top-signoff-17, 28ccec4, `SIGNOFF PASS`, 29 checks; top-signoff-16 for the figures), and flat timing of the three levels passes in both modes (flat-timing-15). The bus plan's layer rule still fails on the lane buses and on 59 of the 550 held txrd nets (bus-plan-11).
 
 ## Targets and results
 
@@ -24,8 +24,8 @@ The top was routed on those views with 0 router markers (top-route-23), and its 
 | static IR drop | within 3% per rail, shared 1% a partition and 2% at the top | lane 0.48% (VDD) and 0.81% (VSS) with 3.03 mW for each 256x128; merge 0.57% and 0.45% with 3.02 mW for each 256x128 and the Liberty figures of the other macros (2.82 and 5.51 mW); top 1.15% (VDD) and 0.98% (VSS) within its 2.0% share, with the partitions' power of their own runs; top plus the worse partition 1.72% (VDD) and 1.79% (VSS) against 3% | lane-signoff-17 5a63611, merge-signoff-21 5a63611, top-signoff-16 7d8a5e9, targets-18 7d8a5e9 |
 | input rate (workload) | at least 95% | 100% | bench-mend-1 7b86549 |
 | input rate, 78-byte QoS MPDUs | at least 95% | 98%, a first word waiting one cycle at lookup for the order hold (100% before it) | bench-mend-1 7b86549 |
-| staging read to write port | at most 8 cycles | 3 cycles | latency-6 b20c189 |
-| credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-6 b20c189 |
+| staging read to write port | at most 8 cycles | 3 cycles | latency-7 5beee81 |
+| credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency-7 5beee81 |
 | coverage | 90% of lines and branches | top bench 99.8% and 99.8%; lane 100% and 100%; merge 99.6% and 99.4%, the two lines and the branch left in the block-ack engine | top-signoff-16 7d8a5e9, lane-signoff-17 5a63611, merge-signoff-21 5a63611 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 27 and 20; lane 28 and 18; merge 28 and 20 | top-signoff-16 7d8a5e9, lane-signoff-17 5a63611, merge-signoff-21 5a63611 |
 | cells | about 120,000 as placed | lane 22,947 (x 4), merge 25,432, top 33,826 with its 6,529 taps, as routed: about 151,000 | targets-18 7d8a5e9 |
@@ -40,11 +40,11 @@ Closed at this commit:
 - reference model, directed cases and their generator (`model/`, `tests/cases/`)
 - Murphi models of the credit link and of the pipelined block-ack engine, each shown failing on a planted fault (`formal/`, `make model`)
 - RTL of all three levels, frozen at 96af347, with three later changes in the merge for setup misses in its reports (specification, section RTL freeze); the sign-off bench, coverage and mutants pass at every level on it (runs lane-signoff-12, merge-signoff-15, top-signoff-9)
-- latency bench, four-state Icarus run and Murphi models on the frozen RTL (run latency-6, b20c189), scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-11, 49e4a08), and gate-level runs of the synthesized partitions from random starts; each own check fails on its faulty inputs (run check-faults-2, b752289)
+- latency bench and Murphi models on the final RTL (run latency-7, 5beee81), scan shift simulation through every chain of the final databases, flat through the top (run scan-shift-13, 47cab5a), and gate-level runs of the synthesized partitions from random starts; each own check fails on its faulty inputs (run check-faults-3, 5beee81)
 - the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-10, 8acb840, from an empty build folder, and lane-signoff-13, c0b1c6e, at this RTL)
 - the merge: a whole sign-off run that passes (`SIGNOFF PASS`, run merge-signoff-17 on merge-route-15, f4adf18)
 - the top's ECO with every net routed again from its guides, which converges where the partial reroute stalled (runs top-eco-18 and top-route-18)
-- the top of the final RTL: its ECO on the routed database closes setup, hold and slew, and its whole sign-off run passes (`SIGNOFF PASS`, runs top-eco-24 and top-signoff-16, 7d8a5e9); flat timing of the three levels passes in both modes (flat-timing-15)
+- the top of the final RTL: its ECO on the routed database closes setup, hold and slew, and its whole sign-off run passes (`SIGNOFF PASS`, runs top-eco-24, top-signoff-16 and top-signoff-17); flat timing of the three levels passes in both modes (flat-timing-15)
 - GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4, 7aa4d52, and top-route-4, ff4ee0f)
 - the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3, 7aa4d52, and top-route-4, ff4ee0f)
 - flat timing of the three levels on their final netlists and parasitics in the functional mode (run flat-timing-1, ff4ee0f), and in the shift mode (run flat-timing-3, 2710747)
@@ -54,15 +54,15 @@ Closed at this commit:
 
 Open, the first with its figure in `signoff/pending`, the rest listed as weaknesses:
 
+- the four-state Icarus run (run latency-7): Icarus 13 rejects `fresh` in `ulrx_dispatch_order`, driven continuously for the stream's own entry and in `always_comb` for the others, which SystemVerilog allows. Continuous assignments alone compile and pass, but change the top's netlist (27,756 cells against 27,722), so the mend waits for the top's next layout (trial top-route-25)
 - the bus plan's layer rule (run bus-plan-11, 47cab5a, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
-- the passes of the three levels and the own checks come from separate runs on one set of databases (runs top-signoff-16, lane-signoff-18, merge-signoff-22, flat-timing-15, targets-18, scan-shift-13), not from one `make signoff` run from a clean checkout
+- the passes of the three levels and the own checks come from separate runs on one set of databases (runs top-signoff-17, lane-signoff-19, merge-signoff-23, flat-timing-15, targets-18, scan-shift-13, latency-7), not from one `make signoff` run from a clean checkout
 - the txrd bits 538 to 543 lie on adjacent M7 tracks east of the last narrow strap pair, so their loads change whenever the router moves them. The ECO closed their hold (top-eco-24), and the strap pattern was not carried over them
 - the three new checks (short_fields, stream_change, stream_error) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows, and were shown to fail on the old RTL only as runs of their own
 - the top's clock skew of 156.0 ps over its own registers at SS (targets-18), with the stations early by design, and the branches of the west group apart, against which the ECO's SLVT cells closed setup
 - the top's tree is balanced 33 ps after the partitions' registers by a figure measured on one build (`partition_clock_allowance`, flat-timing-9), not from the routed clock: the partitions' insertion is measured with the pin driven ideally and the top's clock wires are estimated on M5, and both moved after routing
 - the faults of design review rows R4-2, R4-4 and R4-6, and the top's FF timing model, whose minimum clock tree path lies above its maximum (Integration notes, section Hand-off views)
 - the order hold has no model check, and the bench's reference parser does not follow words of a context with no open PSDU, which no run sends to a judged user
-- top mutant 19 (bit 0 of the count that a first word in the second skid-buffer entry keeps in `ulrx_dispatch_order`) survives: it lets such a word leave before an older word of its user has left another stream's ingress buffer, and no bench run reaches that case while the dispatch crossbar's own check, which covers stages and queues, cannot hold the word (top-signoff-16)
 - lane mutant 109 (the reset of `request_valid` in `lane_registers`) survives: the lane and the register block leave reset on the same edge, and a sweep of a core reset over a lane register access gave identical port traces with and without it
 - mutant survivors with no test: top 11 and 21 of the last draw (11 and 20 of run mutants-5), merge 28 and 6, lane 4, 25 and 91, each of which either reaches no port, changes only what the Interface specification leaves free, or needs a ring access slower than the 200 MHz clock allows (run mutants-5)
 
