@@ -6,7 +6,7 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 The design is **not signed off** as a whole: every level gives `SIGNOFF PASS`, but two of the project's own checks fail, the bus plan's layer rule and the four-state Icarus run, which does not compile one file of the final RTL (`signoff/pending`). The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off at this RTL with the final bench (lane-signoff-19 and merge-signoff-23, 28ccec4; lane-signoff-17 and merge-signoff-21 for the IR figures), with the IR drop taken at 3.03 mW for each 256x128 macro.
 
-The top was routed on those views with 0 router markers (top-route-23), and its ECO on the routed database (top-eco-24, f81efda) closed setup, hold and slew. It is signed off with the final bench (top-signoff-17, 28ccec4, `SIGNOFF PASS`, 29 checks; top-signoff-16 for the figures), and flat timing of the three levels passes in both modes (flat-timing-15). The bus plan's layer rule still fails on the lane buses and on 59 of the 550 held txrd nets (bus-plan-11).
+The top was routed on those views with 0 router markers (top-route-23), and its ECO on the routed database (top-eco-24, f81efda) closed setup, hold and slew. Its whole sign-off run passed before the ingress order test was added to the bench (top-signoff-16, 7d8a5e9, `SIGNOFF PASS`, 29 checks). With the final bench, top-signoff-17 (28ccec4) passed every check but `levels`, which read older partition runs because the partitions' own runs were started beside it. Flat timing of the three levels passes in both modes (flat-timing-15). The bus plan's layer rule still fails on the lane buses and on 59 of the 550 held txrd nets (bus-plan-11).
 
 ## Targets and results
 
