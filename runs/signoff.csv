@@ -49,7 +49,7 @@ ulrx_top,exceptions,28
 ulrx_top,hold_slack_ns,0.008571
 ulrx_top,max_delays_ns,1
 ulrx_top,period_ns,1
-ulrx_top,power_mw,88.7761
+ulrx_top,power_mw,88.7581
 ulrx_top,setup_slack_ns,0.006002
 ulrx_top,synth_cells,27722
 ulrx_top,timed_endpoints,33171

@@ -120,7 +120,7 @@ It was stopped, the rows were removed with the flat-timing row (7d8a5e9), and th
      - 1.15% (VDD, 8.03 mV)
    * - mutants
      - not run
-     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20 (28 of 30 with the ingress order test, top-signoff-18)
 
 The targets script (targets-18) passes: SLVT is 0.4% of the top's cells, the top's clock skew over its registers is 156.0 ps at SS, and the IR share of the top and the worse partition is 1.72% on VDD and 1.79% on VSS. The scan shift simulation (scan-shift-13) passes at every level.
 
@@ -131,7 +131,13 @@ Mutant 19 of the top's draw survived that run. It clears bit 0 of the count that
    ERROR at 84242.000 ns, cycle 84242: user 0: 64 MPDUs never described, the first closed at cycle 38075
    user 0 MPDU of 89 bytes closed at cycle 38008: fcs_ok 0, expected 1
 
-The twelve runs pass on the RTL in 25.3 s together. Survivors 11 and 21 make the changes of survivors 11 and 20 of an earlier draw (run mutants-5). The sign-off runs of the three levels were started again with this bench (SIGNOFF_AGAIN).
+The twelve runs pass on the RTL in 25.3 s together. Survivors 11 and 21 make the changes of survivors 11 and 20 of an earlier draw (run mutants-5). The sign-off runs of the three levels were started again with this bench. The lane and the merge pass (lane-signoff-19 and merge-signoff-23, into folders of their own, with the figures of lane-signoff-17 and merge-signoff-21). The top's run beside them (top-signoff-17) failed only its ``levels`` check, which found no report of those runs yet and read lane-signoff-15 and merge-signoff-19, whose top RTL is the first form of the order hold. Run again alone, the top passes (top-signoff-18, 3ca5822), with mutant 19 caught:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 853 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS ulrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Four-state run
 --------------
