@@ -52,13 +52,13 @@ Closed at this commit:
 - the ECO stage on the routed merge, which reroutes its repair with no router violation in 33.5 minutes and closes its hold (runs merge-eco-6 and merge-signoff-6, 1db0573)
 - own scripts for the targets that the sign-off tool does not measure, flat timing and the bus-plan check, each seen to fail on a bad input (`scripts/`, `tests/faults/`)
 
-Open, the first with its figure in `signoff/pending`, the rest listed as weaknesses:
+Open, the first two with their figures in `signoff/pending`, the rest listed as weaknesses:
 
 - the four-state Icarus run (run latency-7): Icarus 13 rejects `fresh` in `ulrx_dispatch_order`, driven continuously for the stream's own entry and in `always_comb` for the others, which SystemVerilog allows. Continuous assignments alone compile and pass, but change the top's netlist (27,756 cells against 27,722), so the mend waits for the top's next layout (trial top-route-25)
 - the bus plan's layer rule (run bus-plan-11, 47cab5a, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the passes of the three levels and the own checks come from separate runs on one set of databases (runs top-signoff-18, lane-signoff-19, merge-signoff-23, flat-timing-15, targets-18, scan-shift-13, latency-7), not from one `make signoff` run from a clean checkout
 - the txrd bits 538 to 543 lie on adjacent M7 tracks east of the last narrow strap pair, so their loads change whenever the router moves them. The ECO closed their hold (top-eco-24), and the strap pattern was not carried over them
-- the three new checks (short_fields, stream_change, stream_error) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows, and were shown to fail on the old RTL only as runs of their own
+- the four checks added with the order and field mends (short_fields, stream_change, stream_error, ingress_order) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows. The first three were shown to fail on the old RTL only as runs of their own, and ingress_order only on the dispatch order with its held-entry count released a cycle early, not on the RTL before the mends
 - the top's clock skew of 156.0 ps over its own registers at SS (targets-18), with the stations early by design, and the branches of the west group apart, against which the ECO's SLVT cells closed setup
 - the top's tree is balanced 33 ps after the partitions' registers by a figure measured on one build (`partition_clock_allowance`, flat-timing-9), not from the routed clock: the partitions' insertion is measured with the pin driven ideally and the top's clock wires are estimated on M5, and both moved after routing
 - the faults of design review rows R4-2, R4-4 and R4-6, and the top's FF timing model, whose minimum clock tree path lies above its maximum (Integration notes, section Hand-off views)
