@@ -4,9 +4,9 @@ SALEP-ULRX is the uplink OFDMA receive block of a Wi-Fi 7 access-point SoC. It t
 
 ![The routed top after its ECO: the txrd bus on M7 over column A, partitions in black (run top-eco-24, f81efda)](doc/images/ulrx_top_eco24.png)
 
-The design is **not signed off** as a whole: every level gives `SIGNOFF PASS`, but two of the project's own checks fail, the bus plan's layer rule and the four-state Icarus run, which does not compile one file of the final RTL (`signoff/pending`). The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11) and the merge (merge-route-16) are signed off at this RTL with the final bench (lane-signoff-19 and merge-signoff-23, 28ccec4; lane-signoff-17 and merge-signoff-21 for the IR figures), with the IR drop taken at 3.03 mW for each 256x128 macro.
+The design is **not signed off** as a whole: every level gives `SIGNOFF PASS`, but two of the project's own checks fail, the bus plan's layer rule and the four-state Icarus run, which does not compile one file of the final RTL (`signoff/pending`). The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze), the last two of them mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends). Every level was built again from an empty build folder on a new machine. The lane (lane-route-11, 7786e4b) and the merge (merge-route-16, 16c65bc) are signed off at this RTL with the final bench (lane-signoff-19 and merge-signoff-23, 28ccec4; lane-signoff-17 and merge-signoff-21, 5a63611, for the IR figures), with the IR drop taken at 3.03 mW for each 256x128 macro.
 
-The top was routed on those views with 0 router markers (top-route-23), and its ECO on the routed database (top-eco-24, f81efda) closed setup, hold and slew. It is signed off with the final bench (top-signoff-18, 3ca5822, `SIGNOFF PASS`, 29 checks). Flat timing of the three levels passes in both modes (flat-timing-15). The bus plan's layer rule still fails on the lane buses and on 59 of the 550 held txrd nets (bus-plan-11).
+The top was routed on those views with 0 router markers (top-route-23, 6a05345), and its ECO on the routed database (top-eco-24, f81efda) closed setup, hold and slew. It is signed off with the final bench (top-signoff-18, 3ca5822, `SIGNOFF PASS`, 29 checks). Flat timing of the three levels passes in both modes (flat-timing-15, 47cab5a). The bus plan's layer rule still fails on the lane buses and on 59 of the 550 held txrd nets (bus-plan-11, 47cab5a).
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ Closed at this commit:
 - the lane: port buffers, clock tree, routing, GDS, views and a whole sign-off run that passes (`SIGNOFF PASS`, runs lane-signoff-10, 8acb840, from an empty build folder, and lane-signoff-13, c0b1c6e, at this RTL)
 - the merge: a whole sign-off run that passes (`SIGNOFF PASS`, run merge-signoff-17 on merge-route-15, f4adf18)
 - the top's ECO with every net routed again from its guides, which converges where the partial reroute stalled (runs top-eco-18 and top-route-18)
-- the top of the final RTL: its ECO on the routed database closes setup, hold and slew, and its whole sign-off run passes with the final bench (`SIGNOFF PASS`, runs top-eco-24 and top-signoff-18, 3ca5822); flat timing of the three levels passes in both modes (flat-timing-15)
+- the top of the final RTL: its ECO on the routed database closes setup, hold and slew, and its whole sign-off run passes with the final bench (`SIGNOFF PASS`, runs top-eco-24 and top-signoff-18, 3ca5822); flat timing of the three levels passes in both modes (flat-timing-15, 47cab5a)
 - GDS and a whole sign-off run at every level; the merge and the top route with no router violation and no antenna violation (runs merge-route-4, 7aa4d52, and top-route-4, ff4ee0f)
 - the top's global route without overflow, with the txrd wires routed apart on straight M7 guides (runs top-route-3, 7aa4d52, and top-route-4, ff4ee0f)
 - flat timing of the three levels on their final netlists and parasitics in the functional mode (run flat-timing-1, ff4ee0f), and in the shift mode (run flat-timing-3, 2710747)
@@ -54,17 +54,17 @@ Closed at this commit:
 
 Open, the first two with their figures in `signoff/pending`, the rest listed as weaknesses:
 
-- the four-state Icarus run (run latency-7): Icarus 13 rejects `fresh` in `ulrx_dispatch_order`, driven continuously for the stream's own entry and in `always_comb` for the others, which SystemVerilog allows. Continuous assignments alone compile and pass, but change the top's netlist (27,756 cells against 27,722), so the mend waits for the top's next layout (trial top-route-25)
-- the bus plan's layer rule (run bus-plan-11, 47cab5a, as in bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
-- the passes of the three levels and the own checks come from separate runs on one set of databases (runs top-signoff-18, lane-signoff-19, merge-signoff-23, flat-timing-15, targets-18, scan-shift-13, latency-7), not from one `make signoff` run from a clean checkout
-- the txrd bits 538 to 543 lie on adjacent M7 tracks east of the last narrow strap pair, so their loads change whenever the router moves them. The ECO closed their hold (top-eco-24), and the strap pattern was not carried over them
-- the four checks added with the order and field mends (short_fields, stream_change, stream_error, ingress_order) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows. The first three were shown to fail on the old RTL only as runs of their own, and ingress_order only on the dispatch order with its held-entry count released a cycle early, not on the RTL before the mends
-- the top's clock skew of 156.0 ps over its own registers at SS (targets-18), with the stations early by design, and the branches of the west group apart, against which the ECO's SLVT cells closed setup
-- the top's tree is balanced 33 ps after the partitions' registers by a figure measured on one build (`partition_clock_allowance`, flat-timing-9), not from the routed clock: the partitions' insertion is measured with the pin driven ideally and the top's clock wires are estimated on M5, and both moved after routing
+- the four-state Icarus run (run latency-7, 5beee81): Icarus 13 rejects `fresh` in `ulrx_dispatch_order`, driven continuously for the stream's own entry and in `always_comb` for the others, which SystemVerilog allows. Continuous assignments alone compile and pass, but change the top's netlist (27,756 cells against 27,722), so the mend waits for the top's next layout (trial top-route-25, 28ccec4 with the edit)
+- the bus plan's layer rule (run bus-plan-11, 47cab5a, as in bus-plan-6, 5f33198): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
+- the passes of the three levels and the own checks come from separate runs on one set of databases (runs top-signoff-18 at 3ca5822, lane-signoff-19 and merge-signoff-23 at 28ccec4, flat-timing-15 and scan-shift-13 at 47cab5a, targets-18 at 7d8a5e9, latency-7 at 5beee81), not from one `make signoff` run from a clean checkout
+- the txrd bits 538 to 543 lie on adjacent M7 tracks east of the last narrow strap pair, so their loads change whenever the router moves them. The ECO closed their hold (top-eco-24, f81efda), and the strap pattern was not carried over them
+- the four checks added with the order and field mends (short_fields, stream_change, stream_error, ingress_order) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows. The first three were shown to fail on the old RTL only as runs of their own, and ingress_order (28ccec4) only on the dispatch order with its held-entry count released a cycle early, not on the RTL before the mends
+- the top's clock skew of 156.0 ps over its own registers at SS (targets-18, 7d8a5e9), with the stations early by design, and the branches of the west group apart, against which the ECO's SLVT cells closed setup
+- the top's tree is balanced 33 ps after the partitions' registers by a figure measured on one build (`partition_clock_allowance`, flat-timing-9, 2decb82), not from the routed clock: the partitions' insertion is measured with the pin driven ideally and the top's clock wires are estimated on M5, and both moved after routing
 - the faults of design review rows R4-2, R4-4 and R4-6, and the top's FF timing model, whose minimum clock tree path lies above its maximum (Integration notes, section Hand-off views)
 - the order hold has no model check, and the bench's reference parser does not follow words of a context with no open PSDU, which no run sends to a judged user
 - lane mutant 109 (the reset of `request_valid` in `lane_registers`) survives: the lane and the register block leave reset on the same edge, and a sweep of a core reset over a lane register access gave identical port traces with and without it
-- mutant survivors with no test: top 11 and 21 of the last draw (11 and 20 of run mutants-5), merge 28 and 6, lane 4, 25 and 91, each of which either reaches no port, changes only what the Interface specification leaves free, or needs a ring access slower than the 200 MHz clock allows (run mutants-5)
+- mutant survivors with no test: top 11 and 21 of the last draw (11 and 20 of run mutants-5, 5f33198), merge 28 and 6, lane 4, 25 and 91, each of which either reaches no port, changes only what the Interface specification leaves free, or needs a ring access slower than the 200 MHz clock allows (run mutants-5)
 
 ## Layout of the repository
 
