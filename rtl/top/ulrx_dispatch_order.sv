@@ -52,7 +52,7 @@ module ulrx_dispatch_order
 
     for (genvar a = 0; a < STREAMS; a++) begin : g_other
       if (a == n) begin : g_self
-        assign fresh[a] = 2'd0;
+        always_comb fresh[a] = 2'd0;
       end else begin : g_count
         always_comb begin
           if (~new_first) begin
