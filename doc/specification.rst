@@ -631,6 +631,9 @@ Changes after the freeze:
    * - ``lane_pack``
      - Frame Control with its flags, Sequence Control, QoS Control and HT Control with ``bsr`` read as zero when the field ends past the bytes received
      - a field cut by the end of a short MPDU was reported from its received bytes (bench run short_fields, which fails at 16c65bc)
+   * - ``dispatch_order``
+     - the stream's own element of ``fresh`` is driven from ``always_comb``, as the other elements are, in place of a continuous assignment
+     - Icarus 13 rejects a variable driven by both kinds of assignment, so the four-state run did not compile (run latency-7)
 
 .. list-table::
    :header-rows: 1
