@@ -11,17 +11,43 @@ puts "scan output branches: [shorten_scan_outputs $partition_chains] buffers rem
 # stage, or detailed placement finds no legal site for those inside a fence
 # (79 of 206 cells, DPL-0036, in the first ECO of run top-route-6). Only they
 # join, since the other cells stay locked where they are.
+# A resized cell joins only if its origin lies in the fence. Its wider master
+# can reach into a fence that it stood beside, and the placer then looks for a
+# site in that packed fence alone and gives the whole fence up when it finds
+# none (rebuffer6660 sized to BUFx12f beside txrd_south, DPL-0017 in run
+# top-eco-25).
 source flow/ulrx_top/fences.tcl
 proc eco_before_placement {} {
   global masters
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    lappend fences [lindex [[$group getRegion] getBoundaries] 0]
+  }
+  set joining {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
     }
+    incr changed
+    if {[dict exists $masters $name]} {
+      lassign [$inst getLocation] x y
+      set inside 0
+      foreach fence $fences {
+        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+    }
+    lappend joining $inst
   }
   puts "repair cells moved off the partitions: [clear_partitions]"
-  puts "repair cells joined to fences: [join_fences $changed] of [llength $changed]"
+  puts "repair cells joined to fences: [join_fences $joining] of $changed"
 }
 
 # REROUTE
