@@ -589,7 +589,7 @@ Both neighbours' pin order is bit 0 at the west end, ascending eastward, at the 
 Threshold voltages
 ------------------
 
-LVT is the main flavour at every level. SLVT cells are used only to close timing, and they are at most 28% of the cells at every level, for the SoC's leakage budget. The partitions are built in LVT alone. In the top only the ECO on the routed database may use SLVT, on the paths that its LVT repair could not close and on the drivers of held txrd wires that end within the slew margin of the limit, since those wires cannot be buffered. In run top-eco-24 that came to 125 of the top's 33,826 cells (0.4%, run targets-18).
+LVT is the main flavour at every level. SLVT cells are used only to close timing, and they are at most 28% of the cells at every level, for the SoC's leakage budget. The partitions are built in LVT alone. In the top only the ECO on the routed database may use SLVT, on the paths that its LVT repair could not close and on the drivers of held txrd wires that end within the slew margin of the limit, since those wires cannot be buffered. In run top-eco-26 that came to 145 of the top's 33,582 cells (0.4%, the targets check of run make-signoff-1).
 
 Verification
 ------------
