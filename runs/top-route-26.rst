@@ -13,7 +13,7 @@ The bench's twelve runs pass unchanged. Top synthesis gives 27,759 cells against
 Layout
 ------
 
-``make top-views`` from synthesis, default thread counts. Placement closed at +1.6 ps and the clock tree at +0.7 ps. Global route had no overflow and read -65.0 ps on 43 endpoints, all on the reset fan-out from ``g_stream[0].u_phy_ingress.rst_n_reg`` through 14 buffers to the enables of the dispatch queues' clock gates (-21.7 ps in top-route-23). Detailed route took 59.0 minutes on six threads and ended with 0 markers.
+``make top-views`` from synthesis, default thread counts. Placement closed at +1.6 ps and the clock tree at +0.7 ps. Global route had no overflow and read -65.0 ps on 43 endpoints, the worst on the reset fan-out from ``g_stream[0].u_phy_ingress.rst_n_reg`` through 14 buffers to the enable of a dispatch queue's clock gate (-21.7 ps in top-route-23). Detailed route took 59.0 minutes on six threads and ended with 0 markers.
 
 ECO
 ---
