@@ -112,7 +112,25 @@ The other own checks pass in the same run: the targets check (SLVT 145 of the to
      - +2.5 ps (flat-timing-15)
      - -0.9 ps
 
-The flat miss runs from ``desc_ready`` (input delay 550 ps from the port reference) through ``hold6783``, ``input12`` and ``hold6784`` in the top, 62.1 ps together, and the merge's ``hold8193`` and ``input4926`` to the enable of ``u_merge/u_desc.u_output.u_head_gate.u_icg_copy5``. The top's ECO took the hold buffers of the earlier stages off ``desc_ready``, and its hold repair put two back, which the top's own sign-off accepts, since it times the merge by its Liberty view and finds 151.9 ps to spare at the merge pin. Flat timing sees the merge's own input buffer and clock gate behind that pin. The miss stays in the pending list. No further ECO was run, since that round and the sign-off after it would not have ended within the time left. The fix to try next is a hold repair of the ready inputs against the flat paths, or a setup margin on them in the ECO.
+The flat miss runs from ``desc_ready`` (input delay 550 ps from the port reference) through ``hold6783``, ``input12`` and ``hold6784`` in the top, 62.1 ps together, and the merge's ``hold8193`` and ``input4926`` to the enable of ``u_merge/u_desc.u_output.u_head_gate.u_icg_copy5``. The top's ECO took the hold buffers of the earlier stages off ``desc_ready``, and its hold repair put two back, which the top's own sign-off accepts, since it times the merge by its Liberty view and finds 151.9 ps to spare at the merge pin. Flat timing sees the merge's own input buffer and clock gate behind that pin. The miss stays in the pending list. No further ECO was run, since that round and the sign-off after it would not have ended within the time left. A what-if session on the same netlists and parasitics (flat-whatif-1, a copy of the flat timing script with ``replace_cell`` lines that was not committed) swapped flavours without rerouting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells swapped to SLVT
+     - desc_ready setup at SS
+     - desc_ready hold at FF
+   * - none
+     - -0.9 ps
+     - +21.7 ps
+   * - ``input12``
+     - +2.5 ps
+     - +20.7 ps
+   * - ``input12``, ``hold6783``, ``hold6784``
+     - +10.0 ps
+     - +18.6 ps
+
+The port's hold at FF keeps some 20 ps, so the two hold buffers were not needed for it in flat terms. A swap of flavour on the routed database, as the ECO already does for txrd drivers, is the next step to try. It was not laid out or signed off here.
 
 What stays open
 ---------------

@@ -57,7 +57,7 @@ Closed at this commit:
 
 Open, the first two with their figures in `signoff/pending`, the rest listed as weaknesses:
 
-- flat timing of the three levels (make-signoff-1, 4644486): setup at SS in the functional mode misses by 0.9 ps on one endpoint, from `desc_ready` through two hold buffers that the top's ECO put back and the merge's input buffer to the enable of the head clock gate of its descriptor output buffer. The top's own sign-off, which times the merge by its Liberty view, passes that port with 151.9 ps to spare at the merge pin. The same mechanism on `buf_wr_ready` is why the ECO takes the earlier hold buffers off the ready inputs, and its hold repair has no flat view of the merge to stop it
+- flat timing of the three levels (make-signoff-1, 4644486): setup at SS in the functional mode misses by 0.9 ps on one endpoint, from `desc_ready` through two hold buffers that the top's ECO put back and the merge's input buffer to the enable of the head clock gate of its descriptor output buffer. The top's own sign-off, which times the merge by its Liberty view, passes that port with 151.9 ps to spare at the merge pin. The same mechanism on `buf_wr_ready` is why the ECO takes the earlier hold buffers off the ready inputs, and its hold repair has no flat view of the merge to stop it. In a what-if session on the same netlists and parasitics (flat-whatif-1), the SLVT twin of the top's port buffer on `desc_ready` gave +2.5 ps, with that port's flat hold at FF still +20.7 ps. A swap of flavour needs no new routing, so it is the next ECO step to try, and it has not been laid out or signed off
 - the bus plan's layer rule (make-signoff-1, 4644486, as in bus-plan-11 and bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
 - the one `make signoff` run (make-signoff-1) started from a build folder in which every stage was up to date, so it did not rebuild the levels from a clean checkout. Each level was built from an empty build folder on an earlier machine, and the top again in this build from synthesis (top-route-26)
 - the txrd bits 538 to 543 lie on adjacent M7 tracks east of the last narrow strap pair, so their loads change whenever the router moves them. The ECO closed their hold (top-eco-26, 8a72309), and the strap pattern was not carried over them
