@@ -977,6 +977,7 @@
   endtask
 
   task automatic test_core_reset();
+    int bsr_written;
     int functional_edges;
     int test_edges;
     int slot;
@@ -988,6 +989,8 @@
     traffic.length_max = 1500;
     traffic.pct_padding = 5;
     traffic.pct_bad_fcs = 5;
+    traffic.pct_htc = 30;
+    traffic.pct_bsr = 60;
     map_workload_users();
     give_sessions(0, 4, 1);
     settle_bindings();
@@ -1039,6 +1042,18 @@
     @(posedge ring_clk);
     @(posedge ring_clk);
     #3.0;
+    bsr_written = 0;
+    /*verilator unroll_disable*/
+    for (int u = 0; u < USERS; u++) begin
+      foreach (bsr_pending[u][k]) begin
+        if (bsr_pending[u][k].desc_cycle >= 0) begin
+          bsr_written++;
+        end
+      end
+    end
+    if (bsr_written == 0) begin
+      fail("bench fault: no BSR entry written ahead of the core reset");
+    end
     rst_n = 1'b0;
     reset_fall_time = $realtime;
     traffic_on = 0;
@@ -1121,6 +1136,14 @@
           fail($sformatf("request with its header at %0t ns read %h", background_results[i].header_time, background_results[i].data));
         end
       end
+    end
+
+    // BSR table after the reset
+    // The entries written ahead of the reset are still in the macro, and every
+    // one of them must read as zero until its user's next status line.
+    /*verilator unroll_disable*/
+    for (int u = 0; u < USERS; u++) begin
+      reg_expect(16'h5040 + 16'(u), 32'hFFFF_FFFF, 32'h0, $sformatf("BSR of user %0d after the core reset", u));
     end
 
     // release in the functional and test modes
