@@ -657,7 +657,7 @@ Changes after the freeze:
    * - ring
      - register accesses, frames for other nodes, back-to-back requests answered as busy, dispatch writes in mid-PSDU, the context steal case and the pending bit
    * - core_reset
-     - core reset alone in mid-traffic and during ring traffic, then a PHY word and a ring access in the first cycle after it
+     - core reset alone in mid-traffic, with BSR reports among the MPDUs, and during ring traffic, then a PHY word and a ring access in the first cycle after it. All 64 BSR entries must then read as zero, although the macro still holds the entries written before the reset
    * - ring_reset
      - ring reset alone in mid-traffic, then a ring access in the first ``ring_clk`` cycle after it
    * - burst
