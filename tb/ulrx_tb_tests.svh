@@ -1139,12 +1139,9 @@
     end
 
     // BSR table after the reset
-    // The entries written ahead of the reset are still in the macro, and every
-    // one of them must read as zero until its user's next status line.
-    /*verilator unroll_disable*/
-    for (int u = 0; u < USERS; u++) begin
-      reg_expect(16'h5040 + 16'(u), 32'hFFFF_FFFF, 32'h0, $sformatf("BSR of user %0d after the core reset", u));
-    end
+    // The model was cleared with the reset, so every entry must read as zero,
+    // although the macro still holds the entries written ahead of it.
+    check_bsr_table(1'b1);
 
     // release in the functional and test modes
     timed_reset(1'b0, functional_edges);
