@@ -8,7 +8,7 @@ The design is **not signed off**. One `make signoff` run (make-signoff-1, 464448
 
 The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze). The last three are the mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends), and a driver of one variable in the dispatch order that Icarus could not compile (ca8440f, the four-state run, which fails to compile before it). The lane (lane-route-11, 7786e4b) and the merge (merge-route-16, 16c65bc) did not change, and they pass again with the bench of 4644486 (lane-signoff-21 and merge-signoff-25, in make-signoff-1), with the IR drop taken at 3.03 mW for each 256x128 macro.
 
-After make-signoff-1 the bench changed once. The core_reset run now sends BSR reports ahead of the core reset and reads all 64 BSR entries after it, which must be zero (dc44ea8). It fails on a BSR table that marks its last written entry valid again after a reset. On that bench the bench, coverage and mutant checks of all three levels pass with the figures below (runs function-top-1, function-lane-1 and function-merge-1). The gate-level simulations and the layout checks of make-signoff-1 ran on the bench of 4644486 and were not repeated.
+After make-signoff-1 the bench gained one check. The core_reset run now sends BSR reports ahead of the core reset and reads all 64 BSR entries after it, which must be zero (dc44ea8, with the model's own table check since 72fb085). It fails on a BSR table that marks its last written entry valid again after a reset. On that bench the bench, coverage and mutant checks of all three levels pass with the figures below (runs function-top-2, function-lane-2 and function-merge-2, 72fb085). The gate-level simulations and the layout checks of make-signoff-1 ran on the bench of 4644486 and were not repeated.
 
 The top was laid out again for the last RTL change (top-route-26, ca8440f, 0 router markers), and its ECO on the routed database (top-eco-26, 8a72309) closed setup, hold and slew. Its sign-off run passes (top-signoff-19, in make-signoff-1, 30 checks).
 
@@ -30,8 +30,8 @@ The top was laid out again for the last RTL change (top-route-26, ca8440f, 0 rou
 | input rate, 78-byte QoS MPDUs | at least 95% | 98%, a first word waiting one cycle at lookup for the order hold (100% before it, bench-mend-1) | top-signoff-19 4644486 |
 | staging read to write port | at most 8 cycles | 3 cycles | latency in make-signoff-1 4644486 |
 | credit loop | at most 8 cycles (7 in the specification) | 5 to 6 cycles | latency in make-signoff-1 4644486 |
-| coverage | 90% of lines and branches | top bench 99.8% and 99.8%; lane 100% and 100%; merge 99.6% and 99.4%, the two lines and the branch left in the block-ack engine | function-top-1, function-lane-1, function-merge-1, dc44ea8 |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 20; lane 28 and 18; merge 28 and 20 | function-top-1, function-lane-1, function-merge-1, dc44ea8 |
+| coverage | 90% of lines and branches | top bench 99.8% and 99.8%; lane 100% and 100%; merge 99.6% and 99.4%, the two lines and the branch left in the block-ack engine | function-top-2, function-lane-2, function-merge-2, 72fb085 |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 20; lane 28 and 18; merge 28 and 20 | function-top-2, function-lane-2, function-merge-2, 72fb085 |
 | cells | about 120,000 as placed | lane 22,947 (x 4), merge 25,432, top 33,582 with its 6,529 taps, as routed: about 151,000 | targets in make-signoff-1 4644486 |
 
 The lanes hold twelve contexts each (`LANE_CONTEXTS`, set from the first synthesis in run lane-contexts, 1671a17). The specification derives a die of 433.2 x 202.0 um from the synthesized areas of the frozen RTL and the merge's 20% allowance (section Outline as built; merge floorplan of run merge-route-10, 4948e6b). The top's floorplan script sizes the west region from the synthesized area of the top's own logic, which grew with the order hold, so the final top is 435.9 x 202.0 um, with a west region of 41.0 um in place of 38.2 (top-signoff-16).
@@ -61,7 +61,7 @@ Open, the first two with their figures in `signoff/pending`, the rest listed as 
 
 - flat timing of the three levels (make-signoff-1, 4644486): setup at SS in the functional mode misses by 0.9 ps on one endpoint, from `desc_ready` through two hold buffers that the top's ECO put back and the merge's input buffer to the enable of the head clock gate of its descriptor output buffer. The top's own sign-off, which times the merge by its Liberty view, passes that port with 151.9 ps to spare at the merge pin. The same mechanism on `buf_wr_ready` is why the ECO takes the earlier hold buffers off the ready inputs, and its hold repair has no flat view of the merge to stop it. In a what-if session on the same netlists and parasitics (flat-whatif-1), the SLVT twin of the top's port buffer on `desc_ready` gave +2.5 ps, with that port's flat hold at FF still +20.7 ps. A swap of flavour needs no new routing, so it is the next ECO step to try, and it has not been laid out or signed off
 - the bus plan's layer rule (make-signoff-1, 4644486, as in bus-plan-11 and bus-plan-6): the router takes M2 and M3 for the lane buses and M5 across the lane 2 and 3 channel. Lanes 2 and 3 out and lanes 0 and 1 in need vertical legs of 11 to 59 um, which the plan's layer list leaves out, and guides on the plan's layers left short M2 and M3 jogs on the other buses (trial top-route-buses)
-- the gate-level simulations of the bench at every level, on the synthesized and final netlists, last ran in make-signoff-1 on the bench of 4644486, without the BSR reads after the core reset (dc44ea8), because the build folder of this change held no netlists
+- the gate-level simulations of the bench at every level, on the synthesized and final netlists, last ran in make-signoff-1 on the bench of 4644486, without the BSR reads after the core reset (dc44ea8, 72fb085), because the build folder of this change held no netlists
 - the one `make signoff` run (make-signoff-1) started from a build folder in which every stage was up to date, so it did not rebuild the levels from a clean checkout. Each level was built from an empty build folder on an earlier machine, and the top again in this build from synthesis (top-route-26)
 - the txrd bits 538 to 543 lie on adjacent M7 tracks east of the last narrow strap pair, so their loads change whenever the router moves them. The ECO closed their hold (top-eco-26, 8a72309), and the strap pattern was not carried over them
 - the four checks added with the order and field mends (short_fields, stream_change, stream_error, ingress_order) run inside the interleave and cases runs, to keep the twelve runs that sign-off allows. The first three were shown to fail on the old RTL only as runs of their own, and ingress_order (28ccec4) only on the dispatch order with its held-entry count released a cycle early, not on the RTL before the mends
