@@ -18,8 +18,9 @@ puts "scan output branches: [shorten_scan_outputs $partition_chains] buffers rem
 # top-eco-25).
 source flow/ulrx_top/fences.tcl
 proc eco_before_placement {} {
-  global masters
+  global masters trimmed_inputs
   set block [ord::get_db_block]
+  swap_gate_input_buffers $trimmed_inputs
   set fences {}
   foreach group [$block getGroups] {
     lappend fences [lindex [[$group getRegion] getBoundaries] 0]
@@ -115,6 +116,79 @@ if {[llength $trimmed]} {
   }
 }
 puts "ECO: [llength $trimmed] hold buffers taken off [join $trimmed_inputs {, }]: [join $trimmed {, }]"
+
+# The merge's view times these inputs at its pins, where it left 151.9 ps of
+# setup slack on desc_ready, but flat timing continues through the merge's
+# input buffer to the enable of an early clock gate, and missed by 0.9 ps
+# after the hold repair had put two buffers back on that input (run
+# make-signoff-1). So once the repair is done, every buffer between such a
+# port and the merge takes its SLVT twin, which has the same footprint and
+# pins. A chain whose hold slack at the merge pin would go below zero keeps
+# its hold buffers as they are.
+proc input_chain {port} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [$block findNet $port]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      puts "ECO: $port branches to [llength $loads] loads at [$net getName], its buffers keep their masters"
+      return {}
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst isBlock]} {
+      return [list $chain [lindex $loads 0]]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      puts "ECO: $port reaches [$inst getName] ([[$inst getMaster] getName]) ahead of a partition, its buffers keep their masters"
+      return {}
+    }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  puts "ECO: $port ends on an open buffer output"
+  return {}
+}
+
+proc swap_gate_input_buffers {ports} {
+  foreach port $ports {
+    lassign [input_chain $port] chain pin
+    if {$pin eq ""} {
+      continue
+    }
+    set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set before_setup [get_property [get_pins $pin_name] slack_max]
+    set before_hold [get_property [get_pins $pin_name] slack_min]
+    set swapped {}
+    foreach inst $chain {
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
+        replace_cell [get_cells [$inst getName]] $twin
+        lappend swapped [list [$inst getName] $master]
+      }
+    }
+    if {[get_property [get_pins $pin_name] slack_min] < 0} {
+      set kept {}
+      foreach entry $swapped {
+        lassign $entry name master
+        if {[string match hold* $name]} {
+          replace_cell [get_cells $name] $master
+        } else {
+          lappend kept $entry
+        }
+      }
+      set swapped $kept
+    }
+    puts [format "ECO: %s to %s through %d buffers, %d taken to SLVT; setup slack %.1f to %.1f ps, hold %.1f to %.1f ps" \
+      $port $pin_name [llength $chain] [llength $swapped] $before_setup \
+      [get_property [get_pins $pin_name] slack_max] $before_hold [get_property [get_pins $pin_name] slack_min]]
+  }
+}
 
 # HELD TXRD WIRES
 # The txrd wires keep their routes through the ECO, and no row under them can
