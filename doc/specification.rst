@@ -589,7 +589,7 @@ Both neighbours' pin order is bit 0 at the west end, ascending eastward, at the 
 Threshold voltages
 ------------------
 
-LVT is the main flavour at every level. SLVT cells are used only to close timing, and they are at most 28% of the cells at every level, for the SoC's leakage budget. The partitions are built in LVT alone. In the top only the ECO on the routed database may use SLVT, on the paths that its LVT repair could not close and on the drivers of held txrd wires that end within the slew margin of the limit, since those wires cannot be buffered. In run top-eco-26 that came to 145 of the top's 33,582 cells (0.4%, the targets check of run make-signoff-1).
+LVT is the main flavour at every level. SLVT cells are used only to close timing, and they are at most 28% of the cells at every level, for the SoC's leakage budget. The partitions are built in LVT alone. In the top only the ECO on the routed database may use SLVT, on the paths that its LVT repair could not close, on the drivers of held txrd wires that end within the slew margin of the limit, since those wires cannot be buffered, and on every buffer between the ready and page inputs (``buf_wr_ready``, ``desc_ready``, ``page_valid``) and the merge. The merge's views time those inputs only up to its pins, where they show far more setup slack than the flat paths have, since those continue through the merge's input buffers to the enables of early clock gates. The top's own repair therefore cannot judge them. The ECO takes them to SLVT once its repair is done. A chain whose hold slack at the merge pin would then fall below zero keeps its hold buffers in LVT. In run top-eco-27 that came to 150 of the top's 33,582 cells (0.4%, the targets check of run make-signoff-2).
 
 Verification
 ------------

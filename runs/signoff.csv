@@ -41,16 +41,16 @@ ulrx_top,bench_input_rate_pct,100
 ulrx_top,bench_short_mpdu_rate_pct,98
 ulrx_top,bench_window_end_ns,9393
 ulrx_top,bench_window_start_ns,5393
-ulrx_top,cell_area_um2,5827.57
+ulrx_top,cell_area_um2,5805.09
 ulrx_top,core_area_um2,87355.1
 ulrx_top,die_area_um2,88042.8
 ulrx_top,excepted_endpoints,1312
 ulrx_top,exceptions,28
-ulrx_top,hold_slack_ns,0.008571
+ulrx_top,hold_slack_ns,0.008328
 ulrx_top,max_delays_ns,1
 ulrx_top,period_ns,1
-ulrx_top,power_mw,88.7581
-ulrx_top,setup_slack_ns,0.006002
-ulrx_top,synth_cells,27722
+ulrx_top,power_mw,88.7499
+ulrx_top,setup_slack_ns,0.005627
+ulrx_top,synth_cells,27754
 ulrx_top,timed_endpoints,33171
-ulrx_top,wire_length_um,537067
+ulrx_top,wire_length_um,537465
