@@ -16,7 +16,7 @@ The top's ECO on its routed database closes setup, hold and slew. Once its repai
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | lane +7.3 ps; merge +16.2 ps; top +5.6 ps; flat +5.6 ps | lane-signoff-22, merge-signoff-26, top-signoff-20, flat timing in make-signoff-2, b5bc594 |
 | hold at FF | >= 0 | lane +5.9 ps; merge +8.4 ps; top +8.3 ps (+22.5 ps at SS); flat +4.4 ps at FF and +22.1 ps at SS in the functional mode, +6.2 ps at FF in the shift mode | lane-signoff-22, merge-signoff-26, top-signoff-20, flat timing in make-signoff-2, b5bc594 |
-| placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +1.6 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-26 ca8440f |
+| placed timing | WNS >= -50 ps | lane +3.3 ps, merge -15.8 ps, top +1.6 ps | lane-place-1 8f770d9, merge-route-3 bbf4305, top-route-27 b5bc594 |
 | register ring | 200 MHz, asynchronous | ring_clk paths of the routed top meet with over 560 ps to spare at SS (flow report); the crossing entries of the top's sign-off configuration were missing in its first run and are now written | top-route-4 ff4ee0f |
 | modes | func and 100 MHz shift, full scan, clock gating | every level passes setup and hold in both modes at SS, TT and FF, and so does flat timing at SS and FF; every chain of the three levels shifts clean | lane-signoff-22, merge-signoff-26, top-signoff-20, flat timing and scan shift in make-signoff-2, b5bc594 |
 | port budgets | PHY 400 ps, write port, page, descriptors 550 ps, block-ack 450 ps, pass-through 450 ps, ring 2.0 ns | lane and merge pass their port-register skew and budgets, the merge with 615 ps of its inputs' cycle on the ready and page inputs; the top's port registers lie within 40.0 ps of its mean and its port budgets pass; flat timing meets setup and hold on every port, with +10.0, +17.2 and +14.8 ps of setup at SS from `desc_ready`, `buf_wr_ready` and `page_valid` | lane-signoff-22, merge-signoff-26, top-signoff-20, flat timing in make-signoff-2, flat-probe-2, b5bc594 |
