@@ -73,16 +73,21 @@ set eco_buffer_stale_loads 1
 # timing, which counts the merge's own clock tree with the top's derate,
 # missed setup there by 6.5 ps (runs top-signoff-11, flat-timing-10).
 set trimmed_inputs {buf_wr_ready desc_ready page_valid}
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 set trimmed {}
 foreach port $trimmed_inputs {
   set net [$block findNet $port]
   while {$net ne "NULL"} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    set loads [input_loads $net]
     set next NULL
     if {[llength $loads] == 1} {
       set inst [[lindex $loads 0] getInst]
@@ -130,12 +135,7 @@ proc input_chain {port} {
   set chain {}
   set net [$block findNet $port]
   while {$net ne "NULL"} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    set loads [input_loads $net]
     if {[llength $loads] != 1} {
       puts "ECO: $port branches to [llength $loads] loads at [$net getName], its buffers keep their masters"
       return {}
