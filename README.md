@@ -8,7 +8,7 @@ The design is **not signed off**. One `make signoff` run from a clean checkout (
 
 The RTL is frozen at commit 96af347, with the later changes listed in the specification (section RTL freeze). The last three are the mends of the dispatch order of a user's words over streams and of header fields cut by the end of a short MPDU (6a05345, bench runs stream_change, stream_error and short_fields, which fail before the mends), and a driver of one variable in the dispatch order that Icarus could not compile (ca8440f, the four-state run, which fails to compile before it). The bench's core_reset run sends BSR reports ahead of the core reset and reads all 64 BSR entries after it, which must be zero (dc44ea8 and 72fb085), and every level's gate-level simulations ran on that bench in make-signoff-2.
 
-The top's ECO on its routed database closes setup, hold and slew. Once its repair is done it gives every buffer between the ready and page inputs (`buf_wr_ready`, `desc_ready`, `page_valid`) and the merge its SLVT twin, because the merge's views time those inputs only up to its pins while their flat paths continue to the enables of early clock gates (b5bc594). Flat setup at SS from these inputs is +10.0 ps (`desc_ready`), +17.2 ps (`buf_wr_ready`) and +14.8 ps (`page_valid`) in flat-probe-2.
+The top's ECO on its routed database closes setup, hold and slew. Once its repair is done it gives every buffer between the ready and page inputs (`buf_wr_ready`, `desc_ready`, `page_valid`) and the merge its SLVT twin, because the merge's views time those inputs only up to its pins while their flat paths continue to the enables of early clock gates (b5bc594). Its script at this commit differs only by a shared procedure, and running the ECO stage again with it on a copy of make-signoff-2's build gave the same netlist, DEF and GDS (eco-repeat-1, 896a768). Flat setup at SS from these inputs is +10.0 ps (`desc_ready`), +17.2 ps (`buf_wr_ready`) and +14.8 ps (`page_valid`) in flat-probe-2.
 
 ## Targets and results
 
